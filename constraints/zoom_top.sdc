@@ -1,0 +1,121 @@
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+
+# A crossing is bounded by one core period in either mode.
+set core_period 925.9
+set crossing_bound $core_period
+
+# core clock
+if {$mode eq "shift"} {
+  set core_clock_period 10000.0
+  set core_setup_uncertainty 50.0
+} else {
+  set core_clock_period $core_period
+  set core_setup_uncertainty 25.0
+}
+create_clock -name clk_core -period $core_clock_period [get_ports clk_core]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks clk_core]
+set_clock_uncertainty -hold 8.0 [get_clocks clk_core]
+
+# fabric clock
+if {$mode eq "shift"} {
+  set fabric_clock_period 10000.0
+} else {
+  set fabric_clock_period 2500.0
+}
+create_clock -name clk_fabric -period $fabric_clock_period [get_ports clk_fabric]
+set_clock_uncertainty -setup 50.0 [get_clocks clk_fabric]
+set_clock_uncertainty -hold 8.0 [get_clocks clk_fabric]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# scan enable and test mode select the mode: both 1 shift the chains, open every clock gate and bypass the reset synchronizer
+set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+# test mode follows scan enable, see above
+set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports test_mode]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10.0 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk_core]
+set fabric_outside [at_mean_arrival clk_fabric]
+
+# pixel input: the noise-reduction stage upstream is adjacent
+if {$mode eq "shift"} {
+  set pixel_in_budget [expr {0.5 * $core_clock_period}]
+  set pixel_out_budget [expr {0.5 * $core_clock_period}]
+} else {
+  set pixel_in_budget [expr {0.4 * $core_clock_period}]
+  set pixel_out_budget [expr {0.5 * $core_clock_period}]
+}
+set_input_delay {*}$core_outside -max $pixel_in_budget [get_ports {in_data* in_valid in_sof in_eol}]
+set_input_delay {*}$core_outside -min 0.0 [get_ports {in_data* in_valid in_sof in_eol}]
+set_output_delay {*}$core_outside -max $pixel_in_budget [get_ports in_ready]
+set_output_delay {*}$core_outside -min 0.0 [get_ports in_ready]
+
+# pixel output: the write-back port lies farther away
+set_output_delay {*}$core_outside -max $pixel_out_budget [get_ports {out_data* out_valid out_sof out_eol}]
+set_output_delay {*}$core_outside -min 0.0 [get_ports {out_data* out_valid out_sof out_eol}]
+set_input_delay {*}$core_outside -max $pixel_out_budget [get_ports out_ready]
+set_input_delay {*}$core_outside -min 0.0 [get_ports out_ready]
+
+# AHB-Lite and interrupt
+if {$mode eq "shift"} {
+  set bus_budget [expr {0.5 * $fabric_clock_period}]
+} else {
+  set bus_budget 1100.0
+}
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hready}]
+set_input_delay {*}$fabric_outside -max $bus_budget $ahb_inputs
+set_input_delay {*}$fabric_outside -min 0.0 $ahb_inputs
+set_output_delay {*}$fabric_outside -max $bus_budget [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp irq}]
+set_output_delay {*}$fabric_outside -min 0.0 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp irq}]
+
+# fabric reset, released by the system on a fabric clock edge
+set_input_delay {*}$fabric_outside -max [expr {0.5 * $fabric_clock_period}] [get_ports rst_fabric_n]
+set_input_delay {*}$fabric_outside -min 0.0 [get_ports rst_fabric_n]
+
+# scan ports; the last chains hold the fabric's flops
+set fabric_chains [get_ports {scan_in[74] scan_in[75] scan_out[74] scan_out[75]}]
+set core_scan_inputs [delete_from_list [get_ports {scan_in* scan_en test_mode}] $fabric_chains]
+set core_scan_outputs [delete_from_list [get_ports scan_out*] $fabric_chains]
+set_input_delay {*}$core_outside -max [expr {0.5 * $core_clock_period}] $core_scan_inputs
+set_input_delay {*}$core_outside -min 0.0 $core_scan_inputs
+set_output_delay {*}$core_outside -max [expr {0.5 * $core_clock_period}] $core_scan_outputs
+set_output_delay {*}$core_outside -min 0.0 $core_scan_outputs
+set_input_delay {*}$fabric_outside -max [expr {0.5 * $fabric_clock_period}] [get_ports {scan_in[74] scan_in[75]}]
+set_input_delay {*}$fabric_outside -min 0.0 [get_ports {scan_in[74] scan_in[75]}]
+set_output_delay {*}$fabric_outside -max [expr {0.5 * $fabric_clock_period}] [get_ports {scan_out[74] scan_out[75]}]
+set_output_delay {*}$fabric_outside -min 0.0 [get_ports {scan_out[74] scan_out[75]}]
+
+# core reset
+# rst_core_n is asynchronous: it reaches the first stage of the reset synchronizer, and the core reset itself only
+# under test mode. Every path from it is bounded by one core period and has no hold check.
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports rst_core_n]
+# asynchronous core reset, see above
+set_false_path -hold -from [get_ports rst_core_n]
+
+# fabric to core
+# Requests and acknowledges are levels into two-flop synchronizers: the bound keeps the first stage within a core period.
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk_fabric] -to [get_pins {u_core_link.u_sync_*.first*/D}]
+# synchronizer inputs, see above
+set_false_path -hold -from [get_clocks clk_fabric] -to [get_pins {u_core_link.u_sync_*.first*/D}]
+# The configuration and table words are held stable under their four-phase handshake from the request until the
+# acknowledge, and the core takes them only after the synchronized request, so one core period is ample.
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_cells {u_ahb_regs.cfg_word* u_ahb_regs.tbl_word* u_ahb_regs.tbl_addr*}] -to [get_clocks clk_core]
+# held words, see above
+set_false_path -hold -from [get_cells {u_ahb_regs.cfg_word* u_ahb_regs.tbl_word* u_ahb_regs.tbl_addr*}] -to [get_clocks clk_core]
+
+# core to fabric
+# Acknowledges, event requests and the ready and busy levels enter two-flop synchronizers in the fabric domain.
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk_core] -to [get_pins {u_ahb_regs.u_sync_*.first*/D}]
+# synchronizer inputs, see above
+set_false_path -hold -from [get_clocks clk_core] -to [get_pins {u_ahb_regs.u_sync_*.first*/D}]
