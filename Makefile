@@ -1,0 +1,150 @@
+LEVEL ?= lut_tile
+LEVELS = lut_tile classifier zoom_top
+BUILD = build
+RESULTS = $(BUILD)/$(LEVEL)
+LOGS = $(RESULTS)/logs
+THREADS = 8
+
+include tools/tools.mk
+include flow/$(LEVEL).mk
+
+# kit
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+SITE = asap7sc7p5t
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS = $(foreach vt,$(THRESHOLDS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+corner_libs = $(foreach vt,$(THRESHOLDS),$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz)
+SLOW_LIBS = $(call corner_libs,SS)
+FAST_LIBS = $(call corner_libs,FF)
+MACROS = $(MACROS_$(LEVEL))
+MACROS_lut_tile = fakeram_256x64
+MACROS_zoom_top = fakeram7_2048x39
+MACRO_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+MACRO_LIBS = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+RC_SETTINGS = $(PLATFORM_DIR)/setRC.tcl
+TRACKS = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+TAP_CELL = TAPCELL_ASAP7_75t_R
+
+# cells that synthesis leaves alone: the flow adds scan flops and keeps the instantiated clock gates
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+
+# scan flops of the kit have only QN, so a chain inverts at every flop
+SCAN_TWIN = DFFHQNx(\d)_ASAP7_75t_(\w+) SDFHx\1_ASAP7_75t_\2
+FLOP_CELLS = ^(DFF|SDF|DHL|DLL)
+SCAN_CELLS = ^SDFH
+SCAN_PINS = SI SE QN
+SCAN_CLOCK_PIN = CLK
+SCAN_ENABLE = scan_en
+SCAN_ENABLE_PIN = SE
+SCAN_IN = scan_in
+SCAN_OUT = scan_out
+SCAN_BAND = 5.4
+SYNC_FIRST_STAGE = *.first*
+CLOCK_THROUGH = CLK A
+
+SDC_FILE = constraints/$(LEVEL).sdc
+RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(LEVEL).json)
+
+export LEVEL RESULTS THREADS SITE TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS MACRO_LIBS RC_SETTINGS TRACKS TAP_CELL SDC_FILE
+export UTILIZATION AREA_GROWTH ASPECT CORE_MARGIN DIE_GRID MACRO_PLAN BANK_PATTERN BANK_CHANNEL MACRO_HALO SOUTH_BAND
+export KEEPOUT_CORNER KEEPOUT_SIZE PIN_EDGE PIN_LAYER PIN_TRACKS PIN_SPAN PIN_ORDER TAP_DISTANCE GRID STRAP_PITCH
+export SCAN_TWIN FLOP_CELLS SCAN_CELLS SCAN_PINS SCAN_CLOCK_PIN SCAN_ENABLE SCAN_ENABLE_PIN SCAN_IN SCAN_OUT SCAN_BAND
+export SYNC_FIRST_STAGE CLOCK_THROUGH SCAN_CHAINS SCAN_MAX_FLOPS PLACE_DENSITY CELL_PAD SETUP_MARGIN
+export MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+
+# A stage reruns only when the content of its inputs or the value of its settings changed.
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1); echo '$(2)'; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define run
+@mkdir -p $(LOGS)
+@echo "$(LEVEL): $(2)"
+@start=$$(date +%s); $(1) > $(LOGS)/$(2).log 2>&1 || { tail -40 $(LOGS)/$(2).log; echo "$(LEVEL): $(2) failed, see $(LOGS)/$(2).log"; exit 1; }; \
+  echo "$(LEVEL): $(2) took $$(( $$(date +%s) - start )) s"
+endef
+
+NETLIST = $(RESULTS)/synth/$(LEVEL).v
+STAGE_SCRIPTS = flow/common.tcl $(SDC_FILE)
+
+.PHONY: synth floorplan grid scan global_place place picture equiv versions FORCE
+synth: $(NETLIST)
+floorplan: $(RESULTS)/floorplan.odb
+grid: $(RESULTS)/grid.odb
+scan: $(RESULTS)/scan.odb
+global_place: $(RESULTS)/global_place.odb
+place: $(RESULTS)/placed.odb
+
+$(RESULTS)/synth.stamp: FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl,$(SLOW_LIBS) $(MACRO_LIBS) $(DONT_USE) $(BLACKBOXES))
+$(NETLIST): $(RESULTS)/synth.stamp
+	$(call run,env DESIGN=$(LEVEL) RESULTS=$(RESULTS)/synth SYNTH_LIBS="$(SLOW_LIBS)" DONT_USE="$(DONT_USE)" BLACKBOXES="$(BLACKBOXES)" RTL_FILES="$(RTL_FILES)" $(SYNTHESIZE),synth)
+
+$(RESULTS)/measure.stamp: $(NETLIST) FORCE
+	$(call stamp,$(NETLIST) flow/common.tcl flow/measure.tcl,$(CELL_LEFS) $(MACRO_LEFS))
+$(RESULTS)/measure.json: $(RESULTS)/measure.stamp
+	$(call run,env NETLIST=$(NETLIST) $(PLACE_ROUTE) flow/measure.tcl,measure)
+
+$(RESULTS)/plan.stamp: $(RESULTS)/measure.json FORCE
+	$(call stamp,$(RESULTS)/measure.json flow/floorplan.py,$(UTILIZATION) $(AREA_GROWTH) $(ASPECT) $(CORE_MARGIN) $(DIE_GRID) $(MACRO_PLAN) $(BANK_PATTERN) $(BANK_CHANNEL) $(MACRO_HALO) $(SOUTH_BAND) $(KEEPOUT_CORNER) $(KEEPOUT_SIZE) $(PIN_EDGE) $(PIN_LAYER) $(PIN_TRACKS) $(PIN_SPAN) $(PIN_ORDER))
+$(RESULTS)/floorplan_plan.tcl: $(RESULTS)/plan.stamp
+	$(call run,python3 flow/floorplan.py $(RESULTS)/measure.json $@,plan)
+
+$(RESULTS)/floorplan.stamp: $(NETLIST) $(RESULTS)/floorplan_plan.tcl FORCE
+	$(call stamp,$(NETLIST) $(RESULTS)/floorplan_plan.tcl $(STAGE_SCRIPTS) flow/floorplan.tcl,$(TRACKS))
+$(RESULTS)/floorplan.odb: $(RESULTS)/floorplan.stamp
+	$(call run,env NETLIST=$(NETLIST) $(PLACE_ROUTE) flow/floorplan.tcl,floorplan)
+
+$(RESULTS)/grid.stamp: $(RESULTS)/floorplan.odb FORCE
+	$(call stamp,$(RESULTS)/floorplan.odb $(STAGE_SCRIPTS) flow/grid.tcl $(GRID),$(TAP_DISTANCE) $(TAP_CELL) $(MACRO_HALO) $(STRAP_PITCH))
+$(RESULTS)/grid.odb: $(RESULTS)/grid.stamp
+	$(call run,$(PLACE_ROUTE) flow/grid.tcl,grid)
+
+$(RESULTS)/scan.stamp: $(RESULTS)/grid.odb FORCE
+	$(call stamp,$(RESULTS)/grid.odb $(STAGE_SCRIPTS) flow/scan_swap.tcl,$(SCAN_TWIN) $(FLOP_CELLS) $(SCAN_ENABLE) $(SCAN_ENABLE_PIN))
+$(RESULTS)/scan.odb: $(RESULTS)/scan.stamp
+	$(call run,$(PLACE_ROUTE) flow/scan_swap.tcl,scan_swap)
+
+$(RESULTS)/global_place.stamp: $(RESULTS)/scan.odb FORCE
+	$(call stamp,$(RESULTS)/scan.odb $(STAGE_SCRIPTS) flow/global_place.tcl,$(PLACE_DENSITY) $(CELL_PAD) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+$(RESULTS)/global_place.odb: $(RESULTS)/global_place.stamp
+	$(call run,$(PLACE_ROUTE) flow/global_place.tcl,global_place)
+
+$(RESULTS)/scan_stitch.stamp: $(RESULTS)/global_place.odb FORCE
+	$(call stamp,$(RESULTS)/global_place.odb $(STAGE_SCRIPTS) flow/scan_stitch.tcl,$(SCAN_PINS) $(SCAN_CELLS) $(SCAN_CLOCK_PIN) $(SCAN_IN) $(SCAN_OUT) $(SCAN_BAND) $(SCAN_CHAINS) $(SCAN_MAX_FLOPS) $(SYNC_FIRST_STAGE) $(CLOCK_THROUGH))
+$(RESULTS)/scan_stitch.odb: $(RESULTS)/scan_stitch.stamp
+	$(call run,$(PLACE_ROUTE) flow/scan_stitch.tcl,scan_stitch)
+
+$(RESULTS)/placed.stamp: $(RESULTS)/scan_stitch.odb FORCE
+	$(call stamp,$(RESULTS)/scan_stitch.odb $(STAGE_SCRIPTS) flow/detail_place.tcl,$(SETUP_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+$(RESULTS)/placed.odb: $(RESULTS)/placed.stamp
+	$(call run,$(PLACE_ROUTE) flow/detail_place.tcl,detail_place)
+
+# layout picture, drawn by OpenROAD from the DEF
+OPENROAD ?= openroad
+PICTURE_PIXELS ?= 600
+picture: $(RESULTS)/placed.png
+$(RESULTS)/placed.png: $(RESULTS)/placed.odb flow/picture.tcl
+	$(call run,env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/placed.def PICTURE=$@ PICTURE_PIXELS=$(PICTURE_PIXELS) $(OPENROAD) -exit flow/picture.tcl,picture)
+
+# equivalence of the placed netlist with the RTL, scan held off
+CLOCK_PORTS = clk_core
+EQUIV_SECONDS = 1800
+export CLOCK_PORTS EQUIV_SECONDS BLACKBOXES RTL_FILES
+equiv: $(RESULTS)/equiv/passed
+$(RESULTS)/equiv/passed: $(RESULTS)/placed.odb flow/equiv_netlist.tcl
+	$(call run,env EQUIV_NETLIST=$(RESULTS)/placed_functional.v $(PLACE_ROUTE) flow/equiv_netlist.tcl,equiv_netlist)
+	$(call run,$(EQUIVALENCE) $(RESULTS)/placed_functional.v $(RESULTS)/equiv,equiv)
+	@touch $@
+
+versions:
+	@$(TOOL_VERSIONS)
+
+FORCE:

@@ -1,0 +1,34 @@
+# synthesis
+THRESHOLDS = R L
+BLACKBOXES =
+
+# floorplan
+UTILIZATION = 58
+AREA_GROWTH = 15
+ASPECT = 2.2
+CORE_MARGIN = 1.08
+DIE_GRID = 0.432 0.54
+MACRO_PLAN = none
+MACRO_HALO = 2
+KEEPOUT_SIZE = 0
+PIN_EDGE = south
+PIN_LAYER = M5
+PIN_TRACKS = 0.012 0.048
+PIN_SPAN = 0.8
+PIN_ORDER = scan_in* col_valid col_first col_item col_frame col_data* cfg_* rst_n scan_en clk_core class_* scan_out*
+
+# taps and grid
+TAP_DISTANCE = 25
+GRID = flow/grid_partition.tcl
+STRAP_PITCH = 5.4
+
+# scan
+SCAN_CHAINS = 12
+SCAN_MAX_FLOPS = 300
+
+# placement
+PLACE_DENSITY = 0.65
+CELL_PAD = 0
+SETUP_MARGIN = 0
+MIN_ROUTING_LAYER = M2
+MAX_ROUTING_LAYER = M6

@@ -1,0 +1,38 @@
+# synthesis
+THRESHOLDS = R L
+BLACKBOXES =
+
+# floorplan
+UTILIZATION = 52
+AREA_GROWTH = 25
+ASPECT = 1.0
+CORE_MARGIN = 1.08
+DIE_GRID = 0.432 0.54
+MACRO_PLAN = bank_pairs
+BANK_PATTERN = bank\D*(\d)
+BANK_CHANNEL = 6
+MACRO_HALO = 2
+SOUTH_BAND = 12
+KEEPOUT_CORNER = north-east
+KEEPOUT_SIZE = 16
+PIN_EDGE = south
+PIN_LAYER = M5
+PIN_TRACKS = 0.012 0.048
+PIN_SPAN = 0.8
+PIN_ORDER = scan_in* diff_valid diff_data* class_data* tbl_* rst_n scan_en clk_core res_valid res_data* scan_out*
+
+# taps and grid
+TAP_DISTANCE = 25
+GRID = flow/grid_partition.tcl
+STRAP_PITCH = 5.4
+
+# scan
+SCAN_CHAINS = 12
+SCAN_MAX_FLOPS = 300
+
+# placement
+PLACE_DENSITY = 0.60
+CELL_PAD = 0
+SETUP_MARGIN = 0
+MIN_ROUTING_LAYER = M2
+MAX_ROUTING_LAYER = M6

@@ -1,0 +1,145 @@
+source flow/common.tcl
+load_stage global_place
+
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+lassign [split $::env(SCAN_PINS)] data_pin enable_pin output_pin
+
+# clock domain: the port at the root of a flop's clock, through clock gates and buffers
+proc clock_root {term} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$term getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach port [$net getBTerms] {
+      return [$port getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set term ""
+    foreach pin $::env(CLOCK_THROUGH) {
+      set found [$inst findITerm $pin]
+      if {$found ne "NULL" && [$found isInputSignal]} {
+        set term $found
+        break
+      }
+    }
+    if {$term eq ""} {
+      return ""
+    }
+  }
+  return ""
+}
+
+set domains [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp $::env(SCAN_CELLS) [[$inst getMaster] getName]]} continue
+  set root [clock_root [$inst findITerm $::env(SCAN_CLOCK_PIN)]]
+  if {$root eq ""} {
+    error "[$inst getName] has no clock from a port"
+  }
+  dict lappend domains $root $inst
+}
+
+# chains per domain, in proportion to its flops and at least enough to stay within the limit
+set total [tcl::mathop::+ {*}[lmap {root flops} $domains {llength $flops}]]
+set chains_left $::env(SCAN_CHAINS)
+set domain_chains [dict create]
+foreach root [lsort [dict keys $domains]] {
+  set count [llength [dict get $domains $root]]
+  set least [expr {int(ceil(double($count) / $::env(SCAN_MAX_FLOPS)))}]
+  dict set domain_chains $root [expr {max($least, int(round(double($count) * $::env(SCAN_CHAINS) / $total)))}]
+}
+set assigned [tcl::mathop::+ {*}[dict values $domain_chains]]
+if {$assigned != $::env(SCAN_CHAINS)} {
+  set largest [lindex [lsort -stride 2 -index 1 -integer -decreasing $domain_chains] 0]
+  dict incr domain_chains $largest [expr {$::env(SCAN_CHAINS) - $assigned}]
+}
+
+# order by location: a snake over bands of rows from the south edge, cut into equal chains
+proc snake {flops band} {
+  set keyed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $band}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $along [$inst getName] $inst]
+  }
+  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {lindex $entry 3}]
+}
+
+set band [expr {round($::env(SCAN_BAND) * $micron)}]
+set chain 0
+set chain_list {}
+foreach root [lsort [dict keys $domain_chains]] {
+  set ordered [snake [dict get $domains $root] $band]
+  set count [dict get $domain_chains $root]
+  set size [expr {int(ceil(double([llength $ordered]) / $count))}]
+  if {$size > $::env(SCAN_MAX_FLOPS)} {
+    error "$root needs chains of $size flops"
+  }
+  for {set part 0} {$part < $count} {incr part} {
+    set flops [lrange $ordered [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+    # the last flop must not be a synchronizer's first stage, which the shift path would then feed
+    set last [expr {[llength $flops] - 1}]
+    for {set index $last} {$index >= 0} {incr index -1} {
+      if {![string match $::env(SYNC_FIRST_STAGE) [[lindex $flops $index] getName]]} break
+    }
+    if {$index < 0} {
+      error "chain $chain holds only synchronizer first stages"
+    }
+    set flops [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
+    lappend chain_list [list $chain $root $flops]
+    incr chain
+  }
+}
+
+# a tie cell and its port buffers drive the outputs in the RTL; they go once nothing reads them
+proc remove_dead_driver {net} {
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set loads 0
+    set driver "NULL"
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      } else {
+        incr loads
+      }
+    }
+    if {$loads || $driver eq "NULL"} return
+    set inst [$driver getInst]
+    set before "NULL"
+    foreach term [$inst getITerms] {
+      if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+        set before [$term getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $before
+  }
+}
+
+foreach entry $chain_list {
+  lassign $entry index root flops
+  set source [[$block findBTerm "$::env(SCAN_IN)\[$index\]"] getNet]
+  foreach inst $flops {
+    [$inst findITerm $data_pin] connect $source
+    set source [[$inst findITerm $output_pin] getNet]
+    if {$source eq "NULL"} {
+      set source [odb::dbNet_create $block "scan_[$inst getName]"]
+      [$inst findITerm $output_pin] connect $source
+    }
+  }
+  set port [$block findBTerm "$::env(SCAN_OUT)\[$index\]"]
+  set old [$port getNet]
+  $port connect $source
+  remove_dead_driver $old
+  puts "chain $index: $root, [llength $flops] flops"
+}
+
+save_stage scan_stitch
