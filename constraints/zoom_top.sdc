@@ -35,6 +35,10 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# The SRAM has a single view, taken as typical, so its own delays get 10% each way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_2048x39]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_2048x39]
+
 # scan enable and test mode select the mode: both 1 shift the chains, open every clock gate and bypass the reset synchronizer
 set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
 # test mode follows scan enable, see above
