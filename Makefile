@@ -46,6 +46,8 @@ SCAN_OUT = scan_out
 SCAN_BAND = 5.4
 SYNC_FIRST_STAGE = *.first*
 CLOCK_THROUGH = CLK A
+REPEATER_CELLS = ^(BUF|HB|INV)
+PHYSICAL_CELLS = ^(TAPCELL|FILLER|DECAP)
 
 SDC_FILE = constraints/$(LEVEL).sdc
 RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(LEVEL).json)
@@ -55,7 +57,7 @@ export UTILIZATION AREA_GROWTH ASPECT CORE_MARGIN DIE_GRID MACRO_PLAN BANK_PATTE
 export KEEPOUT_CORNER KEEPOUT_SIZE PIN_EDGE PIN_LAYER PIN_TRACKS PIN_SPAN PIN_ORDER TAP_DISTANCE GRID STRAP_PITCH
 export SCAN_TWIN FLOP_CELLS SCAN_CELLS SCAN_PINS SCAN_CLOCK_PIN SCAN_ENABLE SCAN_ENABLE_PIN SCAN_IN SCAN_OUT SCAN_BAND
 export SYNC_FIRST_STAGE CLOCK_THROUGH SCAN_CHAINS SCAN_MAX_FLOPS PLACE_DENSITY CELL_PAD SETUP_MARGIN
-export MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+export MIN_ROUTING_LAYER MAX_ROUTING_LAYER REPEATER_CELLS PHYSICAL_CELLS
 
 # A stage reruns only when the content of its inputs or the value of its settings changed.
 define stamp
@@ -74,7 +76,7 @@ endef
 NETLIST = $(RESULTS)/synth/$(LEVEL).v
 STAGE_SCRIPTS = flow/common.tcl $(SDC_FILE)
 
-.PHONY: synth floorplan grid scan global_place place picture equiv versions FORCE
+.PHONY: synth floorplan grid scan global_place place picture equiv check check-faults versions FORCE
 synth: $(NETLIST)
 floorplan: $(RESULTS)/floorplan.odb
 grid: $(RESULTS)/grid.odb
@@ -143,6 +145,22 @@ $(RESULTS)/equiv/passed: $(RESULTS)/placed.odb flow/equiv_netlist.tcl
 	$(call run,env EQUIV_NETLIST=$(RESULTS)/placed_functional.v $(PLACE_ROUTE) flow/equiv_netlist.tcl,equiv_netlist)
 	$(call run,$(EQUIVALENCE) $(RESULTS)/placed_functional.v $(RESULTS)/equiv,equiv)
 	@touch $@
+
+# floorplan and scan targets on the placed design
+CHECK = $(OPENROAD) -python -exit scripts/check_floorplan.py
+check: $(RESULTS)/placed.odb
+	$(call run,$(CHECK) $(LEVEL) $(RESULTS)/placed.def < /dev/null,check_floorplan)
+	@grep -h "^FAIL\|passed\|failed" $(LOGS)/check_floorplan.log
+
+# the check must fail on a placed tile with known faults
+check-faults: $(BUILD)/lut_tile/placed.odb
+	$(call run,env GOOD_DEF=$(BUILD)/lut_tile/placed.def FAULTY_DEF=$(BUILD)/lut_tile/faulty.def $(OPENROAD) -exit tests/cases/floorplan_faults.tcl,faults)
+	@if $(CHECK) lut_tile $(BUILD)/lut_tile/faulty.def < /dev/null > $(LOGS)/check_faults.log 2>&1; then \
+	  echo "the check passed a faulty floorplan"; exit 1; fi
+	@while read -r name; do \
+	  grep -q "^FAIL  $$name:" $(LOGS)/check_faults.log || { echo "the check missed: $$name"; exit 1; }; \
+	done < tests/cases/floorplan_faults.expected
+	@echo "the check found every planted fault"
 
 versions:
 	@$(TOOL_VERSIONS)

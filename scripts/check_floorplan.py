@@ -1,0 +1,214 @@
+import fnmatch
+import os
+import re
+import sys
+import tomllib
+
+import odb
+from openroad import Design, Tech
+
+# targets of the specification: utilization on the routed database, and the keep-out
+UTILIZATION = {"lut_tile": 52.0, "classifier": 58.0}
+KEEPOUT = 40.0
+TILE_CHANNEL = 8.0
+BLOCKED_LAYERS = ("M1", "M2", "M3", "M4")
+PIN_SIDES = {
+    "lut_tile": [("*", "south")],
+    "classifier": [("*", "south")],
+    "zoom_top": [("in_*", "west"), ("out_*", "east"), ("ahb_*", "south"), ("irq", "south"), ("*", "north")],
+}
+
+failures = []
+
+
+def judge(name, good, detail):
+    print(f"{'PASS' if good else 'FAIL'}  {name}: {detail}")
+    if not good:
+        failures.append(name)
+
+
+def um(value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def overlaps(box, area):
+    return box.xMin() < area[2] and area[0] < box.xMax() and box.yMin() < area[3] and area[1] < box.yMax()
+
+
+def covers(box, area):
+    return box.xMin() <= area[0] and box.yMin() <= area[1] and box.xMax() >= area[2] and box.yMax() >= area[3]
+
+
+def physical_only(master):
+    return master.getType() in ("CORE_WELLTAP", "CORE_SPACER", "ENDCAP_PRE", "ENDCAP_POST") or \
+        re.match(os.environ["PHYSICAL_CELLS"], master.getName())
+
+
+level, def_file = sys.argv[1:3]
+tech = Tech()
+for lef in [os.environ["TECH_LEF"]] + os.environ["CELL_LEFS"].split() + os.environ["MACRO_LEFS"].split():
+    tech.readLef(lef)
+design = Design(tech)
+design.readDef(def_file)
+block = design.getBlock()
+with open(f"signoff/{level}.limits.toml", "rb") as handle:
+    limits = tomllib.load(handle)
+die = block.getDieArea()
+core = block.getCoreArea()
+
+# utilization: standard cells without taps, fill and decap, over the core not covered by macros
+macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+cell_area = sum(um(inst.getMaster().getWidth()) * um(inst.getMaster().getHeight())
+                for inst in block.getInsts()
+                if not inst.getMaster().isBlock() and not physical_only(inst.getMaster()))
+macro_area = sum(um(inst.getBBox().getDX()) * um(inst.getBBox().getDY()) for inst in macros)
+free_area = um(core.dx()) * um(core.dy()) - macro_area
+utilization = 100 * cell_area / free_area
+if level in UTILIZATION:
+    target = UTILIZATION[level]
+    judge("utilization target", float(os.environ["UTILIZATION"]) == target,
+          f"the flow aims at {os.environ['UTILIZATION']}%, the specification at {target}%")
+    judge("utilization", utilization <= target,
+          f"{utilization:.1f}% of the free core at placement, at most {target}% so that the tree and repair fit")
+
+# keep-out corner of a tile: no cells, no rows, no M1 to M4 shapes
+if level == "lut_tile":
+    size = (KEEPOUT - TILE_CHANNEL) / 2
+    judge("keep-out size", float(os.environ["KEEPOUT_SIZE"]) >= size,
+          f"corner of {os.environ['KEEPOUT_SIZE']} um, four corners and an {TILE_CHANNEL:g} um channel need {size:g} um")
+    micron = block.getDbUnitsPerMicron()
+    corner = (die.xMax() - size * micron, die.yMax() - size * micron, die.xMax(), die.yMax())
+    blocked = any(covers(blockage.getBBox(), corner) for blockage in block.getBlockages())
+    judge("keep-out placement blockage", blocked, "a placement blockage covers the north-east corner")
+    for layer in BLOCKED_LAYERS:
+        obstructed = any(covers(obstruction.getBBox(), corner) and obstruction.getBBox().getTechLayer().getName() == layer
+                         for obstruction in block.getObstructions())
+        judge(f"keep-out {layer} obstruction", obstructed, f"an {layer} routing obstruction covers the corner")
+    inside = [inst.getName() for inst in block.getInsts() if overlaps(inst.getBBox(), corner)]
+    judge("keep-out cells", not inside, f"{len(inside)} instances in the corner {inside[:5]}")
+    rows = [row.getName() for row in block.getRows() if overlaps(row.getBBox(), corner)]
+    judge("keep-out rows", not rows, f"{len(rows)} rows, and so rails, in the corner")
+    shapes = []
+    for net in block.getNets():
+        for swire in net.getSWires():
+            for wire in swire.getWires():
+                if not wire.isVia() and wire.getTechLayer().getName() in BLOCKED_LAYERS and overlaps(wire, corner):
+                    shapes.append(net.getName())
+        wire = net.getWire()
+        if wire:
+            for box in wire.getGeometry():
+                if box.getTechLayer() and box.getTechLayer().getName() in BLOCKED_LAYERS and overlaps(box, corner):
+                    shapes.append(net.getName())
+    judge("keep-out shapes", not shapes, f"{len(shapes)} M1 to M4 shapes in the corner {sorted(set(shapes))[:5]}")
+
+# pin sides
+def side(box):
+    gaps = {"west": box.xMin() - die.xMin(), "east": die.xMax() - box.xMax(),
+            "south": box.yMin() - die.yMin(), "north": die.yMax() - box.yMax()}
+    return min(gaps, key=gaps.get)
+
+
+wrong = []
+for term in block.getBTerms():
+    if term.getSigType() in ("POWER", "GROUND"):
+        continue
+    expected = next(edge for pattern, edge in PIN_SIDES[level] if fnmatch.fnmatchcase(term.getName(), pattern))
+    box = term.getBBox()
+    if term.getFirstPinPlacementStatus() == "NONE" or side(box) != expected:
+        wrong.append(f"{term.getName()} not {expected}")
+judge("pin sides", not wrong, f"{len(wrong)} signal pins off their edge {wrong[:5]}")
+
+# banks: the two banks of each x pair face each other, MY on the west and R0 on the east
+if level == "lut_tile":
+    banks = {}
+    for inst in macros:
+        found = re.search(os.environ["BANK_PATTERN"], inst.getName())
+        banks[int(found.group(1))] = inst
+    for pair in range(4):
+        west, east = banks[pair], banks[pair + 4]
+        facing = west.getOrient() == "MY" and east.getOrient() == "R0" and \
+            west.getBBox().xMax() < east.getBBox().xMin() and west.getBBox().yMin() == east.getBBox().yMin()
+        judge(f"bank pair {pair}", facing,
+              f"{west.getName()} {west.getOrient()} and {east.getName()} {east.getOrient()} face each other")
+
+# scan chains: from each scan input through SI and QN to its scan output
+data_pin, enable_pin, output_pin = os.environ["SCAN_PINS"].split()
+through = os.environ["CLOCK_THROUGH"].split()
+
+
+def clock_root(iterm):
+    for _ in range(64):
+        net = iterm.getNet()
+        if net is None:
+            return None
+        if net.getBTerms():
+            return net.getBTerms()[0].getName()
+        driver = next((term for term in net.getITerms() if term.isOutputSignal()), None)
+        if driver is None:
+            return None
+        iterm = next((driver.getInst().findITerm(pin) for pin in through
+                      if driver.getInst().findITerm(pin) and driver.getInst().findITerm(pin).isInputSignal()), None)
+        if iterm is None:
+            return None
+    return None
+
+
+# a net and those behind the buffers and inverter pairs that repair put on it
+def buffered(net):
+    found = [net]
+    for each in found:
+        for term in each.getITerms():
+            if term.isInputSignal() and re.match(os.environ["REPEATER_CELLS"], term.getInst().getMaster().getName()):
+                output = next(pin for pin in term.getInst().getITerms() if pin.isOutputSignal())
+                if output.getNet() is not None and output.getNet() not in found:
+                    found.append(output.getNet())
+    return found
+
+
+scan_flops = {inst.getName() for inst in block.getInsts() if re.match(os.environ["SCAN_CELLS"], inst.getMaster().getName())}
+on_chain = set()
+lengths = []
+for index in range(int(os.environ["SCAN_CHAINS"])):
+    start = block.findBTerm(f"{os.environ['SCAN_IN']}[{index}]")
+    end = block.findBTerm(f"{os.environ['SCAN_OUT']}[{index}]")
+    net = start.getNet()
+    flops = []
+    reached = False
+    while net is not None:
+        nets = buffered(net)
+        if any(end in each.getBTerms() for each in nets):
+            reached = True
+        loads = [term for each in nets for term in each.getITerms() if term.getMTerm().getName() == data_pin
+                 and term.getInst().getName() in scan_flops and term.getInst().getName() not in on_chain]
+        if len(loads) != 1:
+            break
+        inst = loads[0].getInst()
+        flops.append(inst)
+        on_chain.add(inst.getName())
+        net = inst.findITerm(output_pin).getNet()
+    roots = {clock_root(inst.findITerm(os.environ["SCAN_CLOCK_PIN"])) for inst in flops}
+    last = flops[-1].getName() if flops else ""
+    good = reached and 0 < len(flops) <= int(os.environ["SCAN_MAX_FLOPS"]) and len(roots) == 1 and None not in roots \
+        and not fnmatch.fnmatchcase(last, os.environ["SYNC_FIRST_STAGE"])
+    judge(f"scan chain {index}", good,
+          f"{len(flops)} flops, clocks {sorted(str(root) for root in roots)}, {'reaches' if reached else 'misses'} its scan output")
+    lengths.append(len(flops))
+missing = scan_flops - on_chain
+judge("scan flops on chains", not missing, f"{len(scan_flops) - len(missing)} of {len(scan_flops)} scan flops on a chain")
+
+# routing layers
+top_layer = limits["routing"]["top_layer"]
+supply_layer = limits["routing"]["top_supply_layer"]
+level_of = {layer.getName(): layer.getRoutingLevel() for layer in tech.getDB().getTech().getLayers() if layer.getType() == "ROUTING"}
+judge("routing layers", os.environ["MAX_ROUTING_LAYER"] == top_layer,
+      f"the flow routes up to {os.environ['MAX_ROUTING_LAYER']}, the specification allows {top_layer}")
+high = [term.getName() for term in block.getBTerms() if term.getSigType() not in ("POWER", "GROUND")
+        for pin in term.getBPins() for box in pin.getBoxes() if level_of[box.getTechLayer().getName()] > level_of[top_layer]]
+judge("signal pin layers", not high, f"{len(high)} signal pins above {top_layer}")
+supply = {box.getTechLayer().getName() for term in block.getBTerms() if term.getSigType() in ("POWER", "GROUND")
+          for pin in term.getBPins() for box in pin.getBoxes()}
+judge("supply pin layers", supply == {supply_layer}, f"supply pins on {sorted(supply)}, wanted on {supply_layer}")
+
+print(f"{level}: {len(failures)} failed" if failures else f"{level}: all passed")
+sys.stdout.flush()
+os._exit(1 if failures else 0)
