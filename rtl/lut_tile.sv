@@ -55,6 +55,7 @@ module lut_tile
   end
 
   // table word and write address
+  // both are held until the write leaves stage 14, because the top sends no new beat before then
   logic        table_clk;
   logic [63:0] table_word;
   logic [10:0] write_address;
