@@ -69,145 +69,87 @@ module class_grade (
     off_diagonal <= tensor_b;
   end
 
-  // stage 6, strength margin and the partial products
+  // stages 6 to 9, the four squares, each over two stages
   logic signed [17:0] margin;
-  logic [12:0]        scaled_high;
-  logic [13:0]        scaled_mid;
-  logic [13:0]        scaled_low;
-  logic [33:0]        difference_outer;
-  logic signed [11:0] difference_high_mid;
-  logic signed [11:0] difference_high_low;
-  logic [11:0]        difference_mid_low;
-  logic [33:0]        off_diagonal_outer;
-  logic signed [11:0] off_diagonal_high_mid;
-  logic signed [11:0] off_diagonal_high_low;
-  logic [11:0]        off_diagonal_mid_low;
-  logic [33:0]        difference_outer_next;
-  logic signed [11:0] difference_high_mid_next;
-  logic signed [11:0] difference_high_low_next;
-  logic [11:0]        difference_mid_low_next;
-  logic [33:0]        off_diagonal_outer_next;
-  logic signed [11:0] off_diagonal_high_mid_next;
-  logic signed [11:0] off_diagonal_high_low_next;
-  logic [11:0]        off_diagonal_mid_low_next;
+  logic [16:0]        bound;
+  logic [33:0]        difference_square;
+  logic [33:0]        off_diagonal_square;
+  logic [33:0]        margin_square;
+  logic [33:0]        bound_square;
 
-  class_square_terms #(
+  class_square #(
     .SIGNED_VALUE(1'b1)
-  ) u_difference_terms (
+  ) u_difference_square (
+    .parts_clk(stage_clk[6]),
+    .square_clk(stage_clk[7]),
     .value(difference),
-    .outer(difference_outer_next),
-    .high_mid(difference_high_mid_next),
-    .high_low(difference_high_low_next),
-    .mid_low(difference_mid_low_next)
+    .square(difference_square)
   );
 
-  class_square_terms #(
+  class_square #(
     .SIGNED_VALUE(1'b1)
-  ) u_off_diagonal_terms (
+  ) u_off_diagonal_square (
+    .parts_clk(stage_clk[6]),
+    .square_clk(stage_clk[7]),
     .value(off_diagonal),
-    .outer(off_diagonal_outer_next),
-    .high_mid(off_diagonal_high_mid_next),
-    .high_low(off_diagonal_high_low_next),
-    .mid_low(off_diagonal_mid_low_next)
+    .square(off_diagonal_square)
   );
+
+  // a negative margin is graded strong whatever its square
+  class_square #(
+    .SIGNED_VALUE(1'b0)
+  ) u_margin_square (
+    .parts_clk(stage_clk[7]),
+    .square_clk(stage_clk[8]),
+    .value(margin[16:0]),
+    .square(margin_square)
+  );
+
+  class_square #(
+    .SIGNED_VALUE(1'b0)
+  ) u_bound_square (
+    .parts_clk(stage_clk[8]),
+    .square_clk(stage_clk[9]),
+    .value(bound),
+    .square(bound_square)
+  );
+
+  // stage 6, strength margin and the scaled trace
+  logic [12:0] scaled_high;
+  logic [13:0] scaled_mid;
+  logic [13:0] scaled_low;
 
   always_ff @(posedge stage_clk[6]) begin
     margin <= {1'b0, strength_copy, 1'b0} - {1'b0, trace};
     scaled_high <= 13'(coherence_copy) * 13'(trace[16:12]);
     scaled_mid <= 14'(coherence_copy) * 14'(trace[11:6]);
     scaled_low <= 14'(coherence_copy) * 14'(trace[5:0]);
-    difference_outer <= difference_outer_next;
-    difference_high_mid <= difference_high_mid_next;
-    difference_high_low <= difference_high_low_next;
-    difference_mid_low <= difference_mid_low_next;
-    off_diagonal_outer <= off_diagonal_outer_next;
-    off_diagonal_high_mid <= off_diagonal_high_mid_next;
-    off_diagonal_high_low <= off_diagonal_high_low_next;
-    off_diagonal_mid_low <= off_diagonal_mid_low_next;
   end
 
-  // stage 7, coherence bound and the two squares
-  logic [16:0]        bound;
-  logic [31:0]        difference_square;
-  logic [31:0]        off_diagonal_square;
-  logic               margin_negative;
-  logic [33:0]        margin_outer;
-  logic signed [11:0] margin_high_mid;
-  logic signed [11:0] margin_high_low;
-  logic [11:0]        margin_mid_low;
-  logic [33:0]        margin_outer_next;
-  logic signed [11:0] margin_high_mid_next;
-  logic signed [11:0] margin_high_low_next;
-  logic [11:0]        margin_mid_low_next;
-
-  // a negative margin is graded strong without its square
-  class_square_terms #(
-    .SIGNED_VALUE(1'b0)
-  ) u_margin_terms (
-    .value(margin[16:0]),
-    .outer(margin_outer_next),
-    .high_mid(margin_high_mid_next),
-    .high_low(margin_high_low_next),
-    .mid_low(margin_mid_low_next)
-  );
+  // stage 7, coherence bound
+  logic margin_negative;
 
   always_ff @(posedge stage_clk[7]) begin
     bound <= 17'(((25'(scaled_high) << 12) + (25'(scaled_mid) << 6) + 25'(scaled_low)) >> 8);
-    difference_square <= 32'(difference_outer + (34'(difference_high_mid) << 19)
-                             + (34'(difference_high_low) << 13) + (34'(difference_mid_low) << 7));
-    off_diagonal_square <= 32'(off_diagonal_outer + (34'(off_diagonal_high_mid) << 19)
-                               + (34'(off_diagonal_high_low) << 13) + (34'(off_diagonal_mid_low) << 7));
     margin_negative <= margin[17];
-    margin_outer <= margin_outer_next;
-    margin_high_mid <= margin_high_mid_next;
-    margin_high_low <= margin_high_low_next;
-    margin_mid_low <= margin_mid_low_next;
   end
 
-  // stage 8, discriminant, margin square and the bound's terms
-  logic [34:0]        discriminant;
-  logic [33:0]        margin_square;
-  logic               forced_strong;
-  logic [33:0]        bound_outer;
-  logic signed [11:0] bound_high_mid;
-  logic signed [11:0] bound_high_low;
-  logic [11:0]        bound_mid_low;
-  logic [33:0]        bound_outer_next;
-  logic signed [11:0] bound_high_mid_next;
-  logic signed [11:0] bound_high_low_next;
-  logic [11:0]        bound_mid_low_next;
-
-  class_square_terms #(
-    .SIGNED_VALUE(1'b0)
-  ) u_bound_terms (
-    .value(bound),
-    .outer(bound_outer_next),
-    .high_mid(bound_high_mid_next),
-    .high_low(bound_high_low_next),
-    .mid_low(bound_mid_low_next)
-  );
+  // stage 8, discriminant
+  logic [34:0] discriminant;
+  logic        forced_strong;
 
   always_ff @(posedge stage_clk[8]) begin
     discriminant <= 35'(difference_square) + (35'(off_diagonal_square) << 2);
-    margin_square <= margin_outer + (34'(margin_high_mid) << 19)
-                   + (34'(margin_high_low) << 13) + (34'(margin_mid_low) << 7);
     forced_strong <= margin_negative;
-    bound_outer <= bound_outer_next;
-    bound_high_mid <= bound_high_mid_next;
-    bound_high_low <= bound_high_low_next;
-    bound_mid_low <= bound_mid_low_next;
   end
 
-  // stage 9, strength and the bound's square
+  // stage 9, strength
   logic [34:0] late_discriminant;
-  logic [33:0] bound_square;
   logic        graded_strong;
 
   always_ff @(posedge stage_clk[9]) begin
     graded_strong <= forced_strong | (discriminant > 35'(margin_square));
     late_discriminant <= discriminant;
-    bound_square <= bound_outer + (34'(bound_high_mid) << 19)
-                  + (34'(bound_high_low) << 13) + (34'(bound_mid_low) << 7);
   end
 
   // stage 10, coherence
