@@ -32,7 +32,7 @@ module class_tensor (
     end
   end
 
-  // stage 2, products split at bit 5 of the gradient
+  // stage 2, products of the gradient halves (split at bit 5), small enough for one stage
   logic [20:0]        xx_outer [3][3];
   logic signed [10:0] xx_cross [3][3];
   logic [20:0]        yy_outer [3][3];
