@@ -292,19 +292,19 @@ module ahb_regs (
   end
 
   // configuration handshake
-  // The word is reloaded only after the request has been low for two
-  // cycles, so that a core leaving reset cannot take it while it changes.
-  logic cfg_rest;
+  // A core leaving reset can still see a request that has just fallen, so
+  // the word is reloaded only after the request has been low for two cycles.
+  logic cfg_req_was_low;
   logic cfg_launch;
 
-  assign cfg_launch = rst_fabric_n & ~cfg_req & cfg_rest & ~cfg_ack_sync;
+  assign cfg_launch = rst_fabric_n & ~cfg_req & cfg_req_was_low & ~cfg_ack_sync;
 
   always_ff @(posedge clk_fabric) begin
     if (!rst_fabric_n) begin
       cfg_req <= 1'b0;
-      cfg_rest <= 1'b0;
+      cfg_req_was_low <= 1'b0;
     end else begin
-      cfg_rest <= ~cfg_req;
+      cfg_req_was_low <= ~cfg_req;
       if (cfg_launch) begin
         cfg_req <= 1'b1;
       end else if (cfg_ack_sync) begin

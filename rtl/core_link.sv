@@ -127,8 +127,8 @@ module core_link (
   end
 
   // events
-  // A pulse that finds the pair busy is held and sent once it is idle, so
-  // events of one kind that overlap are merged into one request.
+  // A pulse that finds the pair busy is held and sent once the pair is idle.
+  // Further pulses in the meantime merge into the held one.
   logic done_held;
   logic error_held;
 
