@@ -614,6 +614,7 @@ module tb_zoom;
       end
     end
     idle_pixels(vertical_lines * (width + 2));
+    source_abort = 1'b0;
     source_frame = -1;
   endtask
 
@@ -1459,6 +1460,7 @@ module tb_zoom;
 
   task automatic run_registers();
     logic [15:0] unmapped [10];
+    logic [15:0] aliases [3];
     logic [15:0] writable [5];
     logic [31:0] masks [5];
     logic [31:0] value;
@@ -1467,6 +1469,7 @@ module tb_zoom;
     ready_percent = 100;
     unmapped = '{16'h0020, 16'h003C, 16'h0100, 16'h1004, 16'h2008, 16'h3FFC, 16'h8004, 16'hC004, 16'hC018,
                  16'hFFFC};
+    aliases = '{16'h0000, 16'h8000, 16'hC000};
     writable = '{REG_CTRL, REG_IRQ_ENABLE, REG_FRAME_SIZE, REG_STRENGTH, REG_COHERENCE};
     masks = '{32'h1, 32'h3, FRAME_SIZE_MASK, 32'hFFFF, 32'hFF};
 
@@ -1504,10 +1507,10 @@ module tb_zoom;
     foreach (unmapped[n])
       reg_write(unmapped[n], '0);
     reg_check(REG_CTRL, 32'h1);
-    reg_write(16'hC000 | table_address(write_index(0), 1'b0), write_value(0)[31:0]);
-    reg_write(16'hC000 | table_address(write_index(0), 1'b1), write_value(0)[63:32]);
-    reg_write(16'h8000 | table_address(write_index(0), 1'b0), write_value(0)[31:0]);
-    reg_write(16'h8000 | table_address(write_index(0), 1'b1), write_value(0)[63:32]);
+    foreach (aliases[n]) begin
+      reg_write(aliases[n] | (table_address(write_index(0), 1'b0) & 16'h3FFF), write_value(0)[31:0]);
+      reg_write(aliases[n] | (table_address(write_index(0), 1'b1) & 16'h3FFF), write_value(0)[63:32]);
+    end
 
     // byte, halfword, doubleword and unaligned accesses
     bus_lock();
@@ -1599,6 +1602,7 @@ module tb_zoom;
 
     // the word is unchanged by the refused and unmapped writes
     configure(0);
+    settle();
     send_frame(0, 1);
     wait_drained();
 
