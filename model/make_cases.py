@@ -44,6 +44,7 @@ F_SEED = 6
 F_EXPECTED = 7
 F_ALTERNATE = 8
 F_CHECK = 9
+F_CHECK_ROWS = 10
 
 CHECK_QUADS = 0
 CHECK_ROW_CRC = 1
@@ -120,11 +121,11 @@ def crc32_quad(crc, value):
     return crc
 
 
-def row_crcs(quads, width):
+def block_crcs(quads, width, rows):
     crcs = []
-    for start in range(0, len(quads), width):
+    for start in range(0, len(quads), width * rows):
         crc = 0xFFFFFFFF
-        for data, sof, eol in quads[start:start + width]:
+        for data, sof, eol in quads[start:start + width * rows]:
             crc = crc32_quad(crc, (int(eol) << 41) | (int(sof) << 40) | data)
         crcs.append(crc ^ 0xFFFFFFFF)
     return crcs
@@ -255,9 +256,12 @@ def write_case(case, table, directory):
         if frame.generated is not None:
             writer.put(record + F_PIXELS, 0)
             writer.put(record + F_SEED, frame.generated[2])
+            rows = max(1, 512 // frame.width)
+            assert frame.height % rows == 0
             writer.put(record + F_CHECK, CHECK_ROW_CRC)
-            expected = row_crcs(quads, frame.width)
-            writer.put(record + F_EXPECTED, writer.block(expected, f"frame {index} row checksums"))
+            writer.put(record + F_CHECK_ROWS, rows)
+            expected = block_crcs(quads, frame.width, rows)
+            writer.put(record + F_EXPECTED, writer.block(expected, f"frame {index} checksums of {rows} rows"))
         else:
             pixels = [value for row in frame.pixels for value in row]
             writer.put(record + F_PIXELS, writer.block(pixels, f"frame {index} pixels", ("pixels", key)))
@@ -387,7 +391,10 @@ def build_cases(table, generator):
 
     # widest line
     case = Case("wide")
-    case.add(Frame(generated=(8, zm.SIZE_MAX, 0x2545F491), strength=512, coherence=96))
+    case.add(Frame(generated=(8, zm.SIZE_MAX, 0x2545F491), strength=512, coherence=96,
+                   frame_size=frame_size_value(0x1FFF, 8)))
+    case.add(Frame(generated=(zm.SIZE_MAX, 8, 0x7F4A7C15), strength=128, coherence=160,
+                   frame_size=frame_size_value(8, 0x1FFF)))
     case.add(Frame(scene(8, 13, 31)))
     cases.append(case)
 

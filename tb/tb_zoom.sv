@@ -25,6 +25,7 @@ module tb_zoom;
   localparam int F_EXPECTED = 7;
   localparam int F_ALTERNATE = 8;
   localparam int F_CHECK = 9;
+  localparam int F_CHECK_ROWS = 10;
   localparam int CHECK_ROW_CRC = 1;
 
   // register map
@@ -368,6 +369,7 @@ module tb_zoom;
     int row;
     int column;
     int offset;
+    int rows;
     logic [41:0] want;
     logic [31:0] crc_expected;
 
@@ -384,17 +386,18 @@ module tb_zoom;
     if (frame_field(sink_frame, F_CHECK) == CHECK_ROW_CRC) begin
       if (got[40] !== (sink_count == 0) || got[41] !== (column == sink_width - 1))
         fail($sformatf("frame %0d item (%0d, %0d): flags eol %b sof %b", sink_frame, row, column, got[41], got[40]));
-      if (column == 0)
+      rows = frame_field(sink_frame, F_CHECK_ROWS);
+      if (sink_count % (rows * sink_width) == 0)
         sink_row_start = $sformatf("%011h", got);
-      else if (column < 3)
+      else if (sink_count % (rows * sink_width) < 3)
         sink_row_start = {sink_row_start, $sformatf(" %011h", got)};
       sink_crc = crc_quad(sink_crc, {6'b0, got});
-      if (column == sink_width - 1) begin
-        crc_expected = case_data[frame_field(sink_frame, F_EXPECTED) + row][31:0];
+      if (column == sink_width - 1 && (row + 1) % rows == 0) begin
+        crc_expected = case_data[frame_field(sink_frame, F_EXPECTED) + row / rows][31:0];
         if (~sink_crc !== crc_expected) begin
           sink_errors[0]++;
-          fail($sformatf("frame %0d row %0d: checksum %08h, expected %08h; row starts %s", sink_frame, row,
-                         ~sink_crc, crc_expected, sink_row_start));
+          fail($sformatf("frame %0d rows %0d to %0d: checksum %08h, expected %08h; first quads %s", sink_frame,
+                         row + 1 - rows, row, ~sink_crc, crc_expected, sink_row_start));
         end
         sink_crc = '1;
       end
