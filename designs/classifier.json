@@ -1,16 +1,86 @@
 {
   "top": "classifier",
-  "files": ["rtl/zoom_pkg.sv", "rtl/clock_gate.sv", "rtl/class_window.sv", "rtl/class_square_terms.sv", "rtl/class_tensor.sv",
-            "rtl/class_grade.sv", "rtl/classifier.sv"],
+  "files": [
+    "rtl/zoom_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/class_window.sv",
+    "rtl/class_square.sv",
+    "rtl/class_tensor.sv",
+    "rtl/class_grade.sv",
+    "rtl/classifier.sv"
+  ],
   "inc": [],
-  "clocks": [{"port": "clk_core", "period_ns": 0.9259, "target_ns": 0.9259}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "bench": null,
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.9259,
+      "target_ns": 0.9259
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "tb_zoom",
+    "files": [
+      "rtl/sync_cell.sv",
+      "rtl/bank_sram.sv",
+      "rtl/lb_sram.sv",
+      "rtl/tile_delay.sv",
+      "rtl/tile_lerp.sv",
+      "rtl/tile_pair.sv",
+      "rtl/lut_tile.sv",
+      "rtl/ahb_regs.sv",
+      "rtl/core_link.sv",
+      "rtl/top_reset_sync.sv",
+      "rtl/top_gated_register.sv",
+      "rtl/top_input.sv",
+      "rtl/top_line_buffers.sv",
+      "rtl/top_class_port.sv",
+      "rtl/top_window.sv",
+      "rtl/top_table.sv",
+      "rtl/top_tile_port.sv",
+      "rtl/top_residual.sv",
+      "rtl/top_output.sv",
+      "rtl/zoom_top.sv",
+      "tb/tb_zoom.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=registers",
+      "+test=flags",
+      "+test=sizes",
+      "+test=wide",
+      "+test=backpressure",
+      "+test=thresholds",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=table_reset"
+    ],
+    "instance": "dut.u_classifier"
+  },
   "spec": "doc/spec.rst",
-  "model": null,
+  "model": "model/zoom_model.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/classifier.mk", "sdc": ["constraints/classifier.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/classifier.mk",
+    "sdc": [
+      "constraints/classifier.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

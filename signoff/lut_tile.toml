@@ -1,0 +1,38 @@
+include = "signoff/lut_tile.limits.toml"
+design = "designs/lut_tile.json"
+
+[files]
+synth = "build/lut_tile/synth/lut_tile.v"
+def = "build/lut_tile/final.def"
+gds = "build/lut_tile/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lut_tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lut_tile.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+# in the top's bench only
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["sim/fakeram7_2048x39.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps in scan flops and stitches the chains after synthesis"
+
+# partition ports: the top's registers beside the tile take 40% of the period on each side
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10

@@ -1,0 +1,69 @@
+include = "signoff/zoom_top.limits.toml"
+design = "designs/zoom_top.json"
+
+[files]
+synth = "build/zoom_top/synth/zoom_top.v"
+def = "build/zoom_top/final.def"
+gds = "build/zoom_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/zoom_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/zoom_top.sdc"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["sim/fakeram7_2048x39.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "lut_tile"
+lef = "build/lut_tile/lut_tile.lef"
+gds = "build/lut_tile/final.gds"
+lib = { slow = "build/lut_tile/lut_tile_slow.lib", typical = "build/lut_tile/lut_tile_typical.lib", fast = "build/lut_tile/lut_tile_fast.lib" }
+
+[[macro]]
+name = "classifier"
+lef = "build/classifier/classifier.lef"
+gds = "build/classifier/final.gds"
+lib = { slow = "build/classifier/classifier_slow.lib", typical = "build/classifier/classifier_typical.lib", fast = "build/classifier/classifier_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps in scan flops and stitches the chains after synthesis"
+
+# crossings, as the specification lists them
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "the asynchronous core reset enters a three-stage synchronizer on clk_core"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizer, and the tester holds the reset still while it shifts"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.cfg_req", "u_ahb_regs.tbl_req", "u_ahb_regs.done_ack", "u_ahb_regs.error_ack"]
+reason = "fabric requests and event acknowledges of the four-phase handshakes, as levels"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_link.cfg_ack", "u_core_link.tbl_ack", "u_core_link.done_req", "u_core_link.error_req", "u_core_link.core_ready", "u_core_link.core_busy"]
+reason = "core acknowledges, event requests and the ready and busy levels"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.cfg_word", "u_ahb_regs.tbl_word", "u_ahb_regs.tbl_addr"]
+reason = "configuration and table words held stable under their request, loaded by the core on the synchronized request"
