@@ -50,14 +50,15 @@ REPEATER_CELLS = ^(BUF|HB|INV)
 PHYSICAL_CELLS = ^(TAPCELL|FILLER|DECAP)
 
 SDC_FILE = constraints/$(LEVEL).sdc
-RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(LEVEL).json)
+RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(LEVEL).json)
 
-export LEVEL RESULTS THREADS SITE TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS MACRO_LIBS RC_SETTINGS TRACKS TAP_CELL SDC_FILE
-export UTILIZATION AREA_GROWTH ASPECT CORE_MARGIN DIE_GRID MACRO_PLAN BANK_PATTERN BANK_CHANNEL MACRO_HALO SOUTH_BAND
-export KEEPOUT_CORNER KEEPOUT_SIZE PIN_EDGE PIN_LAYER PIN_TRACKS PIN_SPAN PIN_ORDER TAP_DISTANCE GRID STRAP_PITCH
-export SCAN_TWIN FLOP_CELLS SCAN_CELLS SCAN_PINS SCAN_CLOCK_PIN SCAN_ENABLE SCAN_ENABLE_PIN SCAN_IN SCAN_OUT SCAN_BAND
-export SYNC_FIRST_STAGE CLOCK_THROUGH SCAN_CHAINS SCAN_MAX_FLOPS PLACE_DENSITY CELL_PAD SETUP_MARGIN
-export MIN_ROUTING_LAYER MAX_ROUTING_LAYER REPEATER_CELLS PHYSICAL_CELLS
+
+FLOW_SETTINGS = LEVEL RESULTS THREADS SITE TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS MACRO_LIBS RC_SETTINGS TRACKS TAP_CELL \
+  SDC_FILE UTILIZATION AREA_GROWTH ASPECT CORE_MARGIN DIE_GRID MACRO_PLAN BANK_PATTERN BANK_CHANNEL MACRO_HALO SOUTH_BAND KEEPOUT_CORNER \
+  KEEPOUT_SIZE PIN_EDGE PIN_LAYER PIN_TRACKS PIN_SPAN PIN_ORDER TAP_DISTANCE GRID STRAP_PITCH SCAN_TWIN FLOP_CELLS SCAN_CELLS \
+  SCAN_PINS SCAN_CLOCK_PIN SCAN_ENABLE SCAN_ENABLE_PIN SCAN_IN SCAN_OUT SCAN_BAND SYNC_FIRST_STAGE CLOCK_THROUGH SCAN_CHAINS SCAN_MAX_FLOPS PLACE_DENSITY \
+  CELL_PAD SETUP_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER REPEATER_CELLS PHYSICAL_CELLS CLOCK_PORTS EQUIV_SECONDS BLACKBOXES RTL_FILES
+export $(FLOW_SETTINGS)
 
 # A stage reruns only when the content of its inputs or the value of its settings changed.
 define stamp
@@ -139,7 +140,6 @@ $(RESULTS)/placed.png: $(RESULTS)/placed.odb flow/picture.tcl
 # equivalence of the placed netlist with the RTL, scan held off
 CLOCK_PORTS = clk_core
 EQUIV_SECONDS = 1800
-export CLOCK_PORTS EQUIV_SECONDS BLACKBOXES RTL_FILES
 equiv: $(RESULTS)/equiv/passed
 $(RESULTS)/equiv/passed: $(RESULTS)/placed.odb flow/equiv_netlist.tcl
 	$(call run,env EQUIV_NETLIST=$(RESULTS)/placed_functional.v $(PLACE_ROUTE) flow/equiv_netlist.tcl,equiv_netlist)
@@ -161,6 +161,29 @@ check-faults: $(BUILD)/lut_tile/placed.odb
 	  grep -q "^FAIL  $$name:" $(LOGS)/check_faults.log || { echo "the check missed: $$name"; exit 1; }; \
 	done < tests/cases/floorplan_faults.expected
 	@echo "the check found every planted fault"
+
+# sign-off: sources and bench at a level, and its constraints on the placed tile or a synthesized netlist
+SIGNOFF ?= signoff
+EARLY_INPUT_lut_tile = $(BUILD)/lut_tile/placed.def
+EARLY_INPUT = $(or $(EARLY_INPUT_$(LEVEL)),$(NETLIST))
+.PHONY: signoff-sources signoff-early ci
+signoff-sources:
+	$(SIGNOFF) run signoff/$(LEVEL).toml --only lock,design,bench
+signoff-early: $(EARLY_INPUT)
+	$(SIGNOFF) run signoff/$(LEVEL).toml --early $(EARLY_INPUT)
+
+CI_STEPS = \
+  "signoff-sources LEVEL=lut_tile" "signoff-sources LEVEL=classifier" "signoff-sources LEVEL=zoom_top" \
+  "place LEVEL=lut_tile" "equiv LEVEL=lut_tile" \
+  "signoff-early LEVEL=lut_tile" "signoff-early LEVEL=classifier" "signoff-early LEVEL=zoom_top" \
+  "check LEVEL=lut_tile" "check-faults LEVEL=lut_tile"
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== make $$step"; \
+	  if env $(addprefix -u ,$(FLOW_SETTINGS)) $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== failed: make $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 versions:
 	@$(TOOL_VERSIONS)
