@@ -33,6 +33,9 @@ TAP_CELL = TAPCELL_ASAP7_75t_R
 # cells that synthesis leaves alone: the flow adds scan flops and keeps the instantiated clock gates
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 
+# cells that repair leaves alone: the smallest ones crowd the pins, and a few have no scan twin
+LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+
 # scan flops of the kit have only QN, so a chain inverts at every flop
 SCAN_TWIN = DFFHQNx(\d)_ASAP7_75t_(\w+) SDFHx\1_ASAP7_75t_\2
 FLOP_CELLS = ^(DFF|SDF|DHL|DLL)
@@ -53,7 +56,7 @@ SDC_FILE = constraints/$(LEVEL).sdc
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(LEVEL).json)
 
 
-FLOW_SETTINGS = LEVEL RESULTS THREADS SITE TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS MACRO_LIBS RC_SETTINGS TRACKS TAP_CELL \
+FLOW_SETTINGS = LEVEL LAYOUT_DONT_USE RESULTS THREADS SITE TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS MACRO_LIBS RC_SETTINGS TRACKS TAP_CELL \
   SDC_FILE UTILIZATION AREA_GROWTH ASPECT CORE_MARGIN DIE_GRID MACRO_PLAN BANK_PATTERN BANK_CHANNEL MACRO_HALO SOUTH_BAND KEEPOUT_CORNER \
   KEEPOUT_SIZE PIN_EDGE PIN_LAYER PIN_TRACKS PIN_SPAN PIN_ORDER TAP_DISTANCE GRID STRAP_PITCH SCAN_TWIN FLOP_CELLS SCAN_CELLS \
   SCAN_PINS SCAN_CLOCK_PIN SCAN_ENABLE SCAN_ENABLE_PIN SCAN_IN SCAN_OUT SCAN_BAND SYNC_FIRST_STAGE CLOCK_THROUGH SCAN_CHAINS SCAN_MAX_FLOPS PLACE_DENSITY \
@@ -63,7 +66,7 @@ export $(FLOW_SETTINGS)
 # A stage reruns only when the content of its inputs or the value of its settings changed.
 define stamp
 @mkdir -p $(@D)
-@{ sha256sum $(1); echo '$(2)'; } > $@.new
+@{ sha256sum $(1); echo '$(2)'; echo '$(COMMON_SETTINGS)'; } > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -76,6 +79,7 @@ endef
 
 NETLIST = $(RESULTS)/synth/$(LEVEL).v
 STAGE_SCRIPTS = flow/common.tcl $(SDC_FILE)
+COMMON_SETTINGS = $(THREADS) $(SLOW_LIBS) $(MACRO_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(LAYOUT_DONT_USE) $(RC_SETTINGS)
 
 .PHONY: synth floorplan grid scan global_place place picture equiv check check-faults versions FORCE
 synth: $(NETLIST)
@@ -86,12 +90,12 @@ global_place: $(RESULTS)/global_place.odb
 place: $(RESULTS)/placed.odb
 
 $(RESULTS)/synth.stamp: FORCE
-	$(call stamp,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl,$(SLOW_LIBS) $(MACRO_LIBS) $(DONT_USE) $(BLACKBOXES))
+	$(call stamp,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl,$(DONT_USE) $(BLACKBOXES))
 $(NETLIST): $(RESULTS)/synth.stamp
 	$(call run,env DESIGN=$(LEVEL) RESULTS=$(RESULTS)/synth SYNTH_LIBS="$(SLOW_LIBS)" DONT_USE="$(DONT_USE)" BLACKBOXES="$(BLACKBOXES)" RTL_FILES="$(RTL_FILES)" $(SYNTHESIZE),synth)
 
 $(RESULTS)/measure.stamp: $(NETLIST) FORCE
-	$(call stamp,$(NETLIST) flow/common.tcl flow/measure.tcl,$(CELL_LEFS) $(MACRO_LEFS))
+	$(call stamp,$(NETLIST) flow/common.tcl flow/measure.tcl,$(SITE))
 $(RESULTS)/measure.json: $(RESULTS)/measure.stamp
 	$(call run,env NETLIST=$(NETLIST) $(PLACE_ROUTE) flow/measure.tcl,measure)
 

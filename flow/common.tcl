@@ -13,6 +13,7 @@ proc load_liberty {} {
   foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
     read_liberty $lib
   }
+  set_dont_use $::env(LAYOUT_DONT_USE)
 }
 
 # Every query of the constraints must find something, so a pattern that names nothing stops the stage.
