@@ -21,6 +21,7 @@ corner_libs = $(foreach vt,$(THRESHOLDS),$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz)
 SLOW_LIBS = $(call corner_libs,SS)
 FAST_LIBS = $(call corner_libs,FF)
+TIMING_LIBS = $(SLOW_LIBS)
 MACROS = $(MACROS_$(LEVEL))
 MACROS_lut_tile = fakeram_256x64
 MACROS_zoom_top = fakeram7_2048x39
@@ -56,7 +57,7 @@ SDC_FILE = constraints/$(LEVEL).sdc
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(LEVEL).json)
 
 
-FLOW_SETTINGS = LEVEL LAYOUT_DONT_USE RESULTS THREADS SITE TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS MACRO_LIBS RC_SETTINGS TRACKS TAP_CELL \
+FLOW_SETTINGS = LEVEL LAYOUT_DONT_USE TIMING_LIBS RESULTS THREADS SITE TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS MACRO_LIBS RC_SETTINGS TRACKS TAP_CELL \
   SDC_FILE UTILIZATION AREA_GROWTH ASPECT CORE_MARGIN DIE_GRID MACRO_PLAN BANK_PATTERN BANK_CHANNEL MACRO_HALO SOUTH_BAND KEEPOUT_CORNER \
   KEEPOUT_SIZE PIN_EDGE PIN_LAYER PIN_TRACKS PIN_SPAN PIN_ORDER TAP_DISTANCE GRID STRAP_PITCH SCAN_TWIN FLOP_CELLS SCAN_CELLS \
   SCAN_PINS SCAN_CLOCK_PIN SCAN_ENABLE SCAN_ENABLE_PIN SCAN_IN SCAN_OUT SCAN_BAND SYNC_FIRST_STAGE CLOCK_THROUGH SCAN_CHAINS SCAN_MAX_FLOPS PLACE_DENSITY \
@@ -79,9 +80,9 @@ endef
 
 NETLIST = $(RESULTS)/synth/$(LEVEL).v
 STAGE_SCRIPTS = flow/common.tcl $(SDC_FILE)
-COMMON_SETTINGS = $(THREADS) $(SLOW_LIBS) $(MACRO_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(LAYOUT_DONT_USE) $(RC_SETTINGS)
+COMMON_SETTINGS = $(THREADS) $(TIMING_LIBS) $(MACRO_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(LAYOUT_DONT_USE) $(RC_SETTINGS)
 
-.PHONY: synth floorplan grid scan global_place place picture equiv check check-faults versions FORCE
+.PHONY: synth floorplan grid scan global_place place abstract picture equiv check check-faults versions FORCE
 synth: $(NETLIST)
 floorplan: $(RESULTS)/floorplan.odb
 grid: $(RESULTS)/grid.odb
@@ -133,6 +134,15 @@ $(RESULTS)/placed.stamp: $(RESULTS)/scan_stitch.odb FORCE
 	$(call stamp,$(RESULTS)/scan_stitch.odb $(STAGE_SCRIPTS) flow/detail_place.tcl,$(SETUP_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 $(RESULTS)/placed.odb: $(RESULTS)/placed.stamp
 	$(call run,$(PLACE_ROUTE) flow/detail_place.tcl,detail_place)
+
+# abstract and timing views of a partition for the top, from its placement
+abstract: $(RESULTS)/$(LEVEL)_slow.lib $(RESULTS)/$(LEVEL)_fast.lib
+$(RESULTS)/abstract.stamp: $(RESULTS)/placed.odb FORCE
+	$(call stamp,$(RESULTS)/placed.odb $(STAGE_SCRIPTS) flow/abstract.tcl,$(FAST_LIBS))
+$(RESULTS)/$(LEVEL)_slow.lib: $(RESULTS)/abstract.stamp
+	$(call run,env VIEW_CORNER=slow TIMING_VIEW=1 $(PLACE_ROUTE) flow/abstract.tcl,abstract_slow)
+$(RESULTS)/$(LEVEL)_fast.lib: $(RESULTS)/abstract.stamp
+	$(call run,env VIEW_CORNER=fast TIMING_LIBS="$(FAST_LIBS)" TIMING_VIEW=1 $(PLACE_ROUTE) flow/abstract.tcl,abstract_fast)
 
 # layout picture, drawn by OpenROAD from the DEF
 OPENROAD ?= openroad

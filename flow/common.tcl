@@ -10,7 +10,7 @@ proc load_lefs {} {
 }
 
 proc load_liberty {} {
-  foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+  foreach lib [concat $::env(TIMING_LIBS) $::env(MACRO_LIBS)] {
     read_liberty $lib
   }
   set_dont_use $::env(LAYOUT_DONT_USE)
