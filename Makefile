@@ -7,6 +7,8 @@ THREADS = 8
 
 include tools/tools.mk
 include flow/$(LEVEL).mk
+SCAN_FIRST_CHAIN ?= 0
+SCAN_DOMAIN_CHAINS ?=
 
 # kit
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -25,8 +27,11 @@ TIMING_LIBS = $(SLOW_LIBS)
 MACROS = $(MACROS_$(LEVEL))
 MACROS_lut_tile = fakeram_256x64
 MACROS_zoom_top = fakeram7_2048x39
-MACRO_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
-MACRO_LIBS = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+KIT_MACRO_LIBS = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+PARTITION_LEFS = $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/$(partition).lef)
+PARTITION_VIEWS = $(PARTITION_LEFS) $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/$(partition)_slow.lib $(BUILD)/$(partition)/$(partition)_fast.lib)
+MACRO_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(PARTITION_LEFS)
+MACRO_LIBS = $(KIT_MACRO_LIBS) $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/$(partition)_slow.lib)
 RC_SETTINGS = $(PLATFORM_DIR)/setRC.tcl
 TRACKS = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 TAP_CELL = TAPCELL_ASAP7_75t_R
@@ -57,9 +62,11 @@ SDC_FILE = constraints/$(LEVEL).sdc
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(LEVEL).json)
 
 
-FLOW_SETTINGS = LEVEL LAYOUT_DONT_USE TIMING_LIBS RESULTS THREADS SITE TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS MACRO_LIBS RC_SETTINGS TRACKS TAP_CELL \
+TOP_PLAN = TILE_MASTER CLASSIFIER_MASTER LINE_BUFFER_MASTER TILE_ORIENTS TILE_CHANNEL SOUTH_STRIP CLASS_CHANNEL NORTH_MARGIN \
+  WEST_MARGIN EAST_LOGIC BUFFER_CHANNEL KEEPOUT_AT KEEPOUT
+FLOW_SETTINGS = $(TOP_PLAN) PARTITIONS UPPER_STRAP_PITCH SCAN_FIRST_CHAIN SCAN_DOMAIN_CHAINS LEVEL LAYOUT_DONT_USE TIMING_LIBS RESULTS THREADS SITE TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS MACRO_LIBS RC_SETTINGS TRACKS TAP_CELL \
   SDC_FILE UTILIZATION AREA_GROWTH ASPECT CORE_MARGIN DIE_GRID MACRO_PLAN BANK_PATTERN BANK_CHANNEL MACRO_HALO SOUTH_BAND KEEPOUT_CORNER \
-  KEEPOUT_SIZE PIN_EDGE PIN_LAYER PIN_TRACKS PIN_SPAN PIN_ORDER TAP_DISTANCE GRID STRAP_PITCH SCAN_TWIN FLOP_CELLS SCAN_CELLS \
+  KEEPOUT_SIZE PIN_EDGE PIN_SIDES PIN_LAYERS PIN_TRACKS PIN_SPAN PIN_ORDER TAP_DISTANCE GRID STRAP_PITCH SCAN_TWIN FLOP_CELLS SCAN_CELLS \
   SCAN_PINS SCAN_CLOCK_PIN SCAN_ENABLE SCAN_ENABLE_PIN SCAN_IN SCAN_OUT SCAN_BAND SYNC_FIRST_STAGE CLOCK_THROUGH SCAN_CHAINS SCAN_MAX_FLOPS PLACE_DENSITY \
   CELL_PAD SETUP_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER REPEATER_CELLS PHYSICAL_CELLS CLOCK_PORTS EQUIV_SECONDS BLACKBOXES RTL_FILES
 export $(FLOW_SETTINGS)
@@ -91,17 +98,24 @@ global_place: $(RESULTS)/global_place.odb
 place: $(RESULTS)/placed.odb
 
 $(RESULTS)/synth.stamp: FORCE
-	$(call stamp,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl,$(DONT_USE) $(BLACKBOXES))
+	$(call stamp,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl,$(DONT_USE) $(BLACKBOXES) $(KIT_MACRO_LIBS))
 $(NETLIST): $(RESULTS)/synth.stamp
-	$(call run,env DESIGN=$(LEVEL) RESULTS=$(RESULTS)/synth SYNTH_LIBS="$(SLOW_LIBS)" DONT_USE="$(DONT_USE)" BLACKBOXES="$(BLACKBOXES)" RTL_FILES="$(RTL_FILES)" $(SYNTHESIZE),synth)
+	$(call run,env DESIGN=$(LEVEL) RESULTS=$(RESULTS)/synth SYNTH_LIBS="$(SLOW_LIBS)" MACRO_LIBS="$(KIT_MACRO_LIBS)" DONT_USE="$(DONT_USE)" BLACKBOXES="$(BLACKBOXES)" RTL_FILES="$(RTL_FILES)" $(SYNTHESIZE),synth)
 
-$(RESULTS)/measure.stamp: $(NETLIST) FORCE
-	$(call stamp,$(NETLIST) flow/common.tcl flow/measure.tcl,$(SITE))
+# the top's layout starts from the views of its placed partitions
+.PHONY: partition-views
+partition-views:
+	@for partition in $(PARTITIONS); do \
+	  env -u MAKEFLAGS $(addprefix -u ,$(FLOW_SETTINGS)) $(MAKE) --no-print-directory LEVEL=$$partition abstract || exit 1; \
+	done
+
+$(RESULTS)/measure.stamp: $(NETLIST) $(if $(PARTITIONS),partition-views) FORCE
+	$(call stamp,$(NETLIST) $(PARTITION_VIEWS) flow/common.tcl flow/measure.tcl,$(SITE))
 $(RESULTS)/measure.json: $(RESULTS)/measure.stamp
 	$(call run,env NETLIST=$(NETLIST) $(PLACE_ROUTE) flow/measure.tcl,measure)
 
 $(RESULTS)/plan.stamp: $(RESULTS)/measure.json FORCE
-	$(call stamp,$(RESULTS)/measure.json flow/floorplan.py,$(UTILIZATION) $(AREA_GROWTH) $(ASPECT) $(CORE_MARGIN) $(DIE_GRID) $(MACRO_PLAN) $(BANK_PATTERN) $(BANK_CHANNEL) $(MACRO_HALO) $(SOUTH_BAND) $(KEEPOUT_CORNER) $(KEEPOUT_SIZE) $(PIN_EDGE) $(PIN_LAYER) $(PIN_TRACKS) $(PIN_SPAN) $(PIN_ORDER))
+	$(call stamp,$(RESULTS)/measure.json flow/floorplan.py,$(UTILIZATION) $(AREA_GROWTH) $(ASPECT) $(CORE_MARGIN) $(DIE_GRID) $(MACRO_PLAN) $(BANK_PATTERN) $(BANK_CHANNEL) $(MACRO_HALO) $(SOUTH_BAND) $(KEEPOUT_CORNER) $(KEEPOUT_SIZE) $(PIN_EDGE) $(PIN_SIDES) $(PIN_LAYERS) $(PIN_TRACKS) $(PIN_SPAN) $(PIN_ORDER) $(foreach setting,$(TOP_PLAN),$($(setting))))
 $(RESULTS)/floorplan_plan.tcl: $(RESULTS)/plan.stamp
 	$(call run,python3 flow/floorplan.py $(RESULTS)/measure.json $@,plan)
 
@@ -111,7 +125,7 @@ $(RESULTS)/floorplan.odb: $(RESULTS)/floorplan.stamp
 	$(call run,env NETLIST=$(NETLIST) $(PLACE_ROUTE) flow/floorplan.tcl,floorplan)
 
 $(RESULTS)/grid.stamp: $(RESULTS)/floorplan.odb FORCE
-	$(call stamp,$(RESULTS)/floorplan.odb $(STAGE_SCRIPTS) flow/grid.tcl $(GRID),$(TAP_DISTANCE) $(TAP_CELL) $(MACRO_HALO) $(STRAP_PITCH))
+	$(call stamp,$(RESULTS)/floorplan.odb $(STAGE_SCRIPTS) flow/grid.tcl $(GRID),$(TAP_DISTANCE) $(TAP_CELL) $(MACRO_HALO) $(STRAP_PITCH) $(UPPER_STRAP_PITCH) $(PARTITIONS))
 $(RESULTS)/grid.odb: $(RESULTS)/grid.stamp
 	$(call run,$(PLACE_ROUTE) flow/grid.tcl,grid)
 
@@ -126,7 +140,7 @@ $(RESULTS)/global_place.odb: $(RESULTS)/global_place.stamp
 	$(call run,$(PLACE_ROUTE) flow/global_place.tcl,global_place)
 
 $(RESULTS)/scan_stitch.stamp: $(RESULTS)/global_place.odb FORCE
-	$(call stamp,$(RESULTS)/global_place.odb $(STAGE_SCRIPTS) flow/scan_stitch.tcl,$(SCAN_PINS) $(SCAN_CELLS) $(SCAN_CLOCK_PIN) $(SCAN_IN) $(SCAN_OUT) $(SCAN_BAND) $(SCAN_CHAINS) $(SCAN_MAX_FLOPS) $(SYNC_FIRST_STAGE) $(CLOCK_THROUGH))
+	$(call stamp,$(RESULTS)/global_place.odb $(STAGE_SCRIPTS) flow/scan_stitch.tcl,$(SCAN_PINS) $(SCAN_CELLS) $(SCAN_CLOCK_PIN) $(SCAN_IN) $(SCAN_OUT) $(SCAN_BAND) $(SCAN_CHAINS) $(SCAN_MAX_FLOPS) $(SYNC_FIRST_STAGE) $(CLOCK_THROUGH) $(SCAN_FIRST_CHAIN) $(SCAN_DOMAIN_CHAINS))
 $(RESULTS)/scan_stitch.odb: $(RESULTS)/scan_stitch.stamp
 	$(call run,$(PLACE_ROUTE) flow/scan_stitch.tcl,scan_stitch)
 
@@ -195,7 +209,7 @@ ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "== make $$step"; \
-	  if env $(addprefix -u ,$(FLOW_SETTINGS)) $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== failed: make $$step"; fi; \
+	  if env -u MAKEFLAGS $(addprefix -u ,$(FLOW_SETTINGS)) $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== failed: make $$step"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 

@@ -102,7 +102,9 @@ set_output_delay {*}$fabric_outside -min 0.0 [get_ports {scan_out[74] scan_out[7
 
 # core reset
 # rst_core_n is asynchronous: it reaches the first stage of the reset synchronizer, and the core reset itself only
-# under test mode. Every path from it is bounded by one core period and has no hold check.
+# under test mode. Every path from it is bounded by one core period and has no hold check. The input delay of 0
+# only gives the bound a start.
+set_input_delay 0.0 -clock clk_core [get_ports rst_core_n]
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports rst_core_n]
 # asynchronous core reset, see above
 set_false_path -hold -from [get_ports rst_core_n]

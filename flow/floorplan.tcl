@@ -23,26 +23,31 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus FIRM
 }
 
-# keep-out corner: no cells, no rows and so no rails, no routing below M5
+# keep-out: no cells, no rows and so no rails, no routing below M5
 if {[llength $keepout]} {
-  lassign $keepout x0 y0 x1 y1
   create_blockage -region $keepout
   foreach layer {M1 M2 M3 M4} {
     create_obstruction -region $keepout -layer $layer
   }
   set micron [$block getDbUnitsPerMicron]
-  set left [expr {round($x0 * $micron)}]
-  set bottom [expr {round($y0 * $micron)}]
-  set top [expr {round($y1 * $micron)}]
+  lassign [lmap value $keepout {expr {round($value * $micron)}}] left bottom right top
   foreach row [$block getRows] {
     set bounds [$row getBBox]
-    if {[$bounds yMax] <= $bottom || [$bounds yMin] >= $top || [$bounds xMax] <= $left} continue
+    if {[$bounds yMax] <= $bottom || [$bounds yMin] >= $top || [$bounds xMax] <= $left || [$bounds xMin] >= $right} continue
+    set spacing [$row getSpacing]
     lassign [$row getOrigin] origin_x origin_y
-    set sites [expr {($left - $origin_x) / [$row getSpacing]}]
-    set row_args [list $block [$row getName] [$row getSite] $origin_x $origin_y [$row getOrient] HORIZONTAL $sites [$row getSpacing]]
+    set end_x [$bounds xMax]
+    set row_args [list [$row getSite] [$row getOrient] HORIZONTAL]
+    set name [$row getName]
     odb::dbRow_destroy $row
-    if {$sites > 0} {
-      odb::dbRow_create {*}$row_args
+    set west_sites [expr {($left - $origin_x) / $spacing}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_west [lindex $row_args 0] $origin_x $origin_y {*}[lrange $row_args 1 2] $west_sites $spacing
+    }
+    set east_x [expr {$origin_x + (($right - $origin_x + $spacing - 1) / $spacing) * $spacing}]
+    set east_sites [expr {($end_x - $east_x) / $spacing}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_east [lindex $row_args 0] $east_x $origin_y {*}[lrange $row_args 1 2] $east_sites $spacing
     }
   }
 }

@@ -45,19 +45,42 @@ foreach inst [$block getInsts] {
   dict lappend domains $root $inst
 }
 
-# chains per domain, in proportion to its flops and at least enough to stay within the limit
-set total [tcl::mathop::+ {*}[lmap {root flops} $domains {llength $flops}]]
-set chains_left $::env(SCAN_CHAINS)
+# chains per domain: the fixed counts first, the rest in proportion to the flops, always enough for the limit
 set domain_chains [dict create]
+foreach word $::env(SCAN_DOMAIN_CHAINS) {
+  lassign [split $word :] root count
+  if {![dict exists $domains $root]} {
+    error "no flops on clock $root"
+  }
+  dict set domain_chains $root $count
+}
+set free_chains [expr {$::env(SCAN_CHAINS) - [tcl::mathop::+ 0 {*}[dict values $domain_chains]]}]
+set free_flops 0
+foreach root [dict keys $domains] {
+  if {![dict exists $domain_chains $root]} {
+    incr free_flops [llength [dict get $domains $root]]
+  }
+}
+set shared {}
 foreach root [lsort [dict keys $domains]] {
+  if {[dict exists $domain_chains $root]} continue
   set count [llength [dict get $domains $root]]
   set least [expr {int(ceil(double($count) / $::env(SCAN_MAX_FLOPS)))}]
-  dict set domain_chains $root [expr {max($least, int(round(double($count) * $::env(SCAN_CHAINS) / $total)))}]
+  dict set domain_chains $root [expr {max($least, int(round(double($count) * $free_chains / $free_flops)))}]
+  lappend shared $root
 }
 set assigned [tcl::mathop::+ {*}[dict values $domain_chains]]
-if {$assigned != $::env(SCAN_CHAINS)} {
-  set largest [lindex [lsort -stride 2 -index 1 -integer -decreasing $domain_chains] 0]
+if {$assigned != $::env(SCAN_CHAINS) && [llength $shared]} {
+  set largest [lindex $shared 0]
+  foreach root $shared {
+    if {[llength [dict get $domains $root]] > [llength [dict get $domains $largest]]} {
+      set largest $root
+    }
+  }
   dict incr domain_chains $largest [expr {$::env(SCAN_CHAINS) - $assigned}]
+}
+if {[tcl::mathop::+ {*}[dict values $domain_chains]] != $::env(SCAN_CHAINS)} {
+  error "chains per domain $domain_chains do not add up to $::env(SCAN_CHAINS)"
 }
 
 # order by location: a snake over bands of rows from the south edge, cut into equal chains
@@ -73,7 +96,7 @@ proc snake {flops band} {
 }
 
 set band [expr {round($::env(SCAN_BAND) * $micron)}]
-set chain 0
+set chain $::env(SCAN_FIRST_CHAIN)
 set chain_list {}
 foreach root [lsort [dict keys $domain_chains]] {
   set ordered [snake [dict get $domains $root] $band]

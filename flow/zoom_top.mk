@@ -2,10 +2,46 @@
 THRESHOLDS = R L
 BLACKBOXES = lut_tile classifier
 
+# floorplan
+PARTITIONS = lut_tile classifier
+MACRO_PLAN = top
+ASPECT = 1.2 1.4
+CORE_MARGIN = 1.08
+DIE_GRID = 0.432 0.54
+TILE_MASTER = lut_tile
+CLASSIFIER_MASTER = classifier
+LINE_BUFFER_MASTER = fakeram7_2048x39
+TILE_ORIENTS = R0 MY MX R180
+TILE_CHANNEL = 8
+SOUTH_STRIP = 12
+CLASS_CHANNEL = 10
+NORTH_MARGIN = 10
+WEST_MARGIN = 4
+EAST_LOGIC = 12
+BUFFER_CHANNEL = 20
+KEEPOUT_AT = 0.35 0.4
+KEEPOUT = 40
+MACRO_HALO = 2
+PIN_SIDES = in_*:west out_*:east ahb_*:south irq:south *:north
+PIN_LAYERS = west:M4 east:M4 south:M5 north:M5
+PIN_TRACKS = 0.012 0.048
+PIN_ORDER = clk_core rst_core_n clk_fabric rst_fabric_n test_mode scan_en scan_in* scan_out* in_* out_* ahb_h* irq
+
+# taps and grid
+TAP_DISTANCE = 25
+GRID = flow/grid_top.tcl
+STRAP_PITCH = 5.4
+UPPER_STRAP_PITCH = 21.6
+
 # scan
 SCAN_CHAINS = 16
+SCAN_FIRST_CHAIN = 60
+SCAN_DOMAIN_CHAINS = clk_fabric:2
 SCAN_MAX_FLOPS = 300
 
 # placement
+PLACE_DENSITY = 0.60
+CELL_PAD = 0
+SETUP_MARGIN = 0
 MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M7

@@ -168,7 +168,8 @@ def buffered(net):
 scan_flops = {inst.getName() for inst in block.getInsts() if re.match(os.environ["SCAN_CELLS"], inst.getMaster().getName())}
 on_chain = set()
 lengths = []
-for index in range(int(os.environ["SCAN_CHAINS"])):
+first_chain = int(os.environ["SCAN_FIRST_CHAIN"])
+for index in range(first_chain, first_chain + int(os.environ["SCAN_CHAINS"])):
     start = block.findBTerm(f"{os.environ['SCAN_IN']}[{index}]")
     end = block.findBTerm(f"{os.environ['SCAN_OUT']}[{index}]")
     net = start.getNet()
