@@ -69,7 +69,8 @@ if level in UTILIZATION:
     judge("utilization target", float(os.environ["UTILIZATION"]) == target,
           f"the flow aims at {os.environ['UTILIZATION']}%, the specification at {target}%")
     judge("utilization", utilization <= target,
-          f"{utilization:.1f}% of the free core at placement, at most {target}% so that the tree and repair fit")
+          f"{cell_area:.0f} of {free_area:.0f} um2, {utilization:.1f}% of the free core at placement, "
+          f"at most {target}% so that the tree and repair fit")
 
 # keep-out corner of a tile: no cells, no rows, no M1 to M4 shapes
 if level == "lut_tile":

@@ -1,0 +1,65 @@
+Lookup tile through placement
+=============================
+
+The tile was taken from synthesis through detailed placement with the scan
+flops swapped in and the twelve chains stitched. It synthesizes to 11,288
+cells, 2,872 of them flip-flops, and 1,754 um2 of cells beside the 5,618 um2 of
+its eight banks. That is about half of the planned 22,000 cells, so the banks
+set the size of the tile more than its logic does.
+
+Floorplan size
+--------------
+
+The first floorplan had 10 um channels between the facing banks and allowed 12%
+of growth from the scan netlist to the routed one. The bank block and the
+keep-out corner then set the width, and the die was snapped to a coarse grid of
+1.728 by 8.64 um, so the tile came out at 110.6 x 103.7 um with its cells at
+36.7% of the free core. That is too far below the 52% that the routed tile must
+reach, since the clock tree, hold buffers on the bank inputs and repair would
+add far less than the 42% missing.
+
+The channels were narrowed to 6 um, which still lets each bank pair's pins face
+its own channel, the growth allowance was raised to 25% for the hold buffers
+that the banks' inputs will need, and the die grid was set to the site and row
+pair (0.432 x 0.54 um). The tile is now 104.1 x 104.2 um with its cells at
+42.1% of the free core, which leaves the expected growth to bring it near 52%
+at routing.
+
+Barred cells in repair
+----------------------
+
+The first placement's repair used 3,776 of the smallest cells (names with
+``xp``), which synthesis had been kept from because their pins crowd the
+tracks. The same list is now barred in every layout stage (``LAYOUT_DONT_USE``
+in the Makefile), and no such cell is left.
+
+Congestion
+----------
+
+A trial global route on M2 to M6 of the placed tile (not a flow stage yet) ends
+with no overflow::
+
+    [INFO GRT-9038] Overflow: 1 tracks on 1 gcell edges, 0 edges short of tracks.
+    [INFO GRT-9011] Tightest area (73.0, 61.6) (75.2, 63.8) um: 80% of what detailed routing can fill
+
+The tightest place lies in the channel between banks 3 and 7, where 278 bank
+pins leave on M4 and turn onto M3 and M5.
+
+Results
+-------
+
+=================================  ================  ================
+Figure                             First floorplan   Sized floorplan
+=================================  ================  ================
+die                                110.6 x 103.7 um  104.1 x 104.2 um
+cells of the free core             36.7%             42.1%
+WNS at placement                   +0.055 ns         +0.044 ns
+TNS at placement                   0                 0
+small ``xp`` cells                 3,776             0
+SLVT cells                         0%                0%
+=================================  ================  ================
+
+The worst path now runs from a step register of the y interpolation through
+its multiplier and adder tree (``u_lerp_y0.step`` to ``u_lerp_y0.result``),
+arriving at 815 ps of the 901 ps left after uncertainty. Hold, the clock tree, routing and extraction are
+not run yet, so these slacks rest on ideal clocks and placement estimates.

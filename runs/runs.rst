@@ -1,0 +1,29 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is at the slow
+corner (SS, 0.63 V, 100 C) with 5% derates and the clock uncertainty, under
+ideal clocks, since no run has reached clock tree synthesis yet. Hold is timed
+from the clock tree on, and overflow and DRC from routing on. Cell area is the
+standard-cell area without taps, fill and decap.
+
+=====================================  ==========  ==================  ========  ========  ==========  ===========  ==========  ===========  ==========
+Run                                    Level       Stage reached       WNS (ns)  TNS (ns)  Hold        GR overflow  DRC         Cell area    Die (um)
+=====================================  ==========  ==================  ========  ========  ==========  ===========  ==========  ===========  ==========
+first floorplan, 10 um bank channels   lut_tile    detailed placement  +0.055    0         not timed   not run      not routed  1,978        110.6 x 103.7
+sized floorplan, small cells barred    lut_tile    detailed placement  +0.044    0         not timed   0 (trial)    not routed  2,016        104.1 x 104.2
+first floorplan                        classifier  detailed placement  +0.029    0         not timed   not run      not routed  1,980        94.6 x 44.3
+first floorplan                        zoom_top    scan stitching      failed    failed    not timed   not run      not routed  not placed   373.2 x 303.5
+=====================================  ==========  ==================  ========  ========  ==========  ===========  ==========  ===========  ==========
+
+The records:
+
+* ``lut_tile_placement.rst``: the tile's floorplan sized from its measured
+  area, and the small cells barred in repair.
+* ``zoom_top_placement.rst``: the top's first floorplan, which stops at scan
+  stitching.
+
+``lut_tile_placed.png`` is the placed tile as ``make picture`` draws it
+(``flow/picture.tcl``): the eight banks in facing pairs, the port logic in the
+south band, the z interpolation in the east strip and the keep-out corner at
+the north-east.

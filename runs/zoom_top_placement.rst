@@ -1,0 +1,71 @@
+Top level, first floorplan
+==========================
+
+The top was synthesized with the tile and the classifier as black boxes and
+laid out around the views that the placed partitions give (``make abstract``).
+It did not reach a placement that counts, for the two reasons below, and a
+trial past the first of them shows what the top's timing will have to solve.
+
+RTL
+---
+
+``rtl/zoom_top.sv`` connects ``scan_en`` to ``u_ahb_regs``, and
+``rtl/ahb_regs.sv`` has no such port, so the top elaborates in neither the
+synthesis nor the testbench. The trial used a copy of ``ahb_regs.sv`` with the
+port added, kept outside the repository. Synthesis then gives 11,767 cells of
+the top's own, 5,221 of them flip-flops.
+
+Floorplan
+---------
+
+The plan (``flow/floorplan.py``, plan ``top``) derives the die from the
+keep-out:
+
+=======================================  ==================================
+Item                                     Value
+=======================================  ==================================
+die                                      373.2 x 303.5 um, aspect 1.23
+keep-out centre                          130.6, 121.2 um (35%, 40%)
+tiles                                    104.1 x 104.2 um, channels 8.1 um
+south strip                              11.9 um
+classifier channel                       10.3 um
+line buffers                             two facing pairs, north-east
+=======================================  ==================================
+
+The south half of the cluster and the south strip set the height, since 40% of
+it must hold them, and the least aspect of 1.2 then sets the width.
+
+Scan stitching
+--------------
+
+The stage stops::
+
+    Error: scan_stitch.tcl, 122 clk_core needs chains of 353 flops
+
+The top has 4,938 flip-flops on ``clk_core`` and 283 on ``clk_fabric``. Its
+16 chains of at most 300 flip-flops hold 4,800, so at least 18 are needed (17
+on the core clock and one on the fabric clock). ``TOP_SCAN_CHAINS`` in
+``rtl/zoom_pkg.sv`` and the scan port widths of the specification have to grow
+before the top can be stitched within the limit.
+
+Trial past the chain limit
+--------------------------
+
+With the limit raised for this trial only, the top placed with a WNS of
+-0.202 ns and a TNS of -4.97 ns over 115 endpoints at the slow corner. Three
+groups fail:
+
+* The partitions' scan outputs and inputs. In the functional mode the
+  specification gives every other port 50% of the period, and these paths run
+  from the tiles' pins on the south strip to the scan pins on the north edge,
+  about 300 um away, from a tile output that also carries the tile's own wire
+  to the last flop of its chain.
+* The window's base image (``rtl/top_window.sv``, stage 1, ``bilinear`` into
+  ``patch_base``): 13 full adders in series, 926 ps against 858 ps, with
+  little wire on it. Synthesis had estimated it met by 1 ps.
+* The input stage from the west pins (``in_eol`` to ``u_input.frame_error``
+  in ``rtl/top_input.sv``, -37 ps): the 40% input budget leaves 530 ps for
+  the wire from the west edge and the frame checks.
+
+Nothing of the trial's layout counts for sign-off, and its figures are not in
+the table of runs.
