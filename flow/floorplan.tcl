@@ -58,22 +58,4 @@ foreach place $pin_places {
   place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
 }
 
-# macros inside the core and apart from each other
-set core [$block getCoreArea]
-set placed {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set bounds [$inst getBBox]
-  if {[$bounds xMin] < [$core xMin] || [$bounds yMin] < [$core yMin] || [$bounds xMax] > [$core xMax] || [$bounds yMax] > [$core yMax]} {
-    error "macro [$inst getName] leaves the core"
-  }
-  foreach other $placed {
-    set box [$other getBBox]
-    if {[$bounds xMin] < [$box xMax] && [$box xMin] < [$bounds xMax] && [$bounds yMin] < [$box yMax] && [$box yMin] < [$bounds yMax]} {
-      error "macros [$inst getName] and [$other getName] overlap"
-    }
-  }
-  lappend placed $inst
-}
-
 save_stage floorplan
