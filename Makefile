@@ -23,23 +23,24 @@ corner_libs = $(foreach vt,$(THRESHOLDS),$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz)
 SLOW_LIBS = $(call corner_libs,SS)
 FAST_LIBS = $(call corner_libs,FF)
+TYPICAL_LIBS = $(call corner_libs,TT)
 TIMING_LIBS = $(SLOW_LIBS)
 MACROS = $(MACROS_$(LEVEL))
 MACROS_lut_tile = fakeram_256x64
 MACROS_zoom_top = fakeram7_2048x39
 KIT_MACRO_LIBS = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 PARTITION_LEFS = $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/$(partition).lef)
-PARTITION_VIEWS = $(PARTITION_LEFS) $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/$(partition)_slow.lib $(BUILD)/$(partition)/$(partition)_fast.lib)
+PARTITION_VIEWS = $(PARTITION_LEFS) $(foreach partition,$(PARTITIONS),$(foreach corner,slow fast typical,$(BUILD)/$(partition)/$(partition)_$(corner).lib))
 MACRO_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(PARTITION_LEFS)
 MACRO_LIBS = $(KIT_MACRO_LIBS) $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/$(partition)_slow.lib)
 RC_SETTINGS = $(PLATFORM_DIR)/setRC.tcl
 TRACKS = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 TAP_CELL = TAPCELL_ASAP7_75t_R
 
-# cells that synthesis leaves alone: the flow adds scan flops and keeps the instantiated clock gates
+# cells barred in synthesis
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 
-# cells that repair leaves alone: the smallest ones crowd the pins, and a few have no scan twin
+# cells barred in layout
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 
 # scan flops of the kit have only QN, so a chain inverts at every flop
@@ -150,13 +151,15 @@ $(RESULTS)/placed.odb: $(RESULTS)/placed.stamp
 	$(call run,$(PLACE_ROUTE) flow/detail_place.tcl,detail_place)
 
 # abstract and timing views of a partition for the top, from its placement
-abstract: $(RESULTS)/$(LEVEL)_slow.lib $(RESULTS)/$(LEVEL)_fast.lib
+abstract: $(RESULTS)/$(LEVEL)_slow.lib $(RESULTS)/$(LEVEL)_fast.lib $(RESULTS)/$(LEVEL)_typical.lib
 $(RESULTS)/abstract.stamp: $(RESULTS)/placed.odb FORCE
-	$(call stamp,$(RESULTS)/placed.odb $(STAGE_SCRIPTS) flow/abstract.tcl,$(FAST_LIBS))
+	$(call stamp,$(RESULTS)/placed.odb $(STAGE_SCRIPTS) flow/abstract.tcl,$(FAST_LIBS) $(TYPICAL_LIBS))
 $(RESULTS)/$(LEVEL)_slow.lib: $(RESULTS)/abstract.stamp
 	$(call run,env VIEW_CORNER=slow TIMING_VIEW=1 $(PLACE_ROUTE) flow/abstract.tcl,abstract_slow)
 $(RESULTS)/$(LEVEL)_fast.lib: $(RESULTS)/abstract.stamp
 	$(call run,env VIEW_CORNER=fast TIMING_LIBS="$(FAST_LIBS)" TIMING_VIEW=1 $(PLACE_ROUTE) flow/abstract.tcl,abstract_fast)
+$(RESULTS)/$(LEVEL)_typical.lib: $(RESULTS)/abstract.stamp
+	$(call run,env VIEW_CORNER=typical TIMING_LIBS="$(TYPICAL_LIBS)" TIMING_VIEW=1 $(PLACE_ROUTE) flow/abstract.tcl,abstract_typical)
 
 # layout picture, drawn by OpenROAD from the DEF
 OPENROAD ?= openroad
@@ -190,7 +193,7 @@ check-faults: $(BUILD)/lut_tile/placed.odb
 	done < tests/cases/floorplan_faults.expected
 	@echo "the check found every planted fault"
 
-# sign-off: sources and bench at a level, and its constraints on the placed tile or a synthesized netlist
+# sign-off of sources, bench and constraints
 SIGNOFF ?= signoff
 EARLY_INPUT_lut_tile = $(BUILD)/lut_tile/placed.def
 EARLY_INPUT = $(or $(EARLY_INPUT_$(LEVEL)),$(NETLIST))

@@ -21,22 +21,22 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM has a single view, taken as typical, so its own delays get 10% each way.
+# the SRAM has one view only, taken as typical, and its delays get 10% each way
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
-# scan enable selects the mode: 1 shifts the chains and opens every clock gate, 0 is functional
+# scan enable holds the mode, 1 in shift and 0 in func
 set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
 
 # drivers and loads
-# The partition's timing views are written without the driver, which the top then adds in its own timing.
+# the partition's timing views leave the driver out, since the top adds its own
 if {![info exists ::env(TIMING_VIEW)]} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 10.0 [all_outputs]
 
 # partition ports
-# The top's registers next to the tile launch and capture these, with 40% of the period on each side.
+# the top's registers next to the tile launch and capture these, with 40% of the period on each side
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 set budget [expr {0.4 * $period}]

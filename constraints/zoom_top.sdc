@@ -3,7 +3,7 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 }
 
-# A crossing is bounded by one core period in either mode.
+# a crossing is bounded by one core period in either mode
 set core_period 925.9
 set crossing_bound $core_period
 
@@ -35,13 +35,13 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM has a single view, taken as typical, so its own delays get 10% each way.
+# the SRAM has one view only, taken as typical, and its delays get 10% each way
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_2048x39]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_2048x39]
 
-# scan enable and test mode select the mode: both 1 shift the chains, open every clock gate and bypass the reset synchronizer
+# scan enable holds the mode, 1 in shift and 0 in func
 set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
-# test mode follows scan enable, see above
+# test mode follows scan enable and bypasses the reset synchronizer in shift
 set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports test_mode]
 
 # drivers and loads
@@ -52,7 +52,7 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk_core]
 set fabric_outside [at_mean_arrival clk_fabric]
 
-# pixel input: the noise-reduction stage upstream is adjacent
+# pixel input from the adjacent noise-reduction stage
 if {$mode eq "shift"} {
   set pixel_in_budget [expr {0.5 * $core_clock_period}]
   set pixel_out_budget [expr {0.5 * $core_clock_period}]
@@ -65,7 +65,7 @@ set_input_delay {*}$core_outside -min 0.0 [get_ports {in_data* in_valid in_sof i
 set_output_delay {*}$core_outside -max $pixel_in_budget [get_ports in_ready]
 set_output_delay {*}$core_outside -min 0.0 [get_ports in_ready]
 
-# pixel output: the write-back port lies farther away
+# pixel output to the farther write-back port
 set_output_delay {*}$core_outside -max $pixel_out_budget [get_ports {out_data* out_valid out_sof out_eol}]
 set_output_delay {*}$core_outside -min 0.0 [get_ports {out_data* out_valid out_sof out_eol}]
 set_input_delay {*}$core_outside -max $pixel_out_budget [get_ports out_ready]
@@ -87,7 +87,8 @@ set_output_delay {*}$fabric_outside -min 0.0 [get_ports {ahb_hrdata* ahb_hreadyo
 set_input_delay {*}$fabric_outside -max [expr {0.5 * $fabric_clock_period}] [get_ports rst_fabric_n]
 set_input_delay {*}$fabric_outside -min 0.0 [get_ports rst_fabric_n]
 
-# scan ports; the last chains hold the fabric's flops
+# scan ports
+# the last two chains hold the fabric's flops
 set fabric_chains [get_ports {scan_in[74] scan_in[75] scan_out[74] scan_out[75]}]
 set core_scan_inputs [delete_from_list [get_ports {scan_in* scan_en test_mode}] $fabric_chains]
 set core_scan_outputs [delete_from_list [get_ports scan_out*] $fabric_chains]
@@ -101,27 +102,27 @@ set_output_delay {*}$fabric_outside -max [expr {0.5 * $fabric_clock_period}] [ge
 set_output_delay {*}$fabric_outside -min 0.0 [get_ports {scan_out[74] scan_out[75]}]
 
 # core reset
-# rst_core_n is asynchronous: it reaches the first stage of the reset synchronizer, and the core reset itself only
-# under test mode. Every path from it is bounded by one core period and has no hold check. The input delay of 0
-# only gives the bound a start.
+# rst_core_n is asynchronous. It reaches the first stage of the reset synchronizer, and the core reset itself
+# only under test mode, so every path from it is bounded by one core period without a hold check. The input delay
+# of 0 only gives the bound a start.
 set_input_delay 0.0 -clock clk_core [get_ports rst_core_n]
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports rst_core_n]
 # asynchronous core reset, see above
 set_false_path -hold -from [get_ports rst_core_n]
 
 # fabric to core
-# Requests and acknowledges are levels into two-flop synchronizers: the bound keeps the first stage within a core period.
+# requests and acknowledges are levels into two-flop synchronizers, whose first stage the bound keeps within a core period
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk_fabric] -to [get_pins {u_core_link.u_sync_*.first*/D}]
 # synchronizer inputs, see above
 set_false_path -hold -from [get_clocks clk_fabric] -to [get_pins {u_core_link.u_sync_*.first*/D}]
-# The configuration and table words are held stable under their four-phase handshake from the request until the
-# acknowledge, and the core takes them only after the synchronized request, so one core period is ample.
+# the configuration and table words are held stable under their four-phase handshake from the request until the
+# acknowledge, and the core takes them only after the synchronized request, so one core period is ample
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_cells {u_ahb_regs.cfg_word* u_ahb_regs.tbl_word* u_ahb_regs.tbl_addr*}] -to [get_clocks clk_core]
 # held words, see above
 set_false_path -hold -from [get_cells {u_ahb_regs.cfg_word* u_ahb_regs.tbl_word* u_ahb_regs.tbl_addr*}] -to [get_clocks clk_core]
 
 # core to fabric
-# Acknowledges, event requests and the ready and busy levels enter two-flop synchronizers in the fabric domain.
+# acknowledges, event requests and the ready and busy levels enter two-flop synchronizers in the fabric domain
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk_core] -to [get_pins {u_ahb_regs.u_sync_*.first*/D}]
 # synchronizer inputs, see above
 set_false_path -hold -from [get_clocks clk_core] -to [get_pins {u_ahb_regs.u_sync_*.first*/D}]

@@ -2,7 +2,7 @@ source flow/common.tcl
 load_stage placed
 estimate_parasitics -placement
 
-# one timing view a session, so that each holds its own corner's clock-to-output
+# one corner a session, so that each view keeps its own clock-to-output
 write_timing_model -library_name ${level}_$::env(VIEW_CORNER) -cell_name $level $results/${level}_$::env(VIEW_CORNER).lib
 if {$::env(VIEW_CORNER) eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $results/$level.lef

@@ -16,7 +16,7 @@ proc load_liberty {} {
   set_dont_use $::env(LAYOUT_DONT_USE)
 }
 
-# Every query of the constraints must find something, so a pattern that names nothing stops the stage.
+# a constraint that names nothing stops the stage
 proc read_constraints {} {
   set queries {get_ports get_pins get_cells get_nets get_clocks}
   namespace eval ::strict {}
@@ -55,7 +55,7 @@ proc save_stage {stage} {
   write_db $::results/$stage.odb
 }
 
-# check_setup must print nothing: no unconstrained endpoint, unclocked register or loop
+# unconstrained endpoints, unclocked registers and loops
 proc check_constraints {} {
   with_output_to_variable report {
     check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
@@ -66,7 +66,7 @@ proc check_constraints {} {
   }
 }
 
-# every supply pin of every instance on its net, and each net in one piece
+# supply pins and grid in one piece
 proc check_supplies {} {
   global_connect
   set open {}

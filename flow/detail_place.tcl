@@ -24,7 +24,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 report_design_area
 report_cell_usage > $reports/placed_cells.txt
 
-# logic cells by threshold flavour, the last part of the cell name
+# logic cells by threshold flavour
 set flavours [dict create]
 set logic 0
 foreach inst [[ord::get_db_block] getInsts] {

@@ -73,8 +73,8 @@ def macros_of(measure, master):
 
 
 def bank_pairs(measure, site):
-    # Banks b and b + 4 face each other across the channel of their x interpolation.
-    # Pairs 0 and 2 share the west column, whose channel also takes their y interpolation.
+    # banks b and b + 4 face each other across the channel of their x interpolation, and pairs 0 and 2
+    # share the west column, whose channel also takes their y interpolation
     pattern = re.compile(setting("BANK_PATTERN"))
     channel = number("BANK_CHANNEL")
     halo = number("MACRO_HALO")
@@ -114,9 +114,9 @@ def no_macros(measure, site):
 
 
 def top_level(measure, site):
-    # The four tiles form a 2x2 cluster whose inner corners and channels make up the keep-out, centred at
-    # KEEPOUT_AT of the die. The south strip lies under the cluster, the classifier across a channel north
-    # of it, and the line buffers stand in facing pairs at the north-east, their pins toward the window logic.
+    # the four tiles form a 2x2 cluster whose inner corners and channels make up the keep-out, the south
+    # strip lies under it and the classifier north of it, and the line buffers stand in facing pairs at the
+    # north-east with their pins toward the window logic
     tiles = macros_of(measure, setting("TILE_MASTER"))
     classifier = macros_of(measure, setting("CLASSIFIER_MASTER"))[0]
     buffers = macros_of(measure, setting("LINE_BUFFER_MASTER"))

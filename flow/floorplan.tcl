@@ -23,7 +23,7 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus FIRM
 }
 
-# keep-out: no cells, no rows and so no rails, no routing below M5
+# keep-out without cells, rails or routing below M5
 if {[llength $keepout]} {
   create_blockage -region $keepout
   foreach layer {M1 M2 M3 M4} {

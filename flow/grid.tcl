@@ -1,7 +1,7 @@
 source flow/common.tcl
 load_stage floorplan
 
-# taps, also closing each row as end caps
+# taps and end caps
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
   -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
 

@@ -14,7 +14,7 @@ proc quoted {text} {
   return "\"[string map {\\ \\\\ \" \\\"} $text]\""
 }
 
-# cell areas, and the growth when each flop becomes its scan twin
+# cell area and scan growth
 set cell_area 0.0
 set scan_growth 0.0
 set flops 0

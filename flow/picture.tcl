@@ -4,7 +4,7 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 }
 read_def $::env(PICTURE_DEF)
 
-# cells, macros and signal wires; the supply grid would hide them
+# cells and signal wires without the supply grid
 set block [ord::get_db_block]
 set height [expr {[[$block getBBox] getDY] / double([$block getDbUnitsPerMicron])}]
 save_image -resolution [expr {$height / $::env(PICTURE_PIXELS)}] \

@@ -5,7 +5,7 @@ set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 lassign [split $::env(SCAN_PINS)] data_pin enable_pin output_pin
 
-# clock domain: the port at the root of a flop's clock, through clock gates and buffers
+# clock root of a flop, through gates and buffers
 proc clock_root {term} {
   for {set depth 0} {$depth < 64} {incr depth} {
     set net [$term getNet]
@@ -45,7 +45,8 @@ foreach inst [$block getInsts] {
   dict lappend domains $root $inst
 }
 
-# chains per domain: the fixed counts first, the rest in proportion to the flops, always enough for the limit
+# chains per clock domain
+# Domains with a fixed count take it, and the others share the rest by their flops, never above the limit.
 set domain_chains [dict create]
 foreach word $::env(SCAN_DOMAIN_CHAINS) {
   lassign [split $word :] root count
@@ -83,7 +84,7 @@ if {[tcl::mathop::+ {*}[dict values $domain_chains]] != $::env(SCAN_CHAINS)} {
   error "chains per domain $domain_chains do not add up to $::env(SCAN_CHAINS)"
 }
 
-# order by location: a snake over bands of rows from the south edge, cut into equal chains
+# snake order over bands of rows
 proc snake {flops band} {
   set keyed {}
   foreach inst $flops {
@@ -107,7 +108,7 @@ foreach root [lsort [dict keys $domain_chains]] {
   }
   for {set part 0} {$part < $count} {incr part} {
     set flops [lrange $ordered [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
-    # the last flop must not be a synchronizer's first stage, which the shift path would then feed
+    # a chain must not end on a synchronizer's first stage, whose output would then reach a scan output
     set last [expr {[llength $flops] - 1}]
     for {set index $last} {$index >= 0} {incr index -1} {
       if {![string match $::env(SYNC_FIRST_STAGE) [[lindex $flops $index] getName]]} break
@@ -121,7 +122,7 @@ foreach root [lsort [dict keys $domain_chains]] {
   }
 }
 
-# a tie cell and its port buffers drive the outputs in the RTL; they go once nothing reads them
+# tie cells of the former scan outputs
 proc remove_dead_driver {net} {
   while {$net ne "NULL" && ![llength [$net getBTerms]]} {
     set loads 0

@@ -1,7 +1,7 @@
 source flow/common.tcl
 load_stage grid
 
-# each flop becomes its scan twin under the same name; chains are stitched after placement
+# scan twins under the same names
 set db [ord::get_db]
 set block [ord::get_db_block]
 set enable [[$block findBTerm $::env(SCAN_ENABLE)] getNet]

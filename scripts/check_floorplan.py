@@ -7,7 +7,7 @@ import tomllib
 import odb
 from openroad import Design, Tech
 
-# targets of the specification: utilization on the routed database, and the keep-out
+# targets of the specification
 UTILIZATION = {"lut_tile": 52.0, "classifier": 58.0}
 KEEPOUT = 40.0
 TILE_CHANNEL = 8.0
@@ -56,7 +56,7 @@ with open(f"signoff/{level}.limits.toml", "rb") as handle:
 die = block.getDieArea()
 core = block.getCoreArea()
 
-# utilization: standard cells without taps, fill and decap, over the core not covered by macros
+# utilization of the free core
 macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
 cell_area = sum(um(inst.getMaster().getWidth()) * um(inst.getMaster().getHeight())
                 for inst in block.getInsts()
@@ -72,7 +72,7 @@ if level in UTILIZATION:
           f"{cell_area:.0f} of {free_area:.0f} um2, {utilization:.1f}% of the free core at placement, "
           f"at most {target}% so that the tree and repair fit")
 
-# keep-out corner of a tile: no cells, no rows, no M1 to M4 shapes
+# keep-out corner of a tile
 if level == "lut_tile":
     size = (KEEPOUT - TILE_CHANNEL) / 2
     judge("keep-out size", float(os.environ["KEEPOUT_SIZE"]) >= size,
@@ -119,7 +119,7 @@ for term in block.getBTerms():
         wrong.append(f"{term.getName()} not {expected}")
 judge("pin sides", not wrong, f"{len(wrong)} signal pins off their edge {wrong[:5]}")
 
-# banks: the two banks of each x pair face each other, MY on the west and R0 on the east
+# facing bank pairs
 if level == "lut_tile":
     banks = {}
     for inst in macros:
@@ -132,7 +132,7 @@ if level == "lut_tile":
         judge(f"bank pair {pair}", facing,
               f"{west.getName()} {west.getOrient()} and {east.getName()} {east.getOrient()} face each other")
 
-# scan chains: from each scan input through SI and QN to its scan output
+# scan chains
 data_pin, enable_pin, output_pin = os.environ["SCAN_PINS"].split()
 through = os.environ["CLOCK_THROUGH"].split()
 
