@@ -24,8 +24,8 @@ foreach module $::env(BLACKBOXES) {
 }
 read_rtl {*}$rtl_options {*}$::env(RTL_FILES)
 
-# instantiated clock gates stay, also where their enable is constant
-set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+# the clock gates of the wrapper stay, also where their enable is constant
+set_dont_touch [get_cells -hierarchical *.u_icg]
 
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
