@@ -38,7 +38,7 @@ TRACKS = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 TAP_CELL = TAPCELL_ASAP7_75t_R
 
 # cells barred in synthesis
-DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 
 # cells barred in layout
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
