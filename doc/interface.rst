@@ -117,9 +117,10 @@ A quad is transferred at a rising ``clk_core`` edge at which ``out_valid`` and
 time. The engine then stops taking pixels once its credits are used, and no
 quad is lost.
 
-Quad ``(r, c)`` covers output pixels ``(2r + sy, 2c + sx)``. Quads leave in raster order, ``H`` quad rows of ``W``
-quads. ``out_sof`` marks quad ``(0, 0)`` and ``out_eol`` the quads of column
-``W - 1``. There is no end-of-frame flag, and the sink counts quad rows.
+Quad ``(r, c)`` covers output pixels ``(2r + sy, 2c + sx)``. Quads leave in
+raster order, ``H`` quad rows of ``W`` quads. ``out_sof`` marks quad ``(0, 0)``
+and ``out_eol`` the quads of column ``W - 1``. There is no end-of-frame flag,
+and the sink counts quad rows.
 
 ======  =================
 Bits    Output pixel
