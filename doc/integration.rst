@@ -20,8 +20,8 @@ Clock           A0                      B0                      Shift      Setup
 
 The two clocks are asynchronous, and the SoC must not time paths between them.
 Inside the block every crossing goes through a synchronizer and is bounded by a
-maximum delay of one core period. Hold is closed with 8 ps of uncertainty. The
-block is closed at SS, 0.63 V and 100 C with 5% OCV, and for hold also at FF.
+maximum delay of one core period. Hold is checked with 8 ps of uncertainty.
+Timing is signed off at SS, 0.63 V and 100 C with 5% OCV, and hold also at FF.
 
 Resets
 ------
@@ -57,8 +57,8 @@ Port budgets
 ------------
 
 The SoC may use the following share of the clock period outside the block, for
-every signal of the interface in either direction. The block was closed with
-each port driven by a ``BUFx2_ASAP7_75t_R`` and loaded with 10 fF.
+every signal of the interface in either direction. The budgets assume each
+port driven by a ``BUFx2_ASAP7_75t_R`` and loaded with 10 fF.
 
 =============  =====================================  ======================  ========  ========
 Interface      Ports                                  Budget                  A0        B0

@@ -9,9 +9,8 @@ high. The register port sets the frame size, the classifier thresholds and the
 enable, reports status and frame events, and loads the lookup tables. The two
 clocks are asynchronous and each has its own reset.
 
-This document gives what is seen at the ports and registers. The value of each
-output quad is defined in the specification, and the reset sequencing, port
-budgets and scan use in the integration notes.
+The value of each output quad is defined in the specification, and the reset
+sequencing, port budgets and scan use in the integration notes.
 
 Ports
 -----
@@ -223,8 +222,9 @@ Offset  Register             Access  Reset
      - coherence threshold of the classifier, in units of 1/256
 
 FRAME_SIZE reads back as written, so a value outside 8..4,096 is kept and only
-the frame uses the clamped value. STATUS follows the core through synchronizers
-and is not changed by a fabric reset. It reads zero while the core is in reset.
+the frame uses the clamped value. STATUS follows the core through synchronizers,
+so a fabric reset does not change it. Its reset value is what it reads while the
+core is in reset.
 
 An IRQ_STATUS bit is set by its event whether or not it is enabled. Writing 1
 clears it and writing 0 leaves it. A bit whose event arrives in the same cycle
