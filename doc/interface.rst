@@ -321,8 +321,8 @@ assertion and at release, so the core enters and leaves reset at clock edges.
 Transfers on both pixel ports stay valid until the synchronized reset asserts,
 at most four ``clk_core`` edges after ``rst_core_n`` falls. From that edge
 ``in_ready`` and ``out_valid`` are low, and they change only just after rising
-``clk_core`` edges, never between them. A pixel taken before that edge is lost
-with the pipeline. After the release the core leaves reset at most four edges
+``clk_core`` edges, never between them. A pixel taken at one of the edges before
+is lost with the pipeline, as is every quad not yet transferred. After the release the core leaves reset at most four edges
 later and takes a fresh copy of the configuration within the crossing time, and
 CORE_READY then rises. The minimum pulse and the sequencing are given in the
 integration notes.
