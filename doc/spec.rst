@@ -267,8 +267,9 @@ Frames
 
 The engine is idle after reset. While idle and enabled (CTRL.ENABLE as last
 received from the fabric), it accepts pixels. An accepted pixel with
-``in_sof`` starts a frame. It latches ``W``, ``H`` (each clamped to 8..4,096)
-and the enable, and toggles the frame bit. An accepted pixel without
+``in_sof`` starts a frame. It latches ``W``, ``H`` (each clamped to 8..4,096),
+the enable and the two class thresholds, and toggles the frame bit. The
+classifier is fed from the latched thresholds. An accepted pixel without
 ``in_sof`` while idle is dropped and sets FRAME_ERROR.
 
 Within a frame the engine follows the latched geometry. ``in_sof`` on any
@@ -286,8 +287,8 @@ cycles therefore keep the input at one pixel per cycle.
 
 Each item carries its frame bit and the flags ``sof`` (item (0, 0)), ``eol``
 (column ``W - 1``) and ``eof`` (the last item). ``out_sof`` and ``out_eol``
-come from those flags. FRAME_DONE is raised when the quad with ``eof`` leaves
-the FIFO.
+come from those flags. FRAME_DONE is raised when the quad with ``eof`` is
+transferred on the output port.
 
 Line buffers
 ------------
@@ -311,7 +312,7 @@ word to each tile over its 16-bit table port in four beats (``tbl_load`` with
 ``tbl_addr = {bank, word}`` in a cycle in which ``diff_valid`` is low. The
 write travels down the tile's pipeline in that empty slot and is performed at
 stage 14, so a write never meets a lookup read. The same word is written to
-the same bank and word of all four tiles.
+the same bank and word of all four tiles, in the same pipeline slot.
 
 The core acknowledges the word only after the write has passed stage 14 of
 all four tiles. The AHB transfer of the high half is held with wait states
@@ -411,7 +412,7 @@ The modes are ``func`` (``scan_en`` and ``test_mode`` 0) and ``shift``
 (both 1). The RTL is pipelined for the B0 period.
 
 ``rst_core_n`` is active low. Both its assertion and its release pass through
-a three-stage ``sync_cell`` chain on ``clk_core``, so the core enters and
+a ``sync_cell`` followed by one more flip-flop on ``clk_core``, so the core enters and
 leaves reset on clock edges, and ``rst_core_n`` must be low for at least four
 ``clk_core`` cycles with the clock running. ``test_mode`` bypasses the chain.
 The synchronized reset gates ``in_ready`` and ``out_valid`` low from the edge
@@ -446,8 +447,10 @@ The configuration handshake runs continuously. Whenever it is idle the
 fabric side copies CTRL, FRAME_SIZE and the two thresholds into the held
 word and raises its request. The core synchronizes the request, copies the
 word and raises its acknowledge, and both return to idle in turn. A reset of
-either side returns its half to idle. Events that occur while an earlier
-event of the same kind is still crossing are merged into it. Every
+either side returns its half to idle. An event that occurs while an earlier
+event of the same kind is still crossing is held and crosses once the pair is
+idle again. Further events of that kind in the meantime are merged with the
+held one. Every
 synchronizer is a ``sync_cell``, and every crossing path is bounded by
 ``set_max_delay`` of one core period.
 
