@@ -318,7 +318,10 @@ The core acknowledges the word only after the write has passed stage 14 of
 all four tiles. The AHB transfer of the high half is held with wait states
 until then, and completes with OKAY. If the fabric sees the core in reset
 before the acknowledge, the transfer completes with ERROR, and the word may
-or may not have been written. A write during a frame lands between two items;
+or may not have been written. If the request is withdrawn (ERROR or a fabric
+reset) while the core still holds the word, the core completes that write but
+does not acknowledge it, so a stale acknowledge never completes the next
+transfer. A write during a frame lands between two items;
 which items see the old word is not defined. The tables are not touched by
 any reset.
 
