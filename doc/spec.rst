@@ -230,10 +230,10 @@ Stage    Unit        Work
 14       tile        bank address register (node word and class bit 1), SRAM read
 15       tile        SRAM output
 16       tile        capture register beside each bank
-17       tile        class half select, pair order
+17       tile        class half select, x pair order by ``i[0]``
 18-19    tile        x interpolation
-20-21    tile        y interpolation
-22-23    tile        z interpolation, residual output register at 23
+20-21    tile        y pair order by ``j[0]``, y interpolation
+22-23    tile        z pair order by ``k[0]``, z interpolation, residual output at 23
 24       top         residual input register
 25-27    top         de-rotation and ensemble sum
 28       top         averaging register
@@ -311,7 +311,9 @@ word to each tile over its 16-bit table port in four beats (``tbl_load`` with
 ``tbl_beat``, beat 0 being bits 15:0), then issues ``tbl_write`` with
 ``tbl_addr = {bank, word}`` in a cycle in which ``diff_valid`` is low. The
 write travels down the tile's pipeline in that empty slot and is performed at
-stage 14, so a write never meets a lookup read. The same word is written to
+stage 14, so a write never meets a lookup read. The tile keeps the assembled word and address from
+``tbl_write`` until the write's stage-14 edge, 12 cycles later, so the next
+beat may come no earlier than that. The same word is written to
 the same bank and word of all four tiles, in the same pipeline slot.
 
 The core acknowledges the word only after the write has passed stage 14 of
