@@ -4,7 +4,7 @@ module top_output (
   input  logic        scan_en,
 
   input  logic        patch_valid,
-  input  logic [39:0] patch_base,
+  input  logic [5:0][11:0] patch_rows,
   input  logic        patch_sof,
   input  logic        patch_eol,
   input  logic        patch_eof,
@@ -30,8 +30,22 @@ module top_output (
   logic [28:1]          delay_valid;
   logic [ITEM_BITS-1:0] delay_item [1:28];
 
+  function automatic logic [9:0] bilinear(input logic [11:0] middle, input logic [11:0] near);
+    logic [13:0] sum;
+    sum = {1'b0, middle, 1'b0} + 14'(middle) + 14'(near) + 14'd8;
+    return 10'(sum >> 4);
+  endfunction
+
+  // base image finished at stage 2 from the row sums of stage 1
+  logic [39:0] base_image;
+
+  assign base_image[9:0] = bilinear(patch_rows[2], patch_rows[0]);
+  assign base_image[19:10] = bilinear(patch_rows[3], patch_rows[1]);
+  assign base_image[29:20] = bilinear(patch_rows[2], patch_rows[4]);
+  assign base_image[39:30] = bilinear(patch_rows[3], patch_rows[5]);
+
   assign delay_valid = {stage_valid, patch_valid};
-  assign delay_item[1] = {patch_eof, patch_eol, patch_sof, patch_base};
+  assign delay_item[1] = {patch_eof, patch_eol, patch_sof, base_image};
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -101,6 +115,8 @@ module top_output (
   logic                 load;
   logic                 bypass;
   logic                 push;
+  logic [FILL_BITS-1:0] fill_hold;
+  logic [FILL_BITS-1:0] fill_drain;
   logic                 out_valid_q;
   logic                 out_eof;
 
@@ -130,6 +146,10 @@ module top_output (
   assign bypass = ~stored & output_free & final_valid;
   assign push = final_valid & ~bypass;
 
+  // both fill values are ready before out_ready arrives
+  assign fill_hold = fill + FILL_BITS'(final_valid);
+  assign fill_drain = stored ? fill_hold - FILL_BITS'(1) : '0;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= {{(ENTRIES-1){1'b0}}, 1'b1};
@@ -143,7 +163,7 @@ module top_output (
         write_pointer <= {write_pointer[ENTRIES-2:0], write_pointer[ENTRIES-1]};
       if (load)
         read_pointer <= {read_pointer[ENTRIES-2:0], read_pointer[ENTRIES-1]};
-      fill <= fill + FILL_BITS'(push) - FILL_BITS'(load);
+      fill <= output_free ? fill_drain : fill_hold;
       out_valid_q <= stored | final_valid | ~output_free;
       credit_return <= out_valid_q & out_ready;
       frame_done <= out_valid_q & out_ready & out_eof;

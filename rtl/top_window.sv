@@ -16,7 +16,7 @@ module top_window (
   output logic             window_item,
   output logic             patch_valid,
   output logic [3:0][32:0] patch_diff,
-  output logic [39:0]      patch_base,
+  output logic [5:0][11:0] patch_rows,
   output logic             patch_sof,
   output logic             patch_eol,
   output logic             patch_eof
@@ -32,15 +32,11 @@ module top_window (
     return DIFF_BITS'(pixel) - DIFF_BITS'(centre);
   endfunction
 
-  function automatic logic [9:0] bilinear(
-    input logic [9:0] centre,
-    input logic [9:0] side,
-    input logic [9:0] vertical,
-    input logic [9:0] corner
+  function automatic logic [11:0] row_sum(
+    input logic [PIXEL_BITS-1:0] middle,
+    input logic [PIXEL_BITS-1:0] side
   );
-    logic [13:0] sum;
-    sum = 14'd9 * {4'd0, centre} + 14'd3 * ({4'd0, side} + {4'd0, vertical}) + {4'd0, corner} + 14'd8;
-    return 10'(sum >> 4);
+    return {1'b0, middle, 1'b0} + 12'(middle) + 12'(side);
   endfunction
 
   logic shift;
@@ -166,20 +162,19 @@ module top_window (
     end
   end
 
-  // patches, differences and base, stage 1
-  logic [3:0][32:0] diff;
-  logic [39:0]      base;
-  logic             patch_clk;
+  // differences to the eight neighbours and weighted row sums, stage 1
+  logic [DIFF_BITS-1:0] neighbour [3][3];
+  logic [DIFF_BITS-1:0] neighbour_diff [3][3];
+  logic [5:0][11:0]     rows;
+  logic                 patch_clk;
 
   always_comb begin
-    diff[0] = {difference(tap[2][2], tap[1][1]), difference(tap[2][1], tap[1][1]), difference(tap[1][2], tap[1][1])};
-    diff[1] = {difference(tap[2][0], tap[1][1]), difference(tap[1][0], tap[1][1]), difference(tap[2][1], tap[1][1])};
-    diff[2] = {difference(tap[0][0], tap[1][1]), difference(tap[0][1], tap[1][1]), difference(tap[1][0], tap[1][1])};
-    diff[3] = {difference(tap[0][2], tap[1][1]), difference(tap[1][2], tap[1][1]), difference(tap[0][1], tap[1][1])};
-    base[9:0] = bilinear(tap[1][1], tap[1][0], tap[0][1], tap[0][0]);
-    base[19:10] = bilinear(tap[1][1], tap[1][2], tap[0][1], tap[0][2]);
-    base[29:20] = bilinear(tap[1][1], tap[1][0], tap[2][1], tap[2][0]);
-    base[39:30] = bilinear(tap[1][1], tap[1][2], tap[2][1], tap[2][2]);
+    for (int r = 0; r < 3; r++) begin
+      for (int c = 0; c < 3; c++)
+        neighbour[r][c] = difference(tap[r][c], tap[1][1]);
+      rows[2*r] = row_sum(tap[r][1], tap[r][0]);
+      rows[2*r+1] = row_sum(tap[r][1], tap[r][2]);
+    end
   end
 
   clock_gate u_gate_patch (
@@ -197,11 +192,22 @@ module top_window (
   end
 
   always_ff @(posedge patch_clk) begin
-    patch_diff <= diff;
-    patch_base <= base;
+    for (int r = 0; r < 3; r++) begin
+      for (int c = 0; c < 3; c++) begin
+        if (r != 1 || c != 1)
+          neighbour_diff[r][c] <= neighbour[r][c];
+      end
+    end
+    patch_rows <= rows;
     patch_sof <= window_sof;
     patch_eol <= window_eol;
     patch_eof <= window_eof;
   end
+
+  // patch of each rotation, {d3, d2, d1}
+  assign patch_diff[0] = {neighbour_diff[2][2], neighbour_diff[2][1], neighbour_diff[1][2]};
+  assign patch_diff[1] = {neighbour_diff[2][0], neighbour_diff[1][0], neighbour_diff[2][1]};
+  assign patch_diff[2] = {neighbour_diff[0][0], neighbour_diff[0][1], neighbour_diff[1][0]};
+  assign patch_diff[3] = {neighbour_diff[0][2], neighbour_diff[1][2], neighbour_diff[0][1]};
 
 endmodule

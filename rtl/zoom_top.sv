@@ -302,7 +302,7 @@ module zoom_top (
   logic             window_item;
   logic             patch_valid;
   logic [3:0][32:0] patch_diff;
-  logic [39:0]      patch_base;
+  logic [5:0][11:0] patch_rows;
   logic             patch_sof;
   logic             patch_eol;
   logic             patch_eof;
@@ -323,7 +323,7 @@ module zoom_top (
     .window_item(window_item),
     .patch_valid(patch_valid),
     .patch_diff(patch_diff),
-    .patch_base(patch_base),
+    .patch_rows(patch_rows),
     .patch_sof(patch_sof),
     .patch_eol(patch_eol),
     .patch_eof(patch_eof)
@@ -568,7 +568,7 @@ module zoom_top (
     .rst_n(rst_n),
     .scan_en(scan_en),
     .patch_valid(patch_valid),
-    .patch_base(patch_base),
+    .patch_rows(patch_rows),
     .patch_sof(patch_sof),
     .patch_eol(patch_eol),
     .patch_eof(patch_eof),
