@@ -325,6 +325,15 @@ module top_input (
     end
   end
 
+  // a last group that starts on phase 0 is written in the first flush step, away from its read
+  logic read_here;
+  logic group_done;
+  logic write_here;
+
+  assign read_here = row_inner & ~hflush & phase[0];
+  assign group_done = phase[2] | (col_last & ~(row_inner & phase[0]));
+  assign write_here = ~vflush & ((~hflush & group_done) | (col_flush1 & phase[1]));
+
   clock_gate u_gate_step (
     .clk(clk),
     .enable(step),
@@ -339,15 +348,14 @@ module top_input (
       step_valid <= step;
   end
 
-  // a last group that starts on phase 0 is written in the first flush step, away from its read
   always_ff @(posedge step_clk) begin
     step_pixel <= in_data;
     step_shift <= row_inner;
     step_first <= col_first;
     step_item <= item_here;
     step_flush <= hflush;
-    step_read <= row_inner & ~hflush & phase[0];
-    step_write <= ~vflush & ((~hflush & (phase[2] | (col_last & ~(row_inner & phase[0])))) | (col_flush1 & phase[1]));
+    step_read <= read_here;
+    step_write <= write_here;
     step_phase <= phase;
     step_group <= group;
     step_buffer <= 4'b0001 << row_buffer;

@@ -121,7 +121,7 @@ module top_output (
   logic                 out_eof;
 
   // every item is written into the free entry at the write pointer, so the gate enables
-  // do not wait for out_ready; a bypassed item leaves the pointer where it is
+  // do not wait for out_ready, and a bypassed item leaves the pointer where it is
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     top_gated_register #(
       .WIDTH(ITEM_BITS)

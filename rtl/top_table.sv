@@ -15,8 +15,8 @@ module top_table (
   output logic [10:0] table_address
 );
 
-  // the write leaves the fan-out register one edge after issue and is performed at the
-  // 14th edge; the count adds one spare edge before the acknowledge
+  // the write reaches the tile port one edge after issue and the banks at the 14th edge,
+  // and the acknowledge follows one edge later as a margin
   localparam logic [3:0] DRAIN_CYCLES = 4'd14;
 
   typedef enum logic [2:0] {

@@ -69,7 +69,6 @@ module zoom_top (
   ahb_regs u_ahb_regs (
     .clk_fabric(clk_fabric),
     .rst_fabric_n(rst_fabric_n),
-    .scan_en(scan_en),
     .ahb_hsel(ahb_hsel),
     .ahb_haddr(ahb_haddr),
     .ahb_htrans(ahb_htrans),
