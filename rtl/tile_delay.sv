@@ -7,21 +7,19 @@ module tile_delay #(
   output logic [WIDTH-1:0]  q
 );
 
-  // one register per stage, each on the clock of its own stage
-  for (genvar n = 0; n < STAGES; n++) begin : g_stage
-    logic [WIDTH-1:0] data;
+  logic [STAGES-1:0][WIDTH-1:0] data;
 
-    if (n == 0) begin : g_first
-      always_ff @(posedge clk[n]) begin
-        data <= d;
-      end
-    end else begin : g_next
-      always_ff @(posedge clk[n]) begin
-        data <= g_stage[n-1].data;
-      end
+  // one register per stage, each on the clock of its own stage
+  always_ff @(posedge clk[0]) begin
+    data[0] <= d;
+  end
+
+  for (genvar n = 1; n < STAGES; n++) begin : g_stage
+    always_ff @(posedge clk[n]) begin
+      data[n] <= data[n-1];
     end
   end
 
-  assign q = g_stage[STAGES-1].data;
+  assign q = data[STAGES-1];
 
 endmodule
