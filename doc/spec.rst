@@ -218,8 +218,8 @@ Stage    Unit        Work
 -2       top         column register toward the classifier
 -1       classifier  column input register
 0        top, cls    window registers
-1        top         patches and differences of the four rotations, base image
-2        top         difference fan-out registers near each tile
+1        top         neighbour differences of the four rotations, base row sums
+2        top         difference fan-out registers near each tile, base image
 3        tile        difference input register
 4        tile        quantization to index and weight
 5        tile        node words and bank pair order
@@ -235,13 +235,19 @@ Stage    Unit        Work
 20-21    tile        y pair order by ``j[0]``, y interpolation
 22-23    tile        z pair order by ``k[0]``, z interpolation, residual output at 23
 24       top         residual input register
-25-27    top         de-rotation and ensemble sum
+25       top         de-rotation
+26       top         pair sums
+27       top         ensemble sum
 28       top         averaging register
 29       top         residual add and clip
 30       top         output FIFO write
 =======  ==========  ===============================================================
 
-The base image is computed at stage 1 and delayed to stage 29.
+The base image is formed at stages 1 and 2 and delayed to stage 29. The
+class register near each tile (stage 12) takes the classifier's output
+register directly, because the fixed offset of ten cycles between differences
+and class leaves no stage for a register near the classifier. That path runs
+from the classifier to the farthest tile and is the longest wire of the top.
 
 Flow control
 ------------
@@ -255,8 +261,10 @@ would create an item and no credit is free, during flush steps, while the
 core is in reset, and while the engine is idle and disabled.
 
 ``FIFO_DEPTH`` covers the loop from credit use to credit return: acceptance
-to the window (6 cycles), window to FIFO write (30), FIFO output register
+to the window (6 cycles), window to FIFO write (30), the transfer to the sink
 (1), credit return (1) and the ``in_ready`` register (1), 39 cycles in all.
+The FIFO has 39 entries plus its output register, which is loaded directly at
+stage 30 when the FIFO is empty.
 So with ``out_ready`` high the stream runs at one pixel per cycle.
 
 ``in_ready`` and ``out_valid`` are register outputs, gated low by the
@@ -299,7 +307,11 @@ The four line buffers hold the four rows above the current input row. Buffer
 written as zero. For each group of three columns every buffer is read once
 and the buffer of row ``y - 4`` is written once with row ``y``, so one cycle
 in three is free. The column of input pixel ``(y, x)`` is rows ``y - 4`` to
-``y``, each clamped to ``0..H - 1``.
+``y``, each clamped to ``0..H - 1``. When ``W`` leaves one column in the last
+group, that group's write would meet its read in one cycle on the same buffer,
+so the write moves to the first horizontal flush step. Rows 0 and 1 read no
+line buffer and send no column to the classifier, and row 2 starts with
+``col_first``.
 
 Table load
 ----------
