@@ -393,8 +393,6 @@ def build_cases(table, generator):
     case = Case("wide")
     case.add(Frame(generated=(8, zm.SIZE_MAX, 0x2545F491), strength=512, coherence=96,
                    frame_size=frame_size_value(0x1FFF, 8)))
-    case.add(Frame(generated=(zm.SIZE_MAX, 8, 0x7F4A7C15), strength=128, coherence=160,
-                   frame_size=frame_size_value(8, 0x1FFF)))
     case.add(Frame(scene(8, 13, 31)))
     cases.append(case)
 

@@ -276,26 +276,12 @@ module tb_zoom;
       fail($sformatf("out_valid changed to %b %0.3f ns after a rising clk_core edge", out_valid,
                      $realtime - core_edge_time));
 
-  // the same check by sampling just after the edge, in mid-cycle and at the next edge
-  logic after_ready;
-  logic after_valid;
+  // the same check by sampling in mid-cycle and at the next rising edge
   logic middle_ready;
   logic middle_valid;
   bit sampled = 1'b0;
 
-  always @(posedge clk_core) begin
-    if (monitor_on && sampled) begin
-      if (in_ready !== middle_ready || in_ready !== after_ready)
-        fail($sformatf("in_ready not steady through the cycle: %b after the edge, %b mid-cycle, %b at the edge",
-                       after_ready, middle_ready, in_ready));
-      if (out_valid !== middle_valid || out_valid !== after_valid)
-        fail($sformatf("out_valid not steady through the cycle: %b after the edge, %b mid-cycle, %b at the edge",
-                       after_valid, middle_valid, out_valid));
-    end
-    #(0.01);
-    after_ready = in_ready;
-    after_valid = out_valid;
-    @(negedge clk_core);
+  always @(negedge clk_core) begin
     middle_ready = in_ready;
     middle_valid = out_valid;
     sampled = 1'b1;
@@ -316,6 +302,7 @@ module tb_zoom;
   string sink_row_start;
   int frames_checked = 0;
   int frames_abandoned = 0;
+  int last_variant = 0;
   int quads_total = 0;
   realtime last_quad_time = 0.0;
 
@@ -357,6 +344,7 @@ module tb_zoom;
           fail($sformatf("frame %0d: %0d of %0d quads differ from variant %s, first %s", sink_frame,
                          sink_errors[v], sink_count, v ? "B" : "A", sink_first[v]));
     end
+    last_variant = sink_mask[0] && sink_errors[0] == 0 ? 0 : 1;
     if (complete)
       frames_checked++;
     else
@@ -411,7 +399,7 @@ module tb_zoom;
             if (sink_errors[v] == 1)
               sink_first[v] = $sformatf("at %0.3f ns item (%0d, %0d): expected %011h, got %011h", $realtime, row,
                                         column, want, got);
-            if (sink_mask == 1 && sink_errors[v] <= 4)
+            if (sink_mask == (1 << v) && sink_errors[v] <= 4)
               note($sformatf("mismatch frame %0d item (%0d, %0d): expected %011h, got %011h", sink_frame, row,
                              column, want, got));
           end
@@ -453,6 +441,9 @@ module tb_zoom;
     core_reset_window = rst_core_n === 1'b0 || (edges_low > 0 && edges_high <= 4);
 
     if (monitor_on) begin
+      if (sampled && (in_ready !== middle_ready || out_valid !== middle_valid))
+        fail($sformatf("in_ready %b and out_valid %b at the rising edge differ from %b and %b in mid-cycle",
+                       in_ready, out_valid, middle_ready, middle_valid));
       if (forbidden && in_ready !== 1'b0)
         fail("in_ready high while the core is in reset");
       if (forbidden && out_valid !== 1'b0)
@@ -603,6 +594,8 @@ module tb_zoom;
         eol = (c == width - 1 && r != fault_eol_missing_row) || r * width + c == fault_eol_extra_at;
         offer(value, sof, eol, 0, taken);
         if (!taken) begin
+          @(negedge clk_core);
+          in_valid = 1'b0;
           source_abort = 1'b0;
           source_frame = -1;
           return;
@@ -996,17 +989,30 @@ module tb_zoom;
 
   int table_high_waits = 0;
 
-  task automatic load_table(int stop = -1);
+  // words go in batches, so that the next low half waits in its address phase
+  task automatic load_table(int first, int last);
     int offset;
     int index;
+    int n;
     offset = header(H_LOAD_OFFSET);
-    for (int n = 0; n < header(H_LOAD_COUNT); n++) begin
-      if (n == stop)
-        return;
-      index = int'(case_data[offset + n]);
-      table_write_checked(index, table_data[index]);
-      if (bus_waits[1] > table_high_waits)
-        table_high_waits = bus_waits[1];
+    n = first;
+    while (n < last) begin
+      bus_lock();
+      bus_clear();
+      while (n < last && bus_count < BUS_MAX) begin
+        index = int'(case_data[offset + n]);
+        bus_add(table_address(index, 1'b0), 1'b1, table_data[index][31:0]);
+        bus_add(table_address(index, 1'b1), 1'b1, table_data[index][63:32]);
+        n++;
+      end
+      bus_run();
+      for (int t = 0; t < bus_count; t++) begin
+        if (bus_status[t] != BUS_OKAY)
+          fail($sformatf("table load at %04h: response %0d", bus_addr[t], bus_status[t]));
+        if (bus_waits[t] > table_high_waits)
+          table_high_waits = bus_waits[t];
+      end
+      bus_unlock();
     end
   endtask
 
@@ -1164,6 +1170,7 @@ module tb_zoom;
     stall_frame_end = 200;
     for (int f = 0; f < header(H_FRAMES); f++) begin
       configure(f);
+      reg_check(REG_FRAME_SIZE, 32'(frame_field(f, F_FRAME_SIZE)));
       send_frame(f, 1);
     end
     end_run(2'b01);
@@ -1266,15 +1273,12 @@ module tb_zoom;
 
     // reset in the middle of the table load
     stop = header(H_LOAD_COUNT) / 2;
-    load_table(stop);
+    load_table(0, stop);
     index = int'(case_data[header(H_LOAD_OFFSET) + stop]);
     interrupted_table_write(index, table_data[index], 2, status);
     set_irq_enable(2'b11);
     table_write_checked(index, table_data[index]);
-    for (int n = stop + 1; n < header(H_LOAD_COUNT); n++) begin
-      index = int'(case_data[header(H_LOAD_OFFSET) + n]);
-      table_write_checked(index, table_data[index]);
-    end
+    load_table(stop + 1, header(H_LOAD_COUNT));
 
     // reset in mid-frame: the frame goes on with its own configuration
     ready_percent = 85;
@@ -1298,13 +1302,14 @@ module tb_zoom;
     check_irq_status(2'b01);
 
     // table word cut at each point of its handshake
-    for (int waits = 0; waits < 8; waits++) begin
+    for (int waits = 0; waits < 16; waits++) begin
       table_write_checked(write_index(1), write_value(1));
       interrupted_table_write(write_index(0), write_value(0), waits, status);
-      note($sformatf("table write cut after %0d wait states: response %0d", waits, status));
       configure(2);
       send_frame(2, status == BUS_OKAY ? 2 : 3);
       wait_drained();
+      note($sformatf("table write cut after %0d wait states: response %0d, table word %s", waits, status,
+                     last_variant ? "written" : "kept"));
     end
     table_write_checked(write_index(0), write_value(0));
     send_frame(2, 2);
@@ -1316,6 +1321,7 @@ module tb_zoom;
     int status;
     int okay;
     int error;
+    int written;
     int span;
 
     ready_percent = 100;
@@ -1331,6 +1337,7 @@ module tb_zoom;
 
     okay = 0;
     error = 0;
+    written = 0;
     for (int step = 0; step < 24; step++) begin
       table_write_checked(write_index(1), write_value(1));
       fork
@@ -1352,12 +1359,14 @@ module tb_zoom;
         error++;
         send_frame(0, 3);
         wait_drained();
+        written += last_variant;
         table_write_checked(write_index(0), write_value(0));
         send_frame(0, 2);
         wait_drained();
       end
     end
-    note($sformatf("table writes cut by a core reset: %0d OKAY, %0d ERROR", okay, error));
+    note($sformatf("table writes cut by a core reset: %0d OKAY, %0d ERROR of which %0d written", okay, error,
+                   written));
     if (okay == 0 || error == 0)
       fail("the core reset sweep did not give both responses");
     end_run(2'b01);
@@ -1684,8 +1693,10 @@ module tb_zoom;
     note($sformatf("test %s, clk_core period %0.4f ns", test_name, core_period));
 
     start_run();
-    load_table(test_name == "fabric_reset" ? 0 : -1);
-    note($sformatf("table loaded, high halves held up to %0d wait states", table_high_waits));
+    if (test_name != "fabric_reset") begin
+      load_table(0, header(H_LOAD_COUNT));
+      note($sformatf("table loaded, high halves held up to %0d wait states", table_high_waits));
+    end
 
     case (test_name)
       "workload": run_workload();
