@@ -81,6 +81,18 @@ def scene(height, width, seed, pan=0):
     return image
 
 
+def graded_corner(image, seed):
+    """Noisy ramp in the bottom-right corner, whose class depends on both thresholds."""
+    generator = random.Random(seed)
+    height = len(image)
+    width = len(image[0])
+    for y in range(height - 4, height):
+        for x in range(width - 14, width):
+            value = 300 + 16 * (x - width + 14) + generator.randrange(-12, 13)
+            image[y][x] = zm.clamp(value, 0, zm.PIXEL_MAX)
+    return image
+
+
 def probe_image():
     """Flat left half (class 0) and a gentle ramp (class 1), both reading node (4, 4, 4)."""
     return [[512 if x < 8 else 512 + 6 * (x - 8) for x in range(16)] for _ in range(8)]
@@ -342,6 +354,27 @@ def left_border_check(frame, table):
     return changed
 
 
+# items of a frame still ahead of the grading stage when the next frame starts
+LATE_ITEMS = 8
+
+
+def late_thresholds(frame, table, count):
+    """Thresholds that change the quads of the last items of the frame the most."""
+    image = zm.Frame(frame.pixels)
+    last = [(frame.height - 1, frame.width - 1 - n) for n in range(count)]
+    windows = [image.window(r, c) for r, c in last]
+    quads = [[zm.item_quad(window, table, cls) for cls in range(4)] for window in windows]
+    before = [quads[n][zm.classify(window, frame.strength, frame.coherence)] for n, window in enumerate(windows)]
+    best = (0, 0, -1)
+    for strength in range(64, 1024, 8):
+        for coherence in range(16, 256, 4):
+            changes = sum(1 for n, window in enumerate(windows)
+                          if quads[n][zm.classify(window, strength, coherence)] != before[n])
+            if changes > best[2]:
+                best = (strength, coherence, changes)
+    return best
+
+
 def build_cases(table, generator):
     cases = []
     probe_bank, probe_word = 0, zm.node_address(4, 4, 4, 0)[1]
@@ -464,18 +497,15 @@ def build_cases(table, generator):
 
     # thresholds and geometry change between frames
     case = Case("thresholds")
-    one = Frame(scene(16, 64, 71), strength=256, coherence=128)
-    two = Frame(scene(16, 64, 72, 4), strength=60, coherence=200)
+    one = Frame(graded_corner(scene(16, 64, 71), 75), strength=256, coherence=128)
+    strength, coherence, late_changes = late_thresholds(one, table, LATE_ITEMS)
+    assert late_changes >= LATE_ITEMS // 2
+    print(f"thresholds: {late_changes} of the last {LATE_ITEMS} quads of frame 0 change with the next thresholds")
+    two = Frame(scene(16, 64, 72, 4), strength=strength, coherence=coherence)
     three = Frame(scene(12, 40, 73), strength=700, coherence=20)
     case.add(one)
     case.add(two)
     case.add(three)
-    late = Frame(one.pixels, strength=two.strength, coherence=two.coherence)
-    tail = 2 * one.width
-    late_changes = item_differences(zm.zoom_frame(one.pixels, table, one.strength, one.coherence)[-tail:],
-                                    zm.zoom_frame(late.pixels, table, late.strength, late.coherence)[-tail:])
-    assert late_changes > 0
-    print(f"thresholds: {late_changes} quads of the last two rows of frame 0 change with the next thresholds")
     cases.append(case)
 
     border = sum(left_border_check(frame, frame.table or table) for case in cases for frame in case.frames
