@@ -218,8 +218,8 @@ Stage    Unit        Work
 -2       top         column register toward the classifier
 -1       classifier  column input register
 0        top, cls    window registers
-1        top         patches and differences of the four rotations, base image
-2        top         difference fan-out registers near each tile
+1        top         neighbour differences of the four rotations, base row sums
+2        top         difference fan-out registers near each tile, base image
 3        tile        difference input register
 4        tile        quantization to index and weight
 5        tile        node words and bank pair order
@@ -230,18 +230,24 @@ Stage    Unit        Work
 14       tile        bank address register (node word and class bit 1), SRAM read
 15       tile        SRAM output
 16       tile        capture register beside each bank
-17       tile        class half select, pair order
+17       tile        class half select, x pair order by ``i[0]``
 18-19    tile        x interpolation
-20-21    tile        y interpolation
-22-23    tile        z interpolation, residual output register at 23
+20-21    tile        y pair order by ``j[0]``, y interpolation
+22-23    tile        z pair order by ``k[0]``, z interpolation, residual output at 23
 24       top         residual input register
-25-27    top         de-rotation and ensemble sum
+25       top         de-rotation
+26       top         pair sums
+27       top         ensemble sum
 28       top         averaging register
 29       top         residual add and clip
 30       top         output FIFO write
 =======  ==========  ===============================================================
 
-The base image is computed at stage 1 and delayed to stage 29.
+The base image is formed at stages 1 and 2 and delayed to stage 29. The
+class register near each tile (stage 12) takes the classifier's output
+register directly, because the fixed offset of ten cycles between differences
+and class leaves no stage for a register near the classifier. That path runs
+from the classifier to the farthest tile and is the longest wire of the top.
 
 Flow control
 ------------
@@ -255,8 +261,10 @@ would create an item and no credit is free, during flush steps, while the
 core is in reset, and while the engine is idle and disabled.
 
 ``FIFO_DEPTH`` covers the loop from credit use to credit return: acceptance
-to the window (6 cycles), window to FIFO write (30), FIFO output register
+to the window (6 cycles), window to FIFO write (30), the transfer to the sink
 (1), credit return (1) and the ``in_ready`` register (1), 39 cycles in all.
+The FIFO has 39 entries plus its output register, which is loaded directly at
+stage 30 when the FIFO is empty.
 So with ``out_ready`` high the stream runs at one pixel per cycle.
 
 ``in_ready`` and ``out_valid`` are register outputs, gated low by the
@@ -267,8 +275,9 @@ Frames
 
 The engine is idle after reset. While idle and enabled (CTRL.ENABLE as last
 received from the fabric), it accepts pixels. An accepted pixel with
-``in_sof`` starts a frame. It latches ``W``, ``H`` (each clamped to 8..4,096)
-and the enable, and toggles the frame bit. An accepted pixel without
+``in_sof`` starts a frame. It latches ``W``, ``H`` (each clamped to 8..4,096),
+the enable and the two class thresholds, and toggles the frame bit. The
+classifier is fed from the latched thresholds. An accepted pixel without
 ``in_sof`` while idle is dropped and sets FRAME_ERROR.
 
 Within a frame the engine follows the latched geometry. ``in_sof`` on any
@@ -286,8 +295,8 @@ cycles therefore keep the input at one pixel per cycle.
 
 Each item carries its frame bit and the flags ``sof`` (item (0, 0)), ``eol``
 (column ``W - 1``) and ``eof`` (the last item). ``out_sof`` and ``out_eol``
-come from those flags. FRAME_DONE is raised when the quad with ``eof`` leaves
-the FIFO.
+come from those flags. FRAME_DONE is raised when the quad with ``eof`` is
+transferred on the output port.
 
 Line buffers
 ------------
@@ -298,7 +307,11 @@ The four line buffers hold the four rows above the current input row. Buffer
 written as zero. For each group of three columns every buffer is read once
 and the buffer of row ``y - 4`` is written once with row ``y``, so one cycle
 in three is free. The column of input pixel ``(y, x)`` is rows ``y - 4`` to
-``y``, each clamped to ``0..H - 1``.
+``y``, each clamped to ``0..H - 1``. When ``W`` leaves one column in the last
+group, that group's write would meet its read in one cycle on the same buffer,
+so the write moves to the first horizontal flush step. Rows 0 and 1 read no
+line buffer and send no column to the classifier, and row 2 starts with
+``col_first``.
 
 Table load
 ----------
@@ -310,14 +323,19 @@ word to each tile over its 16-bit table port in four beats (``tbl_load`` with
 ``tbl_beat``, beat 0 being bits 15:0), then issues ``tbl_write`` with
 ``tbl_addr = {bank, word}`` in a cycle in which ``diff_valid`` is low. The
 write travels down the tile's pipeline in that empty slot and is performed at
-stage 14, so a write never meets a lookup read. The same word is written to
-the same bank and word of all four tiles.
+stage 14, so a write never meets a lookup read. The tile keeps the assembled word and address from
+``tbl_write`` until the write's stage-14 edge, 12 cycles later, so the next
+beat may come no earlier than that. The same word is written to
+the same bank and word of all four tiles, in the same pipeline slot.
 
 The core acknowledges the word only after the write has passed stage 14 of
 all four tiles. The AHB transfer of the high half is held with wait states
 until then, and completes with OKAY. If the fabric sees the core in reset
 before the acknowledge, the transfer completes with ERROR, and the word may
-or may not have been written. A write during a frame lands between two items;
+or may not have been written. If the request is withdrawn (ERROR or a fabric
+reset) while the core still holds the word, the core completes that write but
+does not acknowledge it, so a stale acknowledge never completes the next
+transfer. A write during a frame lands between two items;
 which items see the old word is not defined. The tables are not touched by
 any reset.
 
@@ -411,7 +429,7 @@ The modes are ``func`` (``scan_en`` and ``test_mode`` 0) and ``shift``
 (both 1). The RTL is pipelined for the B0 period.
 
 ``rst_core_n`` is active low. Both its assertion and its release pass through
-a three-stage ``sync_cell`` chain on ``clk_core``, so the core enters and
+a ``sync_cell`` followed by one more flip-flop on ``clk_core``, so the core enters and
 leaves reset on clock edges, and ``rst_core_n`` must be low for at least four
 ``clk_core`` cycles with the clock running. ``test_mode`` bypasses the chain.
 The synchronized reset gates ``in_ready`` and ``out_valid`` low from the edge
@@ -446,8 +464,10 @@ The configuration handshake runs continuously. Whenever it is idle the
 fabric side copies CTRL, FRAME_SIZE and the two thresholds into the held
 word and raises its request. The core synchronizes the request, copies the
 word and raises its acknowledge, and both return to idle in turn. A reset of
-either side returns its half to idle. Events that occur while an earlier
-event of the same kind is still crossing are merged into it. Every
+either side returns its half to idle. An event that occurs while an earlier
+event of the same kind is still crossing is held and crosses once the pair is
+idle again. Further events of that kind in the meantime are merged with the
+held one. Every
 synchronizer is a ``sync_cell``, and every crossing path is bounded by
 ``set_max_delay`` of one core period.
 
