@@ -9,11 +9,11 @@ trial past the first of them shows what the top's timing will have to solve.
 RTL
 ---
 
-``rtl/zoom_top.sv`` connects ``scan_en`` to ``u_ahb_regs``, and
-``rtl/ahb_regs.sv`` has no such port, so the top elaborates in neither the
-synthesis nor the testbench. The trial used a copy of ``ahb_regs.sv`` with the
-port added, kept outside the repository. Synthesis then gives 11,767 cells of
-the top's own, 5,221 of them flip-flops.
+At the first attempt ``rtl/zoom_top.sv`` connected ``scan_en`` to
+``u_ahb_regs``, which has no such port, and the top elaborated in neither the
+synthesis nor the testbench. The top now connects the fabric block by its own
+ports. Synthesis gives 11,667 cells of the top's own, 5,209 of them
+flip-flops.
 
 Floorplan
 ---------
@@ -40,9 +40,9 @@ Scan stitching
 
 The stage stops::
 
-    Error: scan_stitch.tcl, 122 clk_core needs chains of 353 flops
+    Error: scan_stitch.tcl, 123 clk_core needs chains of 352 flops
 
-The top has 4,938 flip-flops on ``clk_core`` and 283 on ``clk_fabric``. Its
+The top has 4,926 flip-flops on ``clk_core`` and 283 on ``clk_fabric``. Its
 16 chains of at most 300 flip-flops hold 4,800, so at least 18 are needed (17
 on the core clock and one on the fabric clock). ``TOP_SCAN_CHAINS`` in
 ``rtl/zoom_pkg.sv`` and the scan port widths of the specification have to grow
@@ -52,14 +52,15 @@ Trial past the chain limit
 --------------------------
 
 With the limit raised for this trial only, the top placed with a WNS of
--0.202 ns and a TNS of -4.97 ns over 115 endpoints at the slow corner. Three
-groups fail:
+-0.206 ns and a TNS of -6.08 ns at the slow corner. Three groups of endpoints
+fail:
 
 * The partitions' scan outputs and inputs. In the functional mode the
   specification gives every other port 50% of the period, and these paths run
   from the tiles' pins on the south strip to the scan pins on the north edge,
   about 300 um away, from a tile output that also carries the tile's own wire
-  to the last flop of its chain.
+  to the last flop of its chain. Twelve buffers on the top's side take 380 ps
+  of the 463 ps that the port leaves.
 * The window's base image (``rtl/top_window.sv``, stage 1, ``bilinear`` into
   ``patch_base``): 13 full adders in series, 926 ps against 858 ps, with
   little wire on it. Synthesis had estimated it met by 1 ps.
