@@ -183,14 +183,15 @@ check: $(RESULTS)/placed.odb
 	$(call run,$(CHECK) $(LEVEL) $(RESULTS)/placed.def < /dev/null,check_floorplan)
 	@grep -h "^FAIL\|passed\|failed" $(LOGS)/check_floorplan.log
 
-# the check must fail on a placed tile with known faults
-check-faults: $(BUILD)/lut_tile/placed.odb
-	$(call run,env GOOD_DEF=$(BUILD)/lut_tile/placed.def FAULTY_DEF=$(BUILD)/lut_tile/faulty.def $(OPENROAD) -exit tests/cases/floorplan_faults.tcl,faults)
-	@if $(CHECK) lut_tile $(BUILD)/lut_tile/faulty.def < /dev/null > $(LOGS)/check_faults.log 2>&1; then \
+# the check must fail on a placed design with known faults
+FAULTS = tests/cases/$(LEVEL)_floorplan_faults
+check-faults: $(RESULTS)/placed.odb
+	$(call run,env GOOD_DEF=$(RESULTS)/placed.def FAULTY_DEF=$(RESULTS)/faulty.def $(OPENROAD) -exit $(FAULTS).tcl,faults)
+	@if $(CHECK) $(LEVEL) $(RESULTS)/faulty.def < /dev/null > $(LOGS)/check_faults.log 2>&1; then \
 	  echo "the check passed a faulty floorplan"; exit 1; fi
 	@while read -r name; do \
 	  grep -q "^FAIL  $$name:" $(LOGS)/check_faults.log || { echo "the check missed: $$name"; exit 1; }; \
-	done < tests/cases/floorplan_faults.expected
+	done < $(FAULTS).expected
 	@echo "the check found every planted fault"
 
 # sign-off of sources, bench and constraints

@@ -132,6 +132,63 @@ if level == "lut_tile":
         judge(f"bank pair {pair}", facing,
               f"{west.getName()} {west.getOrient()} and {east.getName()} {east.getOrient()} face each other")
 
+# keep-out, tile cluster and line buffers of the top
+CHANNEL_LIMIT = 12.0
+# the layout corner of a tile that each orientation turns toward the north-east
+INNER_CORNER = {"R0": ("east", "north"), "MY": ("west", "north"), "MX": ("east", "south"), "R180": ("west", "south")}
+
+if level == "zoom_top":
+    micron = block.getDbUnitsPerMicron()
+    at_x, at_y = (float(word) for word in os.environ["KEEPOUT_AT"].split())
+    centre_x, centre_y = at_x * um(die.dx()), at_y * um(die.dy())
+    half = KEEPOUT / 2
+    box = [round(value * micron) for value in (centre_x - half, centre_y - half, centre_x + half, centre_y + half)]
+    blocked = [blockage.getBBox() for blockage in block.getBlockages()]
+    found = next((found for found in blocked if abs(um(found.xMin()) + half - centre_x) < 0.3
+                  and abs(um(found.yMin()) + half - centre_y) < 0.3 and abs(um(found.getDX()) - KEEPOUT) < 0.01), None)
+    judge("keep-out place", found is not None,
+          f"a {KEEPOUT:g} um placement blockage centred at {at_x:.0%} and {at_y:.0%} of the die ({centre_x:.1f}, {centre_y:.1f} um)")
+    if found is not None:
+        box = [found.xMin(), found.yMin(), found.xMax(), found.yMax()]
+    for layer in BLOCKED_LAYERS:
+        obstructed = any(covers(obstruction.getBBox(), box) and obstruction.getBBox().getTechLayer().getName() == layer
+                         for obstruction in block.getObstructions())
+        judge(f"keep-out {layer} obstruction", obstructed, f"an {layer} routing obstruction covers the keep-out")
+    inside = [inst.getName() for inst in block.getInsts() if not inst.getMaster().isBlock() and overlaps(inst.getBBox(), box)]
+    judge("keep-out cells", not inside, f"{len(inside)} cells in the keep-out {inside[:5]}")
+    rows = [row.getName() for row in block.getRows() if overlaps(row.getBBox(), box)]
+    judge("keep-out rows", not rows, f"{len(rows)} rows, and so rails, in the keep-out")
+
+    tiles = [inst for inst in macros if inst.getMaster().getName() == os.environ["TILE_MASTER"]]
+    for tile in tiles:
+        bounds = tile.getBBox()
+        towards_x, towards_y = INNER_CORNER.get(tile.getOrient(), (None, None))
+        corner_x = bounds.xMax() if towards_x == "east" else bounds.xMin()
+        corner_y = bounds.yMax() if towards_y == "north" else bounds.yMin()
+        inner = abs(um(corner_x) - centre_x) <= half and abs(um(corner_y) - centre_y) <= half
+        judge(f"tile {tile.getName()}", towards_x is not None and inner,
+              f"{tile.getOrient()}, its keep-out corner at ({um(corner_x):.1f}, {um(corner_y):.1f}) um")
+
+    partitions = [inst for inst in macros if inst.getMaster().getName() in os.environ["PARTITIONS"].split()]
+    for index, one in enumerate(partitions):
+        for other in partitions[index + 1:]:
+            a, b = one.getBBox(), other.getBBox()
+            gap_x = max(a.xMin(), b.xMin()) - min(a.xMax(), b.xMax())
+            gap_y = max(a.yMin(), b.yMin()) - min(a.yMax(), b.yMax())
+            between = (min(a.xMax(), b.xMax()), min(a.yMax(), b.yMax()), max(a.xMin(), b.xMin()), max(a.yMin(), b.yMin()))
+            between = (min(between[0], between[2]), min(between[1], between[3]), max(between[0], between[2]), max(between[1], between[3]))
+            apart = any(overlaps(third.getBBox(), between) for third in partitions if third not in (one, other))
+            if (gap_x < 0 < gap_y or gap_y < 0 < gap_x) and not apart:
+                gap = um(max(gap_x, gap_y))
+                judge(f"channel {one.getName()} {other.getName()}", gap <= CHANNEL_LIMIT, f"{gap:.1f} um wide")
+
+    buffers = sorted((inst for inst in macros if inst.getMaster().getName() == os.environ["LINE_BUFFER_MASTER"]),
+                     key=lambda inst: inst.getBBox().xMin())
+    for west, east in zip(buffers[0::2], buffers[1::2]):
+        facing = west.getOrient() == "MY" and east.getOrient() == "R0" and west.getBBox().xMax() < east.getBBox().xMin()
+        judge(f"line buffers {west.getName()} {east.getName()}", facing,
+              f"{west.getOrient()} and {east.getOrient()} face each other")
+
 # scan chains
 data_pin, enable_pin, output_pin = os.environ["SCAN_PINS"].split()
 through = os.environ["CLOCK_THROUGH"].split()
