@@ -13,6 +13,10 @@ read_lef {*}$::env(TECH_LEF) {*}$::env(CELL_LEFS)
 # DFFHQx4 has no scan twin, and the flow swaps in scan flops itself
 set_dont_use $::env(DONT_USE)
 
+# Paths between registers are built 5% longer than the constraints say, on top of their 5% derate, because
+# placement and repair lose about that much on the deepest adder trees.
+set_layout_estimate -figures {derate 0.05}
+
 # registers as written, so that the RTL check can pair them
 set_register_policy keep
 set_keep_registers
