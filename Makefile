@@ -107,7 +107,7 @@ $(NETLIST): $(RESULTS)/synth.stamp
 .PHONY: partition-views
 partition-views:
 	@for partition in $(PARTITIONS); do \
-	  env -u MAKEFLAGS $(addprefix -u ,$(FLOW_SETTINGS)) $(MAKE) --no-print-directory LEVEL=$$partition abstract || exit 1; \
+	  env -u MAKEFLAGS $(addprefix -u ,$(FLOW_SETTINGS)) $(MAKE) --no-print-directory BUILD=$(BUILD) LEVEL=$$partition abstract || exit 1; \
 	done
 
 $(RESULTS)/measure.stamp: $(NETLIST) $(if $(PARTITIONS),partition-views) FORCE
