@@ -2,9 +2,9 @@ Lookup tile through placement
 =============================
 
 The tile was taken from synthesis through detailed placement with the scan
-flops swapped in and the twelve chains stitched. It synthesizes to 11,288
-cells, 2,872 of them flip-flops, and 1,754 um2 of cells beside the 5,618 um2 of
-its eight banks. That is about half of the planned 22,000 cells, so the banks
+flops swapped in and the twelve chains stitched. It synthesizes to 11,218
+cells, 2,872 of them flip-flops, and about 1,750 um2 of cells beside the
+5,618 um2 of its eight banks. That is about half of the planned 22,000 cells, so the banks
 set the size of the tile more than its logic does.
 
 Floorplan size
@@ -45,21 +45,29 @@ with no overflow::
 The tightest place lies in the channel between banks 3 and 7, where 278 bank
 pins leave on M4 and turn onto M3 and M5.
 
+Synthesis margin
+----------------
+
+Synthesis now builds every level for paths 5% longer than the constraints
+give, since the top's base-image adder tree, which synthesis had met by 1 ps,
+missed by 67 ps after placement. The tile keeps its margin with it, at a WNS
+of +0.034 ns instead of +0.044 ns, and 14.4% LVT cells instead of 18%.
+
 Results
 -------
 
-=================================  ================  ================
-Figure                             First floorplan   Sized floorplan
-=================================  ================  ================
-die                                110.6 x 103.7 um  104.1 x 104.2 um
-cells of the free core             36.7%             42.1%
-WNS at placement                   +0.055 ns         +0.044 ns
-TNS at placement                   0                 0
-small ``xp`` cells                 3,776             0
-SLVT cells                         0%                0%
-=================================  ================  ================
+=================================  ================  ================  ================
+Figure                             First floorplan   Sized floorplan   5% margin
+=================================  ================  ================  ================
+die                                110.6 x 103.7 um  104.1 x 104.2 um  104.1 x 104.2 um
+cells of the free core             36.7%             42.1%             42.0%
+WNS at placement                   +0.055 ns         +0.044 ns         +0.034 ns
+TNS at placement                   0                 0                 0
+small ``xp`` cells                 3,776             0                 0
+SLVT cells                         0%                0%                0%
+=================================  ================  ================  ================
 
-The worst path now runs from a step register of the y interpolation through
-its multiplier and adder tree (``u_lerp_y0.step`` to ``u_lerp_y0.result``),
-arriving at 815 ps of the 901 ps left after uncertainty. Hold, the clock tree, routing and extraction are
+The worst path now runs from a step register of the z interpolation through
+its multiplier and adder tree (``u_lerp_z.step`` to ``u_lerp_z.result``),
+arriving at 825 ps of the 901 ps left after uncertainty. Hold, the clock tree, routing and extraction are
 not run yet, so these slacks rest on ideal clocks and placement estimates.

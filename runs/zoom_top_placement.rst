@@ -63,10 +63,15 @@ fail:
   of the 463 ps that the port leaves.
 * The window's base image (``rtl/top_window.sv``, stage 1, ``bilinear`` into
   ``patch_base``): 13 full adders in series, 926 ps against 858 ps, with
-  little wire on it. Synthesis had estimated it met by 1 ps.
-* The input stage from the west pins (``in_eol`` to ``u_input.frame_error``
-  in ``rtl/top_input.sv``, -37 ps): the 40% input budget leaves 530 ps for
-  the wire from the west edge and the frame checks.
+  little wire on it. Synthesis had estimated it met by 1 ps. With synthesis
+  now building for 5% more than the constraints ask, it meets.
+* The input stage (``rtl/top_input.sv``) from the west pins, such as
+  ``in_valid`` to ``u_input.row``, by up to 63 ps. The 40% input budget leaves
+  530 ps, of which six buffers on the wire from the west edge take 210 ps,
+  because the stage is placed by the line buffers in the east, which it also
+  feeds. A region that held it by the west pins made the top worse (WNS
+  -0.226 ns, TNS -24.2 ns), since its paths into the line buffers then cross
+  the die instead.
 
 Nothing of the trial's layout counts for sign-off, and its figures are not in
 the table of runs.
