@@ -1,5 +1,4 @@
 LEVEL ?= lut_tile
-LEVELS = lut_tile classifier zoom_top
 BUILD = build
 RESULTS = $(BUILD)/$(LEVEL)
 LOGS = $(RESULTS)/logs
@@ -62,15 +61,22 @@ PHYSICAL_CELLS = ^(TAPCELL|FILLER|DECAP)
 SDC_FILE = constraints/$(LEVEL).sdc
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(LEVEL).json)
 
-
+# settings that the stages read from the environment, by stage
+KIT_SETTINGS = SITE TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS TIMING_LIBS MACRO_LIBS RC_SETTINGS TRACKS TAP_CELL LAYOUT_DONT_USE
 TOP_PLAN = TILE_MASTER CLASSIFIER_MASTER LINE_BUFFER_MASTER TILE_ORIENTS TILE_CHANNEL SOUTH_STRIP CLASS_CHANNEL NORTH_MARGIN \
   WEST_MARGIN EAST_LOGIC BUFFER_CHANNEL KEEPOUT_AT KEEPOUT
-FLOW_SETTINGS = $(TOP_PLAN) PARTITIONS UPPER_STRAP_PITCH SCAN_FIRST_CHAIN SCAN_DOMAIN_CHAINS LEVEL LAYOUT_DONT_USE TIMING_LIBS RESULTS THREADS SITE TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS MACRO_LIBS RC_SETTINGS TRACKS TAP_CELL \
-  SDC_FILE UTILIZATION AREA_GROWTH ASPECT CORE_MARGIN DIE_GRID MACRO_PLAN BANK_PATTERN BANK_CHANNEL MACRO_HALO SOUTH_BAND KEEPOUT_CORNER \
-  KEEPOUT_SIZE PIN_EDGE PIN_SIDES PIN_LAYERS PIN_TRACKS PIN_SPAN PIN_ORDER TAP_DISTANCE GRID STRAP_PITCH SCAN_TWIN FLOP_CELLS SCAN_CELLS \
-  SCAN_PINS SCAN_CLOCK_PIN SCAN_ENABLE SCAN_ENABLE_PIN SCAN_IN SCAN_OUT SCAN_BAND SYNC_FIRST_STAGE CLOCK_THROUGH SCAN_CHAINS SCAN_MAX_FLOPS PLACE_DENSITY \
-  CELL_PAD SETUP_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER REPEATER_CELLS PHYSICAL_CELLS CLOCK_PORTS EQUIV_SECONDS BLACKBOXES RTL_FILES
+FLOORPLAN_SETTINGS = UTILIZATION AREA_GROWTH ASPECT CORE_MARGIN DIE_GRID MACRO_PLAN BANK_PATTERN BANK_CHANNEL MACRO_HALO \
+  SOUTH_BAND KEEPOUT_CORNER KEEPOUT_SIZE PIN_EDGE PIN_SIDES PIN_LAYERS PIN_TRACKS PIN_SPAN PIN_ORDER $(TOP_PLAN)
+GRID_SETTINGS = TAP_DISTANCE GRID STRAP_PITCH UPPER_STRAP_PITCH PARTITIONS
+SWAP_SETTINGS = SCAN_TWIN FLOP_CELLS SCAN_ENABLE SCAN_ENABLE_PIN
+PLACE_SETTINGS = PLACE_DENSITY CELL_PAD SETUP_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+STITCH_SETTINGS = SCAN_CELLS SCAN_PINS SCAN_CLOCK_PIN SCAN_IN SCAN_OUT SCAN_BAND SCAN_CHAINS SCAN_FIRST_CHAIN \
+  SCAN_DOMAIN_CHAINS SCAN_MAX_FLOPS SYNC_FIRST_STAGE CLOCK_THROUGH
+CHECK_SETTINGS = REPEATER_CELLS PHYSICAL_CELLS CLOCK_PORTS EQUIV_SECONDS BLACKBOXES RTL_FILES
+FLOW_SETTINGS = LEVEL RESULTS THREADS SDC_FILE $(KIT_SETTINGS) $(FLOORPLAN_SETTINGS) $(GRID_SETTINGS) $(SWAP_SETTINGS) \
+  $(PLACE_SETTINGS) $(STITCH_SETTINGS) $(CHECK_SETTINGS)
 export $(FLOW_SETTINGS)
+values = $(foreach setting,$(1),$($(setting)))
 
 # A stage reruns only when the content of its inputs or the value of its settings changed.
 define stamp
@@ -88,7 +94,7 @@ endef
 
 NETLIST = $(RESULTS)/synth/$(LEVEL).v
 STAGE_SCRIPTS = flow/common.tcl $(SDC_FILE)
-COMMON_SETTINGS = $(THREADS) $(TIMING_LIBS) $(MACRO_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(LAYOUT_DONT_USE) $(RC_SETTINGS)
+COMMON_SETTINGS = $(THREADS) $(call values,$(KIT_SETTINGS))
 
 .PHONY: synth floorplan grid scan global_place place abstract picture equiv check check-faults versions FORCE
 synth: $(NETLIST)
@@ -116,7 +122,7 @@ $(RESULTS)/measure.json: $(RESULTS)/measure.stamp
 	$(call run,env NETLIST=$(NETLIST) $(PLACE_ROUTE) flow/measure.tcl,measure)
 
 $(RESULTS)/plan.stamp: $(RESULTS)/measure.json FORCE
-	$(call stamp,$(RESULTS)/measure.json flow/floorplan.py,$(UTILIZATION) $(AREA_GROWTH) $(ASPECT) $(CORE_MARGIN) $(DIE_GRID) $(MACRO_PLAN) $(BANK_PATTERN) $(BANK_CHANNEL) $(MACRO_HALO) $(SOUTH_BAND) $(KEEPOUT_CORNER) $(KEEPOUT_SIZE) $(PIN_EDGE) $(PIN_SIDES) $(PIN_LAYERS) $(PIN_TRACKS) $(PIN_SPAN) $(PIN_ORDER) $(foreach setting,$(TOP_PLAN),$($(setting))))
+	$(call stamp,$(RESULTS)/measure.json flow/floorplan.py,$(call values,$(FLOORPLAN_SETTINGS)))
 $(RESULTS)/floorplan_plan.tcl: $(RESULTS)/plan.stamp
 	$(call run,python3 flow/floorplan.py $(RESULTS)/measure.json $@,plan)
 
@@ -126,27 +132,27 @@ $(RESULTS)/floorplan.odb: $(RESULTS)/floorplan.stamp
 	$(call run,env NETLIST=$(NETLIST) $(PLACE_ROUTE) flow/floorplan.tcl,floorplan)
 
 $(RESULTS)/grid.stamp: $(RESULTS)/floorplan.odb FORCE
-	$(call stamp,$(RESULTS)/floorplan.odb $(STAGE_SCRIPTS) flow/grid.tcl $(GRID),$(TAP_DISTANCE) $(TAP_CELL) $(MACRO_HALO) $(STRAP_PITCH) $(UPPER_STRAP_PITCH) $(PARTITIONS))
+	$(call stamp,$(RESULTS)/floorplan.odb $(STAGE_SCRIPTS) flow/grid.tcl $(GRID),$(call values,$(GRID_SETTINGS) MACRO_HALO))
 $(RESULTS)/grid.odb: $(RESULTS)/grid.stamp
 	$(call run,$(PLACE_ROUTE) flow/grid.tcl,grid)
 
 $(RESULTS)/scan.stamp: $(RESULTS)/grid.odb FORCE
-	$(call stamp,$(RESULTS)/grid.odb $(STAGE_SCRIPTS) flow/scan_swap.tcl,$(SCAN_TWIN) $(FLOP_CELLS) $(SCAN_ENABLE) $(SCAN_ENABLE_PIN))
+	$(call stamp,$(RESULTS)/grid.odb $(STAGE_SCRIPTS) flow/scan_swap.tcl,$(call values,$(SWAP_SETTINGS)))
 $(RESULTS)/scan.odb: $(RESULTS)/scan.stamp
 	$(call run,$(PLACE_ROUTE) flow/scan_swap.tcl,scan_swap)
 
 $(RESULTS)/global_place.stamp: $(RESULTS)/scan.odb FORCE
-	$(call stamp,$(RESULTS)/scan.odb $(STAGE_SCRIPTS) flow/global_place.tcl,$(PLACE_DENSITY) $(CELL_PAD) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+	$(call stamp,$(RESULTS)/scan.odb $(STAGE_SCRIPTS) flow/global_place.tcl,$(call values,$(PLACE_SETTINGS)))
 $(RESULTS)/global_place.odb: $(RESULTS)/global_place.stamp
 	$(call run,$(PLACE_ROUTE) flow/global_place.tcl,global_place)
 
 $(RESULTS)/scan_stitch.stamp: $(RESULTS)/global_place.odb FORCE
-	$(call stamp,$(RESULTS)/global_place.odb $(STAGE_SCRIPTS) flow/scan_stitch.tcl,$(SCAN_PINS) $(SCAN_CELLS) $(SCAN_CLOCK_PIN) $(SCAN_IN) $(SCAN_OUT) $(SCAN_BAND) $(SCAN_CHAINS) $(SCAN_MAX_FLOPS) $(SYNC_FIRST_STAGE) $(CLOCK_THROUGH) $(SCAN_FIRST_CHAIN) $(SCAN_DOMAIN_CHAINS))
+	$(call stamp,$(RESULTS)/global_place.odb $(STAGE_SCRIPTS) flow/scan_stitch.tcl,$(call values,$(STITCH_SETTINGS)))
 $(RESULTS)/scan_stitch.odb: $(RESULTS)/scan_stitch.stamp
 	$(call run,$(PLACE_ROUTE) flow/scan_stitch.tcl,scan_stitch)
 
 $(RESULTS)/placed.stamp: $(RESULTS)/scan_stitch.odb FORCE
-	$(call stamp,$(RESULTS)/scan_stitch.odb $(STAGE_SCRIPTS) flow/detail_place.tcl,$(SETUP_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+	$(call stamp,$(RESULTS)/scan_stitch.odb $(STAGE_SCRIPTS) flow/detail_place.tcl,$(call values,$(PLACE_SETTINGS)))
 $(RESULTS)/placed.odb: $(RESULTS)/placed.stamp
 	$(call run,$(PLACE_ROUTE) flow/detail_place.tcl,detail_place)
 
@@ -172,7 +178,7 @@ $(RESULTS)/placed.png: $(RESULTS)/placed.odb flow/picture.tcl
 CLOCK_PORTS = clk_core
 EQUIV_SECONDS = 1800
 equiv: $(RESULTS)/equiv/passed
-$(RESULTS)/equiv/passed: $(RESULTS)/placed.odb flow/equiv_netlist.tcl
+$(RESULTS)/equiv/passed: $(RESULTS)/placed.odb flow/equiv_netlist.tcl $(RTL_FILES)
 	$(call run,env EQUIV_NETLIST=$(RESULTS)/placed_functional.v $(PLACE_ROUTE) flow/equiv_netlist.tcl,equiv_netlist)
 	$(call run,$(EQUIVALENCE) $(RESULTS)/placed_functional.v $(RESULTS)/equiv,equiv)
 	@touch $@
@@ -219,5 +225,9 @@ ci:
 
 versions:
 	@$(TOOL_VERSIONS)
+
+.PHONY: clean
+clean:
+	rm -rf $(RESULTS)
 
 FORCE:
