@@ -19,7 +19,7 @@ reach, since the clock tree, hold buffers on the bank inputs and repair would
 add far less than the 42% missing.
 
 The channels were narrowed to 6 um, which still lets each bank pair's pins face
-its own channel, the growth allowance was raised to 25% for the hold buffers
+its own channel (but see below), the growth allowance was raised to 25% for the hold buffers
 that the banks' inputs will need, and the die grid was set to the site and row
 pair (0.432 x 0.54 um). The tile is now 104.1 x 104.2 um with its cells at
 42.1% of the free core, which leaves the expected growth to bring it near 52%
@@ -53,21 +53,43 @@ give, since the top's base-image adder tree, which synthesis had met by 1 ps,
 missed by 67 ps after placement. The tile keeps its margin with it, at a WNS
 of +0.034 ns instead of +0.044 ns, and 14.4% LVT cells instead of 18%.
 
+Bank channels
+-------------
+
+With 6 um channels the rows between facing banks were 2 um wide once the
+macros' 2 um halos were taken off, so the pairs' capture registers and x
+interpolation were placed in the south band and the east strip, away from
+their banks. The placement was repeated with 8.5 and 10 um channels, the die
+keeping its area and growing in width:
+
+=================  ================  ================  ================
+Figure             6 um              8.5 um            10 um
+=================  ================  ================  ================
+die                104.1 x 104.2 um  106.3 x 102.1 um  109.3 x 98.8 um
+WNS at placement   +0.034 ns         +0.056 ns         +0.064 ns
+trial route        no overflow       26 tracks over    3 tracks over
+=================  ================  ================  ================
+
+At 10 um the logic of pairs 0 and 2 lies in and under the west channel. Pairs
+1 and 3 go to the east strip with the y and z interpolation, and their bank
+wires cross banks 5 and 7 on M5 and M6, where the trial route is tightest
+(93% at 82, 61 um). The tile keeps 10 um channels at an aspect of 1.11.
+
 Results
 -------
 
-=================================  ================  ================  ================
-Figure                             First floorplan   Sized floorplan   5% margin
-=================================  ================  ================  ================
-die                                110.6 x 103.7 um  104.1 x 104.2 um  104.1 x 104.2 um
-cells of the free core             36.7%             42.1%             42.0%
-WNS at placement                   +0.055 ns         +0.044 ns         +0.034 ns
-TNS at placement                   0                 0                 0
-small ``xp`` cells                 3,776             0                 0
-SLVT cells                         0%                0%                0%
-=================================  ================  ================  ================
+=========================  ================  ================  ================  ================
+Figure                     First floorplan   Sized floorplan   5% margin         10 um channels
+=========================  ================  ================  ================  ================
+die                        110.6 x 103.7 um  104.1 x 104.2 um  104.1 x 104.2 um  109.3 x 98.8 um
+cells of the free core     36.7%             42.1%             42.0%             42.5%
+WNS at placement           +0.055 ns         +0.044 ns         +0.034 ns         +0.064 ns
+TNS at placement           0                 0                 0                 0
+small ``xp`` cells         3,776             0                 0                 0
+SLVT cells                 0%                0%                0%                0%
+=========================  ================  ================  ================  ================
 
-The worst path now runs from a step register of the z interpolation through
-its multiplier and adder tree (``u_lerp_z.step`` to ``u_lerp_z.result``),
-arriving at 825 ps of the 901 ps left after uncertainty. Hold, the clock tree, routing and extraction are
+The worst path now runs from a register of the z interpolation through its
+multiplier and adder tree (``u_lerp_z.two`` to ``u_lerp_z.result``), arriving
+at 794 ps of the 901 ps left after uncertainty. Hold, the clock tree, routing and extraction are
 not run yet, so these slacks rest on ideal clocks and placement estimates.

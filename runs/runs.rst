@@ -13,6 +13,7 @@ Run                                    Level       Stage reached       WNS (ns) 
 first floorplan, 10 um bank channels   lut_tile    detailed placement  +0.055    0         not timed   not run      not routed  1,978        110.6 x 103.7
 sized floorplan, small cells barred    lut_tile    detailed placement  +0.044    0         not timed   0 (trial)    not routed  2,016        104.1 x 104.2
 synthesis with 5% margin               lut_tile    detailed placement  +0.034    0         not timed   not run      not routed  2,012        104.1 x 104.2
+bank channels of 10 um                 lut_tile    detailed placement  +0.064    0         not timed   3 (trial)    not routed  2,012        109.3 x 98.8
 first floorplan                        classifier  detailed placement  +0.029    0         not timed   not run      not routed  1,980        94.6 x 44.3
 synthesis with 5% margin               classifier  detailed placement  +0.037    0         not timed   not run      not routed  1,985        94.6 x 44.3
 first floorplan                        zoom_top    scan stitching      failed    failed    not timed   not run      not routed  not placed   373.2 x 303.5
