@@ -16,7 +16,7 @@ synthesis with 5% margin               lut_tile    detailed placement  +0.034   
 bank channels of 10 um                 lut_tile    detailed placement  +0.064    0         not timed   3 (trial)    not routed  2,012        109.3 x 98.8
 first floorplan                        classifier  detailed placement  +0.029    0         not timed   not run      not routed  1,980        94.6 x 44.3
 synthesis with 5% margin               classifier  detailed placement  +0.037    0         not timed   not run      not routed  1,985        94.6 x 44.3
-first floorplan                        zoom_top    scan stitching      failed    failed    not timed   not run      not routed  not placed   373.2 x 303.5
+first floorplan                        zoom_top    scan stitching      failed    failed    not timed   not run      not routed  not placed   381.5 x 290.0
 =====================================  ==========  ==================  ========  ========  ==========  ===========  ==========  ===========  ==========
 
 The records:

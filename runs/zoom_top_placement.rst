@@ -24,16 +24,19 @@ keep-out:
 =======================================  ==================================
 Item                                     Value
 =======================================  ==================================
-die                                      373.2 x 303.5 um, aspect 1.23
-keep-out centre                          130.6, 121.2 um (35%, 40%)
-tiles                                    104.1 x 104.2 um, channels 8.1 um
+die                                      381.5 x 290.0 um, aspect 1.32
+keep-out centre                          133.5, 115.8 um (35%, 40%)
+tiles                                    109.3 x 98.8 um, channels 8.1 um
 south strip                              11.9 um
 classifier channel                       10.3 um
 line buffers                             two facing pairs, north-east
 =======================================  ==================================
 
 The south half of the cluster and the south strip set the height, since 40% of
-it must hold them, and the least aspect of 1.2 then sets the width.
+it must hold them. The east part sets the width, since 65% of it must hold the
+east half of the cluster, the line buffers in two facing pairs with 20 um
+channels, and 12 um of logic beside them. With the tile at 104.1 x 104.2 um the
+die was 373.2 x 303.5 um, and the least aspect of 1.2 set its width.
 
 Scan stitching
 --------------
