@@ -1,4 +1,5 @@
 LEVEL ?= lut_tile
+.DEFAULT_GOAL := place
 BUILD = build
 RESULTS = $(BUILD)/$(LEVEL)
 LOGS = $(RESULTS)/logs
