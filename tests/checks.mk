@@ -14,7 +14,7 @@ rm -rf $(1) && mkdir -p $(1) && cp -r rtl $(1)/
 patch -s -p1 -d $(1) < tests/cases/$(2)
 endef
 
-.PHONY: check-latency check-latency-faults
+.PHONY: check-latency check-latency-faults check-reset-x check-reset-x-faults
 
 # window register to averaging register, in Verilator like the sign-off bench
 VERILATOR ?= verilator
@@ -48,3 +48,31 @@ check-latency-faults:
 latency-fault:
 	$(call patched_copy,$(FAULT_DIR),$(FAULT_PATCH))
 	$(call latency_run,$(FAULT_DIR)/rtl,$(FAULT_DIR))
+
+# four-state reset of the whole design in the simulator
+define reset_x_run
+mkdir -p $(2)
+printf '%s\n' $(call check_rtl,$(1)) $(SRAM_MODELS) $(CLOCK_GATE_MODEL) tests/reset_x/reset_x_tb.sv > $(2)/files.f
+endef
+
+check-reset-x:
+	$(call reset_x_run,rtl,$(CHECK_DIR)/reset_x)
+	$(call four_state_run,$(CHECK_DIR)/reset_x/files.f,reset_x_tb) > $(CHECK_DIR)/reset_x/run.log 2>&1 || { grep "reset-x\|rror" $(CHECK_DIR)/reset_x/run.log; exit 1; }
+	@grep "^reset-x: PASS" $(CHECK_DIR)/reset_x/run.log
+
+# each patch removes a reset, and the check must name the output it leaves unknown
+check-reset-x-faults:
+	@while read -r patch output; do \
+	  folder=$(CHECK_DIR)/$${patch%.patch}; \
+	  echo "reset with $$patch"; \
+	  $(MAKE) --no-print-directory -f tests/checks.mk reset-x-fault FAULT_DIR=$$folder FAULT_PATCH=$$patch || exit 1; \
+	  if $(call four_state_run,$$folder/files.f,reset_x_tb) > $$folder/run.log 2>&1; then \
+	    echo "the reset check passed $$patch"; exit 1; fi; \
+	  grep "reset-x: FAIL $$output is unknown" $$folder/run.log || { cat $$folder/run.log; echo "the reset check missed $$patch"; exit 1; }; \
+	done < tests/cases/reset_x_faults.txt
+	@echo "the reset check failed on every patch"
+
+.PHONY: reset-x-fault
+reset-x-fault:
+	$(call patched_copy,$(FAULT_DIR),$(FAULT_PATCH))
+	$(call reset_x_run,$(FAULT_DIR)/rtl,$(FAULT_DIR))
