@@ -14,7 +14,7 @@ rm -rf $(1) && mkdir -p $(1) && cp -r rtl $(1)/
 patch -s -p1 -d $(1) < tests/cases/$(2)
 endef
 
-.PHONY: check-latency check-latency-faults check-reset-x check-reset-x-faults
+.PHONY: check-latency check-latency-faults check-reset-x check-reset-x-faults check-scan-shift check-scan-shift-faults own-checks own-checks-faults
 
 # window register to averaging register, in Verilator like the sign-off bench
 VERILATOR ?= verilator
@@ -76,3 +76,48 @@ check-reset-x-faults:
 reset-x-fault:
 	$(call patched_copy,$(FAULT_DIR),$(FAULT_PATCH))
 	$(call reset_x_run,$(FAULT_DIR)/rtl,$(FAULT_DIR))
+
+# scan shift through every chain of a level's stitched netlist; the top includes its partitions
+LEVEL ?= lut_tile
+SCAN_NETLIST_NAME ?= placed.v
+SCAN_CHAIN_NAME ?= scan_chains.txt
+SCAN_NETLIST ?= build/$(LEVEL)/$(SCAN_NETLIST_NAME)
+SCAN_CHAIN_FILE ?= build/$(LEVEL)/$(SCAN_CHAIN_NAME)
+SCAN_MODELS_lut_tile = sim/fakeram_256x64.v
+SCAN_MODELS_zoom_top = sim/fakeram7_2048x39.v sim/fakeram_256x64.v
+SCAN_PARTITIONS_zoom_top = u_tile0:0:lut_tile u_tile1:12:lut_tile u_tile2:24:lut_tile u_tile3:36:lut_tile u_classifier:48:classifier
+SCAN_FAULTS ?= tests/cases/scan_shift_faults.txt
+
+scan_partition = --partition $(word 1,$(1)):$(word 2,$(1)):build/$(word 3,$(1))/$(SCAN_NETLIST_NAME):build/$(word 3,$(1))/$(SCAN_CHAIN_NAME)
+SCAN_ARGUMENTS = --netlist $(SCAN_NETLIST) --top $(LEVEL) --chains $(SCAN_CHAIN_FILE) --cells $(CELL_MODELS) \
+  $(addprefix --verilog ,$(SCAN_MODELS_$(LEVEL))) $(foreach entry,$(SCAN_PARTITIONS_$(LEVEL)),$(call scan_partition,$(subst :, ,$(entry))))
+
+check-scan-shift:
+	python3 scripts/scan_shift.py $(SCAN_ARGUMENTS) --output $(CHECK_DIR)/scan_$(LEVEL)
+	$(call four_state_run,$(CHECK_DIR)/scan_$(LEVEL)/files.f,scan_shift_tb) > $(CHECK_DIR)/scan_$(LEVEL)/run.log 2>&1 || { grep "scan-shift: FAIL\|rror" $(CHECK_DIR)/scan_$(LEVEL)/run.log; exit 1; }
+	@grep "^scan-shift: PASS" $(CHECK_DIR)/scan_$(LEVEL)/run.log
+
+# each planted fault must fail a chain in the simulation
+check-scan-shift-faults:
+	@faults=0; \
+	while read -r level fault; do \
+	  test "$$level" = "$(LEVEL)" || continue; \
+	  folder=$(CHECK_DIR)/scan_$(LEVEL)_$$(echo $$fault | tr : _); \
+	  python3 scripts/scan_shift.py $(SCAN_ARGUMENTS) --fault $$fault --output $$folder || exit 1; \
+	  if $(call four_state_run,$$folder/files.f,scan_shift_tb) > $$folder/run.log 2>&1; then \
+	    echo "the scan shift check passed $$fault"; exit 1; fi; \
+	  grep "scan-shift: FAIL chain" $$folder/run.log || { cat $$folder/run.log; echo "the scan shift check missed $$fault"; exit 1; }; \
+	  faults=$$((faults + 1)); \
+	done < $(SCAN_FAULTS); \
+	test $$faults -gt 0 || { echo "no scan shift fault listed for $(LEVEL)"; exit 1; }; \
+	echo "the scan shift check failed on all $$faults faults of $(LEVEL)"
+
+own-checks: check-latency check-reset-x
+	@for level in lut_tile classifier zoom_top; do \
+	  $(MAKE) --no-print-directory -f tests/checks.mk check-scan-shift LEVEL=$$level || exit 1; \
+	done
+
+own-checks-faults: check-latency-faults check-reset-x-faults
+	@for level in lut_tile classifier zoom_top; do \
+	  $(MAKE) --no-print-directory -f tests/checks.mk check-scan-shift-faults LEVEL=$$level || exit 1; \
+	done
