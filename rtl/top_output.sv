@@ -170,11 +170,21 @@ module top_output (
     end
   end
 
+  // flags reset, so the port is known from the first cycle after reset
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      {out_eof, out_eol, out_sof} <= '0;
+    else if (load)
+      {out_eof, out_eol, out_sof} <= head[42:40];
+    else if (bypass)
+      {out_eof, out_eol, out_sof} <= final_item[42:40];
+  end
+
   always_ff @(posedge clk) begin
     if (load)
-      {out_eof, out_eol, out_sof, out_data} <= head;
+      out_data <= head[39:0];
     else if (bypass)
-      {out_eof, out_eol, out_sof, out_data} <= final_item;
+      out_data <= final_item[39:0];
   end
 
   assign out_valid = out_valid_q & rst_n;
