@@ -137,7 +137,7 @@ Bits        Level             Chains
 35:24       ``u_tile2``       12
 47:36       ``u_tile3``       12
 59:48       ``u_classifier``  12
-75:60       top               16
+79:60       top               20
 ==========  ================  ======
 
 ========  ============  ==============  ========================

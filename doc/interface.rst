@@ -47,8 +47,8 @@ Port                Dir  Width  Clock        Description
 ``irq``             out  1      clk_fabric   interrupt, level, active high
 ``scan_en``         in   1      both         scan enable
 ``test_mode``       in   1      both         test mode, bypasses the core reset synchronizer
-``scan_in``         in   76     both         scan chain inputs
-``scan_out``        out  76     both         scan chain outputs
+``scan_in``         in   80     both         scan chain inputs
+``scan_out``        out  80     both         scan chain outputs
 ==================  ===  =====  ===========  ==================================================
 
 In functional use ``scan_en`` and ``test_mode`` are held at 0. The scan ports

@@ -38,12 +38,14 @@ Constant               Value    Meaning
 ``FIFO_DEPTH``         40       output FIFO entries, and the initial credit count
 ``TILE_SCAN_CHAINS``   12       scan chains of one tile
 ``CLASS_SCAN_CHAINS``  12       scan chains of the classifier
-``TOP_SCAN_CHAINS``    16       scan chains of the top's own flip-flops
+``TOP_SCAN_CHAINS``    20       scan chains of the top's own flip-flops
 =====================  =======  ==================================================
 
-The top-level scan ports are ``scan_in[75:0]`` and ``scan_out[75:0]``. Bits
+The top-level scan ports are ``scan_in[79:0]`` and ``scan_out[79:0]``. Bits
 11:0 belong to ``u_tile0``, 23:12 to ``u_tile1``, 35:24 to ``u_tile2``, 47:36
-to ``u_tile3``, 59:48 to ``u_classifier`` and 75:60 to the top. In the RTL
+to ``u_tile3``, 59:48 to ``u_classifier`` and 79:60 to the top. The top's
+own 5,200 flip-flops need at least 18 chains of 300, one of them for the
+fabric domain, and 20 leave a margin. In the RTL
 every ``scan_out`` bit is driven low. Scan flip-flops and chains are added
 by the implementation flow.
 
@@ -374,8 +376,8 @@ Port                Dir  Width  Clock        Meaning
 ``irq``             out  1      clk_fabric   interrupt, level, active high
 ``scan_en``         in   1      both         scan enable
 ``test_mode``       in   1      both         test mode, bypasses the reset synchronizer
-``scan_in``         in   76     both         scan chain inputs
-``scan_out``        out  76     both         scan chain outputs
+``scan_in``         in   80     both         scan chain inputs
+``scan_out``        out  80     both         scan chain outputs
 ==================  ===  =====  ===========  ==========================================
 
 A transfer on the pixel ports takes place at a rising ``clk_core`` edge when

@@ -13,7 +13,7 @@ package zoom_pkg;
   // scan chains per level
   localparam int TILE_SCAN_CHAINS = 12;
   localparam int CLASS_SCAN_CHAINS = 12;
-  localparam int TOP_SCAN_CHAINS = 16;
+  localparam int TOP_SCAN_CHAINS = 20;
   localparam int SCAN_CHAINS = 4 * TILE_SCAN_CHAINS + CLASS_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
 endpackage
