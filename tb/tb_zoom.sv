@@ -732,6 +732,9 @@ module tb_zoom;
       end
       ready = ahb_hready;
       response = other_active ? 1'b0 : ahb_hresp;
+      if (other_active && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+        fail($sformatf("slave not ready (%b) or ERROR (%b) in the data phase of another slave", ahb_hreadyout,
+                       ahb_hresp));
 
       if (data >= 0) begin
         if (ready) begin
@@ -1590,10 +1593,20 @@ module tb_zoom;
       bus_add(REG_IRQ_ENABLE, 1'b1, 32'h3);
       bus_add(REG_CTRL, 1'b0, '0);
       bus_add(REG_IRQ_ENABLE, 1'b0, '0);
+      bus_add(REG_CTRL, 1'b1, 32'h0, WORD, 1'b0);
+      bus_add(REG_CTRL, 1'b1, 32'h0, 3'd0);
+      bus_add(REG_CTRL, 1'b1, 32'h0, WORD, 1'b0);
+      bus_add(table_address(write_index(1), 1'b0), 1'b1, write_value(1)[31:0]);
+      bus_add(REG_CTRL, 1'b1, 32'h0, WORD, 1'b0);
+      bus_add(table_address(write_index(1), 1'b1), 1'b1, write_value(1)[63:32]);
+      bus_add(REG_CTRL, 1'b0, '0, WORD, 1'b0);
       bus_run();
       bus_expect(2, BUS_OKAY, 32'h1, 1'b1);
       bus_expect(5, BUS_OKAY, 32'h1, 1'b1);
       bus_expect(6, BUS_OKAY, 32'h3, 1'b1);
+      bus_expect(8, BUS_ERROR);
+      bus_expect(10, BUS_OKAY);
+      bus_expect(12, BUS_OKAY);
       if (bus_waits[0] != waits)
         fail($sformatf("other slave gave %0d wait states, expected %0d", bus_waits[0], waits));
       bus_unlock();
