@@ -638,6 +638,14 @@ module tb_zoom;
     bus_locked = 1'b1;
   endtask
 
+  function automatic string response_name(int status);
+    case (status)
+      BUS_OKAY: return "OKAY";
+      BUS_ERROR: return "ERROR";
+      default: return "no response";
+    endcase
+  endfunction
+
   function automatic void bus_unlock();
     bus_locked = 1'b0;
   endfunction
@@ -842,8 +850,8 @@ module tb_zoom;
       bus_run();
       access_result = bus_rdata[0];
       if (bus_status[0] != BUS_OKAY)
-        fail($sformatf("%s %04h: response %0d", access_kind == ACCESS_WRITE ? "write to" : "read of", access_address,
-                       bus_status[0]));
+        fail($sformatf("%0s %04h: %0s", access_kind == ACCESS_WRITE ? "write to" : "read of", access_address,
+                       response_name(bus_status[0])));
       else if (access_kind == ACCESS_CHECK && (access_result & access_mask) !== (access_value & access_mask))
         fail($sformatf("register %04h reads %08h, expected %08h (mask %08h)", access_address, access_result,
                        access_value, access_mask));
@@ -970,7 +978,7 @@ module tb_zoom;
     bus_add(table_address(index, 1'b1), 1'b1, value[63:32]);
     bus_run();
     if (bus_status[0] != BUS_OKAY && bus_status[0] != BUS_ABORTED)
-      fail($sformatf("table low half %0d: response %0d", index, bus_status[0]));
+      fail($sformatf("table low half %0d: %0s", index, response_name(bus_status[0])));
     status = bus_status[1];
     bus_unlock();
   endtask
@@ -979,7 +987,7 @@ module tb_zoom;
     int status;
     table_write(index, value, status);
     if (status != BUS_OKAY)
-      fail($sformatf("table word %0d: response %0d", index, status));
+      fail($sformatf("table word %0d: %0s", index, response_name(status)));
   endtask
 
   function automatic int write_index(int entry);
@@ -1011,7 +1019,7 @@ module tb_zoom;
       bus_run();
       for (int t = 0; t < bus_count; t++) begin
         if (bus_status[t] != BUS_OKAY)
-          fail($sformatf("table load at %04h: response %0d", bus_addr[t], bus_status[t]));
+          fail($sformatf("table load at %04h: %0s", bus_addr[t], response_name(bus_status[t])));
         if (bus_waits[t] > table_high_waits)
           table_high_waits = bus_waits[t];
       end
@@ -1208,7 +1216,7 @@ module tb_zoom;
           fail("CORE_READY high during a core reset");
         table_write(write_index(0), write_value(0), status);
         if (status != BUS_ERROR)
-          fail($sformatf("table write during a core reset: response %0d", status));
+          fail($sformatf("table write during a core reset: %0s", response_name(status)));
         core_reset_rise(10, 0.5);
         #(100.0);
         check_irq_status(2'b00);
@@ -1311,8 +1319,8 @@ module tb_zoom;
       configure(2);
       send_frame(2, status == BUS_OKAY ? 2 : 3);
       wait_drained();
-      note($sformatf("table write cut after %0d wait states: response %0d, table word %s", waits, status,
-                     last_variant ? "written" : "kept"));
+      note($sformatf("fabric reset after %0d wait states of a table write: %0s, word %0s", waits,
+                     response_name(status), last_variant ? "written" : "kept"));
     end
     table_write_checked(write_index(0), write_value(0));
     send_frame(2, 2);
@@ -1368,8 +1376,8 @@ module tb_zoom;
         wait_drained();
       end
     end
-    note($sformatf("table writes cut by a core reset: %0d OKAY, %0d ERROR of which %0d written", okay, error,
-                   written));
+    note($sformatf("table writes cut by a core reset: %0d answered OKAY, %0d answered ERROR (%0d of them written)",
+                   okay, error, written));
     if (okay == 0 || error == 0)
       fail("the core reset sweep did not give both responses");
     end_run(2'b01);
@@ -1466,8 +1474,8 @@ module tb_zoom;
 
   task automatic bus_expect(int index, int status, logic [31:0] rdata = '0, bit check_data = 1'b0);
     if (bus_status[index] != status)
-      fail($sformatf("transfer %0d at %04h: response %0d, expected %0d", index, bus_addr[index], bus_status[index],
-                     status));
+      fail($sformatf("transfer %0d at %04h: %0s, expected %0s", index, bus_addr[index],
+                     response_name(bus_status[index]), response_name(status)));
     if (check_data && bus_rdata[index] !== rdata)
       fail($sformatf("transfer %0d at %04h: read %08h, expected %08h", index, bus_addr[index], bus_rdata[index],
                      rdata));
