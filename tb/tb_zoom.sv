@@ -57,8 +57,9 @@ module tb_zoom;
   localparam real FABRIC_PERIOD = 2.5;
   // time allowed for a register value to reach the core
   localparam real CONFIG_SETTLE = 200.0;
-  localparam real PROGRESS_LIMIT = 40000.0;
-  localparam real RUN_LIMIT = 4.0e6;
+  localparam real PROGRESS_LIMIT = 20000.0;
+  localparam real RUN_LIMIT = 200000.0;
+  localparam int ERROR_LIMIT = 60;
 
   // ports
   logic clk_core = 1'b0;
@@ -180,8 +181,11 @@ module tb_zoom;
 
   function automatic void fail(string message);
     errors++;
-    if (errors <= 60)
-      $display("[%0.3f ns] ERROR %s", $realtime, message);
+    $display("[%0.3f ns] ERROR %s", $realtime, message);
+    if (errors >= ERROR_LIMIT) begin
+      $display("BENCH FAIL (stopped after %0d errors)", errors);
+      $finish;
+    end
   endfunction
 
   function automatic void note(string message);
