@@ -995,6 +995,8 @@ module tb_zoom;
   endtask
 
   function automatic int write_index(int entry);
+    if (entry >= header(H_WRITE_COUNT))
+      fail($sformatf("table write %0d missing from the case file", entry));
     return int'(case_data[header(H_WRITE_OFFSET) + 2 * entry]);
   endfunction
 
