@@ -1223,6 +1223,8 @@ module tb_zoom;
         table_write(write_index(0), write_value(0), status);
         if (status != BUS_ERROR)
           fail($sformatf("table write during a core reset: %0s", response_name(status)));
+        else if (bus_waits[1] > 2)
+          fail($sformatf("ERROR to a table write during a core reset after %0d wait states", bus_waits[1]));
         core_reset_rise(10, 0.5);
         #(100.0);
         check_irq_status(2'b00);
