@@ -256,6 +256,7 @@ def write_case(case, table, directory):
         assert record + FRAME_WORDS <= LIST_BASE
         frame_table = frame.table or table
         key = id(frame.pixels)
+        assert zm.frame_geometry(frame.frame_size) == (frame.width, frame.height)
         quads = expected_quads(frame, frame_table, words)
         for field in range(FRAME_WORDS):
             writer.put(record + field, 0)
@@ -328,10 +329,6 @@ def with_word(table, bank, word, value):
     changed = table.copy()
     changed.banks[bank][word] = value
     return changed
-
-
-def item_differences(first, second):
-    return sum(1 for a, b in zip(first, second) if a != b)
 
 
 def left_border_check(frame, table):

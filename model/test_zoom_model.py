@@ -62,6 +62,14 @@ class TableLayout(unittest.TestCase):
         self.assertEqual(table.node(1, 8, 0, 5), [0, 0, 0, 0])
 
 
+class Geometry(unittest.TestCase):
+    def test_frame_size_clamps(self):
+        self.assertEqual(zm.frame_geometry(0x04380780), (1920, 1080))
+        self.assertEqual(zm.frame_geometry(0x00020003), (8, 8))
+        self.assertEqual(zm.frame_geometry(0x1FFF1FFF), (4096, 4096))
+        self.assertEqual(zm.frame_geometry(0xE009E00E), (14, 9))
+
+
 class Interpolation(unittest.TestCase):
     def test_quantize_ends(self):
         self.assertEqual(zm.quantize(-1023), (0, 0))

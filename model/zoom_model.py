@@ -55,8 +55,11 @@ def node_address(a, b, c, cls):
     return bank, word, half
 
 
-def table_address(bank, word, half):
-    return 0x4000 | (bank << 11) | (word << 3) | (half << 2)
+def frame_geometry(frame_size):
+    """Width and height taken from a FRAME_SIZE value at frame start."""
+    width = clamp(frame_size & 0x1FFF, SIZE_MIN, SIZE_MAX)
+    height = clamp((frame_size >> 16) & 0x1FFF, SIZE_MIN, SIZE_MAX)
+    return width, height
 
 
 class Table:
