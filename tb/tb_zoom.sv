@@ -57,8 +57,9 @@ module tb_zoom;
   localparam real FABRIC_PERIOD = 2.5;
   // time allowed for a register value to reach the core
   localparam real CONFIG_SETTLE = 200.0;
-  localparam real PROGRESS_LIMIT = 40000.0;
-  localparam real RUN_LIMIT = 4.0e6;
+  localparam real PROGRESS_LIMIT = 20000.0;
+  localparam real RUN_LIMIT = 200000.0;
+  localparam int ERROR_LIMIT = 60;
 
   // ports
   logic clk_core = 1'b0;
@@ -180,8 +181,11 @@ module tb_zoom;
 
   function automatic void fail(string message);
     errors++;
-    if (errors <= 60)
-      $display("[%0.3f ns] ERROR %s", $realtime, message);
+    $display("[%0.3f ns] ERROR %s", $realtime, message);
+    if (errors >= ERROR_LIMIT) begin
+      $display("BENCH FAIL (stopped after %0d errors)", errors);
+      $finish;
+    end
   endfunction
 
   function automatic void note(string message);
@@ -638,6 +642,14 @@ module tb_zoom;
     bus_locked = 1'b1;
   endtask
 
+  function automatic string response_name(int status);
+    case (status)
+      BUS_OKAY: return "OKAY";
+      BUS_ERROR: return "ERROR";
+      default: return "no response";
+    endcase
+  endfunction
+
   function automatic void bus_unlock();
     bus_locked = 1'b0;
   endfunction
@@ -732,6 +744,9 @@ module tb_zoom;
       end
       ready = ahb_hready;
       response = other_active ? 1'b0 : ahb_hresp;
+      if (other_active && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+        fail($sformatf("slave not ready (%b) or ERROR (%b) in the data phase of another slave", ahb_hreadyout,
+                       ahb_hresp));
 
       if (data >= 0) begin
         if (ready) begin
@@ -839,8 +854,8 @@ module tb_zoom;
       bus_run();
       access_result = bus_rdata[0];
       if (bus_status[0] != BUS_OKAY)
-        fail($sformatf("%s %04h: response %0d", access_kind == ACCESS_WRITE ? "write to" : "read of", access_address,
-                       bus_status[0]));
+        fail($sformatf("%0s %04h: %0s", access_kind == ACCESS_WRITE ? "write to" : "read of", access_address,
+                       response_name(bus_status[0])));
       else if (access_kind == ACCESS_CHECK && (access_result & access_mask) !== (access_value & access_mask))
         fail($sformatf("register %04h reads %08h, expected %08h (mask %08h)", access_address, access_result,
                        access_value, access_mask));
@@ -967,7 +982,7 @@ module tb_zoom;
     bus_add(table_address(index, 1'b1), 1'b1, value[63:32]);
     bus_run();
     if (bus_status[0] != BUS_OKAY && bus_status[0] != BUS_ABORTED)
-      fail($sformatf("table low half %0d: response %0d", index, bus_status[0]));
+      fail($sformatf("table low half %0d: %0s", index, response_name(bus_status[0])));
     status = bus_status[1];
     bus_unlock();
   endtask
@@ -976,10 +991,12 @@ module tb_zoom;
     int status;
     table_write(index, value, status);
     if (status != BUS_OKAY)
-      fail($sformatf("table word %0d: response %0d", index, status));
+      fail($sformatf("table word %0d: %0s", index, response_name(status)));
   endtask
 
   function automatic int write_index(int entry);
+    if (entry >= header(H_WRITE_COUNT))
+      fail($sformatf("table write %0d missing from the case file", entry));
     return int'(case_data[header(H_WRITE_OFFSET) + 2 * entry]);
   endfunction
 
@@ -1008,7 +1025,7 @@ module tb_zoom;
       bus_run();
       for (int t = 0; t < bus_count; t++) begin
         if (bus_status[t] != BUS_OKAY)
-          fail($sformatf("table load at %04h: response %0d", bus_addr[t], bus_status[t]));
+          fail($sformatf("table load at %04h: %0s", bus_addr[t], response_name(bus_status[t])));
         if (bus_waits[t] > table_high_waits)
           table_high_waits = bus_waits[t];
       end
@@ -1205,7 +1222,9 @@ module tb_zoom;
           fail("CORE_READY high during a core reset");
         table_write(write_index(0), write_value(0), status);
         if (status != BUS_ERROR)
-          fail($sformatf("table write during a core reset: response %0d", status));
+          fail($sformatf("table write during a core reset: %0s", response_name(status)));
+        else if (bus_waits[1] > 2)
+          fail($sformatf("ERROR to a table write during a core reset after %0d wait states", bus_waits[1]));
         core_reset_rise(10, 0.5);
         #(100.0);
         check_irq_status(2'b00);
@@ -1308,8 +1327,8 @@ module tb_zoom;
       configure(2);
       send_frame(2, status == BUS_OKAY ? 2 : 3);
       wait_drained();
-      note($sformatf("table write cut after %0d wait states: response %0d, table word %s", waits, status,
-                     last_variant ? "written" : "kept"));
+      note($sformatf("fabric reset after %0d wait states of a table write: %0s, word %0s", waits,
+                     response_name(status), last_variant ? "written" : "kept"));
     end
     table_write_checked(write_index(0), write_value(0));
     send_frame(2, 2);
@@ -1365,8 +1384,8 @@ module tb_zoom;
         wait_drained();
       end
     end
-    note($sformatf("table writes cut by a core reset: %0d OKAY, %0d ERROR of which %0d written", okay, error,
-                   written));
+    note($sformatf("table writes cut by a core reset: %0d answered OKAY, %0d answered ERROR (%0d of them written)",
+                   okay, error, written));
     if (okay == 0 || error == 0)
       fail("the core reset sweep did not give both responses");
     end_run(2'b01);
@@ -1463,8 +1482,8 @@ module tb_zoom;
 
   task automatic bus_expect(int index, int status, logic [31:0] rdata = '0, bit check_data = 1'b0);
     if (bus_status[index] != status)
-      fail($sformatf("transfer %0d at %04h: response %0d, expected %0d", index, bus_addr[index], bus_status[index],
-                     status));
+      fail($sformatf("transfer %0d at %04h: %0s, expected %0s", index, bus_addr[index],
+                     response_name(bus_status[index]), response_name(status)));
     if (check_data && bus_rdata[index] !== rdata)
       fail($sformatf("transfer %0d at %04h: read %08h, expected %08h", index, bus_addr[index], bus_rdata[index],
                      rdata));
@@ -1590,10 +1609,20 @@ module tb_zoom;
       bus_add(REG_IRQ_ENABLE, 1'b1, 32'h3);
       bus_add(REG_CTRL, 1'b0, '0);
       bus_add(REG_IRQ_ENABLE, 1'b0, '0);
+      bus_add(REG_CTRL, 1'b1, 32'h0, WORD, 1'b0);
+      bus_add(REG_CTRL, 1'b1, 32'h0, 3'd0);
+      bus_add(REG_CTRL, 1'b1, 32'h0, WORD, 1'b0);
+      bus_add(table_address(write_index(1), 1'b0), 1'b1, write_value(1)[31:0]);
+      bus_add(REG_CTRL, 1'b1, 32'h0, WORD, 1'b0);
+      bus_add(table_address(write_index(1), 1'b1), 1'b1, write_value(1)[63:32]);
+      bus_add(REG_CTRL, 1'b0, '0, WORD, 1'b0);
       bus_run();
       bus_expect(2, BUS_OKAY, 32'h1, 1'b1);
       bus_expect(5, BUS_OKAY, 32'h1, 1'b1);
       bus_expect(6, BUS_OKAY, 32'h3, 1'b1);
+      bus_expect(8, BUS_ERROR);
+      bus_expect(10, BUS_OKAY);
+      bus_expect(12, BUS_OKAY);
       if (bus_waits[0] != waits)
         fail($sformatf("other slave gave %0d wait states, expected %0d", bus_waits[0], waits));
       bus_unlock();
