@@ -89,17 +89,17 @@ set_input_delay {*}$fabric_outside -min 0.0 [get_ports rst_fabric_n]
 
 # scan ports
 # the last two chains hold the fabric's flops
-set fabric_chains [get_ports {scan_in[74] scan_in[75] scan_out[74] scan_out[75]}]
+set fabric_chains [get_ports {scan_in[78] scan_in[79] scan_out[78] scan_out[79]}]
 set core_scan_inputs [delete_from_list [get_ports {scan_in* scan_en test_mode}] $fabric_chains]
 set core_scan_outputs [delete_from_list [get_ports scan_out*] $fabric_chains]
 set_input_delay {*}$core_outside -max [expr {0.5 * $core_clock_period}] $core_scan_inputs
 set_input_delay {*}$core_outside -min 0.0 $core_scan_inputs
 set_output_delay {*}$core_outside -max [expr {0.5 * $core_clock_period}] $core_scan_outputs
 set_output_delay {*}$core_outside -min 0.0 $core_scan_outputs
-set_input_delay {*}$fabric_outside -max [expr {0.5 * $fabric_clock_period}] [get_ports {scan_in[74] scan_in[75]}]
-set_input_delay {*}$fabric_outside -min 0.0 [get_ports {scan_in[74] scan_in[75]}]
-set_output_delay {*}$fabric_outside -max [expr {0.5 * $fabric_clock_period}] [get_ports {scan_out[74] scan_out[75]}]
-set_output_delay {*}$fabric_outside -min 0.0 [get_ports {scan_out[74] scan_out[75]}]
+set_input_delay {*}$fabric_outside -max [expr {0.5 * $fabric_clock_period}] [get_ports {scan_in[78] scan_in[79]}]
+set_input_delay {*}$fabric_outside -min 0.0 [get_ports {scan_in[78] scan_in[79]}]
+set_output_delay {*}$fabric_outside -max [expr {0.5 * $fabric_clock_period}] [get_ports {scan_out[78] scan_out[79]}]
+set_output_delay {*}$fabric_outside -min 0.0 [get_ports {scan_out[78] scan_out[79]}]
 
 # core reset
 # rst_core_n is asynchronous. It reaches the first stage of the reset synchronizer, and the core reset itself

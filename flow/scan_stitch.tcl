@@ -148,8 +148,13 @@ proc remove_dead_driver {net} {
   }
 }
 
+# chain file for the scan shift check: index, scan input, scan output and the flops from input to output,
+# named as the netlist names them without the escapes
+set chain_file [open $results/scan_chains.txt w]
 foreach entry $chain_list {
   lassign $entry index root flops
+  puts $chain_file [join [concat $index "$::env(SCAN_IN)\[$index\]" "$::env(SCAN_OUT)\[$index\]" \
+    [lmap inst $flops {string map {\\ {}} [$inst getName]}]]]
   set source [[$block findBTerm "$::env(SCAN_IN)\[$index\]"] getNet]
   foreach inst $flops {
     [$inst findITerm $data_pin] connect $source
@@ -165,5 +170,6 @@ foreach entry $chain_list {
   remove_dead_driver $old
   puts "chain $index: $root, [llength $flops] flops"
 }
+close $chain_file
 
 save_stage scan_stitch
