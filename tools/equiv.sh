@@ -21,7 +21,7 @@ done
 gatesyn ref --top "$LEVEL" "${options[@]}" --remove-port "$SCAN_OUT" \
   -o "$folder/in/reference.v" $RTL_FILES > "$folder/reference.log" 2>&1
 
-libraries=$(printf "'%s', " $SLOW_LIBS $MACRO_LIBS)
+libraries=$(printf "'%s', " $(realpath $SLOW_LIBS $MACRO_LIBS))
 clocks=$(printf "'%s', " $CLOCK_PORTS)
 cat > "$folder/job.yaml" <<JOB
 input_paths:
@@ -34,7 +34,7 @@ mode: replace
 golden_x: free
 coarse_cells: true
 clock: [${clocks%, }]
-constants: {$SCAN_ENABLE: 0}
+constants: {$(echo $EQUIV_HOLD | sed 's/ /, /g; s/:/: /g')}
 hints: ['in/stages']
 report_json: 'report.json'
 budget_wall_s: $EQUIV_SECONDS
