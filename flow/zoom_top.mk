@@ -39,6 +39,10 @@ SCAN_FIRST_CHAIN = 60
 SCAN_DOMAIN_CHAINS = clk_fabric:2
 SCAN_MAX_FLOPS = 300
 
+# checks
+CLOCK_PORTS = clk_core clk_fabric
+EQUIV_HOLD = scan_en:0 test_mode:0
+
 # placement
 PLACE_DENSITY = 0.60
 CELL_PAD = 0
