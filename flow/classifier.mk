@@ -16,6 +16,7 @@ PIN_SIDES = *:south
 PIN_LAYERS = south:M5
 PIN_TRACKS = 0.012 0.048
 PIN_SPAN = 0.8
+PIN_SPREAD = scan_in* scan_out*
 PIN_ORDER = scan_in* col_valid col_first col_item col_frame col_data* cfg_* rst_n scan_en clk_core class_* scan_out*
 
 # taps and grid

@@ -199,6 +199,7 @@ def pin_places(measure, die, spans):
     layers = dict(word.split(":") for word in setting("PIN_LAYERS").split())
     offset, pitch = (float(word) for word in setting("PIN_TRACKS").split())
     order = setting("PIN_ORDER").split()
+    spread = os.environ.get("PIN_SPREAD", "").split()
     by_edge = {}
     for port in measure["ports"]:
         name = port["name"]
@@ -212,9 +213,26 @@ def pin_places(measure, die, spans):
     places = []
     for edge, pins in by_edge.items():
         pins.sort()
+        names = [name for _, _, name in pins]
+        # pins of PIN_SPREAD go in groups by bit, spread evenly over the edge, and the others fill the gaps in order
+        spread_names = [name for name in names if any(fnmatch.fnmatchcase(name, pattern) for pattern in spread)]
+        if spread_names:
+            groups = {}
+            for name in spread_names:
+                groups.setdefault(natural(name)[-2], []).append(name)
+            others = iter(name for name in names if name not in spread_names)
+            slots = [None] * len(names)
+            keys = sorted(groups)
+            for index, key in enumerate(keys):
+                first = round((index + 0.5) * len(names) / len(keys) - len(groups[key]) / 2)
+                for offset_in_group, name in enumerate(groups[key]):
+                    if slots[first + offset_in_group] is not None:
+                        sys.exit(f"floorplan: too many spread pins on the {edge} edge")
+                    slots[first + offset_in_group] = name
+            names = [slot if slot is not None else next(others) for slot in slots]
         start, end = spans[edge]
-        step = max(pitch, math.floor((end - start) / len(pins) / pitch) * pitch)
-        for index, (_, _, name) in enumerate(pins):
+        step = max(pitch, math.floor((end - start) / len(names) / pitch) * pitch)
+        for index, name in enumerate(names):
             along = snap_down(start + (index + 0.5) * step, pitch, offset)
             x, y = {"south": (along, 0.0), "north": (along, die[1]), "west": (0.0, along), "east": (die[0], along)}[edge]
             places.append((name, layers[edge], x, y))

@@ -20,6 +20,7 @@ PIN_SIDES = *:south
 PIN_LAYERS = south:M5
 PIN_TRACKS = 0.012 0.048
 PIN_SPAN = 0.8
+PIN_SPREAD = scan_in* scan_out*
 PIN_ORDER = scan_in* diff_valid diff_data* class_data* tbl_* rst_n scan_en clk_core res_valid res_data* scan_out*
 
 # taps and grid

@@ -84,42 +84,92 @@ if {[tcl::mathop::+ {*}[dict values $domain_chains]] != $::env(SCAN_CHAINS)} {
   error "chains per domain $domain_chains do not add up to $::env(SCAN_CHAINS)"
 }
 
-# snake order over bands of rows
-proc snake {flops band} {
+# place of a port along its edge, and of an instance along that edge and away from it
+set die [$block getDieArea]
+proc edge_of {port} {
+  set box [$port getBBox]
+  set gaps [dict create west [expr {[$box xMin] - [$::die xMin]}] east [expr {[$::die xMax] - [$box xMax]}] \
+    south [expr {[$box yMin] - [$::die yMin]}] north [expr {[$::die yMax] - [$box yMax]}]]
+  return [lindex [lsort -stride 2 -index 1 -integer $gaps] 0]
+}
+proc along {edge x y} {
+  return [expr {$edge in {south north} ? $x : $y}]
+}
+proc depth {edge x y} {
+  switch $edge {
+    south { return [expr {$y - [$::die yMin]}] }
+    north { return [expr {[$::die yMax] - $y}] }
+    west { return [expr {$x - [$::die xMin]}] }
+    east { return [expr {[$::die xMax] - $x}] }
+  }
+}
+proc port_along {port} {
+  set box [$port getBBox]
+  return [along [edge_of $port] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The flops of a domain are cut into strips along the scan pins' edge, one for each chain in the order of
+# its pins, and each chain runs away from the edge on the side of its scan input and back on the side of
+# its scan output, so that both of its ends lie near its own pins.
+proc strip_chains {flops chains} {
+  set edge [edge_of [$::block findBTerm "$::env(SCAN_IN)\[[lindex $chains 0]\]"]]
   set keyed {}
   foreach inst $flops {
     lassign [$inst getLocation] x y
-    set row [expr {$y / $band}]
-    set along [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $row $along [$inst getName] $inst]
+    lappend keyed [list [along $edge $x $y] [depth $edge $x $y] [$inst getName] $inst]
   }
-  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {lindex $entry 3}]
+  set keyed [lsort -integer -index 0 [lsort -index 2 $keyed]]
+  set anchored {}
+  foreach chain $chains {
+    set start [port_along [$::block findBTerm "$::env(SCAN_IN)\[$chain\]"]]
+    set end [port_along [$::block findBTerm "$::env(SCAN_OUT)\[$chain\]"]]
+    lappend anchored [list [expr {$start + $end}] $chain [expr {$start <= $end}]]
+  }
+  set size [expr {int(ceil(double([llength $keyed]) / [llength $chains]))}]
+  if {$size > $::env(SCAN_MAX_FLOPS)} {
+    error "chains of $size flops"
+  }
+  set result {}
+  set part 0
+  foreach entry [lsort -integer -index 0 $anchored] {
+    lassign $entry anchor chain rising
+    set strip [lrange $keyed [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+    set half [expr {[llength $strip] / 2}]
+    set near [lrange $strip 0 [expr {$half - 1}]]
+    set far [lrange $strip $half end]
+    if {!$rising} {
+      lassign [list $far $near] near far
+    }
+    set ordered [concat [lsort -integer -index 1 $near] [lsort -integer -decreasing -index 1 $far]]
+    dict set result $chain [lmap item $ordered {lindex $item 3}]
+    incr part
+  }
+  return $result
 }
 
-set band [expr {round($::env(SCAN_BAND) * $micron)}]
 set chain $::env(SCAN_FIRST_CHAIN)
 set chain_list {}
 foreach root [lsort [dict keys $domain_chains]] {
-  set ordered [snake [dict get $domains $root] $band]
   set count [dict get $domain_chains $root]
-  set size [expr {int(ceil(double([llength $ordered]) / $count))}]
-  if {$size > $::env(SCAN_MAX_FLOPS)} {
-    error "$root needs chains of $size flops"
-  }
+  set indices {}
   for {set part 0} {$part < $count} {incr part} {
-    set flops [lrange $ordered [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+    lappend indices [expr {$chain + $part}]
+  }
+  set strips [strip_chains [dict get $domains $root] $indices]
+  foreach index $indices {
+    set flops [dict get $strips $index]
     # a chain must not end on a synchronizer's first stage, whose output would then reach a scan output
     set last [expr {[llength $flops] - 1}]
-    for {set index $last} {$index >= 0} {incr index -1} {
-      if {![string match $::env(SYNC_FIRST_STAGE) [[lindex $flops $index] getName]]} break
+    for {set position $last} {$position >= 0} {incr position -1} {
+      if {![string match $::env(SYNC_FIRST_STAGE) [[lindex $flops $position] getName]]} break
     }
-    if {$index < 0} {
-      error "chain $chain holds only synchronizer first stages"
+    if {$position < 0} {
+      error "chain $index holds only synchronizer first stages"
     }
-    set flops [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
-    lappend chain_list [list $chain $root $flops]
-    incr chain
+    set flops [concat [lreplace $flops $position $position] [list [lindex $flops $position]]]
+    lappend chain_list [list $index $root $flops]
   }
+  incr chain $count
 }
 
 # tie cells of the former scan outputs
