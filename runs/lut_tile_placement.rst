@@ -70,22 +70,31 @@ At 10 um the logic of pairs 0 and 2 lies in and under the west channel. Pairs
 wires cross banks 5 and 7 on M5 and M6, where the trial route is tightest
 (93% at 82, 61 um). The tile keeps 10 um channels, at an aspect of 1.11.
 
+Scan ports
+----------
+
+For the top's sake, whose paths from the partitions' scan ports missed by up
+to 179 ps, every switching port of the tile now has a buffer, its chains are
+strips that leave and return to their own scan pins, and the twelve scan pin
+pairs are spread along the south edge between the data pins. The tile's WNS
+moved from +0.064 to +0.043 ns with its data pins spread wider.
+
 Results
 -------
 
-=========================  ================  ================  ================  ================
-Figure                     First floorplan   Sized floorplan   5% margin         10 um channels
-=========================  ================  ================  ================  ================
-die                        110.6 x 103.7 um  104.1 x 104.2 um  104.1 x 104.2 um  109.3 x 98.8 um
-cells of the free core     36.7%             42.1%             42.0%             42.5%
-WNS at placement           +0.055 ns         +0.044 ns         +0.034 ns         +0.064 ns
-TNS at placement           0                 0                 0                 0
-small ``xp`` cells         3,776             0                 0                 0
-SLVT cells                 0%                0%                0%                0%
-=========================  ================  ================  ================  ================
+=====================  ===============  ===============  ===============  ===============  ===============
+Figure                 First floorplan  Sized floorplan  5% margin        10 um channels   Scan ports
+=====================  ===============  ===============  ===============  ===============  ===============
+die (um)               110.6 x 103.7    104.1 x 104.2    104.1 x 104.2    109.3 x 98.8     109.3 x 98.8
+cells of free core     36.7%            42.1%            42.0%            42.5%            42.7%
+WNS at placement (ns)  +0.055           +0.044           +0.034           +0.064           +0.043
+TNS at placement       0                0                0                0                0
+small ``xp`` cells     3,776            0                0                0                0
+SLVT cells             0%               0%               0%               0%               0%
+=====================  ===============  ===============  ===============  ===============  ===============
 
-The worst path now runs from a register of the z interpolation through its
-multiplier and adder tree (``u_lerp_z.two`` to ``u_lerp_z.result``), arriving
-at 794 ps of the 901 ps left after uncertainty. Hold, the clock tree, routing
+The worst path now runs from a step register of the y interpolation through
+its multiplier and adder tree (``u_lerp_y0.step`` to ``u_lerp_y0.result``),
+arriving at 817 ps of the 901 ps left after uncertainty. Hold, the clock tree, routing
 and extraction are not run yet, so these slacks rest on ideal clocks and
 placement estimates.

@@ -5,7 +5,8 @@ Each row is one run of the flow that decided something. Slack is at the slow
 corner (SS, 0.63 V, 100 C) with 5% derates and the clock uncertainty, under
 ideal clocks, since no run has reached clock tree synthesis yet. Hold is timed
 from the clock tree on, and overflow and DRC from routing on. Cell area is the
-standard-cell area without taps, fill and decap.
+standard-cell area without taps, fill and decap, but for the top, whose figure
+includes its taps.
 
 =====================================  ==========  ==================  ========  ========  ==========  ===========  ==========  ===========  ==========
 Run                                    Level       Stage reached       WNS (ns)  TNS (ns)  Hold        GR overflow  DRC         Cell area    Die (um)
@@ -14,17 +15,22 @@ first floorplan, 10 um bank channels   lut_tile    detailed placement  +0.055   
 sized floorplan, small cells barred    lut_tile    detailed placement  +0.044    0         not timed   0 (trial)    not routed  2,016        104.1 x 104.2
 synthesis with 5% margin               lut_tile    detailed placement  +0.034    0         not timed   not run      not routed  2,012        104.1 x 104.2
 bank channels of 10 um                 lut_tile    detailed placement  +0.064    0         not timed   3 (trial)    not routed  2,012        109.3 x 98.8
+ports buffered, strip chains           lut_tile    detailed placement  +0.043    0         not timed   not run      not routed  2,022        109.3 x 98.8
 first floorplan                        classifier  detailed placement  +0.029    0         not timed   not run      not routed  1,980        94.6 x 44.3
 synthesis with 5% margin               classifier  detailed placement  +0.037    0         not timed   not run      not routed  1,985        94.6 x 44.3
-first floorplan                        zoom_top    scan stitching      failed    failed    not timed   not run      not routed  not placed   381.5 x 290.0
+ports buffered, strip chains           classifier  detailed placement  +0.042    0         not timed   not run      not routed  2,007        94.6 x 44.3
+first floorplan, 16 top chains         zoom_top    scan stitching      failed    failed    not timed   not run      not routed  not placed   373.2 x 303.5
+twenty top chains                      zoom_top    detailed placement  -0.179    -4.85     not timed   not run      not routed  about 3,070  381.5 x 290.0
+ports buffered                         zoom_top    detailed placement  -0.125    -4.05     not timed   not run      not routed  about 3,070  381.5 x 290.0
+strip chains, spread scan pins         zoom_top    detailed placement  -0.039    -1.71     not timed   not run      not routed  about 3,070  381.5 x 290.0
 =====================================  ==========  ==================  ========  ========  ==========  ===========  ==========  ===========  ==========
 
 The records:
 
 * ``lut_tile_placement.rst``: the tile's floorplan sized from its measured
   area, and the small cells barred in repair.
-* ``zoom_top_placement.rst``: the top's first floorplan, which stops at scan
-  stitching.
+* ``zoom_top_placement.rst``: the top's floorplan, its scan chains and the
+  paths that cross it to the partitions' scan ports.
 
 ``lut_tile_placed.png`` is the placed tile as ``make picture`` draws it
 (``flow/picture.tcl``): the eight banks in facing pairs, the port logic in the
