@@ -36,3 +36,7 @@ The records:
 (``flow/picture.tcl``): the eight banks in facing pairs, the port logic in the
 south band, the z interpolation in the east strip and the keep-out corner at
 the north-east.
+``zoom_top_placed.png`` is the placed top drawn the same way: the tile cluster
+around the keep-out at 35% of the width and 40% of the height, the classifier
+north of it and the line buffers at the north-east. Its own cells are too small
+to show at this size.
