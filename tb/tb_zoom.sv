@@ -91,8 +91,8 @@ module tb_zoom;
   logic irq;
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
-  logic [75:0] scan_in = '0;
-  logic [75:0] scan_out;
+  logic [zoom_pkg::SCAN_CHAINS-1:0] scan_in = '0;
+  logic [zoom_pkg::SCAN_CHAINS-1:0] scan_out;
 
   // second bus slave, for wait states that are not the engine's own
   logic other_active = 1'b0;
