@@ -81,10 +81,10 @@ Remaining misses
   ``in_valid`` to ``u_input.row``. The 40% input budget leaves 530 ps, and
   buffers on the wire from the west edge take about 200 ps of it, because the
   stage is placed by the line buffers in the east, which it also feeds. A
-  region that held it by the west pins made the top worse (WNS -0.226 ns,
-  TNS -24.2 ns), since its paths into the line buffers then cross the die
-  instead. The stage's combinational logic between the pixel ports and its
-  registers is the place to gain.
+  region that held it by the west pins, tried at the earlier tile size, made
+  the top worse (WNS -0.226 ns, TNS -24.2 ns) and was dropped; which of the
+  stage's other paths caused that was not traced. The stage's combinational
+  logic between the pixel ports and its registers is the place to gain.
 
 The window's base image (``rtl/top_window.sv``, stage 1, ``bilinear`` into
 ``patch_base``), 13 full adders in series, had missed by 67 ps at first. With
