@@ -75,8 +75,8 @@ Remaining misses
 91 ends still miss, by at most 39 ps:
 
 * Partition scan outputs (17 ends), through the 290 um to the north edge.
-  The placement estimate takes the mean wire of M2 to M7, where a long
-  vertical route on M7 will be faster.
+  The placement estimate takes the mean wire of the signal layers, and a long
+  vertical route on M7 has less than half of its resistance.
 * The input stage (``rtl/top_input.sv``) from the west pins, such as
   ``in_valid`` to ``u_input.row``. The 40% input budget leaves 530 ps, and
   buffers on the wire from the west edge take about 200 ps of it, because the
