@@ -12,7 +12,7 @@ includes its taps.
 Run                                    Level       Stage reached       WNS (ns)  TNS (ns)  Hold        GR overflow  DRC         Cell area    Die (um)
 =====================================  ==========  ==================  ========  ========  ==========  ===========  ==========  ===========  ==========
 first floorplan, 10 um bank channels   lut_tile    detailed placement  +0.055    0         not timed   not run      not routed  1,978        110.6 x 103.7
-sized floorplan, small cells barred    lut_tile    detailed placement  +0.044    0         not timed   0 (trial)    not routed  2,016        104.1 x 104.2
+sized floorplan, small cells barred    lut_tile    detailed placement  +0.044    0         not timed   1 (trial)    not routed  2,016        104.1 x 104.2
 synthesis with 5% margin               lut_tile    detailed placement  +0.034    0         not timed   not run      not routed  2,012        104.1 x 104.2
 bank channels of 10 um                 lut_tile    detailed placement  +0.064    0         not timed   3 (trial)    not routed  2,012        109.3 x 98.8
 ports buffered, strip chains           lut_tile    detailed placement  +0.043    0         not timed   not run      not routed  2,022        109.3 x 98.8
