@@ -4,7 +4,9 @@ Runs
 Each row is one run of the flow that decided something. Slack is at the slow
 corner (SS, 0.63 V, 100 C) with 5% derates and the clock uncertainty, under
 ideal clocks, since no run has reached clock tree synthesis yet. Hold is timed
-from the clock tree on, and overflow and DRC from routing on. Cell area is the
+from the clock tree on, and overflow and DRC from routing on. An overflow
+marked as a trial counts the tracks left over by a global route tried on the
+placed design outside the flow. Cell area is the
 standard-cell area without taps, fill and decap, but for the top, whose figure
 includes its taps.
 
