@@ -1,7 +1,7 @@
 package zoom_pkg;
 
   // interpolation weight width, set after trial synthesis (4 to 6)
-  localparam int WEIGHT_BITS = 5;
+  localparam int WEIGHT_BITS = 6;
 
   localparam int PIXEL_BITS = 10;
   localparam int DIFF_BITS = 11;
