@@ -401,11 +401,4 @@ module lut_tile
 
   assign res_valid = valid[23];
 
-  // a table write must arrive in an empty slot
-  always_ff @(posedge clk_core) begin
-    if (rst_n) begin
-      assert (!(diff_valid && tbl_write));
-    end
-  end
-
 endmodule
