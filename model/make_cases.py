@@ -372,6 +372,65 @@ def late_thresholds(frame, table, count):
     return best
 
 
+# rounding blocks: centre items sit one step below a rounding boundary
+BLOCK = 5
+ROUNDING_LEVEL = 512
+ROUNDING_SPREAD = 255
+ROUNDING_TRIES = 64
+
+
+def rounding_window(table, generator, target):
+    """Window whose quad changes when the y interpolation of one lane, at the z node
+    of one parity, comes out one higher in the given rotation's tile. The y weight's
+    two low bits are fixed too, because the interpolators take the weight in two-bit
+    digits. Thresholds of zero make the class 3."""
+    rotation, lane, parity, low_bits = target
+    error = (rotation, lane, parity)
+    turn = zm.ROTATIONS[rotation]
+    while True:
+        offsets = [generator.randrange(-ROUNDING_SPREAD, ROUNDING_SPREAD + 1) for _ in range(3)]
+        u = ((offsets[1] + 1024) & ~0xC) | (low_bits << 2)
+        offsets[1] = u - 1024
+        if abs(offsets[1]) > ROUNDING_SPREAD:
+            continue
+        if zm.interpolate(table, 3, *offsets)[lane] == zm.interpolate(table, 3, *offsets, (lane, parity))[lane]:
+            continue
+        for _ in range(ROUNDING_TRIES):
+            window = [[ROUNDING_LEVEL + generator.randrange(-ROUNDING_SPREAD, ROUNDING_SPREAD + 1) for _ in range(BLOCK)]
+                      for _ in range(BLOCK)]
+            window[2][2] = ROUNDING_LEVEL
+            for offset, (dy, dx) in zip(offsets, [(0, 1), (1, 0), (1, 1)]):
+                y, x = turn(dy, dx)
+                window[y + 2][x + 2] = ROUNDING_LEVEL + offset
+            cls = zm.classify(window, 0, 0)
+            if cls == 3 and zm.item_quad(window, table, cls) != zm.item_quad(window, table, cls, error):
+                return window
+
+
+def rounding_image(table, generator):
+    """One block per tile, lane, parity and pair of low weight bits, so that an
+    error of one step in any y interpolator output is seen at the port."""
+    targets = [(rotation, lane, parity, low_bits) for rotation in range(4) for lane in range(4)
+               for parity in range(2) for low_bits in range(4)]
+    columns = 32
+    rows = len(targets) // columns
+    image = [[0] * (BLOCK * columns) for _ in range(BLOCK * rows)]
+    for n, target in enumerate(targets):
+        window = rounding_window(table, generator, target)
+        top = BLOCK * (n // columns)
+        left = BLOCK * (n % columns)
+        for y in range(BLOCK):
+            image[top + y][left:left + BLOCK] = window[y]
+    frame = zm.Frame(image)
+    for n, target in enumerate(targets):
+        r = BLOCK * (n // columns) + 2
+        c = BLOCK * (n % columns) + 2
+        window = frame.window(r, c)
+        cls = zm.classify(window, 0, 0)
+        assert zm.item_quad(window, table, cls) != zm.item_quad(window, table, cls, target[:3])
+    return image
+
+
 def build_cases(table, generator):
     cases = []
     probe_bank, probe_word = 0, zm.node_address(4, 4, 4, 0)[1]
@@ -417,6 +476,7 @@ def build_cases(table, generator):
     case.add(Frame(scene(8, 8, 25), frame_size=frame_size_value(3, 2)))
     case.add(Frame(scene(40, 8, 26), strength=128, coherence=160))
     case.add(Frame(scene(9, 14, 27), frame_size=frame_size_value(14, 9) | 0xE000E000))
+    case.add(Frame(rounding_image(table, random.Random(SEED + 1)), strength=0, coherence=0))
     cases.append(case)
 
     # widest line
@@ -424,6 +484,7 @@ def build_cases(table, generator):
     case.add(Frame(generated=(8, zm.SIZE_MAX, 0x2545F491), strength=512, coherence=96,
                    frame_size=frame_size_value(0x1FFF, 8)))
     case.add(Frame(scene(8, 13, 31)))
+    case.add(Frame(generated=(8, 1024, 0x6C8E9CF5), strength=300, coherence=80))
     cases.append(case)
 
     # core reset alone

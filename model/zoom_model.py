@@ -145,8 +145,12 @@ def patch_differences(window, rotation):
     return p1 - p0, p2 - p0, p3 - p0
 
 
-def interpolate(table, cls, d1, d2, d3):
-    """Residual quad of one lookup, in the rotated quad order."""
+def interpolate(table, cls, d1, d2, d3, plane_error=None):
+    """Residual quad of one lookup, in the rotated quad order.
+
+    plane_error, as (lane, parity), adds one to the y interpolation result of
+    that lane whose z node has that parity, for a case that must show such an error.
+    """
     scale = 1 << WEIGHT_BITS
     i, fx = quantize(d1)
     j, fy = quantize(d2)
@@ -167,6 +171,8 @@ def interpolate(table, cls, d1, d2, d3):
             for dc in range(2):
                 t[db, dc] = v(0, db, dc) * (scale - fx) + v(1, db, dc) * fx
         p = [t[0, dc] * (scale - fy) + t[1, dc] * fy for dc in range(2)]
+        if plane_error is not None and plane_error[0] == q:
+            p[(plane_error[1] - k) & 1] += 1
         s = p[0] * (scale - fz) + p[1] * fz
         result.append(s >> (3 * WEIGHT_BITS - 2))
     return result
@@ -179,10 +185,12 @@ def base_value(window, sy, sx):
     return (total + 8) >> 4
 
 
-def item_quad(window, table, cls):
+def item_quad(window, table, cls, error=None):
+    """error, as (rotation, lane, parity), is passed to that rotation's interpolation."""
     sums = [[0, 0], [0, 0]]
     for rotation in range(4):
-        residuals = interpolate(table, cls, *patch_differences(window, rotation))
+        plane_error = error[1:] if error is not None and error[0] == rotation else None
+        residuals = interpolate(table, cls, *patch_differences(window, rotation), plane_error)
         for q in range(4):
             sy, sx = DEROTATIONS[rotation](q >> 1, q & 1)
             sums[sy][sx] += residuals[q]
