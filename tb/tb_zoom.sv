@@ -975,15 +975,41 @@ module tb_zoom;
   endtask
 
   // table words
+  // wait bound of a high half: 16 fabric and 48 core cycles, the slot wait of a
+  // frame in progress, and twice that after a word that was abandoned
+  bit table_abandoned = 1'b0;
+
+  function automatic real table_wait_limit();
+    real limit;
+    limit = 16.0 * FABRIC_PERIOD + 48.0 * core_period;
+    if (source_frame >= 0)
+      limit += (frame_field(source_frame, F_WIDTH) + 2) * core_period;
+    if (table_abandoned)
+      limit *= 2.0;
+    return limit;
+  endfunction
+
+  function automatic void check_table_wait(int transfer, real limit);
+    if (bus_status[transfer] == BUS_OKAY && bus_waits[transfer] * FABRIC_PERIOD > limit)
+      fail($sformatf("table write at %04h held for %0d wait states, more than %0.1f ns", bus_addr[transfer],
+                     bus_waits[transfer], limit));
+  endfunction
+
   task automatic table_write(int index, logic [63:0] value, output int status);
+    real limit;
     bus_lock();
     bus_clear();
     bus_add(table_address(index, 1'b0), 1'b1, value[31:0]);
     bus_add(table_address(index, 1'b1), 1'b1, value[63:32]);
+    limit = table_wait_limit();
     bus_run();
     if (bus_status[0] != BUS_OKAY && bus_status[0] != BUS_ABORTED)
       fail($sformatf("table low half %0d: %0s", index, response_name(bus_status[0])));
     status = bus_status[1];
+    if (table_wait_limit() > limit)
+      limit = table_wait_limit();
+    check_table_wait(1, limit);
+    table_abandoned = status != BUS_OKAY;
     bus_unlock();
   endtask
 
@@ -1011,6 +1037,7 @@ module tb_zoom;
     int offset;
     int index;
     int n;
+    real limit;
     offset = header(H_LOAD_OFFSET);
     n = first;
     while (n < last) begin
@@ -1022,12 +1049,17 @@ module tb_zoom;
         bus_add(table_address(index, 1'b1), 1'b1, table_data[index][63:32]);
         n++;
       end
+      limit = table_wait_limit();
       bus_run();
+      if (table_wait_limit() > limit)
+        limit = table_wait_limit();
       for (int t = 0; t < bus_count; t++) begin
         if (bus_status[t] != BUS_OKAY)
           fail($sformatf("table load at %04h: %0s", bus_addr[t], response_name(bus_status[t])));
         if (bus_waits[t] > table_high_waits)
           table_high_waits = bus_waits[t];
+        check_table_wait(t, limit);
+        table_abandoned = 1'b0;
       end
       bus_unlock();
     end
@@ -1182,14 +1214,37 @@ module tb_zoom;
   endtask
 
   task automatic run_wide();
+    int last;
+    int waits;
+    last = header(H_FRAMES) - 1;
     ready_percent = 90;
     stall_input_eol = 100;
     stall_frame_end = 200;
-    for (int f = 0; f < header(H_FRAMES); f++) begin
+    for (int f = 0; f < last; f++) begin
       configure(f);
       reg_check(REG_FRAME_SIZE, 32'(frame_field(f, F_FRAME_SIZE)));
       send_frame(f, 1);
     end
+    wait_drained();
+
+    // table words rewritten with their own values in a frame at full rate, whose
+    // only free slots are the first two columns of each row
+    ready_percent = 100;
+    stall_input_eol = 0;
+    stall_frame_end = 0;
+    configure(last);
+    fork
+      send_frame(last, 1);
+      begin
+        wait_pixel(last, 2, 0);
+        load_table(0, 4);
+        waits = 0;
+        for (int n = 0; n < bus_count; n++)
+          if (bus_waits[n] > waits)
+            waits = bus_waits[n];
+        note($sformatf("table words written during the frame, held up to %0d wait states", waits));
+      end
+    join
     end_run(2'b01);
   endtask
 
