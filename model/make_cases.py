@@ -431,6 +431,27 @@ def rounding_image(table, generator):
     return image
 
 
+def stale_changes(frame, table, strength, coherence):
+    """Quads of the frame that change when it is graded with other thresholds."""
+    own = zm.zoom_frame(frame.pixels, table, frame.strength, frame.coherence)
+    other = zm.zoom_frame(frame.pixels, table, strength, coherence)
+    return sum(1 for mine, theirs in zip(own, other) if mine != theirs)
+
+
+def strength_edge(step, below):
+    """Horizontal ramps of five pixels in equal rows, so that each block centre has
+    B = C = 0, D = A^2 and s = A. A strength threshold of A puts D exactly on e^2,
+    which is not strong, and A - 1 puts D 4A - 4 above it."""
+    start = (zm.PIXEL_MAX - 4 * step) // 2
+    row = [start + step * (x % BLOCK) for x in range(2 * BLOCK)]
+    pixels = [list(row) for _ in range(8)]
+    a, b, c = zm.tensor(zm.Frame(pixels).window(2, 2))
+    assert b == 0 and c == 0
+    strength = a - 1 if below else a
+    frame = Frame(pixels, strength=strength, coherence=DEFAULT_COHERENCE)
+    return frame, a
+
+
 def build_cases(table, generator):
     cases = []
     probe_bank, probe_word = 0, zm.node_address(4, 4, 4, 0)[1]
@@ -492,12 +513,19 @@ def build_cases(table, generator):
     first = scene(12, 40, 41)
     second = scene(10, 26, 42)
     case.add(Frame(first, strength=128, coherence=160))
-    case.add(Frame(first, strength=128, coherence=160))
+    case.add(Frame(first, strength=300, coherence=90))
     case.add(Frame(second, strength=300, coherence=90))
     case.add(Frame(second, strength=300, coherence=90))
     case.add(probe())
+    case.add(Frame(scene(12, 40, 43), strength=128, coherence=160))
+    case.add(Frame(scene(12, 40, 44), strength=300, coherence=90))
     case.writes = [(probe_index, probe_new), (probe_index, probe_old)]
     case.extra_words.add((probe_bank, probe_word))
+    for before, after in [(0, 1), (5, 6)]:
+        changes = stale_changes(case.frames[after], table, case.frames[before].strength,
+                                case.frames[before].coherence)
+        assert changes > 0
+        print(f"core_reset: {changes} quads of frame {after} change with the thresholds of frame {before}")
     cases.append(case)
 
     # fabric reset alone
@@ -564,6 +592,11 @@ def build_cases(table, generator):
     case.add(one)
     case.add(two)
     case.add(three)
+    for step, below in [(9, True), (9, False), (200, True), (200, False)]:
+        frame, a = strength_edge(step, below)
+        other = a if below else a - 1
+        assert stale_changes(frame, table, other, frame.coherence) > 0
+        case.add(frame)
     cases.append(case)
 
     border = sum(left_border_check(frame, frame.table or table) for case in cases for frame in case.frames

@@ -103,7 +103,8 @@ def at(window, dy, dx):
     return window[dy + 2][dx + 2]
 
 
-def classify(window, strength, coherence):
+def tensor(window):
+    """Structure tensor sums A, B and C of a window."""
     taps = (1, 2, 1)
     sum_xx = 0
     sum_xy = 0
@@ -116,10 +117,11 @@ def classify(window, strength, coherence):
             sum_xx += weight * gx * gx
             sum_xy += weight * gx * gy
             sum_yy += weight * gy * gy
-    a = sum_xx >> 8
-    b = sum_xy >> 8
-    c = sum_yy >> 8
+    return sum_xx >> 8, sum_xy >> 8, sum_yy >> 8
 
+
+def classify(window, strength, coherence):
+    a, b, c = tensor(window)
     s = a + c
     d = (a - c) ** 2 + 4 * b * b
     e = 2 * strength - s

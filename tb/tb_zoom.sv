@@ -1255,12 +1255,16 @@ module tb_zoom;
     ready_percent = 100;
     check_irq_status(2'b00);
 
-    // reset while streaming, then a new frame offered through the reset
+    // reset while streaming, then a new frame with other thresholds offered through
+    // the reset. They are written before the reset, because the first word the core
+    // takes after a reset can be one copied before it.
     configure(0);
     fork
       send_frame(0, 1);
       begin
-        wait_pixel(0, 5, 17);
+        wait_pixel(0, 0, 5);
+        configure(1);
+        wait_pixel(0, 10, 17);
         core_reset_fall(0.5);
         source_abort = 1'b1;
         core_cycles(4);
@@ -1324,6 +1328,30 @@ module tb_zoom;
     wait_drained();
     table_write_checked(write_index(1), write_value(1));
     send_frame(4, 1);
+    wait_drained();
+    check_irq_status(2'b01);
+
+    // resets of the minimum length, the second while items stream. The first clears
+    // the frame bit, so the abandoned frame and the next one both carry bit 1, and
+    // the next one must still take its own thresholds.
+    core_reset_fall(0.5);
+    core_reset_rise(4, 0.5);
+    wait_core_ready();
+    configure(5);
+    fork
+      send_frame(5, 1);
+      begin
+        wait_pixel(5, 6, 10);
+        core_reset_fall(0.5);
+        source_abort = 1'b1;
+        core_reset_rise(4, 0.5);
+        sink_abandon(5);
+        wait (source_frame < 0);
+      end
+    join
+    configure(6);
+    wait_core_ready();
+    send_frame(6, 1);
     end_run(2'b01);
   endtask
 
@@ -1443,6 +1471,40 @@ module tb_zoom;
                    okay, error, written));
     if (okay == 0 || error == 0)
       fail("the core reset sweep did not give both responses");
+
+    // a fabric reset withdraws the request, so the core cannot take the word again,
+    // and a reset of the minimum length meets the write on its way down the tiles
+    written = 0;
+    for (int step = 0; step < 24; step++) begin
+      table_write_checked(write_index(1), write_value(1));
+      fork
+        table_write(write_index(0), write_value(0), status);
+        begin
+          wait (bus_phase == 1);
+          core_cycles(step);
+          fork
+            begin
+              core_cycles(6);
+              core_reset_fall(0.5);
+              core_reset_rise(4, 0.5);
+            end
+            fabric_reset_assert(4);
+          join
+        end
+      join
+      fabric_reset_recover(1'b0);
+      set_irq_enable(2'b11);
+      configure(0);
+      wait_core_ready();
+      send_frame(0, 3);
+      wait_drained();
+      written += last_variant;
+    end
+    note($sformatf("table writes cut by both resets: %0d of 24 written", written));
+    if (written == 0 || written == 24)
+      fail("the sweep of both resets did not cross the write");
+    table_write_checked(write_index(0), write_value(0));
+    send_frame(0, 2);
     end_run(2'b01);
   endtask
 
@@ -1756,6 +1818,12 @@ module tb_zoom;
     measure = 1'b0;
     if (accepted_pixels != valid_cycles)
       fail($sformatf("%0d pixels in %0d cycles with in_valid high", accepted_pixels, valid_cycles));
+
+    // strength thresholds at and just below the strong boundary of the block centres
+    for (int f = 3; f < header(H_FRAMES); f++) begin
+      configure(f);
+      send_frame(f, 1);
+    end
     end_run(2'b01);
   endtask
 
