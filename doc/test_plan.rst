@@ -6,11 +6,13 @@ The zoom engine is verified at the top level by one self-checking testbench,
 by someone other than the RTL's author. It drives both pixel streams and the
 AHB-Lite port, compares every output quad and flag with the reference model,
 and checks the port and register rules of the interface document as it goes.
-The testbench has seven runs, selected by ``+test=NAME``. None of them exists
-yet, so nothing in this plan has been run.
+The testbench has ten runs, selected by ``+test=NAME``. The partitions have no
+bench of their own. Their sign-off checks use the same runs with the partition
+in place as ``u_tile0`` or ``u_classifier``, so a partition is seen only
+through the top-level ports.
 
-Reference model
----------------
+Reference model and cases
+-------------------------
 
 ``model/zoom_model.py`` computes the output of a frame from its pixels, its
 configuration and the table contents, bit for bit as the specification defines
@@ -19,83 +21,123 @@ their differences, quantization with ``WEIGHT_BITS``, trilinear interpolation,
 the ensemble average, the classifier and the clip, and gives ``out_sof`` and
 ``out_eol`` for every quad. It has no notion of time, so the testbench checks
 values and order while the timing rules are checked by the testbench itself.
+For the case generator the model can also add one to a single y interpolation
+result, to find items on which such an error is seen.
 
 ``model/make_cases.py`` generates the cases in ``tests/cases/``. Each case holds
-a configuration, a table image, input frames and the expected quads. The
-generated files are committed with the generator. Between them the cases must
-reach:
+a configuration, a table image, input frames and the expected quads, or a
+checksum per row for the widest frames. The generated files are committed with
+the generator. Between them the cases reach:
 
 * every cell index on each axis, odd and even, with weights 0 and ``S - 1``,
 * all four classes, and differences of -1023 and 1023,
 * the image borders, including the first two columns and rows,
 * widths and heights of 8 and 4,096, and FRAME_SIZE values outside that range,
-* back-to-back frames whose size and thresholds differ.
+* back-to-back frames whose size and thresholds differ,
+* rounding blocks, whose centre item changes its quad when one y interpolator
+  output of one tile comes out one higher, for every tile, residual lane, z
+  node parity and value of the two low y weight bits (128 blocks),
+* strength boundary frames, whose block centres have ``B = C = 0`` and so
+  ``D = A^2``, graded with ``TS = A`` (``D = e^2``, not strong) and
+  ``TS = A - 1`` (``D = e^2 + 4A - 4``, strong), for ``A`` of 20 and 10,000,
+* a frame after each core reset whose thresholds differ from those of the frame
+  before it, so that a stale threshold copy changes its quads.
+
+The generator asserts that every rounding block, boundary frame and threshold
+change is seen in the expected quads.
 
 Runs
 ----
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 62 20
+   :widths: 16 66 18
 
    * - Run
      - Checks
      - Findings
    * - ``test=workload``
-     - Frames at one pixel per cycle with the minimum blanking (two cycles
-       after every row, two lines of ``W + 2`` cycles after every frame) and
-       ``out_ready`` high. Every quad and flag is compared with the model.
-       Prints ``FIGURE throughput_pct``, the pixels taken over the cycles in
-       which a pixel was offered, which must be 100. Its activity is used for
-       power.
+     - Three 64 x 16 frames at one pixel per cycle with the minimum blanking
+       (two cycles after every row, two lines of ``W + 2`` cycles after every
+       frame) and ``out_ready`` high. Every pixel offered is taken
+       (``FIGURE throughput_pct`` is 100), and ``FIGURE cycles`` counts from
+       the first pixel to the last quad. Its activity is used for power.
      - R4, R6, R9
-   * - ``test=backpressure``
-     - ``out_ready`` low in short random gaps and in long stalls, among them
-       stalls at the end of a row and of a frame at a width of 4,096. No quad
-       is lost, repeated or reordered, the output holds while stalled, and
-       ``in_ready`` falls only for the causes the interface document lists.
+   * - ``test=registers``
+     - Reads of unmapped offsets and the table window, field masks, ignored
+       writes to read-only and unmapped offsets, every size and alignment
+       ERROR with its two cycles and no change made, back-to-back and
+       sequential transfers, wait states of another slave, IDLE transfers,
+       ``irq`` against IRQ_STATUS and IRQ_ENABLE, and table writes before and
+       after refused ones, checked through a frame.
+     - R5
+   * - ``test=flags``
+     - Pixels without ``in_sof`` while idle, ``in_sof`` in mid-frame, a
+       missing and an extra ``in_eol``, each with FRAME_ERROR and the pixel
+       used at its place. No pixel is taken while ENABLE is 0, BUSY is read in
+       a frame, and a table word written during a frame is seen by the next.
+     - none
+   * - ``test=sizes``
+     - Frames from 8 x 8 to 8 x 40, clamped FRAME_SIZE values and the 160 x 20
+       rounding frame, with ``out_ready`` high 80% of the time and gaps in the
+       input.
+     - R4, R7
+   * - ``test=wide``
+     - A 4,096-wide frame with stalls at the end of every row and of the frame,
+       and a 13 x 8 frame. Then a 1,024-wide frame at full rate, whose only
+       free table write slots are the first two columns of each row, during
+       which four table words are written back to back.
      - R3
-   * - ``test=reset_core``
-     - ``rst_core_n`` asserted at random times between clock edges in
-       mid-traffic. ``in_ready`` and ``out_valid`` change only just after
-       rising ``clk_core`` edges and are low within four edges. Quads before
-       the reset are correct, a pixel offered in the first cycle after the
-       release waits for CORE_READY, pixels of the abandoned frame set
-       FRAME_ERROR, no FRAME_DONE arrives for it, and the next frame matches
-       the model without a table reload. AHB transfers run on throughout.
+   * - ``test=backpressure``
+     - ``out_ready`` low in short random gaps and in long stalls at the ends
+       of rows and frames, and gaps in the input. No quad is lost, repeated or
+       reordered, and the output holds while stalled.
+     - R3
+   * - ``test=thresholds``
+     - Back-to-back frames at full rate whose thresholds and geometry are
+       written just after the last pixel of a frame and in mid-frame, so that
+       the last items of each frame keep the old thresholds. Then the four
+       strength boundary frames.
+     - R7
+   * - ``test=core_reset``
+     - ``rst_core_n`` asserted between clock edges while streaming and while
+       the FIFO is full and the output stalled. CORE_READY is low in reset, a
+       table write then gets ERROR at once, and the frame offered through the
+       reset runs with its own thresholds. A table word answered with ERROR is
+       written again. Two resets of the minimum length follow, the second
+       while items stream, and the next frame must take its own thresholds.
      - R5, R10, S1
-   * - ``test=reset_fabric``
-     - ``rst_fabric_n`` asserted in mid-frame and during table and
-       configuration handshakes. The frame in progress completes unchanged,
-       registers read their reset values, a write in the first cycle after
-       the release takes effect, and no frame starts until ENABLE is set
-       again. Events that were crossing are neither invented nor lost
-       silently.
+   * - ``test=fabric_reset``
+     - ``rst_fabric_n`` asserted in the table load, in mid-frame and after 0
+       to 15 wait states of a table write. The frame runs on, registers read
+       their reset values, a write in the first cycle after the release takes
+       effect, and a cut word is either kept or written in all four tiles.
      - R5, R8, R10
    * - ``test=table_reset``
-     - A core reset at every cycle offset during the wait of a high-half table
-       write. OKAY means the word is in all four tiles, ERROR is followed by a
-       rewrite, and both are checked through a frame that reads the word. A
-       word is also rewritten with different data to catch a model that ORs
-       writes.
+     - A core reset at 24 offsets of the wait of a high-half table write, and
+       24 more offsets at which a fabric reset withdraws the request and a
+       four-cycle core reset meets the write in the tiles. Both sweeps must
+       give both outcomes. OKAY means the word is in all four tiles, and after
+       ERROR or an abandoned write every tile holds the same word.
      - R5, R9, S2
-   * - ``test=errors``
-     - Every ERROR cause with its two-cycle response and no change made,
-       zero reads of the table window and unmapped offsets, ignored writes to
-       read-only registers, a read right after a write, a W1C write meeting
-       an event, ``irq`` against IRQ_STATUS and IRQ_ENABLE, and each input
-       flag error with its pixel used at its place.
-     - R5
-   * - ``test=sizes``
-     - Frames of the smallest and largest sizes, clamped FRAME_SIZE values, and
-       back-to-back frames at minimum blanking whose size and thresholds
-       change, so that the last items of each frame keep the old thresholds.
-     - R4, R7
+
+The thresholds of a frame after a core reset are written before the reset,
+because the first configuration word the core takes after a reset can be one
+that the fabric copied before it.
+
+Every run checks the port rules throughout: ``in_ready`` and ``out_valid``
+change only just after rising ``clk_core`` edges, the output holds while
+stalled, and each high-half table write that completes with OKAY does so
+within the interface document's bound of 16 ``clk_fabric`` plus 48 ``clk_core``
+cycles, plus ``W + 2`` ``clk_core`` cycles while a frame is in progress, and
+twice that after a word that was abandoned. A core that took the same word
+twice would hold the second of the back-to-back writes in ``test=wide`` for
+two row starts, about 1,900 ns against a bound of 1,034 ns.
 
 Every run ends with ``BENCH PASS`` only when all its checks held, and a
-watchdog ends a run that stops making progress. The seven runs together must
-take less than 40 seconds, because sign-off repeats them on netlists and for
-every mutant.
+watchdog ends a run that stops making progress. The ten runs simulate about
+230 us together and take under 10 s, because sign-off repeats them on netlists
+and for every mutant.
 
 Reset and table cases
 ---------------------
@@ -125,11 +167,76 @@ The sign-off command runs the testbench on the RTL, and every run again on the
 synthesized and the final netlists from random and all-ones starting states.
 It also measures coverage, where all runs together must reach 90% of the RTL's
 lines and branches, and mutants, where the runs must catch 26 of 30 mutants
-drawn over all modules and 14 of 20 in control logic. Neither has been run
-yet.
+drawn over all modules and 14 of 20 in control logic, at each level.
 
-The project's own scripts add two simulations, both planned and not written
-yet:
+=========  ==========================  ===========================
+Measure    Level                       Result
+=========  ==========================  ===========================
+lines      top                         836 of 838 (99.8%)
+branches   top                         263 of 265 (99.2%)
+mutants    top                         29 of 30, control 20 of 20
+mutants    ``lut_tile`` (``u_tile0``)  29 of 30, control 17 of 20
+mutants    classifier                  29 of 30, control 16 of 20
+=========  ==========================  ===========================
+
+The two lines and one of the two branches not reached hold a FRAME_DONE event
+in ``core_link`` that arrives while the previous one is still crossing, and no
+two frames of the runs end that close together. The other branch is the
+``test_mode`` arm of the reset synchronizer.
+
+The mutants that survive cannot change any top-level output under any input
+sequence that the specification allows. Their place in the top makes them
+invisible:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Level
+     - Mutant
+     - Reason
+   * - top
+     - ``u_line_buffers.slot1`` bit 25 (``shift``) stuck at 1
+     - Columns of rows 0 and 1 then shift into the top's and the classifier's
+       windows. Neither creates an item, and the first column of row 2
+       carries ``first``, which loads every window column, so no item ever
+       sees them. The port traces of all ten runs are identical.
+   * - ``lut_tile``
+     - ``valid[16]`` stuck at 1, and ``valid`` not cleared by the reset
+     - Both only raise ``res_valid`` without an item. The top uses
+       ``res_valid`` only to enable the clocks of its averaging stages, and
+       the output stage takes the average at its own stage-28 valid bit, so
+       an average formed without an item is never used. Write slots take
+       ``valid[13]``, which an uncleared item leaves within 10 cycles of the
+       reset, long before a new write can arrive.
+   * - ``lut_tile``
+     - ``write_address`` loaded on every beat
+     - The top sends beats only after the previous write has passed stage 14,
+       and ``tbl_write`` loads the right address, so a beat never changes the
+       address of a write in flight.
+   * - ``lut_tile``
+     - beat 3 of ``table_word`` loaded on every beat and on ``tbl_write``
+     - Beat 3 is the last beat, and the top holds ``tbl_data`` from it until
+       ``tbl_write``, so the word is the same.
+   * - classifier
+     - ``column_item`` stuck at 1
+     - Columns without an item then give a class. The top's class register
+       takes it, but each item's own class overwrites it one edge before the
+       tile samples it. The threshold copy then reloads at the first column of
+       row 2 of a new frame instead of its first item, two columns later, from
+       the same threshold port value.
+   * - classifier
+     - ``threshold_loaded`` stuck at 0 or 1, at its register or in
+       ``~threshold_loaded`` (four mutants)
+     - A core reset clears both the top's frame bit and ``threshold_frame``,
+       and the first frame after it carries frame bit 1. Its first item
+       reloads the copy by the frame bit alone, so ``threshold_loaded`` adds
+       nothing.
+
+The project's own checks add three simulations, run by ``make -f
+tests/checks.mk own-checks``. Each has a fault target
+(``own-checks-faults``) that plants known faults, from patches or fault lists
+in ``tests/cases/``, and must see every one fail:
 
 .. list-table::
    :header-rows: 1
@@ -137,14 +244,16 @@ yet:
 
    * - Simulation
      - Checks
-   * - scan shift
-     - On the netlist after scan insertion, in shift mode at 100 MHz, a known
-       pattern is shifted through every chain from ``scan_in`` to
-       ``scan_out``. It must appear after exactly the chain's length, which is
-       at most 300 flip-flops.
+   * - latency
+     - The number of stages from the window register to the averaging
+       register is exactly 28.
    * - four-state reset
      - All flip-flops and memories start unknown, both clocks run and both
        resets are applied as the integration notes give them. After the
-       reset, ``in_ready``, ``out_valid``, ``out_sof``, ``out_eol``,
-       ``ahb_hreadyout``, ``ahb_hresp`` and ``irq`` must be known and stay
-       known while the engine is idle.
+       reset, the control outputs must be known and stay known while the
+       engine is idle.
+   * - scan shift
+     - On the netlist after scan insertion, in shift mode at 100 MHz, a known
+       pattern is shifted through every chain of each level from ``scan_in``
+       to ``scan_out``. It must appear after exactly the chain's length, which
+       is at most 300 flip-flops.
