@@ -103,7 +103,8 @@ def at(window, dy, dx):
     return window[dy + 2][dx + 2]
 
 
-def classify(window, strength, coherence):
+def tensor(window):
+    """Structure tensor sums A, B and C of a window."""
     taps = (1, 2, 1)
     sum_xx = 0
     sum_xy = 0
@@ -116,10 +117,11 @@ def classify(window, strength, coherence):
             sum_xx += weight * gx * gx
             sum_xy += weight * gx * gy
             sum_yy += weight * gy * gy
-    a = sum_xx >> 8
-    b = sum_xy >> 8
-    c = sum_yy >> 8
+    return sum_xx >> 8, sum_xy >> 8, sum_yy >> 8
 
+
+def classify(window, strength, coherence):
+    a, b, c = tensor(window)
     s = a + c
     d = (a - c) ** 2 + 4 * b * b
     e = 2 * strength - s
@@ -145,8 +147,12 @@ def patch_differences(window, rotation):
     return p1 - p0, p2 - p0, p3 - p0
 
 
-def interpolate(table, cls, d1, d2, d3):
-    """Residual quad of one lookup, in the rotated quad order."""
+def interpolate(table, cls, d1, d2, d3, plane_error=None):
+    """Residual quad of one lookup, in the rotated quad order.
+
+    plane_error, as (lane, parity), adds one to the y interpolation result of
+    that lane whose z node has that parity, for a case that must show such an error.
+    """
     scale = 1 << WEIGHT_BITS
     i, fx = quantize(d1)
     j, fy = quantize(d2)
@@ -167,6 +173,8 @@ def interpolate(table, cls, d1, d2, d3):
             for dc in range(2):
                 t[db, dc] = v(0, db, dc) * (scale - fx) + v(1, db, dc) * fx
         p = [t[0, dc] * (scale - fy) + t[1, dc] * fy for dc in range(2)]
+        if plane_error is not None and plane_error[0] == q:
+            p[(plane_error[1] - k) & 1] += 1
         s = p[0] * (scale - fz) + p[1] * fz
         result.append(s >> (3 * WEIGHT_BITS - 2))
     return result
@@ -179,10 +187,12 @@ def base_value(window, sy, sx):
     return (total + 8) >> 4
 
 
-def item_quad(window, table, cls):
+def item_quad(window, table, cls, error=None):
+    """error, as (rotation, lane, parity), is passed to that rotation's interpolation."""
     sums = [[0, 0], [0, 0]]
     for rotation in range(4):
-        residuals = interpolate(table, cls, *patch_differences(window, rotation))
+        plane_error = error[1:] if error is not None and error[0] == rotation else None
+        residuals = interpolate(table, cls, *patch_differences(window, rotation), plane_error)
         for q in range(4):
             sy, sx = DEROTATIONS[rotation](q >> 1, q & 1)
             sums[sy][sx] += residuals[q]

@@ -975,15 +975,41 @@ module tb_zoom;
   endtask
 
   // table words
+  // wait bound of a high half: 16 fabric and 48 core cycles, the slot wait of a
+  // frame in progress, and twice that after a word that was abandoned
+  bit table_abandoned = 1'b0;
+
+  function automatic real table_wait_limit();
+    real limit;
+    limit = 16.0 * FABRIC_PERIOD + 48.0 * core_period;
+    if (source_frame >= 0)
+      limit += (frame_field(source_frame, F_WIDTH) + 2) * core_period;
+    if (table_abandoned)
+      limit *= 2.0;
+    return limit;
+  endfunction
+
+  function automatic void check_table_wait(int transfer, real limit);
+    if (bus_status[transfer] == BUS_OKAY && bus_waits[transfer] * FABRIC_PERIOD > limit)
+      fail($sformatf("table write at %04h held for %0d wait states, more than %0.1f ns", bus_addr[transfer],
+                     bus_waits[transfer], limit));
+  endfunction
+
   task automatic table_write(int index, logic [63:0] value, output int status);
+    real limit;
     bus_lock();
     bus_clear();
     bus_add(table_address(index, 1'b0), 1'b1, value[31:0]);
     bus_add(table_address(index, 1'b1), 1'b1, value[63:32]);
+    limit = table_wait_limit();
     bus_run();
     if (bus_status[0] != BUS_OKAY && bus_status[0] != BUS_ABORTED)
       fail($sformatf("table low half %0d: %0s", index, response_name(bus_status[0])));
     status = bus_status[1];
+    if (table_wait_limit() > limit)
+      limit = table_wait_limit();
+    check_table_wait(1, limit);
+    table_abandoned = status != BUS_OKAY;
     bus_unlock();
   endtask
 
@@ -1011,6 +1037,7 @@ module tb_zoom;
     int offset;
     int index;
     int n;
+    real limit;
     offset = header(H_LOAD_OFFSET);
     n = first;
     while (n < last) begin
@@ -1022,12 +1049,17 @@ module tb_zoom;
         bus_add(table_address(index, 1'b1), 1'b1, table_data[index][63:32]);
         n++;
       end
+      limit = table_wait_limit();
       bus_run();
+      if (table_wait_limit() > limit)
+        limit = table_wait_limit();
       for (int t = 0; t < bus_count; t++) begin
         if (bus_status[t] != BUS_OKAY)
           fail($sformatf("table load at %04h: %0s", bus_addr[t], response_name(bus_status[t])));
         if (bus_waits[t] > table_high_waits)
           table_high_waits = bus_waits[t];
+        check_table_wait(t, limit);
+        table_abandoned = 1'b0;
       end
       bus_unlock();
     end
@@ -1182,14 +1214,37 @@ module tb_zoom;
   endtask
 
   task automatic run_wide();
+    int last;
+    int waits;
+    last = header(H_FRAMES) - 1;
     ready_percent = 90;
     stall_input_eol = 100;
     stall_frame_end = 200;
-    for (int f = 0; f < header(H_FRAMES); f++) begin
+    for (int f = 0; f < last; f++) begin
       configure(f);
       reg_check(REG_FRAME_SIZE, 32'(frame_field(f, F_FRAME_SIZE)));
       send_frame(f, 1);
     end
+    wait_drained();
+
+    // table words rewritten with their own values in a frame at full rate, whose
+    // only free slots are the first two columns of each row
+    ready_percent = 100;
+    stall_input_eol = 0;
+    stall_frame_end = 0;
+    configure(last);
+    fork
+      send_frame(last, 1);
+      begin
+        wait_pixel(last, 2, 0);
+        load_table(0, 4);
+        waits = 0;
+        for (int n = 0; n < bus_count; n++)
+          if (bus_waits[n] > waits)
+            waits = bus_waits[n];
+        note($sformatf("table words written during the frame, held up to %0d wait states", waits));
+      end
+    join
     end_run(2'b01);
   endtask
 
@@ -1200,12 +1255,16 @@ module tb_zoom;
     ready_percent = 100;
     check_irq_status(2'b00);
 
-    // reset while streaming, then a new frame offered through the reset
+    // reset while streaming, then a new frame with other thresholds offered through
+    // the reset. They are written before the reset, because the first word the core
+    // takes after a reset can be one copied before it.
     configure(0);
     fork
       send_frame(0, 1);
       begin
-        wait_pixel(0, 5, 17);
+        wait_pixel(0, 0, 5);
+        configure(1);
+        wait_pixel(0, 10, 17);
         core_reset_fall(0.5);
         source_abort = 1'b1;
         core_cycles(4);
@@ -1269,6 +1328,30 @@ module tb_zoom;
     wait_drained();
     table_write_checked(write_index(1), write_value(1));
     send_frame(4, 1);
+    wait_drained();
+    check_irq_status(2'b01);
+
+    // resets of the minimum length, the second while items stream. The first clears
+    // the frame bit, so the abandoned frame and the next one both carry bit 1, and
+    // the next one must still take its own thresholds.
+    core_reset_fall(0.5);
+    core_reset_rise(4, 0.5);
+    wait_core_ready();
+    configure(5);
+    fork
+      send_frame(5, 1);
+      begin
+        wait_pixel(5, 6, 10);
+        core_reset_fall(0.5);
+        source_abort = 1'b1;
+        core_reset_rise(4, 0.5);
+        sink_abandon(5);
+        wait (source_frame < 0);
+      end
+    join
+    configure(6);
+    wait_core_ready();
+    send_frame(6, 1);
     end_run(2'b01);
   endtask
 
@@ -1388,6 +1471,40 @@ module tb_zoom;
                    okay, error, written));
     if (okay == 0 || error == 0)
       fail("the core reset sweep did not give both responses");
+
+    // a fabric reset withdraws the request, so the core cannot take the word again,
+    // and a reset of the minimum length meets the write on its way down the tiles
+    written = 0;
+    for (int step = 0; step < 24; step++) begin
+      table_write_checked(write_index(1), write_value(1));
+      fork
+        table_write(write_index(0), write_value(0), status);
+        begin
+          wait (bus_phase == 1);
+          core_cycles(step);
+          fork
+            begin
+              core_cycles(6);
+              core_reset_fall(0.5);
+              core_reset_rise(4, 0.5);
+            end
+            fabric_reset_assert(4);
+          join
+        end
+      join
+      fabric_reset_recover(1'b0);
+      set_irq_enable(2'b11);
+      configure(0);
+      wait_core_ready();
+      send_frame(0, 3);
+      wait_drained();
+      written += last_variant;
+    end
+    note($sformatf("table writes cut by both resets: %0d of 24 written", written));
+    if (written == 0 || written == 24)
+      fail("the sweep of both resets did not cross the write");
+    table_write_checked(write_index(0), write_value(0));
+    send_frame(0, 2);
     end_run(2'b01);
   endtask
 
@@ -1701,6 +1818,12 @@ module tb_zoom;
     measure = 1'b0;
     if (accepted_pixels != valid_cycles)
       fail($sformatf("%0d pixels in %0d cycles with in_valid high", accepted_pixels, valid_cycles));
+
+    // strength thresholds at and just below the strong boundary of the block centres
+    for (int f = 3; f < header(H_FRAMES); f++) begin
+      configure(f);
+      send_frame(f, 1);
+    end
     end_run(2'b01);
   endtask
 
