@@ -439,7 +439,10 @@ after which the core is in reset. The top passes it to each partition as a
 registered synchronous reset ``rst_n``. No flip-flop has an asynchronous
 reset. A core reset clears the pipeline, the credits, the output FIFO, the
 frame state and the held configuration. After it the core takes a fresh
-configuration from the fabric before it accepts a pixel.
+configuration from the fabric before it accepts a pixel. A configuration
+request that is already up when the reset ends carries a word copied before
+the reset, so the core acknowledges it without taking it and waits for the
+next one.
 
 ``rst_fabric_n`` is the AHB-Lite reset, asserted and released synchronously
 to ``clk_fabric`` by the system, and is used without a synchronizer. It

@@ -63,13 +63,18 @@ module core_link (
   );
 
   // configuration
+  // A request that is already up when the reset ends carries a word copied
+  // before the reset, so it is acknowledged without being taken, and the
+  // next request brings a copy made after the reset.
   logic cfg_take;
+  logic cfg_stale;
 
   assign cfg_take = cfg_req_sync & ~cfg_ack;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       cfg_ack <= 1'b0;
+      cfg_stale <= 1'b1;
       cfg_valid <= 1'b0;
       core_ready <= 1'b0;
       cfg_enable <= 1'b0;
@@ -79,10 +84,14 @@ module core_link (
       cfg_coherence <= '0;
     end else begin
       core_ready <= cfg_valid;
+      if (!cfg_req_sync)
+        cfg_stale <= 1'b0;
       if (cfg_take) begin
         cfg_ack <= 1'b1;
-        cfg_valid <= 1'b1;
-        {cfg_coherence, cfg_strength, cfg_height, cfg_width, cfg_enable} <= cfg_word;
+        if (!cfg_stale) begin
+          cfg_valid <= 1'b1;
+          {cfg_coherence, cfg_strength, cfg_height, cfg_width, cfg_enable} <= cfg_word;
+        end
       end else if (!cfg_req_sync) begin
         cfg_ack <= 1'b0;
       end
