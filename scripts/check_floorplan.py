@@ -4,12 +4,13 @@ import re
 import sys
 import tomllib
 
-import odb
 from openroad import Design, Tech
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from layout_data import CHANNEL_LIMIT, KEEPOUT_SIZE as KEEPOUT, inside as shapes_inside, partition_channels, pin_edge, shapes_on
 
 # targets of the specification
 UTILIZATION = {"lut_tile": 52.0, "classifier": 58.0}
-KEEPOUT = 40.0
 TILE_CHANNEL = 8.0
 BLOCKED_LAYERS = ("M1", "M2", "M3", "M4")
 PIN_SIDES = {
@@ -89,33 +90,16 @@ if level == "lut_tile":
     judge("keep-out cells", not inside, f"{len(inside)} instances in the corner {inside[:5]}")
     rows = [row.getName() for row in block.getRows() if overlaps(row.getBBox(), corner)]
     judge("keep-out rows", not rows, f"{len(rows)} rows, and so rails, in the corner")
-    shapes = []
-    for net in block.getNets():
-        for swire in net.getSWires():
-            for wire in swire.getWires():
-                if not wire.isVia() and wire.getTechLayer().getName() in BLOCKED_LAYERS and overlaps(wire, corner):
-                    shapes.append(net.getName())
-        wire = net.getWire()
-        if wire:
-            for box in wire.getGeometry():
-                if box.getTechLayer() and box.getTechLayer().getName() in BLOCKED_LAYERS and overlaps(box, corner):
-                    shapes.append(net.getName())
+    shapes = [owner for _, owner, _ in shapes_inside(shapes_on(block, BLOCKED_LAYERS), corner)]
     judge("keep-out shapes", not shapes, f"{len(shapes)} M1 to M4 shapes in the corner {sorted(set(shapes))[:5]}")
 
 # pin sides
-def side(box):
-    gaps = {"west": box.xMin() - die.xMin(), "east": die.xMax() - box.xMax(),
-            "south": box.yMin() - die.yMin(), "north": die.yMax() - box.yMax()}
-    return min(gaps, key=gaps.get)
-
-
 wrong = []
 for term in block.getBTerms():
     if term.getSigType() in ("POWER", "GROUND"):
         continue
     expected = next(edge for pattern, edge in PIN_SIDES[level] if fnmatch.fnmatchcase(term.getName(), pattern))
-    box = term.getBBox()
-    if term.getFirstPinPlacementStatus() == "NONE" or side(box) != expected:
+    if pin_edge(block, term) != expected:
         wrong.append(f"{term.getName()} not {expected}")
 judge("pin sides", not wrong, f"{len(wrong)} signal pins off their edge {wrong[:5]}")
 
@@ -133,7 +117,6 @@ if level == "lut_tile":
               f"{west.getName()} {west.getOrient()} and {east.getName()} {east.getOrient()} face each other")
 
 # keep-out, tile cluster and line buffers of the top
-CHANNEL_LIMIT = 12.0
 # the layout corner of a tile that each orientation turns toward the north-east
 INNER_CORNER = {"R0": ("east", "north"), "MY": ("west", "north"), "MX": ("east", "south"), "R180": ("west", "south")}
 
@@ -170,17 +153,8 @@ if level == "zoom_top":
               f"{tile.getOrient()}, its keep-out corner at ({um(corner_x):.1f}, {um(corner_y):.1f}) um")
 
     partitions = [inst for inst in macros if inst.getMaster().getName() in os.environ["PARTITIONS"].split()]
-    for index, one in enumerate(partitions):
-        for other in partitions[index + 1:]:
-            a, b = one.getBBox(), other.getBBox()
-            gap_x = max(a.xMin(), b.xMin()) - min(a.xMax(), b.xMax())
-            gap_y = max(a.yMin(), b.yMin()) - min(a.yMax(), b.yMax())
-            between = (min(a.xMax(), b.xMax()), min(a.yMax(), b.yMax()), max(a.xMin(), b.xMin()), max(a.yMin(), b.yMin()))
-            between = (min(between[0], between[2]), min(between[1], between[3]), max(between[0], between[2]), max(between[1], between[3]))
-            apart = any(overlaps(third.getBBox(), between) for third in partitions if third not in (one, other))
-            if (gap_x < 0 < gap_y or gap_y < 0 < gap_x) and not apart:
-                gap = um(max(gap_x, gap_y))
-                judge(f"channel {one.getName()} {other.getName()}", gap <= CHANNEL_LIMIT, f"{gap:.1f} um wide")
+    for one, other, gap in partition_channels(block, partitions):
+        judge(f"channel {one.getName()} {other.getName()}", gap <= CHANNEL_LIMIT, f"{gap:.1f} um wide")
 
     buffers = sorted((inst for inst in macros if inst.getMaster().getName() == os.environ["LINE_BUFFER_MASTER"]),
                      key=lambda inst: inst.getBBox().xMin())
