@@ -1,0 +1,33 @@
+import os
+import sys
+
+import odb
+
+sys.path.insert(0, os.path.join(os.getcwd(), "scripts"))
+from layout_data import keepout_box, load_block
+
+block = load_block(os.environ["GOOD_DEF"], os.environ["CHECK_LEFS"].split())
+micron = block.getDbUnitsPerMicron()
+tech = block.getTech()
+
+# a signal wire on M6 straight across the keep-out
+area = keepout_box(block)
+net = block.findNet(os.environ["CROSSING_NET"])
+wire = odb.dbWire_create(net)
+encoder = odb.dbWireEncoder()
+encoder.begin(wire)
+encoder.newPath(tech.findLayer("M6"), "ROUTED")
+encoder.addPoint(area[0] - 2 * micron, (area[1] + area[3]) // 2)
+encoder.addPoint(area[2] + 2 * micron, (area[1] + area[3]) // 2)
+encoder.end()
+
+# the south strip under the tile cluster closed on every routing layer
+tiles = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().getName() == "lut_tile"]
+west, east = min(box.xMin() for box in tiles), max(box.xMax() for box in tiles)
+south = min(box.yMin() for box in tiles)
+core = block.getCoreArea()
+for layer in ("M2", "M3", "M4", "M5", "M6", "M7"):
+    odb.dbObstruction_create(block, tech.findLayer(layer), west, core.yMin(), east, south)
+odb.write_def(block, os.environ["FAULTY_DEF"])
+sys.stdout.flush()
+os._exit(0)
