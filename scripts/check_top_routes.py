@@ -163,11 +163,11 @@ def main():
                     crossing.setdefault(net.getName(), set()).add(guide.getLayer().getName())
     named = [f"{name} on {' '.join(sorted(layers))}" for name, layers in sorted(crossing.items())]
     partition_masters = (arguments.tile, arguments.classifier)
-    buses = [name for name in crossing if any(term.getInst().getMaster().getName() in partition_masters
-                                              for term in block.findNet(name).getITerms())]
+    buses = sorted(name for name in crossing if any(term.getInst().getMaster().getName() in partition_masters
+                                                    for term in block.findNet(name).getITerms()))
     report.judge("keep-out signal routes", not named,
-                 f"{len(named)} top-level signal nets in the keep-out on any layer, {len(buses)} of them to partition "
-                 f"pins, from the {source} {named[:5]}")
+                 f"{len(named)} top-level signal nets in the keep-out on any layer, from the {source} {named[:5]}, "
+                 f"{len(buses)} of them to partition pins {buses[:5]}")
 
     # congestion around the tile cluster
     lines = [f"Trial global route of {block.getName()} from {arguments.def_file}, layers {ROUTING_LAYERS[0]} to "
