@@ -14,7 +14,7 @@ rm -rf $(1) && mkdir -p $(1) && cp -r rtl $(1)/
 patch -s -p1 -d $(1) < tests/cases/$(2)
 endef
 
-.PHONY: check-latency check-latency-faults check-reset-x check-reset-x-faults check-scan-shift check-scan-shift-faults own-checks own-checks-faults
+.PHONY: check-latency check-latency-faults check-reset-x check-reset-x-faults check-scan-shift check-scan-shift-faults
 
 # window register to averaging register, in Verilator like the sign-off bench
 VERILATOR ?= verilator
@@ -112,12 +112,159 @@ check-scan-shift-faults:
 	test $$faults -gt 0 || { echo "no scan shift fault listed for $(LEVEL)"; exit 1; }; \
 	echo "the scan shift check failed on all $$faults faults of $(LEVEL)"
 
-own-checks: check-latency check-reset-x
-	@for level in lut_tile classifier zoom_top; do \
-	  $(MAKE) --no-print-directory -f tests/checks.mk check-scan-shift LEVEL=$$level || exit 1; \
-	done
+# layout of each level, the placed one until routing writes its own
+LAYOUT_NAME ?= placed
+layout_file = build/$(1)/$(LAYOUT_NAME).$(2)
+KIT = $(FLOW_HOME)/platforms/asap7
+KIT_LIBRARY = $(KIT)/lib/NLDM
+PARTITION_LEFS ?= build/lut_tile/lut_tile.lef build/classifier/classifier.lef
+OPENROAD ?= openroad
+OPENROAD_PYTHON = $(OPENROAD) -python -exit
 
-own-checks-faults: check-latency-faults check-reset-x-faults
-	@for level in lut_tile classifier zoom_top; do \
-	  $(MAKE) --no-print-directory -f tests/checks.mk check-scan-shift-faults LEVEL=$$level || exit 1; \
+# views of every threshold flavour, so that the cells of a timing ECO are found
+KIT_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(KIT)/lef/fakeram_256x64.lef $(KIT)/lef/fakeram7_2048x39.lef
+kit_libs = $(foreach vt,RVT LVT SLVT,$(KIT_LIBRARY)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(foreach group,INVBUF_$(vt)_$(1)_nldm_220122 SIMPLE_$(vt)_$(1)_nldm_211120 AO_$(vt)_$(1)_nldm_211120 OA_$(vt)_$(1)_nldm_211120,$(KIT_LIBRARY)/asap7sc7p5t_$(group).lib.gz)) \
+  $(KIT_LIBRARY)/fakeram_256x64.lib $(KIT_LIBRARY)/fakeram7_2048x39.lib
+CHECK_LEFS = $(KIT_LEFS) $(if $(filter zoom_top,$(LEVEL)),$(PARTITION_LEFS))
+LEF_ARGUMENTS = $(addprefix --lef ,$(CHECK_LEFS))
+
+# a check must fail with the given words: $(call expect_failure,COMMAND,LOG,WORDS)
+define expect_failure
+@mkdir -p $(dir $(2))
+@if $(1) > $(2) 2>&1; then echo "the check passed a faulty input, see $(2)"; exit 1; fi
+@grep -F -- "$(3)" $(2) || { tail -20 $(2); echo "the check failed otherwise than expected, see $(2)"; exit 1; }
+endef
+
+.PHONY: check-cell-mix check-cell-mix-faults check-utilization check-utilization-faults check-outline check-outline-faults \
+  check-top-routes check-top-routes-faults check-flat-timing check-flat-timing-faults
+
+# SLVT share of the level's standard cells
+CELL_MIX = python3 scripts/check_cell_mix.py --level $(LEVEL)
+check-cell-mix:
+	$(CELL_MIX) --netlist $(call layout_file,$(LEVEL),v)
+
+check-cell-mix-faults:
+	@mkdir -p $(CHECK_DIR)/cell_mix_faults
+	sed -f tests/cases/cell_mix_slvt.sed $(call layout_file,$(LEVEL),v) > $(CHECK_DIR)/cell_mix_faults/$(LEVEL).v
+	$(call expect_failure,$(CELL_MIX) --netlist $(CHECK_DIR)/cell_mix_faults/$(LEVEL).v,$(CHECK_DIR)/cell_mix_faults/slvt.log,FAIL  slvt share)
+	$(call expect_failure,$(CELL_MIX) --netlist $(CHECK_DIR)/cell_mix_faults/missing.v,$(CHECK_DIR)/cell_mix_faults/missing.log,FAIL  can't run)
+	@echo "the cell mix check failed on every faulty input"
+
+# utilization of a partition's free core
+UTILIZATION = $(OPENROAD_PYTHON) scripts/check_utilization.py --level $(LEVEL) $(LEF_ARGUMENTS)
+check-utilization:
+	$(UTILIZATION) --def $(call layout_file,$(LEVEL),def)
+
+UTILIZATION_FAULTS = $(CHECK_DIR)/utilization_faults/$(LEVEL)
+check-utilization-faults:
+	@mkdir -p $(UTILIZATION_FAULTS)
+	env CHECK_LEFS="$(CHECK_LEFS)" GOOD_DEF=$(call layout_file,$(LEVEL),def) SPARSE_DEF=$(UTILIZATION_FAULTS)/sparse.def \
+	  DENSE_DEF=$(UTILIZATION_FAULTS)/dense.def $(OPENROAD_PYTHON) tests/cases/utilization_faults.py > $(UTILIZATION_FAULTS)/make.log 2>&1
+	$(call expect_failure,$(UTILIZATION) --def $(UTILIZATION_FAULTS)/sparse.def,$(UTILIZATION_FAULTS)/sparse.log,FAIL  utilization)
+	$(call expect_failure,$(UTILIZATION) --def $(UTILIZATION_FAULTS)/dense.def,$(UTILIZATION_FAULTS)/dense.log,FAIL  utilization)
+	@echo "the utilization check failed on every faulty input"
+
+# outline, keep-out with the partitions' own layouts, channels and pin sides of the top
+OUTLINE = $(OPENROAD_PYTHON) scripts/check_outline.py $(LEF_ARGUMENTS)
+outline_layouts = --def $(1) --partition lut_tile=$(2) --partition classifier=$(call layout_file,classifier,def)
+check-outline:
+	$(OUTLINE) $(call outline_layouts,$(call layout_file,zoom_top,def),$(call layout_file,lut_tile,def))
+
+OUTLINE_FAULTS = $(CHECK_DIR)/outline_faults
+check-outline-faults:
+	@mkdir -p $(OUTLINE_FAULTS)
+	env CHECK_LEFS="$(CHECK_LEFS)" GOOD_TOP_DEF=$(call layout_file,zoom_top,def) GOOD_TILE_DEF=$(call layout_file,lut_tile,def) \
+	  FAULTY_TOP_DEF=$(OUTLINE_FAULTS)/top.def WIDE_TOP_DEF=$(OUTLINE_FAULTS)/wide.def FAULTY_TILE_DEF=$(OUTLINE_FAULTS)/tile.def \
+	  $(OPENROAD_PYTHON) tests/cases/outline_faults.py > $(OUTLINE_FAULTS)/make.log 2>&1
+	@if $(OUTLINE) $(call outline_layouts,$(OUTLINE_FAULTS)/top.def,$(OUTLINE_FAULTS)/tile.def) > $(OUTLINE_FAULTS)/check.log 2>&1; then \
+	  echo "the outline check passed a faulty layout"; exit 1; fi
+	@while read -r name; do \
+	  grep "^FAIL  $$name:" $(OUTLINE_FAULTS)/check.log || { echo "the outline check missed: $$name"; exit 1; }; \
+	done < tests/cases/outline_faults.expected
+	$(call expect_failure,$(OUTLINE) $(call outline_layouts,$(OUTLINE_FAULTS)/wide.def,$(call layout_file,lut_tile,def)),$(OUTLINE_FAULTS)/wide.log,FAIL  die aspect)
+	@echo "the outline check found every planted fault"
+
+# top-level signal routes in the keep-out, and a trial route's congestion around the tile cluster
+TOP_ROUTES = $(OPENROAD_PYTHON) scripts/check_top_routes.py $(LEF_ARGUMENTS) --tracks $(KIT)/openRoad/make_tracks.tcl
+check-top-routes:
+	@mkdir -p $(CHECK_DIR)/top_routes
+	$(TOP_ROUTES) --def $(call layout_file,zoom_top,def) --report $(CHECK_DIR)/top_routes/congestion.txt
+
+# The faulty layout's south strip overflows everywhere, and the router's rounds against overflow are cut to three,
+# since fifty took half an hour there. Rounds are not cut in check-top-routes.
+TOP_ROUTES_FAULTS = $(CHECK_DIR)/top_routes_faults
+CROSSING_NET = out_valid
+check-top-routes-faults:
+	@mkdir -p $(TOP_ROUTES_FAULTS)
+	env CHECK_LEFS="$(CHECK_LEFS)" GOOD_DEF=$(call layout_file,zoom_top,def) FAULTY_DEF=$(TOP_ROUTES_FAULTS)/top.def \
+	  CROSSING_NET=$(CROSSING_NET) $(OPENROAD_PYTHON) tests/cases/top_routes_faults.py > $(TOP_ROUTES_FAULTS)/make.log 2>&1
+	$(call expect_failure,$(TOP_ROUTES) --def $(TOP_ROUTES_FAULTS)/top.def --iterations 3 --report $(TOP_ROUTES_FAULTS)/congestion.txt,$(TOP_ROUTES_FAULTS)/check.log,FAIL  keep-out signal routes: 1 top-level)
+	@grep "^FAIL  keep-out signal routes:.*'$(CROSSING_NET) on M6'" $(TOP_ROUTES_FAULTS)/check.log > /dev/null || { echo "the route check missed $(CROSSING_NET)"; exit 1; }
+	@grep "^FAIL  cluster congestion" $(TOP_ROUTES_FAULTS)/check.log || { echo "the route check missed the closed south strip"; exit 1; }
+	@echo "the route check found every planted fault"
+
+# flat timing of the top with every partition copy, in both modes at both corners
+FLAT_PARASITICS ?= $(if $(filter placed,$(LAYOUT_NAME)),none,build/signoff)
+spef_of = $(FLAT_PARASITICS)/$(1)/parasitics/{corner}.spef
+flat_spefs = .=$(call $(1),zoom_top) $(foreach copy,u_tile0 u_tile1 u_tile2 u_tile3,$(copy)=$(call $(1),lut_tile)) u_classifier=$(call $(1),classifier)
+FLAT_NETLISTS = $(foreach level,zoom_top lut_tile classifier,--netlist $(call layout_file,$(level),v))
+FLAT_TIMING = python3 scripts/flat_timing.py --top zoom_top --sdc constraints/zoom_top.sdc --slow-libs $(call kit_libs,SS) \
+  --fast-libs $(call kit_libs,FF) --typical-only fakeram_256x64
+check-flat-timing:
+	$(FLAT_TIMING) $(FLAT_NETLISTS) $(if $(filter none,$(FLAT_PARASITICS)),--no-parasitics,$(addprefix --spef ,$(call flat_spefs,spef_of))) \
+	  --reports $(CHECK_DIR)/flat_timing
+
+# faults in one mode and corner each; the parasitics of the wrong copy come from placement estimates
+FLAT_FAULTS = $(CHECK_DIR)/flat_timing_faults
+estimate_of = $(FLAT_FAULTS)/$(1).spef
+missing_copy = $(subst u_tile2=$(call estimate_of,lut_tile),u_tile2=$(FLAT_FAULTS)/absent.spef,$(call flat_spefs,estimate_of))
+wrong_copy = $(subst u_classifier=$(call estimate_of,classifier),u_classifier=$(call estimate_of,lut_tile),$(call flat_spefs,estimate_of))
+check-flat-timing-faults:
+	@mkdir -p $(FLAT_FAULTS)
+	$(call expect_failure,$(FLAT_TIMING) --netlist $(call layout_file,zoom_top,v) --netlist $(call layout_file,lut_tile,v) --no-parasitics \
+	  --modes func --corners slow --reports $(FLAT_FAULTS)/netlist,$(FLAT_FAULTS)/netlist.log,FAIL  func slow: the session did not run clean)
+	$(call expect_failure,$(FLAT_TIMING) $(FLAT_NETLISTS) --no-parasitics --extra-constraints tests/cases/flat_timing_late_clock.sdc \
+	  --modes func --corners slow --reports $(FLAT_FAULTS)/late,$(FLAT_FAULTS)/late.log,FAIL  func slow: setup -)
+	@for level in zoom_top lut_tile classifier; do \
+	  env CHECK_LEFS="$(KIT_LEFS) $(PARTITION_LEFS)" PARASITICS_LIBS="$(call kit_libs,SS)" PARASITICS_DEF=$(call layout_file,$$level,def) \
+	    PARASITICS_RC=$(KIT)/setRC.tcl PARASITICS_SPEF=$(FLAT_FAULTS)/$$level.spef $(OPENROAD) -exit tests/cases/placement_parasitics.tcl \
+	    > $(FLAT_FAULTS)/$$level.log 2>&1 || { tail -20 $(FLAT_FAULTS)/$$level.log; exit 1; }; \
 	done
+	@rm -f $(FLAT_FAULTS)/absent.spef
+	$(call expect_failure,$(FLAT_TIMING) $(FLAT_NETLISTS) $(addprefix --spef ,$(missing_copy)) --reports $(FLAT_FAULTS)/missing,$(FLAT_FAULTS)/missing.log,FAIL  can't run: $(FLAT_FAULTS)/absent.spef is missing)
+	$(call expect_failure,$(FLAT_TIMING) $(FLAT_NETLISTS) $(addprefix --spef ,$(wrong_copy)) --ideal-clocks \
+	  --modes func --corners slow --reports $(FLAT_FAULTS)/copy,$(FLAT_FAULTS)/copy.log,FAIL  func slow: the session did not run clean)
+	@echo "the flat timing check failed on every faulty input"
+
+# the own checks that apply to a level, all run, failures counted
+OWN_CHECKS_lut_tile = check-cell-mix check-utilization check-scan-shift
+OWN_CHECKS_classifier = check-cell-mix check-utilization check-scan-shift
+OWN_CHECKS_zoom_top = check-latency check-reset-x check-cell-mix check-scan-shift check-outline check-top-routes check-flat-timing
+LEVELS = lut_tile classifier zoom_top
+
+define run_checks
+@passed=0; failed=0; \
+for check in $(1); do \
+  echo "== $(LEVEL): $$check"; \
+  start=$$(date +%s); \
+  if $(MAKE) --no-print-directory -f tests/checks.mk $$check LEVEL=$(LEVEL); then passed=$$((passed + 1)); \
+  else failed=$$((failed + 1)); echo "== $(LEVEL): $$check failed"; fi; \
+  echo "== $(LEVEL): $$check took $$(( $$(date +%s) - start )) s"; \
+done; \
+echo "$(LEVEL): $$passed own checks passed, $$failed failed"; test $$failed -eq 0
+endef
+
+.PHONY: own-checks own-checks-faults own-checks-all own-checks-faults-all
+own-checks:
+	$(call run_checks,$(OWN_CHECKS_$(LEVEL)))
+
+own-checks-faults:
+	$(call run_checks,$(addsuffix -faults,$(OWN_CHECKS_$(LEVEL))))
+
+own-checks-all:
+	@failed=0; for level in $(LEVELS); do $(MAKE) --no-print-directory -f tests/checks.mk own-checks LEVEL=$$level || failed=1; done; test $$failed -eq 0
+
+own-checks-faults-all:
+	@failed=0; for level in $(LEVELS); do $(MAKE) --no-print-directory -f tests/checks.mk own-checks-faults LEVEL=$$level || failed=1; done; test $$failed -eq 0
