@@ -12,6 +12,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from layout_data import Report, box_text, keepout_box, microns, overlaps, partition_channels, run, wire_boxes
 
 ROUTING_LAYERS = ("M2", "M3", "M4", "M5", "M6", "M7")
+LOW_LAYERS = ("M1", "M2", "M3", "M4")
 
 # the stock adjustment of the kit's platform for a trial route, since the flow sets its own only at routing
 TRIAL_ADJUSTMENT = 0.25
@@ -161,13 +162,18 @@ def main():
             for guide in net.getGuides():
                 if overlaps(guide.getBox(), inner):
                     crossing.setdefault(net.getName(), set()).add(guide.getLayer().getName())
-    named = [f"{name} on {' '.join(sorted(layers))}" for name, layers in sorted(crossing.items())]
+    # M1 to M4 stay free by the statement of work; above them the plan keeps the partitions' buses out
+    named = {name: f"{name} on {' '.join(sorted(layers))}" for name, layers in crossing.items()}
+    low = sorted(named[name] for name, layers in crossing.items() if layers & set(LOW_LAYERS))
     partition_masters = (arguments.tile, arguments.classifier)
-    buses = sorted(name for name in crossing if any(term.getInst().getMaster().getName() in partition_masters
-                                                    for term in block.findNet(name).getITerms()))
-    report.judge("keep-out signal routes", not named,
-                 f"{len(named)} top-level signal nets in the keep-out on any layer, from the {source} {named[:5]}, "
-                 f"{len(buses)} of them to partition pins {buses[:5]}")
+    buses = sorted(named[name] for name in crossing if any(term.getInst().getMaster().getName() in partition_masters
+                                                           for term in block.findNet(name).getITerms()))
+    report.judge("keep-out low routes", not low,
+                 f"{len(low)} top-level signal nets on {LOW_LAYERS[0]} to {LOW_LAYERS[-1]} in the keep-out, "
+                 f"from the {source} {low[:5]}")
+    report.judge("keep-out partition buses", not buses,
+                 f"{len(buses)} top-level nets to partition pins cross the keep-out, from the {source} {buses[:5]}")
+    report.note(f"{len(named)} top-level signal nets pass the keep-out on any layer, {sorted(named.values())[:5]}")
 
     # congestion around the tile cluster
     lines = [f"Trial global route of {block.getName()} from {arguments.def_file}, layers {ROUTING_LAYERS[0]} to "

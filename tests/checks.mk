@@ -196,12 +196,16 @@ check-top-routes:
 # since fifty took half an hour there. Rounds are not cut in check-top-routes.
 TOP_ROUTES_FAULTS = $(CHECK_DIR)/top_routes_faults
 CROSSING_NET = out_valid
+BUS_INSTANCE = u_tile0
+BUS_PIN = diff_data[0]
 check-top-routes-faults:
 	@mkdir -p $(TOP_ROUTES_FAULTS)
 	env CHECK_LEFS="$(CHECK_LEFS)" GOOD_DEF=$(call layout_file,zoom_top,def) FAULTY_DEF=$(TOP_ROUTES_FAULTS)/top.def \
-	  CROSSING_NET=$(CROSSING_NET) $(OPENROAD_PYTHON) tests/cases/top_routes_faults.py > $(TOP_ROUTES_FAULTS)/make.log 2>&1
-	$(call expect_failure,$(TOP_ROUTES) --def $(TOP_ROUTES_FAULTS)/top.def --iterations 3 --report $(TOP_ROUTES_FAULTS)/congestion.txt,$(TOP_ROUTES_FAULTS)/check.log,FAIL  keep-out signal routes: 1 top-level)
-	@grep "^FAIL  keep-out signal routes:.*'$(CROSSING_NET) on M6'" $(TOP_ROUTES_FAULTS)/check.log > /dev/null || { echo "the route check missed $(CROSSING_NET)"; exit 1; }
+	  CROSSING_NET=$(CROSSING_NET) BUS_INSTANCE=$(BUS_INSTANCE) BUS_PIN=$(BUS_PIN) \
+	  $(OPENROAD_PYTHON) tests/cases/top_routes_faults.py > $(TOP_ROUTES_FAULTS)/make.log 2>&1
+	$(call expect_failure,$(TOP_ROUTES) --def $(TOP_ROUTES_FAULTS)/top.def --iterations 3 --report $(TOP_ROUTES_FAULTS)/congestion.txt,$(TOP_ROUTES_FAULTS)/check.log,FAIL  keep-out low routes)
+	@grep "^FAIL  keep-out low routes:.*'$(CROSSING_NET) on M3'" $(TOP_ROUTES_FAULTS)/check.log > /dev/null || { echo "the route check missed $(CROSSING_NET) on M3"; exit 1; }
+	@grep "^FAIL  keep-out partition buses: 1 top-level" $(TOP_ROUTES_FAULTS)/check.log > /dev/null || { echo "the route check missed the tile's bus bit"; exit 1; }
 	@grep "^FAIL  cluster congestion" $(TOP_ROUTES_FAULTS)/check.log || { echo "the route check missed the closed south strip"; exit 1; }
 	@echo "the route check found every planted fault"
 

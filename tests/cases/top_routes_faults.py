@@ -10,16 +10,23 @@ block = load_block(os.environ["GOOD_DEF"], os.environ["CHECK_LEFS"].split())
 micron = block.getDbUnitsPerMicron()
 tech = block.getTech()
 
-# a signal wire on M6 straight across the keep-out
+# a signal wire straight across the keep-out
+def cross(net, layer):
+    wire = odb.dbWire_create(net)
+    encoder = odb.dbWireEncoder()
+    encoder.begin(wire)
+    encoder.newPath(tech.findLayer(layer), "ROUTED")
+    encoder.addPoint(area[0] - 2 * micron, (area[1] + area[3]) // 2)
+    encoder.addPoint(area[2] + 2 * micron, (area[1] + area[3]) // 2)
+    encoder.end()
+
+
+# a top-level net on M3, and a tile's input bus bit on M6
 area = keepout_box(block)
-net = block.findNet(os.environ["CROSSING_NET"])
-wire = odb.dbWire_create(net)
-encoder = odb.dbWireEncoder()
-encoder.begin(wire)
-encoder.newPath(tech.findLayer("M6"), "ROUTED")
-encoder.addPoint(area[0] - 2 * micron, (area[1] + area[3]) // 2)
-encoder.addPoint(area[2] + 2 * micron, (area[1] + area[3]) // 2)
-encoder.end()
+cross(block.findNet(os.environ["CROSSING_NET"]), "M3")
+bus_pin = block.findInst(os.environ["BUS_INSTANCE"]).findITerm(os.environ["BUS_PIN"])
+cross(bus_pin.getNet(), "M6")
+print(f"bus net {bus_pin.getNet().getName()}")
 
 # the south strip under the tile cluster closed on every routing layer
 tiles = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().getName() == "lut_tile"]
