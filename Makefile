@@ -3,11 +3,23 @@ LEVEL ?= lut_tile
 BUILD = build
 RESULTS = $(BUILD)/$(LEVEL)
 LOGS = $(RESULTS)/logs
-THREADS = 8
+THREADS = 6
 
 include tools/tools.mk
 include flow/$(LEVEL).mk
 SCAN_FIRST_CHAIN ?= 0
+KEEPOUT_ROW_GAP ?= 0.216
+
+# clock tree and routing
+CLOCK_LAYER ?= M5
+CLOCK_BUFFERS ?= BUFx12_ASAP7_75t_L
+CLOCK_ROOT_BUFFER ?= BUFx16f_ASAP7_75t_L
+CLOCK_MAX_SKEW ?= 25
+CLOCK_MAX_SLEW ?= 45
+SRAM_CELLS ?= ^fakeram
+SRAM_CLOCK_PIN ?= clk
+HOLD_MARGIN ?= 15
+ROUTE_ADJUSTMENTS ?= M2 0.5 M3 0.3 M4 0.25 M5 0.2 M6 0.2 M7 0.2
 SCAN_DOMAIN_CHAINS ?=
 CLOCK_PORTS ?= clk_core
 EQUIV_HOLD ?= scan_en:0
@@ -35,12 +47,20 @@ PARTITION_LEFS = $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/$(parti
 PARTITION_VIEWS = $(PARTITION_LEFS) $(foreach partition,$(PARTITIONS),$(foreach corner,slow fast typical,$(BUILD)/$(partition)/$(partition)_$(corner).lib))
 MACRO_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(PARTITION_LEFS)
 MACRO_LIBS = $(KIT_MACRO_LIBS) $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/$(partition)_slow.lib)
+FAST_MACRO_LIBS = $(KIT_MACRO_LIBS) $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/$(partition)_fast.lib)
 RC_SETTINGS = $(PLATFORM_DIR)/setRC.tcl
+RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS = $(foreach vt,$(THRESHOLDS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PARTITION_GDS = $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/final.gds)
 TRACKS = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 TAP_CELL = TAPCELL_ASAP7_75t_R
 
 # cells barred in synthesis
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+
+# fill of every flavour, decap first
+FILL_CELLS = $(foreach vt,$(THRESHOLDS),$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
 
 # cells barred in layout
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
@@ -64,19 +84,24 @@ SDC_FILE = constraints/$(LEVEL).sdc
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(LEVEL).json)
 
 # settings that the stages read from the environment, by stage
-KIT_SETTINGS = SITE TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS TIMING_LIBS MACRO_LIBS RC_SETTINGS TRACKS TAP_CELL LAYOUT_DONT_USE
+KIT_SETTINGS = SITE TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS TIMING_LIBS MACRO_LIBS FAST_MACRO_LIBS RC_SETTINGS TRACKS \
+  TAP_CELL LAYOUT_DONT_USE
 TOP_PLAN = TILE_MASTER CLASSIFIER_MASTER LINE_BUFFER_MASTER TILE_ORIENTS TILE_CHANNEL SOUTH_STRIP CLASS_CHANNEL NORTH_MARGIN \
   WEST_MARGIN EAST_LOGIC BUFFER_CHANNEL KEEPOUT_AT KEEPOUT
-FLOORPLAN_SETTINGS = UTILIZATION AREA_GROWTH ASPECT CORE_MARGIN DIE_GRID MACRO_PLAN BANK_PATTERN BANK_CHANNEL MACRO_HALO \
-  SOUTH_BAND KEEPOUT_CORNER KEEPOUT_SIZE PIN_EDGE PIN_SIDES PIN_LAYERS PIN_TRACKS PIN_SPAN PIN_SPREAD PIN_ORDER $(TOP_PLAN)
+FLOORPLAN_SETTINGS = UTILIZATION AREA_GROWTH ASPECT CORE_MARGIN DIE_GRID MACRO_PLAN BANK_PATTERN BANK_CHANNEL BANK_BACK_GAP MACRO_HALO \
+  SOUTH_BAND KEEPOUT_CORNER KEEPOUT_SIZE KEEPOUT_ROW_GAP PIN_EDGE PIN_SIDES PIN_LAYERS PIN_TRACKS PIN_SPAN PIN_SPREAD PIN_ORDER $(TOP_PLAN)
 GRID_SETTINGS = TAP_DISTANCE GRID STRAP_PITCH UPPER_STRAP_PITCH PARTITIONS
 SWAP_SETTINGS = SCAN_TWIN FLOP_CELLS SCAN_ENABLE SCAN_ENABLE_PIN
 PLACE_SETTINGS = PLACE_DENSITY CELL_PAD SETUP_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 STITCH_SETTINGS = SCAN_CELLS SCAN_PINS SCAN_CLOCK_PIN SCAN_IN SCAN_OUT SCAN_CHAINS SCAN_FIRST_CHAIN \
   SCAN_DOMAIN_CHAINS SCAN_MAX_FLOPS SYNC_FIRST_STAGE CLOCK_THROUGH
+ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_ADJUSTMENTS RCX_RULES SETUP_MARGIN HOLD_MARGIN
+FINISH_SETTINGS = FILL_CELLS RCX_RULES
+CLOCK_SETTINGS = CLOCK_LAYER CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_MAX_SKEW CLOCK_MAX_SLEW SRAM_CELLS SRAM_CLOCK_PIN \
+  SETUP_MARGIN HOLD_MARGIN
 CHECK_SETTINGS = REPEATER_CELLS PHYSICAL_CELLS CLOCK_PORTS EQUIV_HOLD EQUIV_SECONDS BLACKBOXES RTL_FILES
 FLOW_SETTINGS = LEVEL RESULTS THREADS SDC_FILE $(KIT_SETTINGS) $(FLOORPLAN_SETTINGS) $(GRID_SETTINGS) $(SWAP_SETTINGS) \
-  $(PLACE_SETTINGS) $(STITCH_SETTINGS) $(CHECK_SETTINGS)
+  $(PLACE_SETTINGS) $(STITCH_SETTINGS) $(CLOCK_SETTINGS) $(ROUTE_SETTINGS) $(FINISH_SETTINGS) $(CHECK_SETTINGS)
 export $(FLOW_SETTINGS)
 values = $(foreach setting,$(1),$($(setting)))
 
@@ -98,13 +123,20 @@ NETLIST = $(RESULTS)/synth/$(LEVEL).v
 STAGE_SCRIPTS = flow/common.tcl $(SDC_FILE)
 COMMON_SETTINGS = $(THREADS) $(call values,$(KIT_SETTINGS))
 
-.PHONY: synth floorplan grid scan global_place place abstract picture equiv check check-faults versions FORCE
+.PHONY: synth floorplan grid scan global_place place cts global_route route final gds layout abstract picture equiv check \
+  check-faults versions FORCE
 synth: $(NETLIST)
 floorplan: $(RESULTS)/floorplan.odb
 grid: $(RESULTS)/grid.odb
 scan: $(RESULTS)/scan.odb
 global_place: $(RESULTS)/global_place.odb
 place: $(RESULTS)/placed.odb
+cts: $(RESULTS)/cts.odb
+global_route: $(RESULTS)/global_route.odb
+route: $(RESULTS)/route.odb
+final: $(RESULTS)/final.odb
+gds: $(RESULTS)/final.gds
+layout: $(RESULTS)/final.gds $(RESULTS)/final.png
 
 $(RESULTS)/synth.stamp: FORCE
 	$(call stamp,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl,$(DONT_USE) $(BLACKBOXES) $(KIT_MACRO_LIBS))
@@ -158,10 +190,35 @@ $(RESULTS)/placed.stamp: $(RESULTS)/scan_stitch.odb FORCE
 $(RESULTS)/placed.odb: $(RESULTS)/placed.stamp
 	$(call run,$(PLACE_ROUTE) flow/detail_place.tcl,detail_place)
 
-# abstract and timing views of a partition for the top, from its placement
+$(RESULTS)/cts.stamp: $(RESULTS)/placed.odb FORCE
+	$(call stamp,$(RESULTS)/placed.odb $(FAST_MACRO_LIBS) $(STAGE_SCRIPTS) flow/clock_tree.tcl,$(call values,$(CLOCK_SETTINGS)))
+$(RESULTS)/cts.odb: $(RESULTS)/cts.stamp
+	$(call run,$(PLACE_ROUTE) flow/clock_tree.tcl,clock_tree)
+
+$(RESULTS)/global_route.stamp: $(RESULTS)/cts.odb FORCE
+	$(call stamp,$(RESULTS)/cts.odb $(STAGE_SCRIPTS) flow/global_route.tcl,$(call values,$(ROUTE_SETTINGS)))
+$(RESULTS)/global_route.odb: $(RESULTS)/global_route.stamp
+	$(call run,$(PLACE_ROUTE) flow/global_route.tcl,global_route)
+
+$(RESULTS)/route.stamp: $(RESULTS)/global_route.odb FORCE
+	$(call stamp,$(RESULTS)/global_route.odb $(STAGE_SCRIPTS) flow/detail_route.tcl,$(call values,$(ROUTE_SETTINGS)))
+$(RESULTS)/route.odb: $(RESULTS)/route.stamp
+	$(call run,$(PLACE_ROUTE) flow/detail_route.tcl,detail_route)
+
+$(RESULTS)/final.stamp: $(RESULTS)/route.odb FORCE
+	$(call stamp,$(RESULTS)/route.odb $(STAGE_SCRIPTS) flow/finish.tcl,$(call values,$(FINISH_SETTINGS)))
+$(RESULTS)/final.odb: $(RESULTS)/final.stamp
+	$(call run,$(PLACE_ROUTE) flow/finish.tcl,finish)
+
+# GDS from the final DEF, each cell's layout taken from the kit's or a partition's GDS
+$(RESULTS)/final.gds: $(RESULTS)/final.odb flow/stream.py $(PARTITION_GDS)
+	$(call run,python3 flow/stream.py --def $(RESULTS)/final.def --tech $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) $(PARTITION_GDS) --out $@,stream)
+
+# abstract and timing views of a partition for the top, from its routed database
 abstract: $(RESULTS)/$(LEVEL)_slow.lib $(RESULTS)/$(LEVEL)_fast.lib $(RESULTS)/$(LEVEL)_typical.lib
-$(RESULTS)/abstract.stamp: $(RESULTS)/placed.odb FORCE
-	$(call stamp,$(RESULTS)/placed.odb $(STAGE_SCRIPTS) flow/abstract.tcl,$(FAST_LIBS) $(TYPICAL_LIBS))
+$(RESULTS)/abstract.stamp: $(RESULTS)/final.odb FORCE
+	$(call stamp,$(RESULTS)/final.odb $(STAGE_SCRIPTS) flow/abstract.tcl,$(FAST_LIBS) $(TYPICAL_LIBS))
 $(RESULTS)/$(LEVEL)_slow.lib: $(RESULTS)/abstract.stamp
 	$(call run,env VIEW_CORNER=slow TIMING_VIEW=1 $(PLACE_ROUTE) flow/abstract.tcl,abstract_slow)
 $(RESULTS)/$(LEVEL)_fast.lib: $(RESULTS)/abstract.stamp
@@ -172,9 +229,10 @@ $(RESULTS)/$(LEVEL)_typical.lib: $(RESULTS)/abstract.stamp
 # layout picture, drawn by OpenROAD from the DEF
 OPENROAD ?= openroad
 PICTURE_PIXELS ?= 600
-picture: $(RESULTS)/placed.png
-$(RESULTS)/placed.png: $(RESULTS)/placed.odb flow/picture.tcl
-	$(call run,env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/placed.def PICTURE=$@ PICTURE_PIXELS=$(PICTURE_PIXELS) $(OPENROAD) -exit flow/picture.tcl,picture)
+PICTURE_STAGE ?= final
+picture: $(RESULTS)/$(PICTURE_STAGE).png
+$(RESULTS)/%.png: $(RESULTS)/%.odb flow/picture.tcl
+	$(call run,env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/$*.def PICTURE=$@ PICTURE_PIXELS=$(PICTURE_PIXELS) $(OPENROAD) -exit flow/picture.tcl,picture_$*)
 
 # equivalence of the placed netlist with the RTL, scan held off
 EQUIV_SECONDS = 1800

@@ -45,9 +45,29 @@ proc read_constraints {} {
   source $::env(RC_SETTINGS)
 }
 
+# slow and fast corners, for the stages from the clock tree on
+proc load_corners {} {
+  define_corners slow fast
+  foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $::env(FAST_LIBS) $::env(FAST_MACRO_LIBS)] {
+    read_liberty -corner fast $lib
+  }
+  set_dont_use $::env(LAYOUT_DONT_USE)
+}
+
 proc load_stage {stage} {
   load_liberty
   read_db $::results/$stage.odb
+  read_constraints
+}
+
+# Behind the tree the port budgets count from its mean arrival, which the constraints read from this flag.
+proc load_built_stage {stage} {
+  load_corners
+  read_db $::results/$stage.odb
+  set ::clock_tree_built 1
   read_constraints
 }
 
@@ -84,4 +104,68 @@ proc check_supplies {} {
   foreach net {VDD VSS} {
     check_power_grid -net $net
   }
+}
+
+# slack at each corner, limits, area and flavours of a stage
+proc report_stage {stage} {
+  set reports $::results/reports
+  file mkdir $reports
+  set out [open $reports/${stage}_summary.txt w]
+  foreach corner {slow fast} {
+    foreach side {max min} {
+      with_output_to_variable text {report_checks -path_delay $side -scenes $corner -format slack_only}
+      set slacks [regexp -all -inline {[-+]?\d+\.\d+} $text]
+      puts $out "$corner [dict get {max setup min hold} $side] slack: [lindex [lsort -real $slacks] 0] ps"
+    }
+  }
+  foreach side {max min} {
+    with_output_to_variable text {report_tns -$side -digits 1}
+    puts $out "tns $side: [string trim $text]"
+  }
+  with_output_to_variable text {report_design_area}
+  puts $out [string trim $text]
+  close $out
+  report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
+    > $reports/${stage}_setup.txt
+  report_checks -path_delay min -scenes fast -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
+    > $reports/${stage}_hold.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.txt
+  report_clock_skew > $reports/${stage}_skew.txt
+  report_clock_skew -hold >> $reports/${stage}_skew.txt
+
+  set flavours [dict create]
+  set logic 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp $::env(PHYSICAL_CELLS) [$master getName]]} continue
+    dict incr flavours [lindex [split [$master getName] _] end]
+    incr logic
+  }
+  # standard cells without taps, fill and decap, over the core less the macros
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {![regexp $::env(PHYSICAL_CELLS) [$master getName]]} {
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $micron / $micron}]
+  set out [open $reports/${stage}_summary.txt a]
+  puts $out [format "cell area %.1f um2, core %.1f um2, macros %.1f um2, utilization %.1f%%" \
+    $cell_area $core_area $macro_area [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]
+  close $out
+
+  set out [open $reports/${stage}_thresholds.txt w]
+  dict for {flavour count} $flavours {
+    puts $out [format "%-4s %6d  %5.1f%%" $flavour $count [expr {100.0 * $count / $logic}]]
+  }
+  close $out
+  puts [exec cat $reports/${stage}_summary.txt]
 }

@@ -88,7 +88,7 @@ def bank_pairs(measure, site):
         sys.exit(f"floorplan: banks found {sorted(banks)}, expected 0 to 7")
     width = banks[0]["width"]
     height = banks[0]["height"]
-    least_width = 4 * width + 2 * channel + number("KEEPOUT_SIZE") + 2 * halo
+    least_width = 4 * width + 2 * channel + number("BANK_BACK_GAP") + number("KEEPOUT_SIZE") + 2 * halo
     least_height = 2 * height + number("SOUTH_BAND")
     die = partition_die(measure, 8 * width * height, least_width, least_height)
     x0, y0, x1, y1 = core_of(die)
@@ -101,7 +101,9 @@ def bank_pairs(measure, site):
         for bank, y in ((lower, bottom), (upper, top)):
             places[banks[bank]["name"]] = (left, y, "MY")
             places[banks[bank + 4]["name"]] = (right, y, "R0")
-        left = snap_up(right + width, site["width"], x0)
+        # the next pair's west bank stands back to back with this pair's east bank, as far apart as the
+        # wide-metal spacing of their M4 obstructions asks
+        left = snap_up(right + width + number("BANK_BACK_GAP"), site["width"], x0)
     return {"die": die, "macros": places, "keepout": corner_keepout(die), "spans": middle_span(die),
             "macro_area": 8 * width * height}
 

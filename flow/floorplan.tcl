@@ -31,6 +31,14 @@ if {[llength $keepout]} {
   }
   set micron [$block getDbUnitsPerMicron]
   lassign [lmap value $keepout {expr {round($value * $micron)}}] left bottom right top
+
+  # Rows stop short of the keep-out, so that the rails' vias to the straps keep the wide-metal spacing
+  # from its M4 obstruction.
+  set gap [expr {round($::env(KEEPOUT_ROW_GAP) * $micron)}]
+  incr left -$gap
+  incr right $gap
+  incr bottom -$gap
+  incr top $gap
   foreach row [$block getRows] {
     set bounds [$row getBBox]
     if {[$bounds yMax] <= $bottom || [$bounds yMin] >= $top || [$bounds xMax] <= $left || [$bounds xMin] >= $right} continue
