@@ -88,7 +88,7 @@ def bank_pairs(measure, site):
         sys.exit(f"floorplan: banks found {sorted(banks)}, expected 0 to 7")
     width = banks[0]["width"]
     height = banks[0]["height"]
-    least_width = 4 * width + 2 * channel + number("BANK_BACK_GAP") + number("KEEPOUT_SIZE") + 2 * halo
+    least_width = 4 * width + 2 * channel + number("MACRO_BACK_GAP") + number("KEEPOUT_SIZE") + 2 * halo
     least_height = 2 * height + number("SOUTH_BAND")
     die = partition_die(measure, 8 * width * height, least_width, least_height)
     x0, y0, x1, y1 = core_of(die)
@@ -103,7 +103,7 @@ def bank_pairs(measure, site):
             places[banks[bank + 4]["name"]] = (right, y, "R0")
         # the next pair's west bank stands back to back with this pair's east bank, as far apart as the
         # wide-metal spacing of their M4 obstructions asks
-        left = snap_up(right + width + number("BANK_BACK_GAP"), site["width"], x0)
+        left = snap_up(right + width + number("MACRO_BACK_GAP"), site["width"], x0)
     return {"die": die, "macros": places, "keepout": corner_keepout(die), "spans": middle_span(die),
             "macro_area": 8 * width * height}
 
@@ -171,7 +171,7 @@ def top_level(measure, site):
     for pair in (buffers[0:2], buffers[2:4]):
         right = snap_up(left + buffer_width + buffer_channel, site["width"])
         buffer_places += [(pair[0], left, "MY"), (pair[1], right, "R0")]
-        left = snap_up(right + buffer_width, site["width"])
+        left = snap_up(right + buffer_width + number("MACRO_BACK_GAP"), site["width"])
     shift = snap_down(x1 - (right + buffer_width), site["width"])
     for buffer, x, orient in buffer_places:
         places[buffer["name"]] = (shift + x, top, orient)
@@ -182,6 +182,7 @@ def top_level(measure, site):
         "west": (far_y + tile_height, y1),
         "east": (y0, top),
         "south": (cluster_east, x1),
+        "south-west": (x0, cluster_east),
         "north": (x0, shift),
     }
     macro_area = sum(macro["width"] * macro["height"] for macro in measure["macros"])
@@ -236,8 +237,9 @@ def pin_places(measure, die, spans):
         step = max(pitch, math.floor((end - start) / len(names) / pitch) * pitch)
         for index, name in enumerate(names):
             along = snap_down(start + (index + 0.5) * step, pitch, offset)
-            x, y = {"south": (along, 0.0), "north": (along, die[1]), "west": (0.0, along), "east": (die[0], along)}[edge]
-            places.append((name, layers[edge], x, y))
+            side = edge.split("-")[0]
+            x, y = {"south": (along, 0.0), "north": (along, die[1]), "west": (0.0, along), "east": (die[0], along)}[side]
+            places.append((name, layers[side], x, y))
     return places
 
 

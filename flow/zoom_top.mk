@@ -22,7 +22,10 @@ BUFFER_CHANNEL = 20
 KEEPOUT_AT = 0.35 0.4
 KEEPOUT = 40
 MACRO_HALO = 2
-PIN_SIDES = in_*:west out_*:east ahb_*:south irq:south *:north
+# the scan ports of the south tiles (bits 0 to 23) lie on the south edge under them
+PIN_SIDES = in_*:west out_*:east ahb_*:south irq:south scan_*[[][0-9][]]:south-west scan_*[[]1[0-9][]]:south-west \
+  scan_*[[]2[0-3][]]:south-west *:north
+PIN_SPREAD = scan_in* scan_out*
 PIN_LAYERS = west:M4 east:M4 south:M5 north:M5
 PIN_TRACKS = 0.012 0.048
 PIN_ORDER = clk_core rst_core_n clk_fabric rst_fabric_n test_mode scan_en scan_in* scan_out* in_* out_* ahb_h* irq
