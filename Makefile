@@ -216,6 +216,12 @@ $(RESULTS)/final.gds: $(RESULTS)/final.odb flow/stream.py $(PARTITION_GDS)
 	$(call run,python3 flow/stream.py --def $(RESULTS)/final.def --tech $(KLAYOUT_TECH) \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) $(PARTITION_GDS) --out $@,stream)
 
+# supply feed points of the top for the drop analysis, committed beside its configuration
+.PHONY: bumps
+bumps: $(RESULTS)/final.odb flow/bumps.py
+	python3 flow/bumps.py --def $(RESULTS)/final.def --layer $(BUMP_LAYER) --pitch $(BUMP_PITCH) --pad $(BUMP_PAD) \
+	  --out signoff/$(LEVEL)_bumps.toml
+
 # abstract and timing views of a partition for the top, from its routed database
 abstract: $(RESULTS)/$(LEVEL)_slow.lib $(RESULTS)/$(LEVEL)_fast.lib $(RESULTS)/$(LEVEL)_typical.lib
 $(RESULTS)/abstract.stamp: $(RESULTS)/final.odb FORCE

@@ -3,8 +3,9 @@ Runs
 
 Each row is one run of the flow that decided something. Slack is at the slow
 corner (SS, 0.63 V, 100 C) with 5% derates and the clock uncertainty, under
-ideal clocks, since no run has reached clock tree synthesis yet. Hold is timed
-from the clock tree on, and overflow and DRC from routing on. An overflow
+ideal clocks up to placement and propagated from the clock tree on. Hold is the
+fast corner's (FF), timed from the clock tree on, and overflow and DRC from
+routing on. Rows that reached sign-off give its figures. An overflow
 marked as a trial counts the tracks left over by a global route tried on the
 placed design outside the flow. Cell area is the
 standard-cell area without taps, fill and decap, but for the top, whose figure
@@ -25,6 +26,8 @@ first floorplan, 16 top chains         zoom_top    scan stitching      failed   
 twenty top chains                      zoom_top    detailed placement  -0.179    -4.85     not timed   not run      not routed  about 3,070  381.5 x 290.0
 ports buffered                         zoom_top    detailed placement  -0.125    -4.05     not timed   not run      not routed  about 3,070  381.5 x 290.0
 strip chains, spread scan pins         zoom_top    detailed placement  -0.039    -1.71     not timed   not run      not routed  about 3,070  381.5 x 290.0
+routed, first clock tree               lut_tile    sign-off, 3 checks  +0.035    0         +0.016      0            0           2,602        109.3 x 105.8
+banks on own clock buffers, sized      lut_tile    sign-off PASS       +0.029    0         +0.017      0            0           2,600        109.3 x 100.4
 =====================================  ==========  ==================  ========  ========  ==========  ===========  ==========  ===========  ==========
 
 The records:
@@ -33,6 +36,7 @@ The records:
   area, and the small cells barred in repair.
 * ``zoom_top_placement.rst``: the top's floorplan, its scan chains and the
   paths that cross it to the partitions' scan ports.
+* ``lut_tile_routed.rst``: the tile's clock tree, routing and sign-off.
 
 ``lut_tile_placed.png`` is the placed tile as ``make picture`` draws it
 (``flow/picture.tcl``): the eight banks in facing pairs, the port logic in the
@@ -42,3 +46,5 @@ the north-east.
 around the keep-out at 35% of the width and 40% of the height, the classifier
 north of it and the line buffers at the north-east. Its own cells are too small
 to show at this size.
+``lut_tile_routed.png`` is the routed tile as ``make picture`` draws it from
+the final DEF.

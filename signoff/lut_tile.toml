@@ -23,6 +23,13 @@ model = ["sim/fakeram_256x64.v"]
 name = "fakeram7_2048x39"
 model = ["sim/fakeram7_2048x39.v"]
 
+# The quantizer takes the cell index and the weight from u[10:2] of each difference, so the two least
+# significant bits of each difference are not used.
+[[allow]]
+what = "unread_input"
+names = ["diff_data[0]", "diff_data[1]", "diff_data[11]", "diff_data[12]", "diff_data[22]", "diff_data[23]"]
+reason = "with 6 weight bits the quantizer uses bits 10 to 2 of each 11-bit difference"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

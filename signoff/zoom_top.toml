@@ -1,4 +1,4 @@
-include = "signoff/zoom_top.limits.toml"
+include = ["signoff/zoom_top.limits.toml", "signoff/zoom_top_bumps.toml"]
 design = "designs/zoom_top.json"
 
 [files]

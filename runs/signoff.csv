@@ -1,0 +1,17 @@
+name,figure,value
+lut_tile,bench_cycles,3601
+lut_tile,bench_frames_end_ns,14720.2
+lut_tile,bench_frames_start_ns,11330.4
+lut_tile,bench_throughput_pct,100
+lut_tile,cell_area_um2,2599.96
+lut_tile,core_area_um2,10529.3
+lut_tile,die_area_um2,10977.7
+lut_tile,excepted_endpoints,0
+lut_tile,exceptions,1
+lut_tile,hold_slack_ns,0.01671
+lut_tile,period_ns,0.9259
+lut_tile,power_mw,39.3861
+lut_tile,setup_slack_ns,0.028911
+lut_tile,synth_cells,13388
+lut_tile,timed_endpoints,13338
+lut_tile,wire_length_um,103542
