@@ -270,11 +270,20 @@ check-faults: $(RESULTS)/placed.odb
 SIGNOFF ?= signoff
 EARLY_INPUT_lut_tile = $(BUILD)/lut_tile/placed.def
 EARLY_INPUT = $(or $(EARLY_INPUT_$(LEVEL)),$(NETLIST))
-.PHONY: signoff-sources signoff-early ci
+.PHONY: signoff-sources signoff-early signoff ci
 signoff-sources:
 	$(SIGNOFF) run signoff/$(LEVEL).toml --only lock,design,bench
 signoff-early: $(EARLY_INPUT)
 	$(SIGNOFF) run signoff/$(LEVEL).toml --early $(EARLY_INPUT)
+
+# every level to GDS and through sign-off, partitions first, then their views, then the top
+SIGNOFF_LEVELS = lut_tile classifier zoom_top
+signoff:
+	@for level in $(SIGNOFF_LEVELS); do \
+	  case $$level in zoom_top) goals="layout bumps";; *) goals="layout abstract";; esac; \
+	  env -u MAKEFLAGS $(addprefix -u ,$(FLOW_SETTINGS)) $(MAKE) --no-print-directory BUILD=$(BUILD) LEVEL=$$level $$goals || exit 1; \
+	  $(SIGNOFF) run signoff/$$level.toml || exit 1; \
+	done
 
 CI_STEPS = \
   "signoff-sources LEVEL=lut_tile" "signoff-sources LEVEL=classifier" "signoff-sources LEVEL=zoom_top" \

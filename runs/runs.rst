@@ -28,6 +28,7 @@ ports buffered                         zoom_top    detailed placement  -0.125   
 strip chains, spread scan pins         zoom_top    detailed placement  -0.039    -1.71     not timed   not run      not routed  about 3,070  381.5 x 290.0
 routed, first clock tree               lut_tile    sign-off, 3 checks  +0.035    0         +0.016      0            0           2,602        109.3 x 105.8
 banks on own clock buffers, sized      lut_tile    sign-off PASS       +0.029    0         +0.017      0            0           2,600        109.3 x 100.4
+routed, sized for 6% growth            classifier  sign-off OPEN       +0.038    0         +0.016      0            0           2,062        91.2 x 42.7
 =====================================  ==========  ==================  ========  ========  ==========  ===========  ==========  ===========  ==========
 
 The records:
@@ -37,6 +38,8 @@ The records:
 * ``zoom_top_placement.rst``: the top's floorplan, its scan chains and the
   paths that cross it to the partitions' scan ports.
 * ``lut_tile_routed.rst``: the tile's clock tree, routing and sign-off.
+* ``classifier_routed.rst``: the classifier's sizing and sign-off, and the
+  gate simulation's stop in the tile's RTL.
 
 ``lut_tile_placed.png`` is the placed tile as ``make picture`` draws it
 (``flow/picture.tcl``): the eight banks in facing pairs, the port logic in the
@@ -46,5 +49,5 @@ the north-east.
 around the keep-out at 35% of the width and 40% of the height, the classifier
 north of it and the line buffers at the north-east. Its own cells are too small
 to show at this size.
-``lut_tile_routed.png`` is the routed tile as ``make picture`` draws it from
-the final DEF.
+``lut_tile_routed.png`` and ``classifier_routed.png`` are the routed
+partitions as ``make picture`` draws them from the final DEF.

@@ -1,4 +1,20 @@
 name,figure,value
+classifier,bench_cycles,3601
+classifier,bench_frames_end_ns,14720.2
+classifier,bench_frames_start_ns,11330.4
+classifier,bench_throughput_pct,100
+classifier,cell_area_um2,2062.33
+classifier,core_area_um2,3604.18
+classifier,die_area_um2,3888.54
+classifier,excepted_endpoints,0
+classifier,exceptions,1
+classifier,hold_slack_ns,0.01597
+classifier,period_ns,0.9259
+classifier,power_mw,2.01258
+classifier,setup_slack_ns,0.038289
+classifier,synth_cells,11918
+classifier,timed_endpoints,9052
+classifier,wire_length_um,48265.7
 lut_tile,bench_cycles,3601
 lut_tile,bench_frames_end_ns,14720.2
 lut_tile,bench_frames_start_ns,11330.4
