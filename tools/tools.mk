@@ -6,8 +6,9 @@ SIM_TOOL ?= poppy
 # synthesis: tools/synth.tcl takes its settings from the environment
 SYNTHESIZE = $(SYNTH_TOOL) tools/synth.tcl
 
-# place and route: one OpenROAD Tcl stage a call
+# place and route: one OpenROAD Tcl stage a call, with the tool's own steps as procedures
 PLACE_ROUTE = $(PNR_TOOL) -exit
+LAYOUT_HOOKS = tools/layout_hooks.tcl
 
 # equivalence of a netlist against the RTL
 EQUIVALENCE = bash tools/equiv.sh
