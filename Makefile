@@ -121,8 +121,9 @@ define run
 endef
 
 NETLIST = $(RESULTS)/synth/$(LEVEL).v
-STAGE_SCRIPTS = flow/common.tcl $(SDC_FILE)
+STAGE_SCRIPTS = flow/common.tcl $(LAYOUT_HOOKS) $(SDC_FILE)
 COMMON_SETTINGS = $(THREADS) $(call values,$(KIT_SETTINGS))
+export LAYOUT_HOOKS
 
 .PHONY: synth floorplan grid scan global_place place cts global_route route final gds layout abstract picture equiv check \
   check-faults versions FORCE

@@ -20,8 +20,7 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
-clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf $::env(CLOCK_ROOT_BUFFER) \
-  -max_skew $::env(CLOCK_MAX_SKEW) -max_slew $::env(CLOCK_MAX_SLEW)
+build_clock_tree $::env(CLOCK_BUFFERS) $::env(CLOCK_ROOT_BUFFER) $::env(CLOCK_MAX_SKEW) $::env(CLOCK_MAX_SLEW)
 
 # source of a clock net through buffers only, or empty where a gate lies between
 proc ungated_root {net} {

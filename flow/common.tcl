@@ -1,6 +1,7 @@
 set level $::env(LEVEL)
 set results $::env(RESULTS)
 set_thread_count $::env(THREADS)
+source $::env(LAYOUT_HOOKS)
 
 proc load_lefs {} {
   read_lef $::env(TECH_LEF)

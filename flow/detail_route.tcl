@@ -11,9 +11,7 @@ file mkdir $reports
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 
-# setup and hold on extracted wires, routed again where cells change
-repair_routed_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
-  -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-  -route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
+# setup and hold on extracted wires
+repair_routed $::env(SETUP_MARGIN) $::env(HOLD_MARGIN) $::env(RCX_RULES) $::env(MIN_ROUTING_LAYER) $::env(MAX_ROUTING_LAYER)
 
 save_stage route

@@ -8,7 +8,7 @@ check_placement -verbose
 check_supplies
 
 set reports $results/reports
-set faults [check_wiring]
+set faults [wiring_faults]
 puts "wiring faults: $faults"
 drt::check_drc -output_file $reports/final_drc.rpt
 

@@ -58,5 +58,8 @@ for info in layout.layer_infos():
     metal = layout.layer(kdb.LayerInfo(info.layer, 0))
     top.shapes(metal).insert(top.shapes(pins))
 
-layout.write(args.out)
+# without a date in the header, so that the same layout gives the same file
+save = kdb.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(args.out, save)
 print(f"stream: wrote {args.out}")
