@@ -106,6 +106,11 @@ set_output_delay {*}$fabric_outside -min 0.0 [get_ports {scan_out[78] scan_out[7
 # only under test mode, so every path from it is bounded by one core period without a hold check. The input delay
 # of 0 only gives the bound a start.
 set_input_delay 0.0 -clock clk_core [get_ports rst_core_n]
+# the tester holds the core reset deasserted while it shifts, and test mode bypasses the synchronizer then,
+# so the reset would otherwise reach in_ready and every core flop within one core period in shift
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports rst_core_n]
+}
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports rst_core_n]
 # asynchronous core reset, see above
 set_false_path -hold -from [get_ports rst_core_n]

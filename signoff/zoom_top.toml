@@ -34,6 +34,12 @@ lef = "build/classifier/classifier.lef"
 gds = "build/classifier/final.gds"
 lib = { slow = "build/classifier/classifier_slow.lib", typical = "build/classifier/classifier_typical.lib", fast = "build/classifier/classifier_fast.lib" }
 
+# AHB-Lite burst and protection signals, which the slave does not use
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot"]
+reason = "the register slave answers every transfer alike, whatever its burst type and protection"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -46,12 +52,6 @@ scheme = "reset"
 from = ["rst_core_n"]
 modes = ["func"]
 reason = "the asynchronous core reset enters a three-stage synchronizer on clk_core"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n"]
-modes = ["shift"]
-reason = "test mode bypasses the reset synchronizer, and the tester holds the reset still while it shifts"
 
 [[crossing]]
 scheme = "synchroniser"
