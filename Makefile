@@ -278,12 +278,15 @@ signoff-early: $(EARLY_INPUT)
 	$(SIGNOFF) run signoff/$(LEVEL).toml --early $(EARLY_INPUT)
 
 # every level to GDS and through sign-off, partitions first, then their views, then the top
+# Each level's run keeps its own folder, which the top's configuration names, because a partition's run
+# empties the default folders of the other partitions.
 SIGNOFF_LEVELS = lut_tile classifier zoom_top
+SIGNOFF_FLAGS ?=
 signoff:
 	@for level in $(SIGNOFF_LEVELS); do \
 	  case $$level in zoom_top) goals="layout bumps";; *) goals="layout abstract";; esac; \
 	  env -u MAKEFLAGS $(addprefix -u ,$(FLOW_SETTINGS)) $(MAKE) --no-print-directory BUILD=$(BUILD) LEVEL=$$level $$goals || exit 1; \
-	  $(SIGNOFF) run signoff/$$level.toml || exit 1; \
+	  $(SIGNOFF) run signoff/$$level.toml --out $(BUILD)/levels/$$level $(SIGNOFF_FLAGS) || exit 1; \
 	done
 
 CI_STEPS = \

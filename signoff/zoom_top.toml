@@ -27,12 +27,14 @@ name = "lut_tile"
 lef = "build/lut_tile/lut_tile.lef"
 gds = "build/lut_tile/final.gds"
 lib = { slow = "build/lut_tile/lut_tile_slow.lib", typical = "build/lut_tile/lut_tile_typical.lib", fast = "build/lut_tile/lut_tile_fast.lib" }
+report = "build/levels/lut_tile/report.json"
 
 [[macro]]
 name = "classifier"
 lef = "build/classifier/classifier.lef"
 gds = "build/classifier/final.gds"
 lib = { slow = "build/classifier/classifier_slow.lib", typical = "build/classifier/classifier_typical.lib", fast = "build/classifier/classifier_fast.lib" }
+report = "build/levels/classifier/report.json"
 
 # AHB-Lite burst and protection signals, which the slave does not use
 [[allow]]
