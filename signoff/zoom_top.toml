@@ -1,4 +1,4 @@
-include = "signoff/zoom_top.limits.toml"
+include = ["signoff/zoom_top.limits.toml", "signoff/zoom_top_bumps.toml"]
 design = "designs/zoom_top.json"
 
 [files]
@@ -27,12 +27,20 @@ name = "lut_tile"
 lef = "build/lut_tile/lut_tile.lef"
 gds = "build/lut_tile/final.gds"
 lib = { slow = "build/lut_tile/lut_tile_slow.lib", typical = "build/lut_tile/lut_tile_typical.lib", fast = "build/lut_tile/lut_tile_fast.lib" }
+report = "build/levels/lut_tile/report.json"
 
 [[macro]]
 name = "classifier"
 lef = "build/classifier/classifier.lef"
 gds = "build/classifier/final.gds"
 lib = { slow = "build/classifier/classifier_slow.lib", typical = "build/classifier/classifier_typical.lib", fast = "build/classifier/classifier_fast.lib" }
+report = "build/levels/classifier/report.json"
+
+# AHB-Lite burst and protection signals, which the slave does not use
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot"]
+reason = "the register slave answers every transfer alike, whatever its burst type and protection"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -46,12 +54,6 @@ scheme = "reset"
 from = ["rst_core_n"]
 modes = ["func"]
 reason = "the asynchronous core reset enters a three-stage synchronizer on clk_core"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n"]
-modes = ["shift"]
-reason = "test mode bypasses the reset synchronizer, and the tester holds the reset still while it shifts"
 
 [[crossing]]
 scheme = "synchroniser"
