@@ -519,13 +519,18 @@ def build_cases(table, generator):
     case.add(probe())
     case.add(Frame(scene(12, 40, 43), strength=128, coherence=160))
     case.add(Frame(scene(12, 40, 44), strength=300, coherence=90))
+    # alternate frames whose size and thresholds are written during a core reset
+    case.add(Frame(scene(10, 26, 45), strength=128, coherence=160))
+    case.add(Frame(scene(8, 20, 46), strength=500, coherence=40))
     case.writes = [(probe_index, probe_new), (probe_index, probe_old)]
     case.extra_words.add((probe_bank, probe_word))
-    for before, after in [(0, 1), (5, 6)]:
+    for before, after in [(0, 1), (5, 6), (6, 7), (7, 8), (8, 7)]:
         changes = stale_changes(case.frames[after], table, case.frames[before].strength,
                                 case.frames[before].coherence)
         assert changes > 0
         print(f"core_reset: {changes} quads of frame {after} change with the thresholds of frame {before}")
+    for before, after in [(6, 7), (7, 8), (8, 7)]:
+        assert case.frames[after].frame_size != case.frames[before].frame_size
     cases.append(case)
 
     # fabric reset alone
