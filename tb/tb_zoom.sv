@@ -1251,13 +1251,16 @@ module tb_zoom;
   task automatic run_core_reset();
     int status;
     logic [31:0] value;
+    real write_at [4];
+    real release_after [4];
+    int frame;
+    bit taken;
 
     ready_percent = 100;
     check_irq_status(2'b00);
 
-    // reset while streaming, then a new frame with other thresholds offered through
-    // the reset. They are written before the reset, because the first word the core
-    // takes after a reset can be one copied before it.
+    // reset while streaming, then a new frame with other thresholds, written before
+    // the reset, offered through the reset
     configure(0);
     fork
       send_frame(0, 1);
@@ -1352,6 +1355,63 @@ module tb_zoom;
     configure(6);
     wait_core_ready();
     send_frame(6, 1);
+    wait_drained();
+    check_irq_status(2'b01);
+
+    // size and thresholds written during a long core reset, early, late and just before
+    // the release. The earliest write comes 70 ns after the fall, past the crossing time,
+    // so the fabric's request holds the old word by then. The frame offered through the
+    // reset must still take the new one.
+    write_at = '{70.0, 300.0, 380.0, 380.0};
+    release_after = '{300.0, 60.0, 3.0, 0.0};
+    foreach (write_at[n]) begin
+      frame = 7 + n % 2;
+      core_reset_fall(0.5);
+      fork
+        begin
+          core_cycles(6);
+          send_frame(frame, 1);
+        end
+        begin
+          #(write_at[n]);
+          configure(frame, 1'b0);
+          #(release_after[n]);
+          rst_core_n = 1'b1;
+        end
+      join
+      wait_drained();
+    end
+
+    // ENABLE cleared during the reset holds back the pixel offered through it
+    core_reset_fall(0.5);
+    fork
+      begin
+        core_cycles(6);
+        offer(10'(case_data[frame_field(7, F_PIXELS)][9:0]), 1'b1, 1'b0, 1000, taken);
+        if (taken)
+          fail("pixel taken after a core reset during which CTRL.ENABLE was written 0");
+      end
+      begin
+        #(70.0);
+        configure(7, 1'b0, 1'b0);
+        #(300.0);
+        rst_core_n = 1'b1;
+      end
+    join
+    wait_core_ready();
+    fork
+      send_frame(7, 1);
+      set_enable(1'b1);
+    join
+    wait_drained();
+
+    // firmware order: registers during the reset, release, CORE_READY, then the frame
+    core_reset_fall(0.5);
+    #(300.0);
+    configure(8, 1'b0);
+    rst_core_n = 1'b1;
+    wait_core_ready();
+    send_frame(8, 1);
     end_run(2'b01);
   endtask
 
