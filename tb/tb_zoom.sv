@@ -1405,12 +1405,17 @@ module tb_zoom;
     join
     wait_drained();
 
-    // firmware order: registers during the reset, release, CORE_READY, then the frame
+    // firmware order: registers during the reset, release, CORE_READY, then the frame.
+    // CORE_READY crosses to the fabric after in_ready has risen, so an idle enabled
+    // engine must be ready by the time the read returns.
     core_reset_fall(0.5);
     #(300.0);
     configure(8, 1'b0);
     rst_core_n = 1'b1;
     wait_core_ready();
+    @(negedge clk_core);
+    if (in_ready !== 1'b1)
+      fail("in_ready low with CORE_READY read high and ENABLE set");
     send_frame(8, 1);
     end_run(2'b01);
   endtask
