@@ -272,22 +272,32 @@ SIGNOFF ?= signoff
 EARLY_INPUT_lut_tile = $(BUILD)/lut_tile/placed.def
 EARLY_INPUT = $(or $(EARLY_INPUT_$(LEVEL)),$(NETLIST))
 .PHONY: signoff-sources signoff-early signoff ci
+SOURCE_CHECKS ?= lock,design,bench,coverage,mutants
 signoff-sources:
-	$(SIGNOFF) run signoff/$(LEVEL).toml --only lock,design,bench
+	$(SIGNOFF) run signoff/$(LEVEL).toml --only $(SOURCE_CHECKS) --out $(BUILD)/sources/$(LEVEL)
 signoff-early: $(EARLY_INPUT)
 	$(SIGNOFF) run signoff/$(LEVEL).toml --early $(EARLY_INPUT)
 
-# every level to GDS and through sign-off, partitions first, then their views, then the top
-# Each level's run keeps its own folder, which the top's configuration names, because a partition's run
-# empties the default folders of the other partitions.
+# every level to GDS and through sign-off, partitions first, then their views, then the top, then the own checks
+# on the routed layouts. Each level's run keeps its own folder, which the top's configuration names, because a
+# partition's run empties the default folders of the other partitions. A failed level does not stop the others.
 SIGNOFF_LEVELS = lut_tile classifier zoom_top
 SIGNOFF_FLAGS ?=
+ROUTED_CHECKS = LAYOUT_NAME=final SCAN_NETLIST_NAME=final.v FLAT_PARASITICS=$(BUILD)/levels
 signoff:
-	@for level in $(SIGNOFF_LEVELS); do \
+	@failed=0; \
+	for level in $(SIGNOFF_LEVELS); do \
 	  case $$level in zoom_top) goals="layout bumps";; *) goals="layout abstract";; esac; \
 	  env -u MAKEFLAGS $(addprefix -u ,$(FLOW_SETTINGS)) $(MAKE) --no-print-directory BUILD=$(BUILD) LEVEL=$$level $$goals || exit 1; \
-	  $(SIGNOFF) run signoff/$$level.toml --out $(BUILD)/levels/$$level $(SIGNOFF_FLAGS) || exit 1; \
-	done
+	  $(SIGNOFF) run signoff/$$level.toml --out $(BUILD)/levels/$$level $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
+	done; \
+	env -u MAKEFLAGS $(addprefix -u ,$(FLOW_SETTINGS)) $(MAKE) --no-print-directory -f tests/checks.mk own-checks-all $(ROUTED_CHECKS) || failed=$$((failed + 1)); \
+	echo "sign-off: $$failed failed among the levels and the own checks"; test $$failed -eq 0
+
+# the own checks alone, on the routed layouts and the parasitics of the last sign-off
+.PHONY: own-checks
+own-checks:
+	env -u MAKEFLAGS $(addprefix -u ,$(FLOW_SETTINGS)) $(MAKE) --no-print-directory -f tests/checks.mk own-checks-all $(ROUTED_CHECKS)
 
 CI_STEPS = \
   "signoff-sources LEVEL=lut_tile" "signoff-sources LEVEL=classifier" "signoff-sources LEVEL=zoom_top" \
