@@ -34,7 +34,7 @@ PIN_ORDER = clk_core rst_core_n clk_fabric rst_fabric_n test_mode scan_en scan_i
 TAP_DISTANCE = 25
 GRID = flow/grid_top.tcl
 STRAP_PITCH = 5.4
-UPPER_STRAP_PITCH = 21.6
+UPPER_STRAP_PITCH = 5.4
 BUMP_LAYER = M9
 BUMP_PITCH = 50
 BUMP_PAD = 16
@@ -53,5 +53,8 @@ EQUIV_HOLD = scan_en:0 test_mode:0
 PLACE_DENSITY = 0.60
 CELL_PAD = 0
 SETUP_MARGIN = 0
+# Repair aims 30 ps under the cells' slew limit of 320 ps, since the sign-off extraction reads the scan enable
+# nets up to 3% slower than the flow's.
+SLEW_LIMIT = 290
 MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M7
