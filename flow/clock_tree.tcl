@@ -99,7 +99,7 @@ set ::clock_tree_built 1
 read_constraints
 
 estimate_parasitics -placement
-repair_design
+repair_limits
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

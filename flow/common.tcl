@@ -43,7 +43,26 @@ proc read_constraints {} {
   if {[llength $::strict::misses]} {
     error "constraints name nothing: [join $::strict::misses {; }]"
   }
+  if {$::env(SLEW_LIMIT) ne ""} {
+    set_max_transition $::env(SLEW_LIMIT) [current_design]
+  }
   source $::env(RC_SETTINGS)
+}
+
+# Repair of slew, capacitance and fanout. The modes hold the test controls constant and give them no arrival, and
+# the timer then gives their nets no slew at all. So while repair runs they are freed and arrive with the core clock.
+# The flow runs in the functional mode, where both are 0.
+proc repair_limits {} {
+  set held [get_ports -quiet $::env(TEST_CONTROLS)]
+  if {[llength $held]} {
+    unset_case_analysis $held
+    set_input_delay 0 -clock [get_clocks clk_core] $held
+  }
+  repair_design
+  if {[llength $held]} {
+    unset_input_delay -clock [get_clocks clk_core] $held
+    set_case_analysis 0 $held
+  }
 }
 
 # slow and fast corners, for the stages from the clock tree on

@@ -7,7 +7,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 # a buffer on every port that switches, so that the block drives and loads its neighbours as its views say
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
-repair_design
+repair_limits
 detailed_placement
 
 estimate_parasitics -placement
