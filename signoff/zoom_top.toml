@@ -42,6 +42,11 @@ what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot"]
 reason = "the register slave answers every transfer alike, whatever its burst type and protection"
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ differ from IDLE and BUSY in bit 1 alone, and the slave takes NONSEQ and SEQ alike"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,5 +1,6 @@
 include tools/checks.mk
 
+FLOW_HOME ?= /opt/orfs/flow
 CHECK_DIR = build/checks
 CHECK_RTL = rtl/zoom_pkg.sv $(sort $(filter-out rtl/zoom_pkg.sv,$(wildcard rtl/*.sv)))
 SRAM_MODELS = $(wildcard sim/*.v)
