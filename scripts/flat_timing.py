@@ -39,6 +39,9 @@ def partition_copies(top, netlists):
     return {name.lstrip("\\").rstrip(): cell for cell, name in INSTANCE.findall(body) if cell in defined and cell != top}
 
 
+KIT_CORNERS = {"slow": "SS", "fast": "FF"}
+
+
 def session(arguments, mode, corner, spefs, clocks):
     folder = Path(arguments.reports) / f"{mode}_{corner}"
     folder.mkdir(parents=True, exist_ok=True)
@@ -50,7 +53,7 @@ def session(arguments, mode, corner, spefs, clocks):
                        FLAT_NETLISTS=" ".join(arguments.netlist),
                        FLAT_TOP=arguments.top,
                        FLAT_SDC=arguments.sdc,
-                       FLAT_SPEFS=" ".join(f"{path} {spef.format(corner=corner)}" for path, spef in spefs),
+                       FLAT_SPEFS=" ".join(f"{path} {spef.format(corner=corner, kit_corner=KIT_CORNERS[corner])}" for path, spef in spefs),
                        FLAT_CLOCKS=clocks,
                        FLAT_EXTRA_SDC=" ".join(arguments.extra_constraints),
                        FLAT_TYPICAL_ONLY=" ".join(arguments.typical_only))
@@ -74,7 +77,7 @@ def main():
     parser.add_argument("--slow-libs", nargs="+", required=True)
     parser.add_argument("--fast-libs", nargs="+", required=True)
     parser.add_argument("--spef", action="append", default=[],
-                        help="INSTANCE=FILE, with . for the top and {corner} in FILE for the corner's name")
+                        help="INSTANCE=FILE, with . for the top, and {corner} or {kit_corner} (SS, FF) in FILE for the corner's name")
     parser.add_argument("--no-parasitics", action="store_true", help="time the netlists without parasitics")
     parser.add_argument("--ideal-clocks", action="store_true", help="leave the clocks ideal, as before the clock tree")
     parser.add_argument("--extra-constraints", nargs="*", default=[], help="read after the constraints")
@@ -102,7 +105,7 @@ def main():
             stop(f"no parasitics given for {missing}")
         for corner in arguments.corners:
             for _, spef in spefs:
-                need(spef.format(corner=corner))
+                need(spef.format(corner=corner, kit_corner=KIT_CORNERS[corner]))
         clocks = "ideal" if arguments.ideal_clocks else "propagated"
 
     print(f"flat timing of {arguments.top} with {', '.join(f'{name} ({cell})' for name, cell in sorted(copies.items()))}")

@@ -60,6 +60,8 @@ if {[llength $::env(FLAT_SPEFS)]} {
     } else {
       set net [get_nets -quiet $name]
     }
+    # a pin on no net, such as an unused output of a partition, loads nothing
+    if {$net eq "NULL"} continue
     if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
       lappend loaded $name
     }
