@@ -72,23 +72,23 @@ other          ``rst_fabric_n``, scan and test ports  50% of their clock
 Port budgets count from the mean clock arrival at the port registers of each
 interface, not from the clock pin. The port registers of one interface share a
 clock branch and lie within 30 ps of their mean, so the SoC clocks its own
-registers at each interface to arrive at that mean. The insertion delays are
-measured on the clock tree.
+registers at each interface to arrive at that mean. The insertion delays below
+are the mean clock arrival at the port registers of each clock, from the A0
+sign-off run of the routed top (``runs/zoom_top_routed.rst``).
 
-=============  ============================================
-Interface      Insertion delay at the port registers
-=============  ============================================
-pixel input    not measured yet (clock tree not built)
-pixel output   not measured yet (clock tree not built)
-AHB            not measured yet (clock tree not built)
-=============  ============================================
+============================  ==============  ========  ========  ========  ====================
+Interface                     Clock           SS        TT        FF        Farthest from mean
+============================  ==============  ========  ========  ========  ====================
+pixel input and output        ``clk_core``    0.462 ns  0.351 ns  0.287 ns  24 ps
+AHB and ``irq``               ``clk_fabric``  0.256 ns  0.198 ns  0.165 ns  1 ps
+============================  ==============  ========  ========  ========  ====================
 
 Outline and pins
 ----------------
 
-The outline is a rectangle with an aspect ratio of 1.2 to 1.4. It is about 378
-x 315 um before synthesis, and is fixed at RTL freeze from the measured cell
-areas.
+The outline is a rectangle of 381.456 x 294.3 um (aspect 1.296), fixed at RTL
+freeze from the measured cell areas and the utilization targets. The first
+estimate, before synthesis, was about 378 x 315 um.
 
 ========================================================  =====================================
 Ports                                                     Edge
@@ -107,7 +107,7 @@ Process-monitor keep-out
 
 A square of 40 x 40 um is kept free for the SoC's process monitor. Its centre
 lies at 35% of the width from the west edge and 40% of the height from the
-south edge, which is about (132.3, 126.0) um on the estimated outline. The area
+south edge, at (133.5, 117.7) um on the fixed outline. The area
 holds no cells, no routing on M1 to M4 and no supply rails of the partitions
 around it. Layers above M4 are not kept free. The monitor sits there because
 adaptive voltage scaling needs it inside the hottest logic, and the four lookup

@@ -573,8 +573,9 @@ die           0.4 H holds half the cluster and the south strip,
               margin; width 1.2 H                                          about 378 x 315
 ============  ===========================================================  ==============
 
-The outline is fixed at RTL freeze from the measured cell areas. The
-partitions route on M1 to M6 and carry their supply pins on M6. The top
+The outline is fixed at RTL freeze from the measured cell areas at 381.456 x
+294.3 um (aspect 1.296), with the tiles at 109.296 x 100.44 um and the
+classifier at 91.152 x 42.66 um. The partitions route on M1 to M6 and carry their supply pins on M6. The top
 routes signals on M1 to M7 and builds its grid on M7 to M9.
 
 Power
