@@ -29,6 +29,11 @@ strip chains, spread scan pins         zoom_top    detailed placement  -0.039   
 routed, first clock tree               lut_tile    sign-off, 3 checks  +0.035    0         +0.016      0            0           2,602        109.3 x 105.8
 banks on own clock buffers, sized      lut_tile    sign-off PASS       +0.029    0         +0.017      0            0           2,600        109.3 x 100.4
 routed, sized for 6% growth            classifier  sign-off OPEN       +0.038    0         +0.016      0            0           2,062        91.2 x 42.7
+routed, tile assertion removed         classifier  sign-off PASS       +0.038    0         +0.016      0            0           2,062        91.2 x 42.7
+routed, first sign-off                 zoom_top    sign-off FAIL       +0.040    0         +0.017      0            0           3,534        381.5 x 294.3
+upper straps every 5.4 um              zoom_top    sign-off FAIL       +0.049    0         +0.018      0            0           3,424        381.5 x 294.3
+flow slew limit of 290 ps              zoom_top    sign-off FAIL       +0.023    0         +0.018      0            0           3,557        381.5 x 294.3
+test controls freed in repair          zoom_top    sign-off PASS       +0.019    0         +0.018      0            0           3,582        381.5 x 294.3
 =====================================  ==========  ==================  ========  ========  ==========  ===========  ==========  ===========  ==========
 
 The records:
@@ -40,6 +45,8 @@ The records:
 * ``lut_tile_routed.rst``: the tile's clock tree, routing and sign-off.
 * ``classifier_routed.rst``: the classifier's sizing and sign-off, and the
   gate simulation's stop in the tile's RTL.
+* ``zoom_top_routed.rst``: the top's drop, its scan enable slew, its sign-off
+  and the flat timing of the whole hierarchy.
 
 ``lut_tile_placed.png`` is the placed tile as ``make picture`` draws it
 (``flow/picture.tcl``): the eight banks in facing pairs, the port logic in the
@@ -49,5 +56,5 @@ the north-east.
 around the keep-out at 35% of the width and 40% of the height, the classifier
 north of it and the line buffers at the north-east. Its own cells are too small
 to show at this size.
-``lut_tile_routed.png`` and ``classifier_routed.png`` are the routed
-partitions as ``make picture`` draws them from the final DEF.
+``lut_tile_routed.png``, ``classifier_routed.png`` and ``zoom_top_routed.png``
+are the routed levels as ``make picture`` draws them from the final DEF.

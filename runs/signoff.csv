@@ -31,3 +31,20 @@ lut_tile,setup_slack_ns,0.028911
 lut_tile,synth_cells,13388
 lut_tile,timed_endpoints,13338
 lut_tile,wire_length_um,103542
+zoom_top,bench_cycles,3601
+zoom_top,bench_frames_end_ns,14720.2
+zoom_top,bench_frames_start_ns,11330.4
+zoom_top,bench_throughput_pct,100
+zoom_top,cell_area_um2,3582.25
+zoom_top,core_area_um2,110808
+zoom_top,die_area_um2,112263
+zoom_top,excepted_endpoints,550
+zoom_top,exceptions,11
+zoom_top,hold_slack_ns,0.017989
+zoom_top,max_delays_ns,0.9259
+zoom_top,period_ns,0.9259
+zoom_top,power_mw,182.719
+zoom_top,setup_slack_ns,0.018974
+zoom_top,synth_cells,11729
+zoom_top,timed_endpoints,22446
+zoom_top,wire_length_um,222138
