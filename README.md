@@ -1,0 +1,134 @@
+# Zoom engine
+
+The zoom engine is a LUT-based 2x detail-enhancement upscaler for the luma plane
+of a mobile camera ISP, implemented from RTL to GDS in the ASAP7 kit. It takes
+one 10-bit pixel per core cycle and returns one 2x2 output quad per cycle. Each
+quad is the bilinear upsampling of the input plus a residual read from a
+three-dimensional table in one of four texture classes, looked up in the four
+90-degree rotations of the patch and averaged. The block is a hierarchy of
+three levels: the top `zoom_top` with four line-buffer SRAMs, one `classifier`
+partition and four copies of the `lut_tile` partition, each with eight table
+banks. Revision A0 runs the core at 1.08 GHz. Revision B0, at 1.125 GHz, is to
+be reached by timing ECO on the routed A0 database.
+
+![Routed top level](runs/zoom_top_routed.png)
+
+The routed top (`make picture LEVEL=zoom_top`): the four tiles around the
+process-monitor keep-out, the classifier north of them, the line buffers and
+the top's own logic in the east.
+
+## Targets and results
+
+Revision A0, slow corner (SS, 0.63 V, 100 C) with 5% OCV unless stated. The
+layouts are those built by the flow at commit 1a79c2b, and the figures come from
+the sign-off runs recorded in `runs/` (`runs/signoff.csv` holds the command's
+own record of each level).
+
+| Target | Required | `lut_tile` | `classifier` | `zoom_top` | Measured by |
+|---|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | sign-off command |
+| core clock, A0 | 1.08 GHz, setup slack >= 0 | +28.9 ps | +38.3 ps | +19.0 ps | sign-off, `slack` |
+| hold, SS and FF | slack >= 0 | +16.7 ps (FF) | +16.0 ps (FF) | +18.0 ps (FF) | sign-off, `slack` |
+| fabric clock | 400 MHz | | | met (in `slack`) | sign-off, `slack` |
+| scan shift | 100 MHz, both modes timed | met | met | met | sign-off, `slack` |
+| core clock, B0 | 1.125 GHz | not started | not started | not started | |
+| throughput | 1 pixel per cycle | | | 100% | testbench workload |
+| latency, window to averaging register | at most 28 cycles | | | 28 | `check-latency` |
+| utilization | tile 52%, classifier 58% | 52.9% | 57.2% | | `check-utilization` |
+| outline aspect | 1.2 to 1.4 | | | 1.296 | `check-outline` |
+| channels between partitions | at most 12 um | | | 8.09 to 10.26 um | `check-outline` |
+| keep-out, 40 x 40 um | no cells, no M1 to M4 | | | clean | `check-outline`, `check-top-routes` |
+| pin sides | in west, out east, AHB and irq south | | | 0 off their edge | `check-outline` |
+| scan chains | at most 300 flops | 12 chains, longest 251 | 12 chains, longest 190 | 80 chains in all, longest 274 | `check-scan-shift` |
+| SLVT share | at most 32% (A0 goal 15%) | 0% | 0% | 0% | `check-cell-mix` |
+| static IR drop | 3% per rail: 1% partition, 2% top | 0.51% | 0.14% | 1.54% | sign-off, `ir` |
+| routing layers | partitions M1 to M6, top M1 to M7, power M8 and M9 | met | met | met | sign-off, `routing` |
+| DRC | no class beyond a stock block's | 0 judged | 0 judged | 0 judged | sign-off, `drc`, on the windows it samples |
+| coverage | 90% of lines and branches | | | 99.8% lines, 99.2% branches | sign-off, `coverage` |
+| flat timing | both modes, SS and FF | | | setup +12 ps, hold +10 ps (func, FF); shift met | `check-flat-timing` |
+
+The die of the top is 381.456 x 294.3 um (112,263 um2). The tile is
+109.296 x 100.44 um and the classifier 91.152 x 42.66 um. The design holds
+about 103,000 standard cells after routing (taps, fill and decap left out) and
+36 SRAMs, against the estimate of 120,000: the tile measures 17,054 cells at
+the widest interpolation weight allowed (6 bits, `runs/weight_bits.rst`).
+
+## Status
+
+Closed at commit 1a79c2b:
+
+- Specification, interface, design review, test plan and integration notes
+  (`doc/`), the reference model and its cases, and the RTL of every level.
+- The testbench: ten runs, all passing on the RTL and on the synthesized and
+  routed netlists, with coverage and mutants in CI.
+- The flow to GDS at every level, with partition views for the top, and the
+  own checks of scan shift, four-state reset, latency, cell mix, utilization,
+  outline and keep-out, top routes and flat timing.
+- A0 sign-off: SIGNOFF PASS at every level (`runs/lut_tile_routed.rst`,
+  `runs/classifier_routed.rst`, `runs/zoom_top_routed.rst`), and every own
+  check passes on the routed layouts.
+
+Open:
+
+- Revision B0 at 1.125 GHz: the timing ECO has not started.
+- `signoff/pending` is empty: the last sign-off runs had no miss.
+
+### RTL freeze
+
+The RTL is frozen at commit 8346076. The outline is fixed from the measured
+areas and the utilization targets: a rectangle of 381.456 x 294.3 um
+(112,263 um2, aspect 1.296), with the keep-out centred at 35% of the width and
+40% of the height. After freeze an RTL change needs a reason from a report, a
+review or a failing test.
+
+## Use
+
+The test command, which CI runs on a clean checkout, is
+
+    .ci/run
+
+It installs the packages it needs, prints the versions of the design tools and
+runs `make ci`: the sign-off command's source, bench, coverage and mutant checks
+at every level, the tile's flow through detailed placement with its
+equivalence proof, the early sign-off of every level, and the floorplan and
+scan check of the placed tile with its faulty inputs. It takes about six
+minutes.
+
+Other targets:
+
+| Command | Does |
+|---|---|
+| `make layout LEVEL=lut_tile` | one level to GDS (`lut_tile`, `classifier`, `zoom_top`) |
+| `make abstract LEVEL=lut_tile` | a partition's LEF and a Liberty view per corner |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, then the own checks |
+| `make own-checks` | the own checks on the routed layouts |
+| `make -f tests/checks.mk own-checks-faults-all` | each own check against its faulty inputs |
+| `make picture LEVEL=zoom_top` | the layout picture |
+| `make versions` | the design tools' versions |
+
+Each stage saves its database under `build/LEVEL/` and reruns only when the
+content of its inputs or settings changed.
+
+## Tools
+
+The project needs the `signoff` command (the sign-off of every level), the
+synthesis, place-and-route, equivalence and simulation tools named in
+`tools/README.rst` with their versions, OpenROAD (pictures and the own checks),
+KLayout (the GDS merge), Verilator, GNU make and Python 3.11 or later. The kit
+is ASAP7 as the OpenROAD flow scripts install it (`FLOW_HOME`, by default
+`/opt/orfs/flow`).
+
+## Layout of the repository
+
+| Folder | Holds |
+|---|---|
+| `doc/` | specification, interface, design review, test plan, integration notes |
+| `rtl/`, `sim/` | the RTL, and simulation models of the two SRAMs |
+| `model/`, `tests/cases/` | the reference model and the cases it generates |
+| `tb/` | the top-level testbench |
+| `constraints/` | SDC by level, both modes |
+| `flow/` | the layout stages and the floorplan, bump and GDS scripts |
+| `scripts/`, `tests/` | the own checks and their faulty inputs |
+| `signoff/` | the sign-off configurations, the locked limits and the pending list |
+| `tools/` | all that names the design tools |
+| `runs/` | the run table, run records and layout pictures |
