@@ -52,6 +52,7 @@ PARTITION_VIEWS = $(PARTITION_LEFS) $(foreach partition,$(PARTITIONS),$(foreach 
 MACRO_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(PARTITION_LEFS)
 MACRO_LIBS = $(KIT_MACRO_LIBS) $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/$(partition)_slow.lib)
 FAST_MACRO_LIBS = $(KIT_MACRO_LIBS) $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/$(partition)_fast.lib)
+TYPICAL_MACRO_LIBS = $(KIT_MACRO_LIBS) $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/$(partition)_typical.lib)
 RC_SETTINGS = $(PLATFORM_DIR)/setRC.tcl
 RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -230,13 +231,24 @@ bumps: $(RESULTS)/final.odb flow/bumps.py
 # abstract and timing views of a partition for the top, from its routed database
 abstract: $(RESULTS)/$(LEVEL)_slow.lib $(RESULTS)/$(LEVEL)_fast.lib $(RESULTS)/$(LEVEL)_typical.lib
 $(RESULTS)/abstract.stamp: $(RESULTS)/final.odb FORCE
-	$(call stamp,$(RESULTS)/final.odb $(STAGE_SCRIPTS) flow/abstract.tcl,$(FAST_LIBS) $(TYPICAL_LIBS))
+	$(call stamp,$(RESULTS)/final.odb $(STAGE_SCRIPTS) flow/abstract.tcl,$(FAST_LIBS) $(TYPICAL_LIBS) $(FAST_MACRO_LIBS) $(TYPICAL_MACRO_LIBS))
 $(RESULTS)/$(LEVEL)_slow.lib: $(RESULTS)/abstract.stamp
 	$(call run,env VIEW_CORNER=slow TIMING_VIEW=1 $(PLACE_ROUTE) flow/abstract.tcl,abstract_slow)
 $(RESULTS)/$(LEVEL)_fast.lib: $(RESULTS)/abstract.stamp
-	$(call run,env VIEW_CORNER=fast TIMING_LIBS="$(FAST_LIBS)" TIMING_VIEW=1 $(PLACE_ROUTE) flow/abstract.tcl,abstract_fast)
+	$(call run,env VIEW_CORNER=fast TIMING_LIBS="$(FAST_LIBS)" MACRO_LIBS="$(FAST_MACRO_LIBS)" TIMING_VIEW=1 $(PLACE_ROUTE) flow/abstract.tcl,abstract_fast)
 $(RESULTS)/$(LEVEL)_typical.lib: $(RESULTS)/abstract.stamp
-	$(call run,env VIEW_CORNER=typical TIMING_LIBS="$(TYPICAL_LIBS)" TIMING_VIEW=1 $(PLACE_ROUTE) flow/abstract.tcl,abstract_typical)
+	$(call run,env VIEW_CORNER=typical TIMING_LIBS="$(TYPICAL_LIBS)" MACRO_LIBS="$(TYPICAL_MACRO_LIBS)" TIMING_VIEW=1 $(PLACE_ROUTE) flow/abstract.tcl,abstract_typical)
+
+# hand-off views of a level: GDS, LEF, a Liberty view per corner, netlist, SPEF and SDC
+HANDOFF = $(BUILD)/handoff/$(LEVEL)
+.PHONY: handoff
+handoff: $(RESULTS)/final.gds abstract
+	@mkdir -p $(HANDOFF)
+	cp $(RESULTS)/final.gds $(HANDOFF)/$(LEVEL).gds
+	cp $(RESULTS)/$(LEVEL).lef $(foreach corner,slow typical fast,$(RESULTS)/$(LEVEL)_$(corner).lib) $(HANDOFF)/
+	cp $(RESULTS)/final.v $(HANDOFF)/$(LEVEL).v
+	cp $(RESULTS)/final.spef $(HANDOFF)/$(LEVEL).spef
+	cp $(SDC_FILE) $(HANDOFF)/$(LEVEL).sdc
 
 # layout picture, drawn by OpenROAD from the DEF
 OPENROAD ?= openroad
@@ -291,7 +303,7 @@ ROUTED_CHECKS = LAYOUT_NAME=final SCAN_NETLIST_NAME=final.v FLAT_PARASITICS=$(BU
 signoff:
 	@failed=0; \
 	for level in $(SIGNOFF_LEVELS); do \
-	  case $$level in zoom_top) goals="layout bumps";; *) goals="layout abstract";; esac; \
+	  case $$level in zoom_top) goals="layout bumps handoff";; *) goals="layout handoff";; esac; \
 	  env -u MAKEFLAGS $(addprefix -u ,$(FLOW_SETTINGS)) $(MAKE) --no-print-directory BUILD=$(BUILD) LEVEL=$$level $$goals || exit 1; \
 	  $(SIGNOFF) run signoff/$$level.toml --out $(BUILD)/levels/$$level $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
 	done; \

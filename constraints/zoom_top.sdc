@@ -45,7 +45,10 @@ set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
 set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports test_mode]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# the block's timing views leave the driver out, since the SoC top adds its own
+if {![info exists ::env(TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10.0 [all_outputs]
 
 source /opt/signoff/sdc.tcl

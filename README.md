@@ -99,8 +99,9 @@ Other targets:
 | Command | Does |
 |---|---|
 | `make layout LEVEL=lut_tile` | one level to GDS (`lut_tile`, `classifier`, `zoom_top`) |
-| `make abstract LEVEL=lut_tile` | a partition's LEF and a Liberty view per corner |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, then the own checks |
+| `make abstract LEVEL=lut_tile` | a level's LEF and a Liberty view per corner, each corner in a session of its own |
+| `make handoff LEVEL=zoom_top` | the hand-off views in `build/handoff/LEVEL/`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
+| `make signoff` | every level from a clean checkout to GDS and its hand-off views, the sign-off command on each, then the own checks |
 | `make own-checks` | the own checks on the routed layouts |
 | `make -f tests/checks.mk own-checks-faults-all` | each own check against its faulty inputs |
 | `make picture LEVEL=zoom_top` | the layout picture |
