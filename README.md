@@ -20,9 +20,10 @@ the top's own logic in the east.
 ## Targets and results
 
 Revision A0, slow corner (SS, 0.63 V, 100 C) with 5% OCV unless stated. The
-layouts are those built by the flow at commit 1a79c2b, and the figures come from
-the sign-off runs recorded in `runs/` (`runs/signoff.csv` holds the command's
-own record of each level).
+figures come from `make signoff` run on a clean checkout of commit 179a3d4,
+which rebuilt every level to GDS and gave SIGNOFF PASS at every level with all
+own checks passing in 23 minutes. The same figures stand in the run records in
+`runs/`, and `runs/signoff.csv` holds the command's own record of each level.
 
 | Target | Required | `lut_tile` | `classifier` | `zoom_top` | Measured by |
 |---|---|---|---|---|---|
@@ -44,7 +45,8 @@ own record of each level).
 | static IR drop | 3% per rail: 1% partition, 2% top | 0.51% | 0.14% | 1.54% | sign-off, `ir` |
 | routing layers | partitions M1 to M6, top M1 to M7, power M8 and M9 | met | met | met | sign-off, `routing` |
 | DRC | no class beyond a stock block's | 0 judged | 0 judged | 0 judged | sign-off, `drc`, on the windows it samples |
-| coverage | 90% of lines and branches | | | 99.8% lines, 99.2% branches | sign-off, `coverage` |
+| coverage, lines and branches | at least 90% | 100%, 100% | 100%, 100% | 99.8%, 99.3% | sign-off, `coverage` |
+| mutants caught, all and control | at least 85% and 70% | 29 of 30, 17 of 20 | 29 of 30, 16 of 20 | 29 of 30, 20 of 20 | sign-off, `mutants`; survivors in `doc/test_plan.rst` |
 | flat timing | both modes, SS and FF | | | setup +12 ps, hold +10 ps (func, FF); shift met | `check-flat-timing` |
 
 The die of the top is 381.456 x 294.3 um (112,263 um2). The tile is
@@ -55,7 +57,7 @@ the widest interpolation weight allowed (6 bits, `runs/weight_bits.rst`).
 
 ## Status
 
-Closed at commit 1a79c2b:
+Closed at commit 179a3d4:
 
 - Specification, interface, design review, test plan and integration notes
   (`doc/`), the reference model and its cases, and the RTL of every level.
@@ -72,6 +74,21 @@ Open:
 
 - Revision B0 at 1.125 GHz: the timing ECO has not started.
 - `signoff/pending` is empty: the last sign-off runs had no miss.
+
+### Limits of the evidence
+
+- The SRAMs have typical timing views only. Paths that touch them are derated
+  by 10% each way and are estimates, as are the power and drop figures, which
+  count each SRAM at its Liberty power plus 1.5 mW.
+- The kit has no LVS deck: the sign-off traces the GDS's metal and vias to
+  the cells' pins and extracts no device. The SRAMs are black boxes in the
+  GDS, taken as their LEF pins.
+- The DRC deck runs on the windows that the command samples (36 of 121 at the
+  tile, 234 of 1,170 at the top), and markers of the rules that stock blocks
+  also break are not judged.
+- The sign-off's RTL-to-netlist comparison of the tile rests 120 of its 9,665
+  compare points on 20,000 random cycles. The equivalence check in CI proves
+  the placed tile's netlist equal to the RTL, with scan held off.
 
 ### RTL freeze
 
