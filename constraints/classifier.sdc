@@ -3,12 +3,16 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 }
 
-# core clock
+# core clock, 1.08 GHz in A0; the B0 timing ECO sets CORE_PERIOD
+set core_period 925.9
+if {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+}
 if {$mode eq "shift"} {
   set period 10000.0
   set setup_uncertainty 50.0
 } else {
-  set period 925.9
+  set period $core_period
   set setup_uncertainty 25.0
 }
 create_clock -name clk_core -period $period [get_ports clk_core]

@@ -3,8 +3,13 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 }
 
-# a crossing is bounded by one core period in either mode
+# core period, 1.08 GHz in A0; the B0 timing ECO sets CORE_PERIOD
 set core_period 925.9
+if {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+}
+
+# a crossing is bounded by one core period in either mode
 set crossing_bound $core_period
 
 # core clock
