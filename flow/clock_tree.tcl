@@ -99,12 +99,7 @@ set ::clock_tree_built 1
 read_constraints
 
 estimate_parasitics -placement
-repair_limits
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-detailed_placement
-check_placement -verbose
-check_supplies
+repair_stage
 
 estimate_parasitics -placement
 report_stage cts

@@ -65,6 +65,33 @@ proc repair_limits {} {
   }
 }
 
+# logic cells by threshold flavour
+proc report_thresholds {file} {
+  set flavours [dict create]
+  set logic 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp $::env(PHYSICAL_CELLS) [$master getName]]} continue
+    dict incr flavours [lindex [split [$master getName] _] end]
+    incr logic
+  }
+  set out [open $file w]
+  dict for {flavour count} $flavours {
+    puts $out [format "%-4s %6d  %5.1f%%" $flavour $count [expr {100.0 * $count / $logic}]]
+  }
+  close $out
+}
+
+# limits, setup and hold on the parasitics at hand, then legal placement and whole supplies
+proc repair_stage {} {
+  repair_limits
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  detailed_placement
+  check_placement -verbose
+  check_supplies
+}
+
 # slow and fast corners, for the stages from the clock tree on
 proc load_corners {} {
   define_corners slow fast
@@ -153,14 +180,6 @@ proc report_stage {stage} {
   report_clock_skew > $reports/${stage}_skew.txt
   report_clock_skew -hold >> $reports/${stage}_skew.txt
 
-  set flavours [dict create]
-  set logic 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [regexp $::env(PHYSICAL_CELLS) [$master getName]]} continue
-    dict incr flavours [lindex [split [$master getName] _] end]
-    incr logic
-  }
   # standard cells without taps, fill and decap, over the core less the macros
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
@@ -182,10 +201,6 @@ proc report_stage {stage} {
     $cell_area $core_area $macro_area [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]
   close $out
 
-  set out [open $reports/${stage}_thresholds.txt w]
-  dict for {flavour count} $flavours {
-    puts $out [format "%-4s %6d  %5.1f%%" $flavour $count [expr {100.0 * $count / $logic}]]
-  }
-  close $out
+  report_thresholds $reports/${stage}_thresholds.txt
   puts [exec cat $reports/${stage}_summary.txt]
 }

@@ -27,20 +27,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 report_design_area
 report_cell_usage > $reports/placed_cells.txt
 
-# logic cells by threshold flavour
-set flavours [dict create]
-set logic 0
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [regexp $::env(PHYSICAL_CELLS) [$master getName]]} continue
-  dict incr flavours [lindex [split [$master getName] _] end]
-  incr logic
-}
-set out [open $reports/placed_thresholds.txt w]
-dict for {flavour count} $flavours {
-  puts $out [format "%-4s %6d  %5.1f%%" $flavour $count [expr {100.0 * $count / $logic}]]
-}
-close $out
+report_thresholds $reports/placed_thresholds.txt
 
 save_stage placed
 write_def $results/placed.def

@@ -13,12 +13,7 @@ file mkdir $reports
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 
 estimate_parasitics -global_routing
-repair_limits
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-detailed_placement
-check_placement -verbose
-check_supplies
+repair_stage
 
 # routes again around the moved and added cells
 global_route -congestion_report_file $reports/congestion.rpt -verbose
