@@ -34,7 +34,7 @@ LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 SITE = asap7sc7p5t
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS = $(foreach vt,$(THRESHOLDS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-corner_libs = $(foreach vt,$(THRESHOLDS),$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
+corner_libs = $(foreach vt,$(or $(2),$(THRESHOLDS)),$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
@@ -239,6 +239,55 @@ $(RESULTS)/$(LEVEL)_fast.lib: $(RESULTS)/abstract.stamp
 $(RESULTS)/$(LEVEL)_typical.lib: $(RESULTS)/abstract.stamp
 	$(call run,env VIEW_CORNER=typical TIMING_LIBS="$(TYPICAL_LIBS)" MACRO_LIBS="$(TYPICAL_MACRO_LIBS)" TIMING_VIEW=1 $(PLACE_ROUTE) flow/abstract.tcl,abstract_typical)
 
+# timing ECO of revision B0 on the routed A0 database, at the B0 core period and with SLVT cells free; the top
+# takes the B0 views of its partitions
+ECO_PERIOD = 888.9
+# about 1% of the period in hand for the sign-off's extraction
+ECO_SETUP_MARGIN = 10
+# A0 left every hold end 15 ps in hand, so the ECO buffers only ends that its own changes bring within 5 ps
+ECO_HOLD_MARGIN = 5
+ECO_THRESHOLDS = $(THRESHOLDS) SL
+ECO_RESULTS = $(RESULTS)/b0
+ECO_LEFS = $(foreach vt,$(filter-out $(THRESHOLDS),$(ECO_THRESHOLDS)),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+ECO_CELL_LEFS = $(CELL_LEFS) $(ECO_LEFS)
+ECO_CELL_GDS = $(foreach vt,$(ECO_THRESHOLDS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+ECO_SLOW_LIBS = $(call corner_libs,SS,$(ECO_THRESHOLDS))
+ECO_FAST_LIBS = $(call corner_libs,FF,$(ECO_THRESHOLDS))
+ECO_TYPICAL_LIBS = $(call corner_libs,TT,$(ECO_THRESHOLDS))
+eco_views = $(KIT_MACRO_LIBS) $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/b0/$(partition)_$(1).lib)
+ECO_PARTITION_VIEWS = $(foreach partition,$(PARTITIONS),$(foreach corner,slow fast typical,$(BUILD)/$(partition)/b0/$(partition)_$(corner).lib))
+ECO_PARTITION_GDS = $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/b0/final.gds)
+ECO_ENV = CORE_PERIOD=$(ECO_PERIOD) SETUP_MARGIN=$(ECO_SETUP_MARGIN) HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_LEFS="$(ECO_LEFS)" SLOW_LIBS="$(ECO_SLOW_LIBS)" FAST_LIBS="$(ECO_FAST_LIBS)" \
+  MACRO_LIBS="$(call eco_views,slow)" FAST_MACRO_LIBS="$(call eco_views,fast)"
+
+.PHONY: eco eco-abstract eco-partition-views
+eco: $(ECO_RESULTS)/final.gds $(ECO_RESULTS)/final.png
+
+eco-partition-views:
+	@for partition in $(PARTITIONS); do \
+	  env -u MAKEFLAGS $(addprefix -u ,$(FLOW_SETTINGS)) $(MAKE) --no-print-directory BUILD=$(BUILD) LEVEL=$$partition eco-abstract || exit 1; \
+	done
+
+$(ECO_RESULTS)/eco.stamp: $(RESULTS)/final.odb $(if $(PARTITIONS),eco-partition-views) FORCE
+	$(call stamp,$(RESULTS)/final.odb $(ECO_PARTITION_VIEWS) $(STAGE_SCRIPTS) flow/eco.tcl,$(ECO_PERIOD) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_THRESHOLDS) $(call values,$(ROUTE_SETTINGS) FINISH_SETTINGS))
+$(ECO_RESULTS)/final.odb: $(ECO_RESULTS)/eco.stamp
+	$(call run,env $(ECO_ENV) ECO_RESULTS=$(ECO_RESULTS) $(PLACE_ROUTE) flow/eco.tcl,eco)
+
+$(ECO_RESULTS)/final.gds: $(ECO_RESULTS)/final.odb flow/stream.py $(ECO_PARTITION_GDS)
+	$(call run,python3 flow/stream.py --def $(ECO_RESULTS)/final.def --tech $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(ECO_CELL_LEFS) $(MACRO_LEFS) --gds $(ECO_CELL_GDS) $(ECO_PARTITION_GDS) --out $@,eco_stream)
+
+# B0 views of a partition, one corner a session
+eco-abstract: $(foreach corner,slow fast typical,$(ECO_RESULTS)/$(LEVEL)_$(corner).lib)
+$(ECO_RESULTS)/abstract.stamp: $(ECO_RESULTS)/final.odb FORCE
+	$(call stamp,$(ECO_RESULTS)/final.odb $(STAGE_SCRIPTS) flow/abstract.tcl,$(ECO_PERIOD) $(ECO_THRESHOLDS))
+$(ECO_RESULTS)/$(LEVEL)_slow.lib: $(ECO_RESULTS)/abstract.stamp
+	$(call run,env RESULTS=$(ECO_RESULTS) CORE_PERIOD=$(ECO_PERIOD) VIEW_CORNER=slow TIMING_LIBS="$(ECO_SLOW_LIBS)" MACRO_LIBS="$(call eco_views,slow)" TIMING_VIEW=1 $(PLACE_ROUTE) flow/abstract.tcl,eco_abstract_slow)
+$(ECO_RESULTS)/$(LEVEL)_fast.lib: $(ECO_RESULTS)/abstract.stamp
+	$(call run,env RESULTS=$(ECO_RESULTS) CORE_PERIOD=$(ECO_PERIOD) VIEW_CORNER=fast TIMING_LIBS="$(ECO_FAST_LIBS)" MACRO_LIBS="$(call eco_views,fast)" TIMING_VIEW=1 $(PLACE_ROUTE) flow/abstract.tcl,eco_abstract_fast)
+$(ECO_RESULTS)/$(LEVEL)_typical.lib: $(ECO_RESULTS)/abstract.stamp
+	$(call run,env RESULTS=$(ECO_RESULTS) CORE_PERIOD=$(ECO_PERIOD) VIEW_CORNER=typical TIMING_LIBS="$(ECO_TYPICAL_LIBS)" MACRO_LIBS="$(call eco_views,typical)" TIMING_VIEW=1 $(PLACE_ROUTE) flow/abstract.tcl,eco_abstract_typical)
+
 # hand-off views of a level: GDS, LEF, a Liberty view per corner, netlist, SPEF and SDC
 HANDOFF = $(BUILD)/handoff/$(LEVEL)
 .PHONY: handoff
@@ -256,7 +305,7 @@ PICTURE_PIXELS ?= 600
 PICTURE_STAGE ?= final
 picture: $(RESULTS)/$(PICTURE_STAGE).png
 $(RESULTS)/%.png: $(RESULTS)/%.odb flow/picture.tcl
-	$(call run,env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/$*.def PICTURE=$@ PICTURE_PIXELS=$(PICTURE_PIXELS) $(OPENROAD) -exit flow/picture.tcl,picture_$*)
+	$(call run,env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/$*.def PICTURE=$@ PICTURE_PIXELS=$(PICTURE_PIXELS) $(OPENROAD) -exit flow/picture.tcl,picture_$(subst /,_,$*))
 
 # equivalence of the placed netlist with the RTL, scan held off
 EQUIV_SECONDS = 1800
@@ -295,25 +344,38 @@ signoff-early: $(EARLY_INPUT)
 	$(SIGNOFF) run signoff/$(LEVEL).toml --early $(EARLY_INPUT)
 
 # every level to GDS and through sign-off, partitions first, then their views, then the top, then the own checks
-# on the routed layouts. Each level's run keeps its own folder, which the top's configuration names, because a
-# partition's run empties the default folders of the other partitions. A failed level does not stop the others.
+# on the routed layouts; then the same for the B0 ECO. Each level's run keeps its own folder, which the top's
+# configuration names, because a partition's run empties the default folders of the other partitions. A failed
+# level does not stop the others.
 SIGNOFF_LEVELS = lut_tile classifier zoom_top
 SIGNOFF_FLAGS ?=
 ROUTED_CHECKS = LAYOUT_NAME=final SCAN_NETLIST_NAME=final.v FLAT_PARASITICS=$(BUILD)/levels
+ECO_CHECKS = LAYOUT_NAME=b0/final SCAN_NETLIST_NAME=b0/final.v FLAT_PARASITICS=$(BUILD)/levels LEVEL_SUFFIX=_b0 \
+  CORE_PERIOD=$(ECO_PERIOD)
+level_make = env -u MAKEFLAGS $(addprefix -u ,$(FLOW_SETTINGS)) $(MAKE) --no-print-directory BUILD=$(BUILD)
 signoff:
 	@failed=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  case $$level in zoom_top) goals="layout bumps handoff";; *) goals="layout handoff";; esac; \
-	  env -u MAKEFLAGS $(addprefix -u ,$(FLOW_SETTINGS)) $(MAKE) --no-print-directory BUILD=$(BUILD) LEVEL=$$level $$goals || exit 1; \
+	  $(level_make) LEVEL=$$level $$goals || exit 1; \
 	  $(SIGNOFF) run signoff/$$level.toml --out $(BUILD)/levels/$$level $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
 	done; \
-	env -u MAKEFLAGS $(addprefix -u ,$(FLOW_SETTINGS)) $(MAKE) --no-print-directory -f tests/checks.mk own-checks-all $(ROUTED_CHECKS) || failed=$$((failed + 1)); \
-	echo "sign-off: $$failed failed among the levels and the own checks"; test $$failed -eq 0
+	$(level_make) -f tests/checks.mk own-checks-all $(ROUTED_CHECKS) || failed=$$((failed + 1)); \
+	for level in $(SIGNOFF_LEVELS); do \
+	  case $$level in zoom_top) goals="eco";; *) goals="eco eco-abstract";; esac; \
+	  $(level_make) LEVEL=$$level $$goals || exit 1; \
+	  $(SIGNOFF) run signoff/$${level}_b0.toml --out $(BUILD)/levels/$${level}_b0 $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
+	done; \
+	$(level_make) -f tests/checks.mk own-checks-all $(ECO_CHECKS) || failed=$$((failed + 1)); \
+	echo "sign-off: $$failed failed among the levels of A0 and B0 and their own checks"; test $$failed -eq 0
 
-# the own checks alone, on the routed layouts and the parasitics of the last sign-off
+# the own checks alone, on the routed layouts and the parasitics of the last sign-off, A0 and then B0
 .PHONY: own-checks
 own-checks:
-	env -u MAKEFLAGS $(addprefix -u ,$(FLOW_SETTINGS)) $(MAKE) --no-print-directory -f tests/checks.mk own-checks-all $(ROUTED_CHECKS)
+	@failed=0; \
+	$(level_make) -f tests/checks.mk own-checks-all $(ROUTED_CHECKS) || failed=1; \
+	$(level_make) -f tests/checks.mk own-checks-all $(ECO_CHECKS) || failed=1; \
+	test $$failed -eq 0
 
 CI_STEPS = \
   "signoff-sources LEVEL=lut_tile" "signoff-sources LEVEL=classifier" "signoff-sources LEVEL=zoom_top" \

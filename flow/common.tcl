@@ -92,6 +92,29 @@ proc repair_stage {} {
   check_supplies
 }
 
+# every row filled, decap first, then the final database, DEF, netlist and parasitics. The database and DEF are
+# written before extraction, which drops the router's patches.
+proc finish_layout {} {
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  check_supplies
+
+  set reports $::results/reports
+  file mkdir $reports
+  puts "wiring faults: [wiring_faults]"
+  drt::check_drc -output_file $reports/final_drc.rpt
+
+  save_stage final
+  write_def $::results/final.def
+  write_verilog $::results/final.v
+
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::results/final.spef
+  read_spef $::results/final.spef
+  report_stage final
+}
+
 # slow and fast corners, for the stages from the clock tree on
 proc load_corners {} {
   define_corners slow fast

@@ -1,6 +1,11 @@
 include tools/checks.mk
 
 FLOW_HOME ?= /opt/orfs/flow
+
+# the B0 checks time at the B0 core period
+ifdef CORE_PERIOD
+export CORE_PERIOD
+endif
 CHECK_DIR = build/checks
 CHECK_RTL = rtl/zoom_pkg.sv $(sort $(filter-out rtl/zoom_pkg.sv,$(wildcard rtl/*.sv)))
 SRAM_MODELS = $(wildcard sim/*.v)
@@ -212,7 +217,8 @@ check-top-routes-faults:
 
 # flat timing of the top with every partition copy, in both modes at both corners
 FLAT_PARASITICS ?= $(if $(filter placed,$(LAYOUT_NAME)),none,build/signoff)
-spef_of = $(FLAT_PARASITICS)/$(1)/parasitics/{kit_corner}.spef
+LEVEL_SUFFIX ?=
+spef_of = $(FLAT_PARASITICS)/$(1)$(LEVEL_SUFFIX)/parasitics/{kit_corner}.spef
 flat_spefs = .=$(call $(1),zoom_top) $(foreach copy,u_tile0 u_tile1 u_tile2 u_tile3,$(copy)=$(call $(1),lut_tile)) u_classifier=$(call $(1),classifier)
 FLAT_NETLISTS = $(foreach level,zoom_top lut_tile classifier,--netlist $(call layout_file,$(level),v))
 FLAT_TIMING = python3 scripts/flat_timing.py --top zoom_top --sdc constraints/zoom_top.sdc --slow-libs $(call kit_libs,SS) \
