@@ -15,6 +15,24 @@ classifier,setup_slack_ns,0.038289
 classifier,synth_cells,11918
 classifier,timed_endpoints,9052
 classifier,wire_length_um,48265.7
+classifier_b0,bench_cycles,3601
+classifier_b0,bench_frames_end_ns,14720.2
+classifier_b0,bench_frames_start_ns,11330.4
+classifier_b0,bench_throughput_pct,100
+classifier_b0,cell_area_um2,2062.49
+classifier_b0,core_area_um2,3604.18
+classifier_b0,die_area_um2,3888.54
+classifier_b0,eco_added_pct,0.0153834
+classifier_b0,eco_moved_pct,0.00769172
+classifier_b0,excepted_endpoints,0
+classifier_b0,exceptions,1
+classifier_b0,hold_slack_ns,0.015973
+classifier_b0,period_ns,0.8889
+classifier_b0,power_mw,2.09281
+classifier_b0,setup_slack_ns,0.013172
+classifier_b0,synth_cells,11918
+classifier_b0,timed_endpoints,9052
+classifier_b0,wire_length_um,48274.3
 lut_tile,bench_cycles,3601
 lut_tile,bench_frames_end_ns,14720.2
 lut_tile,bench_frames_start_ns,11330.4
@@ -31,6 +49,24 @@ lut_tile,setup_slack_ns,0.028911
 lut_tile,synth_cells,13388
 lut_tile,timed_endpoints,13338
 lut_tile,wire_length_um,103542
+lut_tile_b0,bench_cycles,3601
+lut_tile_b0,bench_frames_end_ns,14720.2
+lut_tile_b0,bench_frames_start_ns,11330.4
+lut_tile_b0,bench_throughput_pct,100
+lut_tile_b0,cell_area_um2,2600.17
+lut_tile_b0,core_area_um2,10529.3
+lut_tile_b0,die_area_um2,10977.7
+lut_tile_b0,eco_added_pct,0
+lut_tile_b0,eco_moved_pct,0.064501
+lut_tile_b0,excepted_endpoints,0
+lut_tile_b0,exceptions,1
+lut_tile_b0,hold_slack_ns,0.01671
+lut_tile_b0,period_ns,0.8889
+lut_tile_b0,power_mw,40.5048
+lut_tile_b0,setup_slack_ns,0.01867
+lut_tile_b0,synth_cells,13388
+lut_tile_b0,timed_endpoints,13338
+lut_tile_b0,wire_length_um,103549
 zoom_top,bench_cycles,3601
 zoom_top,bench_frames_end_ns,14720.2
 zoom_top,bench_frames_start_ns,11330.4
@@ -48,3 +84,22 @@ zoom_top,setup_slack_ns,0.018974
 zoom_top,synth_cells,11729
 zoom_top,timed_endpoints,22446
 zoom_top,wire_length_um,222138
+zoom_top_b0,bench_cycles,3601
+zoom_top_b0,bench_frames_end_ns,14720.2
+zoom_top_b0,bench_frames_start_ns,11330.4
+zoom_top_b0,bench_throughput_pct,100
+zoom_top_b0,cell_area_um2,3582.16
+zoom_top_b0,core_area_um2,110808
+zoom_top_b0,die_area_um2,112263
+zoom_top_b0,eco_added_pct,0
+zoom_top_b0,eco_moved_pct,0
+zoom_top_b0,excepted_endpoints,550
+zoom_top_b0,exceptions,11
+zoom_top_b0,hold_slack_ns,0.017989
+zoom_top_b0,max_delays_ns,0.8889
+zoom_top_b0,period_ns,0.8889
+zoom_top_b0,power_mw,187.968
+zoom_top_b0,setup_slack_ns,0.018172
+zoom_top_b0,synth_cells,11729
+zoom_top_b0,timed_endpoints,22446
+zoom_top_b0,wire_length_um,222138

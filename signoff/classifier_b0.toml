@@ -1,0 +1,68 @@
+include = "signoff/classifier.limits.toml"
+name = "classifier_b0"
+design = "designs/classifier.json"
+
+[files]
+synth = "build/classifier/synth/classifier.v"
+def = "build/classifier/b0/final.def"
+gds = "build/classifier/b0/final.gds"
+
+# revision B0 runs the core at 1.125 GHz
+[[mode]]
+name = "func"
+sdc = ["constraints/classifier.sdc"]
+vars = { CORE_PERIOD = "888.9" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/classifier.sdc"]
+vars = { CORE_PERIOD = "888.9" }
+
+# in the top's bench only
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+# in the top's bench only
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["sim/fakeram7_2048x39.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps in scan flops and stitches the chains after synthesis"
+
+# partition ports: the top's registers beside the classifier take 40% of the period on each side
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# the workload at the B0 period, which gives the power and the drop
+[power]
+workload = "test=workload +period_ns=0.8889"
+
+# The ECO starts from the routed A0 layout, and keeps its logic, pins, outline and clock tree.
+[frozen]
+start = "build/classifier/final.def"
+keep = ["logic", "pins", "pin_order", "outline", "clock_tree"]
+reason = "revision B0 is a timing ECO on the routed A0 database"
+
+# B0 targets: 1.125 GHz, at most 3% of the instances added and 5% moved
+[[goal]]
+figure = "period_ns"
+max = 0.8889
+
+[[goal]]
+figure = "eco_added_pct"
+value = "100.0 * cells_added / placed_cells"
+max = 3.0
+
+[[goal]]
+figure = "eco_moved_pct"
+value = "100.0 * cells_moved / placed_cells"
+max = 5.0
