@@ -42,6 +42,15 @@ def partition_copies(top, netlists):
 KIT_CORNERS = {"slow": "SS", "fast": "FF"}
 
 
+# Port budgets count from the mean clock arrival at the top's own registers, as the top's sign-off took them. A flat
+# session that read the source constraints would take the partitions' registers into that mean, so with the
+# top's sign-off run at hand it reads the constraints as that run wrote them out, reference pins and all.
+def constraints_of(arguments, mode, corner):
+    if not arguments.effective_sdc:
+        return arguments.sdc
+    return str(Path(arguments.effective_sdc) / mode / KIT_CORNERS[corner] / "effective.sdc")
+
+
 def session(arguments, mode, corner, spefs, clocks):
     folder = Path(arguments.reports) / f"{mode}_{corner}"
     folder.mkdir(parents=True, exist_ok=True)
@@ -52,7 +61,8 @@ def session(arguments, mode, corner, spefs, clocks):
                        FLAT_LIBS=" ".join(getattr(arguments, f"{corner}_libs")),
                        FLAT_NETLISTS=" ".join(arguments.netlist),
                        FLAT_TOP=arguments.top,
-                       FLAT_SDC=arguments.sdc,
+                       FLAT_SDC=constraints_of(arguments, mode, corner),
+                       FLAT_SDC_UNITS="ns" if arguments.effective_sdc else "",
                        FLAT_SPEFS=" ".join(f"{path} {spef.format(corner=corner, kit_corner=KIT_CORNERS[corner])}" for path, spef in spefs),
                        FLAT_CLOCKS=clocks,
                        FLAT_EXTRA_SDC=" ".join(arguments.extra_constraints),
@@ -74,6 +84,7 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--netlist", action="append", required=True, help="the top's and each partition's netlist")
     parser.add_argument("--sdc", required=True)
+    parser.add_argument("--effective-sdc", help="the top's sign-off timing folder, with MODE/CORNER/effective.sdc")
     parser.add_argument("--slow-libs", nargs="+", required=True)
     parser.add_argument("--fast-libs", nargs="+", required=True)
     parser.add_argument("--spef", action="append", default=[],
@@ -92,6 +103,9 @@ def main():
 
     for path in arguments.netlist + arguments.slow_libs + arguments.fast_libs + [arguments.sdc] + arguments.extra_constraints:
         need(path)
+    for mode in arguments.modes:
+        for corner in arguments.corners:
+            need(constraints_of(arguments, mode, corner))
     copies = partition_copies(arguments.top, arguments.netlist)
     spefs = [tuple(entry.split("=", 1)) for entry in arguments.spef]
     if arguments.no_parasitics:
@@ -113,6 +127,8 @@ def main():
         print("note  no parasitics were read and the clocks are ideal, so wires and the clock tree are left out")
     elif clocks == "ideal":
         print("note  the clocks are ideal, so the clock tree is left out")
+    if arguments.effective_sdc:
+        print(f"note  the constraints are those that the top's sign-off wrote out in {arguments.effective_sdc}")
     for path in arguments.extra_constraints:
         print(f"note  constraints of {path} were read after {arguments.sdc}")
 

@@ -22,12 +22,22 @@ proc read_parasitics {} {
   }
 }
 
-# with a clock tree the port budgets count from the registers' mean clock arrival, which needs the parasitics
+# Constraints written out by a sign-off run name their reference pins and are in ns and fF. They are read ahead of
+# the parasitics, which are read once: a second reading with no timing between them doubles the wire loads.
+# The source constraints find the mean clock arrival themselves, which needs the parasitics, and their set_load
+# holds only once the parasitics are read again.
+set effective [expr {$::env(FLAT_SDC_UNITS) eq "ns"}]
 if {$::env(FLAT_CLOCKS) eq "propagated"} {
   set ::clock_tree_built 1
 }
-read_parasitics
-read_sdc $::env(FLAT_SDC)
+if {$effective} {
+  set_cmd_units -time ns -capacitance fF
+  read_sdc $::env(FLAT_SDC)
+  set_cmd_units -time ps -capacitance fF
+} else {
+  read_parasitics
+  read_sdc $::env(FLAT_SDC)
+}
 foreach extra $::env(FLAT_EXTRA_SDC) {
   read_sdc $extra
 }
@@ -41,7 +51,6 @@ foreach master $::env(FLAT_TYPICAL_ONLY) {
   set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$master]
 }
 
-# the constraints' set_load holds only once the parasitics are read again
 read_parasitics
 set_cmd_units -time ns
 

@@ -224,7 +224,8 @@ FLAT_NETLISTS = $(foreach level,zoom_top lut_tile classifier,--netlist $(call la
 FLAT_TIMING = python3 scripts/flat_timing.py --top zoom_top --sdc constraints/zoom_top.sdc --slow-libs $(call kit_libs,SS) \
   --fast-libs $(call kit_libs,FF) --typical-only fakeram_256x64
 check-flat-timing:
-	$(FLAT_TIMING) $(FLAT_NETLISTS) $(if $(filter none,$(FLAT_PARASITICS)),--no-parasitics,$(addprefix --spef ,$(call flat_spefs,spef_of))) \
+	$(FLAT_TIMING) $(FLAT_NETLISTS) $(if $(filter none,$(FLAT_PARASITICS)),--no-parasitics,$(addprefix --spef ,$(call flat_spefs,spef_of)) \
+	  --effective-sdc $(FLAT_PARASITICS)/zoom_top$(LEVEL_SUFFIX)/timing) \
 	  --reports $(CHECK_DIR)/flat_timing
 
 # faults in one mode and corner each; the parasitics of the wrong copy come from placement estimates
