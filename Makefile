@@ -247,8 +247,7 @@ $(RESULTS)/$(LEVEL)_typical.lib: $(RESULTS)/abstract.stamp
 # takes the B0 views of its partitions
 ECO_PERIOD = 888.9
 # about 1% of the period in hand for the sign-off's extraction
-ECO_SETUP_MARGIN ?= 10
-ECO_SWAP_LATE ?= 0
+ECO_SETUP_MARGIN = 10
 # A0 left every hold end 15 ps in hand, so the ECO buffers only ends that its own changes bring within 5 ps
 ECO_HOLD_MARGIN = 5
 ECO_THRESHOLDS = $(THRESHOLDS) SL
@@ -262,7 +261,7 @@ ECO_TYPICAL_LIBS = $(call corner_libs,TT,$(ECO_THRESHOLDS))
 eco_views = $(KIT_MACRO_LIBS) $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/b0/$(partition)_$(1).lib)
 ECO_PARTITION_VIEWS = $(foreach partition,$(PARTITIONS),$(foreach corner,slow fast typical,$(BUILD)/$(partition)/b0/$(partition)_$(corner).lib))
 ECO_PARTITION_GDS = $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/b0/final.gds)
-ECO_ENV = CORE_PERIOD=$(ECO_PERIOD) SETUP_MARGIN=$(ECO_SETUP_MARGIN) HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SWAP_LATE=$(ECO_SWAP_LATE) ECO_LEFS="$(ECO_LEFS)" SLOW_LIBS="$(ECO_SLOW_LIBS)" FAST_LIBS="$(ECO_FAST_LIBS)" \
+ECO_ENV = CORE_PERIOD=$(ECO_PERIOD) SETUP_MARGIN=$(ECO_SETUP_MARGIN) HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_LEFS="$(ECO_LEFS)" SLOW_LIBS="$(ECO_SLOW_LIBS)" FAST_LIBS="$(ECO_FAST_LIBS)" \
   MACRO_LIBS="$(call eco_views,slow)" FAST_MACRO_LIBS="$(call eco_views,fast)"
 
 .PHONY: eco eco-abstract eco-partition-views
@@ -274,7 +273,7 @@ eco-partition-views:
 	done
 
 $(ECO_RESULTS)/eco.stamp: $(RESULTS)/final.odb $(if $(PARTITIONS),eco-partition-views) FORCE
-	$(call stamp,$(RESULTS)/final.odb $(ECO_PARTITION_VIEWS) $(STAGE_SCRIPTS) flow/eco.tcl,$(ECO_PERIOD) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SWAP_LATE) $(ECO_THRESHOLDS) $(call values,$(ROUTE_SETTINGS) FINISH_SETTINGS))
+	$(call stamp,$(RESULTS)/final.odb $(ECO_PARTITION_VIEWS) $(STAGE_SCRIPTS) flow/eco.tcl,$(ECO_PERIOD) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_THRESHOLDS) $(call values,$(ROUTE_SETTINGS) FINISH_SETTINGS))
 $(ECO_RESULTS)/final.odb: $(ECO_RESULTS)/eco.stamp
 	$(call run,env $(ECO_ENV) ECO_RESULTS=$(ECO_RESULTS) $(PLACE_ROUTE) flow/eco.tcl,eco)
 

@@ -153,24 +153,6 @@ proc pad_partition_inputs {patterns buffer count} {
   detailed_placement
 }
 
-# Each cell of a path under the setup margin takes the faster flavour of the same footprint where there is one. The
-# wires stay as they are.
-proc swap_late_paths {margin from to} {
-  set swapped 0
-  foreach path_end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100 -endpoint_path_count 1] {
-    foreach pin [[$path_end path] pins] {
-      set inst [$pin instance]
-      if {$inst eq "NULL" || [$inst liberty_cell] eq "NULL"} continue
-      set cell [get_name [$inst liberty_cell]]
-      if {![regsub "_$from\$" $cell "_$to" faster] || ![llength [get_lib_cells -quiet */$faster]]} continue
-      if {[[sta::sta_to_db_inst $inst] isDoNotTouch]} continue
-      replace_cell [get_full_name $inst] $faster
-      incr swapped
-    }
-  }
-  puts "swapped to the faster flavour: $swapped cells"
-}
-
 # slow and fast corners, for the stages from the clock tree on
 proc load_corners {} {
   define_corners slow fast

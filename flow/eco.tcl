@@ -12,9 +12,5 @@ read_constraints
 set results $::env(ECO_RESULTS)
 remove_fillers
 repair_eco $::env(SETUP_MARGIN) $::env(HOLD_MARGIN) $::env(RCX_RULES) $::env(MIN_ROUTING_LAYER) $::env(MAX_ROUTING_LAYER)
-if {$::env(ECO_SWAP_LATE)} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  swap_late_paths $::env(SETUP_MARGIN) R L
-}
 
 finish_layout

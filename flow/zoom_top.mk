@@ -57,12 +57,6 @@ SETUP_MARGIN = 0
 # close under them, for the hold that the views miss. The north tiles' scan inputs come from the north edge.
 PAD_PINS = u_tile0/scan_in* u_tile1/scan_in*
 PAD_COUNT = 3
-
-# B0 ECO: the top's flow read B0 setup 7 ps better than the sign-off (+16.8 against +9.8 ps), so it aims further
-ECO_SETUP_MARGIN = 20
-# The repair takes back its few resizes there, whose gain it weighs as too small, so the cells of the paths under
-# the margin take the LVT flavour of the same footprint instead.
-ECO_SWAP_LATE = 1
 # Repair aims 30 ps under the cells' slew limit of 320 ps, since the sign-off extraction reads the scan enable
 # nets up to 3% slower than the flow's.
 SLEW_LIMIT = 290
