@@ -34,6 +34,11 @@ routed, first sign-off                 zoom_top    sign-off FAIL       +0.040   
 upper straps every 5.4 um              zoom_top    sign-off FAIL       +0.049    0         +0.018      0            0           3,424        381.5 x 294.3
 flow slew limit of 290 ps              zoom_top    sign-off FAIL       +0.023    0         +0.018      0            0           3,557        381.5 x 294.3
 test controls freed in repair          zoom_top    sign-off PASS       +0.019    0         +0.018      0            0           3,582        381.5 x 294.3
+B0 ECO at 1.125 GHz                    lut_tile    sign-off PASS       +0.019    0         +0.017      0            0           2,600        109.3 x 100.4
+B0 ECO at 1.125 GHz                    classifier  sign-off PASS       +0.013    0         +0.016      0            0           2,062        91.2 x 42.7
+B0 ECO at 1.125 GHz, first top         zoom_top    sign-off PASS       +0.018    0         +0.018      0            0           3,582        381.5 x 294.3
+south scan inputs buffered             zoom_top    sign-off PASS       +0.028    0         +0.019      0            0           3,574        381.5 x 294.3
+B0 ECO at 1.125 GHz, no change         zoom_top    sign-off OPEN       +0.010    0         +0.019      0            0           3,574        381.5 x 294.3
 =====================================  ==========  ==================  ========  ========  ==========  ===========  ==========  ===========  ==========
 
 The records:
@@ -47,6 +52,8 @@ The records:
   gate simulation's stop in the tile's RTL.
 * ``zoom_top_routed.rst``: the top's drop, its scan enable slew, its sign-off
   and the flat timing of the whole hierarchy.
+* ``b0_eco.rst``: the B0 timing ECO of every level, its sign-off, and the
+  flat timing check's hold miss on the tiles' scan inputs.
 
 ``lut_tile_placed.png`` is the placed tile as ``make picture`` draws it
 (``flow/picture.tcl``): the eight banks in facing pairs, the port logic in the

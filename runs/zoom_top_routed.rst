@@ -120,6 +120,44 @@ the check stopped on warnings from pins on no net, which the annotation step
 had looked up. Those pins load nothing, and the check now passes them over. It still
 fails on each of its faulty inputs (``check-flat-timing-faults``).
 
+These figures come from the first form of the check, which counted port
+budgets from the mean clock arrival over every register of the hierarchy. In
+its present form it reads the constraints as the top's sign-off wrote them out
+(``runs/b0_eco.rst``). A0 then missed hold by 4 ps in the functional mode at
+the fast corner, on the south tiles' scan inputs, and three buffers now stand
+before each of them (below).
+
+Scan inputs of the south tiles
+------------------------------
+
+The scan ports of the south tiles lie on the south edge close under them, so
+the paths from ``scan_in`` to the tiles' scan flip-flops are short. The tiles'
+clock reaches those flip-flops 67 ps after the top's mean at the fast corner,
+and the tile's fast timing view gave the top's sign-off +0.034 ns at
+``u_tile1/scan_in[5]``, where flat timing finds -0.004 ns. The flow now puts a
+chain of three ``BUFx2`` cells before each scan input of ``u_tile0`` and
+``u_tile1`` in the clock tree stage and keeps them from repair
+(``PAD_PINS``, ``PAD_COUNT``). Padding the north tiles' inputs too, which come
+from the north edge, cost 24 ps of setup on ``scan_in[37]`` into ``u_tile3``
+at the flow's own timing, so they are left alone.
+
+===========================  =================  =================
+Figure                       Before             After
+===========================  =================  =================
+sign-off verdict             PASS               PASS
+setup slack, SS              +19.0 ps           +28.3 ps
+hold slack, FF               +18.0 ps           +18.5 ps
+flat hold, func, FF          -0.004 ns          +0.008 ns
+flat setup, func, SS         +0.019 ns          +0.029 ns
+placed cells                 23,788             23,829
+IR drop                      1.54%              1.54%
+===========================  =================  =================
+
+Setup moved with the new run of the stages from the clock tree on. The
+buffers lie on paths that had 0.29 ns of setup to spare (``scan_in[17]`` to
+``u_tile1/scan_in[5]``). All seven own checks of the top pass on the new
+layout.
+
 Rebuild from a clean checkout
 -----------------------------
 

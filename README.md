@@ -8,8 +8,8 @@ three-dimensional table in one of four texture classes, looked up in the four
 90-degree rotations of the patch and averaged. The block is a hierarchy of
 three levels: the top `zoom_top` with four line-buffer SRAMs, one `classifier`
 partition and four copies of the `lut_tile` partition, each with eight table
-banks. Revision A0 runs the core at 1.08 GHz. Revision B0, at 1.125 GHz, is to
-be reached by timing ECO on the routed A0 database.
+banks. Revision A0 runs the core at 1.08 GHz. Revision B0 runs it at
+1.125 GHz and is made by a timing ECO on the routed A0 database of each level.
 
 ![Routed top level](runs/zoom_top_routed.png)
 
@@ -19,20 +19,23 @@ the top's own logic in the east.
 
 ## Targets and results
 
-Revision A0, slow corner (SS, 0.63 V, 100 C) with 5% OCV unless stated. The
-figures come from `make signoff` run on a clean checkout of commit 179a3d4,
-which rebuilt every level to GDS and gave SIGNOFF PASS at every level with all
-own checks passing in 23 minutes. The same figures stand in the run records in
-`runs/`, and `runs/signoff.csv` holds the command's own record of each level.
+Revision A0 unless stated, slow corner (SS, 0.63 V, 100 C) with 5% OCV. The
+figures come from the sign-off runs of the layouts built at commit 1fd9414,
+recorded in `runs/` (`runs/zoom_top_routed.rst`, `runs/b0_eco.rst` and the
+records they name), and `runs/signoff.csv` holds the command's own record of
+each level and revision. `make signoff` on a clean checkout rebuilt every level
+bit for bit at commit 179a3d4, before the top's last change (A0 alone).
 
 | Target | Required | `lut_tile` | `classifier` | `zoom_top` | Measured by |
 |---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | sign-off command |
-| core clock, A0 | 1.08 GHz, setup slack >= 0 | +28.9 ps | +38.3 ps | +19.0 ps | sign-off, `slack` |
-| hold, SS and FF | slack >= 0 | +16.7 ps (FF) | +16.0 ps (FF) | +18.0 ps (FF) | sign-off, `slack` |
+| sign-off verdict, A0 and B0 | SIGNOFF PASS | PASS, PASS | PASS, PASS | PASS, OPEN | sign-off command |
+| core clock, A0 | 1.08 GHz, setup slack >= 0 | +28.9 ps | +38.3 ps | +28.3 ps | sign-off, `slack` |
+| hold, SS and FF | slack >= 0 | +16.7 ps (FF) | +16.0 ps (FF) | +18.5 ps (FF) | sign-off, `slack` |
 | fabric clock | 400 MHz | | | met (in `slack`) | sign-off, `slack` |
 | scan shift | 100 MHz, both modes timed | met | met | met | sign-off, `slack` |
-| core clock, B0 | 1.125 GHz | not started | not started | not started | |
+| core clock, B0 | 1.125 GHz, setup slack >= 0 | +18.7 ps | +13.2 ps | +9.8 ps | B0 sign-off, `slack` |
+| hold, B0 | slack >= 0 | +16.7 ps (FF) | +16.0 ps (FF) | +18.5 ps (FF) | B0 sign-off, `slack` |
+| B0 ECO size | at most 3% of cells added, 5% moved | 0%, 0.065% | 0.015%, 0.008% | none: layout unchanged | B0 sign-off, `frozen` and `goals` |
 | throughput | 1 pixel per cycle | | | 100% | testbench workload |
 | latency, window to averaging register | at most 28 cycles | | | 28 | `check-latency` |
 | utilization | tile 52%, classifier 58% | 52.9% | 57.2% | | `check-utilization` |
@@ -41,13 +44,13 @@ own checks passing in 23 minutes. The same figures stand in the run records in
 | keep-out, 40 x 40 um | no cells, no M1 to M4 | | | clean | `check-outline`, `check-top-routes` |
 | pin sides | in west, out east, AHB and irq south | | | 0 off their edge | `check-outline` |
 | scan chains | at most 300 flops | 12 chains, longest 251 | 12 chains, longest 190 | 80 chains in all, longest 274 | `check-scan-shift` |
-| SLVT share | at most 32% (A0 goal 15%) | 0% | 0% | 0% | `check-cell-mix` |
-| static IR drop | 3% per rail: 1% partition, 2% top | 0.51% | 0.14% | 1.54% | sign-off, `ir` |
+| SLVT share, A0 and B0 | at most 32% (A0 goal 15%) | 0%, 0% | 0%, 0% | 0%, 0% | `check-cell-mix` |
+| static IR drop, A0 and B0 | 3% per rail: 1% partition, 2% top | 0.51%, 0.53% | 0.14%, 0.14% | 1.54%, 1.58% | sign-off, `ir` |
 | routing layers | partitions M1 to M6, top M1 to M7, power M8 and M9 | met | met | met | sign-off, `routing` |
 | DRC | no class beyond a stock block's | 0 judged | 0 judged | 0 judged | sign-off, `drc`, on the windows it samples |
 | coverage, lines and branches | at least 90% | 100%, 100% | 100%, 100% | 99.8%, 99.3% | sign-off, `coverage` |
 | mutants caught, all and control | at least 85% and 70% | 29 of 30, 17 of 20 | 29 of 30, 16 of 20 | 29 of 30, 20 of 20 | sign-off, `mutants`; survivors in `doc/test_plan.rst` |
-| flat timing | both modes, SS and FF | | | setup +12 ps, hold +10 ps (func, FF); shift met | `check-flat-timing` |
+| flat timing, A0 and B0 | both modes, SS and FF | | | setup +29 ps and +13 ps, hold +8 ps and +8 ps (func); shift met | `check-flat-timing` |
 
 The die of the top is 381.456 x 294.3 um (112,263 um2). The tile is
 109.296 x 100.44 um and the classifier 91.152 x 42.66 um. The design holds
@@ -57,23 +60,37 @@ the widest interpolation weight allowed (6 bits, `runs/weight_bits.rst`).
 
 ## Status
 
-Closed at commit 179a3d4:
+Revision A0 is signed off: every level gives SIGNOFF PASS and every own check
+passes. Revision B0 is not signed off in full: the tile and the classifier
+give SIGNOFF PASS, and every own check passes, but the top's run is OPEN on
+the two items that `signoff/pending` lists. The B0 ECO found nothing to change
+at the top, whose A0 layout meets the B0 period at sign-off (+9.8 ps), and the
+frozen check stops on a start that equals the final layout.
+
+Closed at commit 1fd9414:
 
 - Specification, interface, design review, test plan and integration notes
   (`doc/`), the reference model and its cases, and the RTL of every level.
 - The testbench: ten runs, all passing on the RTL and on the synthesized and
   routed netlists, with coverage and mutants in CI.
-- The flow to GDS at every level, with partition views for the top, and the
-  own checks of scan shift, four-state reset, latency, cell mix, utilization,
-  outline and keep-out, top routes and flat timing.
-- A0 sign-off: SIGNOFF PASS at every level (`runs/lut_tile_routed.rst`,
-  `runs/classifier_routed.rst`, `runs/zoom_top_routed.rst`), and every own
-  check passes on the routed layouts.
+- The flow to GDS at every level, with partition views for the top, hand-off
+  views, and the own checks of scan shift, four-state reset, latency, cell
+  mix, utilization, outline and keep-out, top routes and flat timing.
+- A0 at 1.08 GHz: SIGNOFF PASS at every level and every own check passing
+  (`runs/lut_tile_routed.rst`, `runs/classifier_routed.rst`,
+  `runs/zoom_top_routed.rst`).
+- B0 at 1.125 GHz: one timing ECO on each routed A0 database (`make eco`,
+  `flow/eco.tcl`), each level under its own configuration
+  (`signoff/LEVEL_b0.toml`) with the locked limits, a `[frozen]` table and the
+  ECO limits as goals (`runs/b0_eco.rst`).
 
-Open:
+Open, as `signoff/pending` lists it:
 
-- Revision B0 at 1.125 GHz: the timing ECO has not started.
-- `signoff/pending` is empty: the last sign-off runs had no miss.
+- `zoom_top_b0:frozen`, a fault of the command: it stops on a start equal to
+  the final layout, which is the case when an ECO changes nothing. No cell
+  of the top was added, moved or resized for B0.
+- `zoom_top_b0:goals`: the goals on the share of cells added and moved read
+  figures that only the frozen check measures. Both are 0.
 
 ### Limits of the evidence
 
@@ -117,8 +134,9 @@ Other targets:
 |---|---|
 | `make layout LEVEL=lut_tile` | one level to GDS (`lut_tile`, `classifier`, `zoom_top`) |
 | `make abstract LEVEL=lut_tile` | a level's LEF and a Liberty view per corner, each corner in a session of its own |
+| `make eco LEVEL=lut_tile` | the B0 timing ECO of a level on its routed A0 database (partitions first) |
 | `make handoff LEVEL=zoom_top` | the hand-off views in `build/handoff/LEVEL/`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
-| `make signoff` | every level from a clean checkout to GDS and its hand-off views, the sign-off command on each, then the own checks |
+| `make signoff` | every level of A0 and then of B0 from a clean checkout to GDS, the sign-off command on each, then the own checks |
 | `make own-checks` | the own checks on the routed layouts |
 | `make -f tests/checks.mk own-checks-faults-all` | each own check against its faulty inputs |
 | `make picture LEVEL=zoom_top` | the layout picture |
