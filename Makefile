@@ -303,6 +303,17 @@ handoff: $(RESULTS)/final.gds abstract
 	cp $(RESULTS)/final.spef $(HANDOFF)/$(LEVEL).spef
 	cp $(SDC_FILE) $(HANDOFF)/$(LEVEL).sdc
 
+# the same views of B0
+HANDOFF_B0 = $(BUILD)/handoff/$(LEVEL)_b0
+.PHONY: handoff-b0
+handoff-b0: $(ECO_RESULTS)/final.gds eco-abstract
+	@mkdir -p $(HANDOFF_B0)
+	cp $(ECO_RESULTS)/final.gds $(HANDOFF_B0)/$(LEVEL).gds
+	cp $(ECO_RESULTS)/$(LEVEL).lef $(foreach corner,slow typical fast,$(ECO_RESULTS)/$(LEVEL)_$(corner).lib) $(HANDOFF_B0)/
+	cp $(ECO_RESULTS)/final.v $(HANDOFF_B0)/$(LEVEL).v
+	cp $(ECO_RESULTS)/final.spef $(HANDOFF_B0)/$(LEVEL).spef
+	cp $(SDC_FILE) $(HANDOFF_B0)/$(LEVEL).sdc
+
 # layout picture, drawn by OpenROAD from the DEF
 OPENROAD ?= openroad
 PICTURE_PIXELS ?= 600
@@ -366,7 +377,7 @@ signoff:
 	done; \
 	$(level_make) -f tests/checks.mk own-checks-all $(ROUTED_CHECKS) || failed=$$((failed + 1)); \
 	for level in $(SIGNOFF_LEVELS); do \
-	  case $$level in zoom_top) goals="eco";; *) goals="eco eco-abstract";; esac; \
+	  goals="eco handoff-b0"; \
 	  $(level_make) LEVEL=$$level $$goals || exit 1; \
 	  $(SIGNOFF) run signoff/$${level}_b0.toml --out $(BUILD)/levels/$${level}_b0 $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
 	done; \

@@ -74,13 +74,14 @@ interface, not from the clock pin. The port registers of one interface share a
 clock branch and lie within 30 ps of their mean, so the SoC clocks its own
 registers at each interface to arrive at that mean. The insertion delays below
 are the mean clock arrival at the port registers of each clock, from the A0
-sign-off run of the routed top (``runs/zoom_top_routed.rst``).
+sign-off run of the routed top with its south scan inputs buffered
+(``runs/zoom_top_routed.rst``). B0 has the same top layout.
 
 ============================  ==============  ========  ========  ========  ====================
 Interface                     Clock           SS        TT        FF        Farthest from mean
 ============================  ==============  ========  ========  ========  ====================
-pixel input and output        ``clk_core``    0.462 ns  0.351 ns  0.287 ns  24 ps
-AHB and ``irq``               ``clk_fabric``  0.256 ns  0.198 ns  0.165 ns  1 ps
+pixel input and output        ``clk_core``    0.461 ns  0.350 ns  0.286 ns  23 ps
+AHB and ``irq``               ``clk_fabric``  0.257 ns  0.199 ns  0.166 ns  1 ps
 ============================  ==============  ========  ========  ========  ====================
 
 Outline and pins
@@ -153,8 +154,11 @@ follows ``rst_core_n`` directly because ``test_mode`` bypasses its synchronizer.
 Hand-off views
 --------------
 
-The Makefile builds the views below from the routed database of each revision.
-None of them has been produced yet.
+The Makefile builds the views below from the routed database of each revision,
+A0 with ``make handoff`` and B0 with ``make handoff-b0``, into
+``build/handoff/``. The Liberty views are written one corner at a time, from
+constraints without the input drivers. B0 uses the same constraints file with
+``CORE_PERIOD`` set to 888.9 (ps).
 
 ==========  ====================================================================
 View        Content

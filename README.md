@@ -136,6 +136,7 @@ Other targets:
 | `make abstract LEVEL=lut_tile` | a level's LEF and a Liberty view per corner, each corner in a session of its own |
 | `make eco LEVEL=lut_tile` | the B0 timing ECO of a level on its routed A0 database (partitions first) |
 | `make handoff LEVEL=zoom_top` | the hand-off views in `build/handoff/LEVEL/`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
+| `make handoff-b0 LEVEL=zoom_top` | the same views of B0 in `build/handoff/LEVEL_b0/`; its SDC takes the B0 period from `CORE_PERIOD=888.9` |
 | `make signoff` | every level of A0 and then of B0 from a clean checkout to GDS, the sign-off command on each, then the own checks |
 | `make own-checks` | the own checks on the routed layouts |
 | `make -f tests/checks.mk own-checks-faults-all` | each own check against its faulty inputs |
