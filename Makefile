@@ -382,6 +382,9 @@ signoff:
 	  $(SIGNOFF) run signoff/$${level}_b0.toml --out $(BUILD)/levels/$${level}_b0 $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
 	done; \
 	$(level_make) -f tests/checks.mk own-checks-all $(ECO_CHECKS) || failed=$$((failed + 1)); \
+	for level in $(SIGNOFF_LEVELS); do \
+	  $(level_make) -f tests/checks.mk check-eco-limits LEVEL=$$level || failed=$$((failed + 1)); \
+	done; \
 	echo "sign-off: $$failed failed among the levels of A0 and B0 and their own checks"; test $$failed -eq 0
 
 # the own checks alone, on the routed layouts and the parasitics of the last sign-off, A0 and then B0
@@ -390,6 +393,9 @@ own-checks:
 	@failed=0; \
 	$(level_make) -f tests/checks.mk own-checks-all $(ROUTED_CHECKS) || failed=1; \
 	$(level_make) -f tests/checks.mk own-checks-all $(ECO_CHECKS) || failed=1; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  $(level_make) -f tests/checks.mk check-eco-limits LEVEL=$$level || failed=1; \
+	done; \
 	test $$failed -eq 0
 
 CI_STEPS = \

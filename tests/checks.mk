@@ -250,6 +250,22 @@ check-flat-timing-faults:
 	  --modes func --corners slow --reports $(FLAT_FAULTS)/copy,$(FLAT_FAULTS)/copy.log,FAIL  func slow: the session did not run clean)
 	@echo "the flat timing check failed on every faulty input"
 
+# the B0 ECO's cells added and moved against the A0 layout it started from
+ECO_LIMITS = python3 scripts/check_eco_limits.py --start build/$(LEVEL)/final.def
+.PHONY: check-eco-limits check-eco-limits-faults
+check-eco-limits:
+	$(ECO_LIMITS) --final build/$(LEVEL)/b0/final.def
+
+ECO_FAULTS = $(CHECK_DIR)/eco_limits_faults/$(LEVEL)
+check-eco-limits-faults:
+	@mkdir -p $(ECO_FAULTS)
+	env GOOD_DEF=build/$(LEVEL)/final.def MOVED_DEF=$(ECO_FAULTS)/moved.def ADDED_DEF=$(ECO_FAULTS)/added.def \
+	  python3 tests/cases/eco_limits_faults.py
+	$(call expect_failure,$(ECO_LIMITS) --final $(ECO_FAULTS)/moved.def,$(ECO_FAULTS)/moved.log,FAIL  cells moved)
+	$(call expect_failure,$(ECO_LIMITS) --final $(ECO_FAULTS)/added.def,$(ECO_FAULTS)/added.log,FAIL  cells added)
+	$(call expect_failure,$(ECO_LIMITS) --final $(ECO_FAULTS)/absent.def,$(ECO_FAULTS)/absent.log,FAIL  can't run)
+	@echo "the ECO limits check failed on every faulty input"
+
 # the own checks that apply to a level, all run, failures counted
 OWN_CHECKS_lut_tile = check-cell-mix check-utilization check-scan-shift
 OWN_CHECKS_classifier = check-cell-mix check-utilization check-scan-shift

@@ -35,7 +35,7 @@ bit for bit at commit 179a3d4, before the top's last change (A0 alone).
 | scan shift | 100 MHz, both modes timed | met | met | met | sign-off, `slack` |
 | core clock, B0 | 1.125 GHz, setup slack >= 0 | +18.7 ps | +13.2 ps | +9.8 ps | B0 sign-off, `slack` |
 | hold, B0 | slack >= 0 | +16.7 ps (FF) | +16.0 ps (FF) | +18.5 ps (FF) | B0 sign-off, `slack` |
-| B0 ECO size | at most 3% of cells added, 5% moved | 0%, 0.065% | 0.015%, 0.008% | none: layout unchanged | B0 sign-off, `frozen` and `goals` |
+| B0 ECO size | at most 3% of cells added, 5% moved | 0%, 0.065% | 0.015%, 0.008% | 0%, 0% (layout unchanged) | B0 sign-off, `frozen` and `goals`; `check-eco-limits` |
 | throughput | 1 pixel per cycle | | | 100% | testbench workload |
 | latency, window to averaging register | at most 28 cycles | | | 28 | `check-latency` |
 | utilization | tile 52%, classifier 58% | 52.9% | 57.2% | | `check-utilization` |
@@ -87,10 +87,14 @@ Closed at commit 1fd9414:
 Open, as `signoff/pending` lists it:
 
 - `zoom_top_b0:frozen`, a fault of the command: it stops on a start equal to
-  the final layout, which is the case when an ECO changes nothing. No cell
-  of the top was added, moved or resized for B0.
+  the final layout, which is the case when an ECO changes nothing. The own
+  check `check-eco-limits` (`scripts/check_eco_limits.py`, seen failing on
+  moved, added and missing inputs) stands in: no cell of the top was added,
+  moved or resized for B0. It gives the partitions the same counts as the
+  command's frozen check.
 - `zoom_top_b0:goals`: the goals on the share of cells added and moved read
-  figures that only the frozen check measures. Both are 0.
+  figures that only the frozen check measures. `check-eco-limits` counts both
+  as 0.
 
 ### Limits of the evidence
 
