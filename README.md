@@ -110,6 +110,11 @@ Open, as `signoff/pending` lists it:
 - The sign-off's RTL-to-netlist comparison of the tile rests 120 of its 9,665
   compare points on 20,000 random cycles. The equivalence check in CI proves
   the placed tile's netlist equal to the RTL, with scan held off.
+- The partitions' timing views state the hold needed at their inputs short
+  of what flat timing finds, by about 38 ps at the tile's scan inputs, so the
+  top's own sign-off can pass a hold miss inside a partition. Flat timing
+  (`check-flat-timing`) is the judge there, and the south tiles' scan inputs
+  carry buffers for it (`runs/zoom_top_routed.rst`).
 
 ### RTL freeze
 
