@@ -128,3 +128,18 @@ shift    fast    +0.805 / +0.017 ns    +0.768 / +0.017 ns
 =======  ======  ====================  ====================
 
 All own checks pass on the B0 layouts, as on A0.
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff`` on a clean checkout of commit 9d419b7 rebuilt A0 and B0 at
+every level in 45 min 28 s, with every GDS equal bit for bit to those above::
+
+    SIGNOFF PASS lut_tile_b0: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS classifier_b0: 28 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN zoom_top_b0 (not signed off): 28 passed; open: frozen, goals; not applicable: lock, antenna, rebuilt, faults
+    sign-off: 0 failed among the levels of A0 and B0 and their own checks
+
+The ECO limits check (``check-eco-limits``) came one commit later, and gives
+on these layouts 0 cells added and 11 moved in the tile, 2 added and 1 moved
+in the classifier, and none at the top.

@@ -23,8 +23,10 @@ Revision A0 unless stated, slow corner (SS, 0.63 V, 100 C) with 5% OCV. The
 figures come from the sign-off runs of the layouts built at commit 1fd9414,
 recorded in `runs/` (`runs/zoom_top_routed.rst`, `runs/b0_eco.rst` and the
 records they name), and `runs/signoff.csv` holds the command's own record of
-each level and revision. `make signoff` on a clean checkout rebuilt every level
-bit for bit at commit 179a3d4, before the top's last change (A0 alone).
+each level and revision. `make signoff` on a clean checkout of commit 9d419b7
+rebuilt every level of A0 and B0 bit for bit in 45 minutes, with the same
+verdicts and figures, and every own check passing (the ECO limits check came
+one commit later and was run on the same layouts).
 
 | Target | Required | `lut_tile` | `classifier` | `zoom_top` | Measured by |
 |---|---|---|---|---|---|
