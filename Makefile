@@ -292,27 +292,22 @@ $(ECO_RESULTS)/$(LEVEL)_fast.lib: $(ECO_RESULTS)/abstract.stamp
 $(ECO_RESULTS)/$(LEVEL)_typical.lib: $(ECO_RESULTS)/abstract.stamp
 	$(call run,env RESULTS=$(ECO_RESULTS) CORE_PERIOD=$(ECO_PERIOD) VIEW_CORNER=typical TIMING_LIBS="$(ECO_TYPICAL_LIBS)" MACRO_LIBS="$(call eco_views,typical)" TIMING_VIEW=1 $(PLACE_ROUTE) flow/abstract.tcl,eco_abstract_typical)
 
-# hand-off views of a level: GDS, LEF, a Liberty view per corner, netlist, SPEF and SDC
-HANDOFF = $(BUILD)/handoff/$(LEVEL)
-.PHONY: handoff
-handoff: $(RESULTS)/final.gds abstract
-	@mkdir -p $(HANDOFF)
-	cp $(RESULTS)/final.gds $(HANDOFF)/$(LEVEL).gds
-	cp $(RESULTS)/$(LEVEL).lef $(foreach corner,slow typical fast,$(RESULTS)/$(LEVEL)_$(corner).lib) $(HANDOFF)/
-	cp $(RESULTS)/final.v $(HANDOFF)/$(LEVEL).v
-	cp $(RESULTS)/final.spef $(HANDOFF)/$(LEVEL).spef
-	cp $(SDC_FILE) $(HANDOFF)/$(LEVEL).sdc
+# hand-off views of a level: GDS, LEF, a Liberty view per corner, netlist, SPEF and SDC, A0 from $(RESULTS)
+# and B0 from $(ECO_RESULTS): $(call handoff_views,FROM,TO)
+define handoff_views
+@mkdir -p $(2)
+cp $(1)/final.gds $(2)/$(LEVEL).gds
+cp $(1)/$(LEVEL).lef $(foreach corner,slow typical fast,$(1)/$(LEVEL)_$(corner).lib) $(2)/
+cp $(1)/final.v $(2)/$(LEVEL).v
+cp $(1)/final.spef $(2)/$(LEVEL).spef
+cp $(SDC_FILE) $(2)/$(LEVEL).sdc
+endef
 
-# the same views of B0
-HANDOFF_B0 = $(BUILD)/handoff/$(LEVEL)_b0
-.PHONY: handoff-b0
+.PHONY: handoff handoff-b0
+handoff: $(RESULTS)/final.gds abstract
+	$(call handoff_views,$(RESULTS),$(BUILD)/handoff/$(LEVEL))
 handoff-b0: $(ECO_RESULTS)/final.gds eco-abstract
-	@mkdir -p $(HANDOFF_B0)
-	cp $(ECO_RESULTS)/final.gds $(HANDOFF_B0)/$(LEVEL).gds
-	cp $(ECO_RESULTS)/$(LEVEL).lef $(foreach corner,slow typical fast,$(ECO_RESULTS)/$(LEVEL)_$(corner).lib) $(HANDOFF_B0)/
-	cp $(ECO_RESULTS)/final.v $(HANDOFF_B0)/$(LEVEL).v
-	cp $(ECO_RESULTS)/final.spef $(HANDOFF_B0)/$(LEVEL).spef
-	cp $(SDC_FILE) $(HANDOFF_B0)/$(LEVEL).sdc
+	$(call handoff_views,$(ECO_RESULTS),$(BUILD)/handoff/$(LEVEL)_b0)
 
 # layout picture, drawn by OpenROAD from the DEF
 OPENROAD ?= openroad

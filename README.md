@@ -69,7 +69,7 @@ the two items that `signoff/pending` lists. The B0 ECO found nothing to change
 at the top, whose A0 layout meets the B0 period at sign-off (+9.8 ps), and the
 frozen check stops on a start that equals the final layout.
 
-Closed at commit 1fd9414:
+Closed at commit 1fd9414, whose layouts later commits leave unchanged:
 
 - Specification, interface, design review, test plan and integration notes
   (`doc/`), the reference model and its cases, and the RTL of every level.
