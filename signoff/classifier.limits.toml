@@ -21,3 +21,9 @@ ir_drop_pct = 1.0                  # of the 3% per rail; the top keeps 2%
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# outline fixed at RTL freeze: 91.152 x 42.66 um at 58% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 3888.0
+max = 3889.0

@@ -24,3 +24,9 @@ macro_mw.fakeram_256x64 = 1.5     # per SRAM at full rate
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# outline fixed at RTL freeze: 109.296 x 100.44 um at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 10977.0
+max = 10978.0

@@ -76,3 +76,9 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_throughput_pct"    # FIGURE throughput_pct of the sustained workload
 min = 100.0
+
+# outline fixed at RTL freeze: 381.456 x 294.3 um, aspect 1.296
+[[goal]]
+figure = "die_area_um2"
+min = 112262.0
+max = 112263.0
