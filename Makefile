@@ -19,9 +19,6 @@ CLOCK_MAX_SKEW ?= 25
 CLOCK_MAX_SLEW ?= 45
 SRAM_CELLS ?= ^fakeram
 SRAM_CLOCK_PIN ?= clk
-PAD_PINS ?=
-PAD_BUFFER ?= BUFx2_ASAP7_75t_R
-PAD_COUNT ?= 0
 HOLD_MARGIN ?= 15
 SLEW_LIMIT ?=
 TEST_CONTROLS ?= scan_en test_mode
@@ -107,7 +104,6 @@ STITCH_SETTINGS = SCAN_CELLS SCAN_PINS SCAN_CLOCK_PIN SCAN_IN SCAN_OUT SCAN_CHAI
 ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_ADJUSTMENTS RCX_RULES SETUP_MARGIN HOLD_MARGIN
 FINISH_SETTINGS = FILL_CELLS RCX_RULES
 CLOCK_SETTINGS = CLOCK_LAYER CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_MAX_SKEW CLOCK_MAX_SLEW SRAM_CELLS SRAM_CLOCK_PIN \
-  PAD_PINS PAD_BUFFER PAD_COUNT \
   SETUP_MARGIN HOLD_MARGIN
 CHECK_SETTINGS = REPEATER_CELLS PHYSICAL_CELLS CLOCK_PORTS EQUIV_HOLD EQUIV_SECONDS BLACKBOXES RTL_FILES
 FLOW_SETTINGS = LEVEL RESULTS THREADS SDC_FILE $(CONSTRAINT_SETTINGS) $(KIT_SETTINGS) $(FLOORPLAN_SETTINGS) $(GRID_SETTINGS) $(SWAP_SETTINGS) \
@@ -232,16 +228,23 @@ bumps: $(RESULTS)/final.odb flow/bumps.py
 	python3 flow/bumps.py --def $(RESULTS)/final.def --layer $(BUMP_LAYER) --pitch $(BUMP_PITCH) --pad $(BUMP_PAD) \
 	  --out signoff/$(LEVEL)_bumps.toml
 
-# abstract and timing views of a partition for the top, from its routed database
+# abstract and timing views of a level, from its routed database and the sign-off's extraction of it, which a
+# parasitics run of the sign-off command writes into a folder of its own
+VIEW_PARASITICS = $(BUILD)/parasitics
+$(VIEW_PARASITICS)/$(LEVEL)/parasitics/SS.spef: $(RESULTS)/final.gds
+	$(call run,$(SIGNOFF) run signoff/$(LEVEL).toml --only parasitics --out $(VIEW_PARASITICS)/$(LEVEL),view_parasitics)
+VIEW_SPEFS = $(foreach corner,SS FF TT,$(VIEW_PARASITICS)/$(LEVEL)/parasitics/$(corner).spef)
+$(VIEW_PARASITICS)/$(LEVEL)/parasitics/FF.spef $(VIEW_PARASITICS)/$(LEVEL)/parasitics/TT.spef: $(VIEW_PARASITICS)/$(LEVEL)/parasitics/SS.spef
+
 abstract: $(RESULTS)/$(LEVEL)_slow.lib $(RESULTS)/$(LEVEL)_fast.lib $(RESULTS)/$(LEVEL)_typical.lib
-$(RESULTS)/abstract.stamp: $(RESULTS)/final.odb FORCE
-	$(call stamp,$(RESULTS)/final.odb $(STAGE_SCRIPTS) flow/abstract.tcl,$(FAST_LIBS) $(TYPICAL_LIBS) $(FAST_MACRO_LIBS) $(TYPICAL_MACRO_LIBS))
+$(RESULTS)/abstract.stamp: $(RESULTS)/final.odb $(VIEW_SPEFS) FORCE
+	$(call stamp,$(RESULTS)/final.odb $(VIEW_SPEFS) $(STAGE_SCRIPTS) flow/abstract.tcl,$(FAST_LIBS) $(TYPICAL_LIBS) $(FAST_MACRO_LIBS) $(TYPICAL_MACRO_LIBS))
 $(RESULTS)/$(LEVEL)_slow.lib: $(RESULTS)/abstract.stamp
-	$(call run,env VIEW_CORNER=slow TIMING_VIEW=1 $(PLACE_ROUTE) flow/abstract.tcl,abstract_slow)
+	$(call run,env VIEW_CORNER=slow VIEW_SPEF=$(VIEW_PARASITICS)/$(LEVEL)/parasitics/SS.spef TIMING_VIEW=1 $(PLACE_ROUTE) flow/abstract.tcl,abstract_slow)
 $(RESULTS)/$(LEVEL)_fast.lib: $(RESULTS)/abstract.stamp
-	$(call run,env VIEW_CORNER=fast TIMING_LIBS="$(FAST_LIBS)" MACRO_LIBS="$(FAST_MACRO_LIBS)" TIMING_VIEW=1 $(PLACE_ROUTE) flow/abstract.tcl,abstract_fast)
+	$(call run,env VIEW_CORNER=fast VIEW_SPEF=$(VIEW_PARASITICS)/$(LEVEL)/parasitics/FF.spef TIMING_LIBS="$(FAST_LIBS)" MACRO_LIBS="$(FAST_MACRO_LIBS)" TIMING_VIEW=1 $(PLACE_ROUTE) flow/abstract.tcl,abstract_fast)
 $(RESULTS)/$(LEVEL)_typical.lib: $(RESULTS)/abstract.stamp
-	$(call run,env VIEW_CORNER=typical TIMING_LIBS="$(TYPICAL_LIBS)" MACRO_LIBS="$(TYPICAL_MACRO_LIBS)" TIMING_VIEW=1 $(PLACE_ROUTE) flow/abstract.tcl,abstract_typical)
+	$(call run,env VIEW_CORNER=typical VIEW_SPEF=$(VIEW_PARASITICS)/$(LEVEL)/parasitics/TT.spef TIMING_LIBS="$(TYPICAL_LIBS)" MACRO_LIBS="$(TYPICAL_MACRO_LIBS)" TIMING_VIEW=1 $(PLACE_ROUTE) flow/abstract.tcl,abstract_typical)
 
 # timing ECO of revision B0 on the routed A0 database, at the B0 core period and with SLVT cells free; the top
 # takes the B0 views of its partitions
@@ -281,33 +284,68 @@ $(ECO_RESULTS)/final.gds: $(ECO_RESULTS)/final.odb flow/stream.py $(ECO_PARTITIO
 	$(call run,python3 flow/stream.py --def $(ECO_RESULTS)/final.def --tech $(KLAYOUT_TECH) \
 	  --lef $(TECH_LEF) $(ECO_CELL_LEFS) $(MACRO_LEFS) --gds $(ECO_CELL_GDS) $(ECO_PARTITION_GDS) --out $@,eco_stream)
 
-# B0 views of a partition, one corner a session
-eco-abstract: $(foreach corner,slow fast typical,$(ECO_RESULTS)/$(LEVEL)_$(corner).lib)
-$(ECO_RESULTS)/abstract.stamp: $(ECO_RESULTS)/final.odb FORCE
-	$(call stamp,$(ECO_RESULTS)/final.odb $(STAGE_SCRIPTS) flow/abstract.tcl,$(ECO_PERIOD) $(ECO_THRESHOLDS))
-$(ECO_RESULTS)/$(LEVEL)_slow.lib: $(ECO_RESULTS)/abstract.stamp
-	$(call run,env RESULTS=$(ECO_RESULTS) CORE_PERIOD=$(ECO_PERIOD) VIEW_CORNER=slow TIMING_LIBS="$(ECO_SLOW_LIBS)" MACRO_LIBS="$(call eco_views,slow)" TIMING_VIEW=1 $(PLACE_ROUTE) flow/abstract.tcl,eco_abstract_slow)
-$(ECO_RESULTS)/$(LEVEL)_fast.lib: $(ECO_RESULTS)/abstract.stamp
-	$(call run,env RESULTS=$(ECO_RESULTS) CORE_PERIOD=$(ECO_PERIOD) VIEW_CORNER=fast TIMING_LIBS="$(ECO_FAST_LIBS)" MACRO_LIBS="$(call eco_views,fast)" TIMING_VIEW=1 $(PLACE_ROUTE) flow/abstract.tcl,eco_abstract_fast)
-$(ECO_RESULTS)/$(LEVEL)_typical.lib: $(ECO_RESULTS)/abstract.stamp
-	$(call run,env RESULTS=$(ECO_RESULTS) CORE_PERIOD=$(ECO_PERIOD) VIEW_CORNER=typical TIMING_LIBS="$(ECO_TYPICAL_LIBS)" MACRO_LIBS="$(call eco_views,typical)" TIMING_VIEW=1 $(PLACE_ROUTE) flow/abstract.tcl,eco_abstract_typical)
+# B0 views of a level, one corner a session
+ECO_VIEW_SPEFS = $(foreach corner,SS FF TT,$(VIEW_PARASITICS)/$(LEVEL)_b0/parasitics/$(corner).spef)
+$(VIEW_PARASITICS)/$(LEVEL)_b0/parasitics/SS.spef: $(ECO_RESULTS)/final.gds
+	$(call run,$(SIGNOFF) run signoff/$(LEVEL)_b0.toml --only parasitics --out $(VIEW_PARASITICS)/$(LEVEL)_b0,eco_view_parasitics)
+$(VIEW_PARASITICS)/$(LEVEL)_b0/parasitics/FF.spef $(VIEW_PARASITICS)/$(LEVEL)_b0/parasitics/TT.spef: $(VIEW_PARASITICS)/$(LEVEL)_b0/parasitics/SS.spef
 
-# hand-off views of a level: GDS, LEF, a Liberty view per corner, netlist, SPEF and SDC, A0 from $(RESULTS)
-# and B0 from $(ECO_RESULTS): $(call handoff_views,FROM,TO)
+eco-abstract: $(foreach corner,slow fast typical,$(ECO_RESULTS)/$(LEVEL)_$(corner).lib)
+$(ECO_RESULTS)/abstract.stamp: $(ECO_RESULTS)/final.odb $(ECO_VIEW_SPEFS) FORCE
+	$(call stamp,$(ECO_RESULTS)/final.odb $(ECO_VIEW_SPEFS) $(STAGE_SCRIPTS) flow/abstract.tcl,$(ECO_PERIOD) $(ECO_THRESHOLDS))
+$(ECO_RESULTS)/$(LEVEL)_slow.lib: $(ECO_RESULTS)/abstract.stamp
+	$(call run,env RESULTS=$(ECO_RESULTS) CORE_PERIOD=$(ECO_PERIOD) VIEW_CORNER=slow VIEW_SPEF=$(VIEW_PARASITICS)/$(LEVEL)_b0/parasitics/SS.spef TIMING_LIBS="$(ECO_SLOW_LIBS)" MACRO_LIBS="$(call eco_views,slow)" TIMING_VIEW=1 $(PLACE_ROUTE) flow/abstract.tcl,eco_abstract_slow)
+$(ECO_RESULTS)/$(LEVEL)_fast.lib: $(ECO_RESULTS)/abstract.stamp
+	$(call run,env RESULTS=$(ECO_RESULTS) CORE_PERIOD=$(ECO_PERIOD) VIEW_CORNER=fast VIEW_SPEF=$(VIEW_PARASITICS)/$(LEVEL)_b0/parasitics/FF.spef TIMING_LIBS="$(ECO_FAST_LIBS)" MACRO_LIBS="$(call eco_views,fast)" TIMING_VIEW=1 $(PLACE_ROUTE) flow/abstract.tcl,eco_abstract_fast)
+$(ECO_RESULTS)/$(LEVEL)_typical.lib: $(ECO_RESULTS)/abstract.stamp
+	$(call run,env RESULTS=$(ECO_RESULTS) CORE_PERIOD=$(ECO_PERIOD) VIEW_CORNER=typical VIEW_SPEF=$(VIEW_PARASITICS)/$(LEVEL)_b0/parasitics/TT.spef TIMING_LIBS="$(ECO_TYPICAL_LIBS)" MACRO_LIBS="$(call eco_views,typical)" TIMING_VIEW=1 $(PLACE_ROUTE) flow/abstract.tcl,eco_abstract_typical)
+
+# The top's hand-off LEF blocks the layers below the keep-out's floor whole but for the keep-out, and gives the
+# exact shapes of the layers above it, so that the SoC sees the free tracks to its monitor.
+ifneq ($(PARTITIONS),)
+abstract: $(RESULTS)/$(LEVEL).lef
+eco-abstract: $(ECO_RESULTS)/$(LEVEL).lef
+handoff_lef = python3 flow/handoff_lef.py --bloated $(1)/$(LEVEL)_bloated.lef --shapes $(1)/$(LEVEL)_shapes.lef \
+  --def $(1)/final.def --tech $(TECH_LEF) --out $(1)/$(LEVEL).lef
+$(RESULTS)/$(LEVEL).lef: $(RESULTS)/$(LEVEL)_slow.lib flow/handoff_lef.py
+	$(call run,$(call handoff_lef,$(RESULTS)),handoff_lef)
+$(ECO_RESULTS)/$(LEVEL).lef: $(ECO_RESULTS)/$(LEVEL)_slow.lib flow/handoff_lef.py
+	$(call run,$(call handoff_lef,$(ECO_RESULTS)),eco_handoff_lef)
+endif
+
+# hand-off views of a level: GDS, LEF, a Liberty view per corner, netlist with its scan chains and the source SDC, A0
+# from $(RESULTS) and B0 from $(ECO_RESULTS): $(call handoff_views,FROM,TO). The B0 ECO does not stitch again, so
+# both revisions take the chains of A0.
 define handoff_views
 @mkdir -p $(2)
 cp $(1)/final.gds $(2)/$(LEVEL).gds
 cp $(1)/$(LEVEL).lef $(foreach corner,slow typical fast,$(1)/$(LEVEL)_$(corner).lib) $(2)/
 cp $(1)/final.v $(2)/$(LEVEL).v
-cp $(1)/final.spef $(2)/$(LEVEL).spef
+cp $(RESULTS)/scan_chains.txt $(2)/$(LEVEL)_scan_chains.txt
 cp $(SDC_FILE) $(2)/$(LEVEL).sdc
 endef
 
-.PHONY: handoff handoff-b0
+# views that only a level's sign-off run writes, from its folder under $(BUILD)/levels: the constraints of each
+# mode and corner as the sign-off applied them, and the parasitics of each corner: $(call signoff_views,RUN,TO)
+SIGNOFF_MODES = func shift
+SIGNOFF_CORNERS = SS:slow TT:typical FF:fast
+define signoff_views
+@mkdir -p $(2)
+for pair in $(SIGNOFF_CORNERS); do \
+  for mode in $(SIGNOFF_MODES); do cp $(1)/timing/$$mode/$${pair%:*}/effective.sdc $(2)/$(LEVEL)_$${mode}_$${pair#*:}.sdc || exit 1; done; \
+  cp $(1)/parasitics/$${pair%:*}.spef $(2)/$(LEVEL)_$${pair#*:}.spef || exit 1; \
+done
+endef
+
+.PHONY: handoff handoff-b0 handoff-signoff handoff-signoff-b0
 handoff: $(RESULTS)/final.gds abstract
 	$(call handoff_views,$(RESULTS),$(BUILD)/handoff/$(LEVEL))
 handoff-b0: $(ECO_RESULTS)/final.gds eco-abstract
 	$(call handoff_views,$(ECO_RESULTS),$(BUILD)/handoff/$(LEVEL)_b0)
+handoff-signoff:
+	$(call signoff_views,$(BUILD)/levels/$(LEVEL),$(BUILD)/handoff/$(LEVEL))
+handoff-signoff-b0:
+	$(call signoff_views,$(BUILD)/levels/$(LEVEL)_b0,$(BUILD)/handoff/$(LEVEL)_b0)
 
 # layout picture, drawn by OpenROAD from the DEF
 OPENROAD ?= openroad
@@ -355,8 +393,8 @@ signoff-early: $(EARLY_INPUT)
 
 # every level to GDS and through sign-off, partitions first, then their views, then the top, then the own checks
 # on the routed layouts; then the same for the B0 ECO. Each level's run keeps its own folder, which the top's
-# configuration names, because a partition's run empties the default folders of the other partitions. A failed
-# level does not stop the others.
+# configuration names, because a partition's run empties the default folders of the other partitions. The hand-off
+# views that a run writes are collected right after it, whatever its verdict. A failed level does not stop the others.
 SIGNOFF_LEVELS = lut_tile classifier zoom_top
 SIGNOFF_FLAGS ?=
 ROUTED_CHECKS = LAYOUT_NAME=final SCAN_NETLIST_NAME=final.v FLAT_PARASITICS=$(BUILD)/levels
@@ -369,12 +407,14 @@ signoff:
 	  case $$level in zoom_top) goals="layout bumps handoff";; *) goals="layout handoff";; esac; \
 	  $(level_make) LEVEL=$$level $$goals || exit 1; \
 	  $(SIGNOFF) run signoff/$$level.toml --out $(BUILD)/levels/$$level $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
+	  $(level_make) LEVEL=$$level handoff-signoff || failed=$$((failed + 1)); \
 	done; \
 	$(level_make) -f tests/checks.mk own-checks-all $(ROUTED_CHECKS) || failed=$$((failed + 1)); \
 	for level in $(SIGNOFF_LEVELS); do \
 	  goals="eco handoff-b0"; \
 	  $(level_make) LEVEL=$$level $$goals || exit 1; \
 	  $(SIGNOFF) run signoff/$${level}_b0.toml --out $(BUILD)/levels/$${level}_b0 $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
+	  $(level_make) LEVEL=$$level handoff-signoff-b0 || failed=$$((failed + 1)); \
 	done; \
 	$(level_make) -f tests/checks.mk own-checks-all $(ECO_CHECKS) || failed=$$((failed + 1)); \
 	for level in $(SIGNOFF_LEVELS); do \

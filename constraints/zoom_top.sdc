@@ -122,6 +122,11 @@ if {$mode eq "shift"} {
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports rst_core_n]
 # asynchronous core reset, see above
 set_false_path -hold -from [get_ports rst_core_n]
+# The block's timing view gives the core reset no arc, since the SoC treats it as asynchronous and the bound above
+# holds inside the block. An arc would count from the clock pin and leave out the latency that the bound ignores.
+if {[info exists ::env(TIMING_VIEW)]} {
+  set_false_path -from [get_ports rst_core_n]
+}
 
 # fabric to core
 # requests and acknowledges are levels into two-flop synchronizers, whose first stage the bound keeps within a core period

@@ -98,10 +98,6 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints
 
-if {$::env(PAD_COUNT) > 0} {
-  pad_partition_inputs $::env(PAD_PINS) $::env(PAD_BUFFER) $::env(PAD_COUNT)
-}
-
 estimate_parasitics -placement
 repair_stage
 

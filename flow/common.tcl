@@ -115,44 +115,6 @@ proc finish_layout {} {
   report_stage final
 }
 
-# A chain of buffers before each partition input that one of the patterns (INSTANCE/PIN) names. The partitions' timing views state the hold
-# needed at their scan inputs about 40 ps short of what flat timing finds, since the partitions' registers are
-# clocked after the top's, so top-level hold repair alone leaves those paths short. Repair would take the chain
-# out again as needless, so its cells are not to be touched.
-proc pad_partition_inputs {patterns buffer count} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $buffer]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $::env(PARTITIONS)} continue
-    foreach term [$inst getITerms] {
-      set pin [[$term getMTerm] getName]
-      set named 0
-      foreach pattern $patterns {
-        if {[string match $pattern [$inst getName]/$pin]} {
-          set named 1
-        }
-      }
-      if {!$named || [$term getNet] eq "NULL"} continue
-      lassign [$term getAvgXY] found x y
-      set feed [$term getNet]
-      $term disconnect
-      for {set step 0} {$step < $count} {incr step} {
-        set name pad_[regsub -all {[^A-Za-z0-9]} "[$inst getName]_$pin" _]_$step
-        set cell [odb::dbInst_create $block $master $name]
-        $cell setLocation [expr {int($x)}] [expr {int($y)}]
-        $cell setPlacementStatus PLACED
-        [$cell findITerm A] connect $feed
-        set feed [odb::dbNet_create $block ${name}_out]
-        [$cell findITerm Y] connect $feed
-        $cell setDoNotTouch 1
-      }
-      $term connect $feed
-    }
-  }
-  global_connect
-  detailed_placement
-}
-
 # slow and fast corners, for the stages from the clock tree on
 proc load_corners {} {
   define_corners slow fast

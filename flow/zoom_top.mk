@@ -53,10 +53,6 @@ EQUIV_HOLD = scan_en:0 test_mode:0
 PLACE_DENSITY = 0.60
 CELL_PAD = 0
 SETUP_MARGIN = 0
-# Three buffers, about 30 ps at the fast corner, before each scan input of the south tiles, whose scan ports lie
-# close under them, for the hold that the views miss. The north tiles' scan inputs come from the north edge.
-PAD_PINS = u_tile0/scan_in* u_tile1/scan_in*
-PAD_COUNT = 3
 # Repair aims 30 ps under the cells' slew limit of 320 ps, since the sign-off extraction reads the scan enable
 # nets up to 3% slower than the flow's.
 SLEW_LIMIT = 290

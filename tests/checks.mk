@@ -215,6 +215,14 @@ check-top-routes-faults:
 	@grep "^FAIL  cluster congestion" $(TOP_ROUTES_FAULTS)/check.log || { echo "the route check missed the closed south strip"; exit 1; }
 	@echo "the route check found every planted fault"
 
+# free routing tracks over the process-monitor keep-out and in corridors to the die edge, a measurement
+MONITOR_TRACKS = $(OPENROAD_PYTHON) scripts/monitor_tracks.py $(addprefix --lef ,$(KIT_LEFS) $(PARTITION_LEFS))
+.PHONY: monitor-tracks
+monitor-tracks:
+	@mkdir -p $(CHECK_DIR)/monitor_tracks
+	$(MONITOR_TRACKS) --def $(call layout_file,zoom_top,def) --partition lut_tile=$(call layout_file,lut_tile,def) \
+	  --partition classifier=$(call layout_file,classifier,def) --report $(CHECK_DIR)/monitor_tracks/$(subst /,_,$(LAYOUT_NAME)).txt
+
 # flat timing of the top with every partition copy, in both modes at both corners
 FLAT_PARASITICS ?= $(if $(filter placed,$(LAYOUT_NAME)),none,build/signoff)
 LEVEL_SUFFIX ?=
@@ -266,10 +274,33 @@ check-eco-limits-faults:
 	$(call expect_failure,$(ECO_LIMITS) --final $(ECO_FAULTS)/absent.def,$(ECO_FAULTS)/absent.log,FAIL  can't run)
 	@echo "the ECO limits check failed on every faulty input"
 
+# the top's hand-off LEF of the revision: outline, keep-out free on M1 to M4, pin sides and supply pins
+HANDOFF_LEF = build/handoff/zoom_top$(LEVEL_SUFFIX)/zoom_top.lef
+LEF_CHECK = python3 scripts/check_lef.py --def $(call layout_file,zoom_top,def) --settings flow/zoom_top.mk \
+  --bumps signoff/zoom_top_bumps.toml
+.PHONY: check-lef check-lef-faults
+check-lef:
+	$(LEF_CHECK) --lef $(HANDOFF_LEF)
+
+LEF_FAULTS = $(CHECK_DIR)/lef_faults$(LEVEL_SUFFIX)
+check-lef-faults:
+	@mkdir -p $(LEF_FAULTS)
+	python3 tests/cases/lef_faults.py --lef $(HANDOFF_LEF) --def $(call layout_file,zoom_top,def) --out $(LEF_FAULTS)
+	$(call expect_failure,$(LEF_CHECK) --lef $(LEF_FAULTS)/keepout.lef,$(LEF_FAULTS)/keepout.log,FAIL  keep-out: 1 of)
+	@grep -q "OBS on M2" $(LEF_FAULTS)/keepout.log || { echo "the LEF check missed the M2 obstruction"; exit 1; }
+	$(call expect_failure,$(LEF_CHECK) --lef $(LEF_FAULTS)/size.lef,$(LEF_FAULTS)/size.log,FAIL  size)
+	$(call expect_failure,$(LEF_CHECK) --lef $(LEF_FAULTS)/pin_east.lef,$(LEF_FAULTS)/pin_east.log,FAIL  pin sides pixel input:)
+	@grep -q "on east, not west" $(LEF_FAULTS)/pin_east.log || { echo "the LEF check missed the pixel input on the east edge"; exit 1; }
+	$(call expect_failure,$(LEF_CHECK) --lef $(LEF_FAULTS)/supply.lef,$(LEF_FAULTS)/supply.log,FAIL  supply VDD: no PIN)
+	@grep -F "FAIL  supply VSS: no PIN" $(LEF_FAULTS)/supply.log || { echo "the LEF check missed the VSS pin"; exit 1; }
+	$(call expect_failure,$(LEF_CHECK) --lef $(LEF_FAULTS)/unread.lef,$(LEF_FAULTS)/unread.log,FAIL  can't run: $(LEF_FAULTS)/unread.lef line)
+	$(call expect_failure,$(LEF_CHECK) --lef $(LEF_FAULTS)/absent.lef,$(LEF_FAULTS)/absent.log,FAIL  can't run: $(LEF_FAULTS)/absent.lef is missing)
+	@echo "the LEF check failed on every faulty input"
+
 # the own checks that apply to a level, all run, failures counted
 OWN_CHECKS_lut_tile = check-cell-mix check-utilization check-scan-shift
 OWN_CHECKS_classifier = check-cell-mix check-utilization check-scan-shift
-OWN_CHECKS_zoom_top = check-latency check-reset-x check-cell-mix check-scan-shift check-outline check-top-routes check-flat-timing
+OWN_CHECKS_zoom_top = check-latency check-reset-x check-cell-mix check-scan-shift check-outline check-top-routes check-flat-timing check-lef check-views
 LEVELS = lut_tile classifier zoom_top
 
 define run_checks
@@ -296,3 +327,30 @@ own-checks-all:
 
 own-checks-faults-all:
 	@failed=0; for level in $(LEVELS); do $(MAKE) --no-print-directory -f tests/checks.mk own-checks-faults LEVEL=$$level || failed=1; done; test $$failed -eq 0
+
+# each level's Liberty views against flat timing of the routed hierarchy, at every port, both modes and corners
+# A view may be 5 ps optimistic and 10 ps pessimistic, in the functional mode that it is written in, and in shift
+# 5 ps optimistic, its pessimism there reported alone (doc/integration.rst, timing views).
+VIEW_OPTIMISM = 5
+VIEW_PESSIMISM = 10
+VIEW_FOLDER = $(if $(LEVEL_SUFFIX),b0/,)
+view_of = build/$(1)/$(VIEW_FOLDER)$(1)_{corner}.lib
+# $(call view_check,TILE_VIEW)
+view_check = python3 scripts/view_check.py --top zoom_top --copy u_tile0=lut_tile --copy u_tile1=lut_tile --copy u_tile2=lut_tile \
+  --copy u_tile3=lut_tile --copy u_classifier=classifier --slow-libs $(call kit_libs,SS) --fast-libs $(call kit_libs,FF) \
+  --typical-only fakeram_256x64 --optimism $(VIEW_OPTIMISM) --pessimism $(VIEW_PESSIMISM) --effective-sdc $(FLAT_PARASITICS)/zoom_top$(LEVEL_SUFFIX)/timing \
+  $(foreach level,zoom_top lut_tile classifier,--netlist $(level)=$(call layout_file,$(level),v) --spef $(level)=$(call spef_of,$(level))) \
+  --view zoom_top=$(call view_of,zoom_top) --view classifier=$(call view_of,classifier) --view lut_tile=$(1)
+.PHONY: check-views check-views-faults
+check-views:
+	@$(call view_check,$(call view_of,lut_tile)) --reports $(CHECK_DIR)/views$(LEVEL_SUFFIX)
+
+# the tile's fast view with the hold check of one scan input made 20 ps easier, and a view that is missing
+VIEW_FAULTS = $(CHECK_DIR)/views_faults$(LEVEL_SUFFIX)
+check-views-faults:
+	@mkdir -p $(VIEW_FAULTS)
+	python3 tests/cases/view_shift.py build/lut_tile/$(VIEW_FOLDER)lut_tile_fast.lib "scan_in[1]" hold_rising -20 $(VIEW_FAULTS)/lut_tile_fast.lib
+	$(call expect_failure,$(call view_check,$(VIEW_FAULTS)/lut_tile_{corner}.lib) --modes func --corners fast --reports $(VIEW_FAULTS)/shifted,$(VIEW_FAULTS)/shifted.log,FAIL  func fast partitions)
+	@grep -E "^func +fast +lut_tile +scan_in +input +\S+ +\+[0-9.]+ !" $(VIEW_FAULTS)/shifted.log || { echo "the view check missed the shifted arc"; exit 1; }
+	$(call expect_failure,$(call view_check,$(VIEW_FAULTS)/absent_{corner}.lib) --modes func --corners fast --reports $(VIEW_FAULTS)/absent,$(VIEW_FAULTS)/absent.log,FAIL  can't run)
+	@echo "the view check failed on every faulty input"
