@@ -74,15 +74,16 @@ interface, not from the clock pin. The port registers of one interface share a
 clock branch and lie within 30 ps of their mean, so the SoC clocks its own
 registers at each interface to arrive at that mean. The insertion delays below
 are the mean clock arrival at the port registers of each clock, from the A0
-sign-off run of the routed top with its south scan inputs buffered
-(``runs/zoom_top_routed.rst``). B0 has the same top layout.
+sign-off run of the routed top (``runs/timing_views.rst``), and no port
+register lies more than 26 ps from its clock's mean. The B0 run gives the
+same figures to the picosecond.
 
-============================  ==============  ========  ========  ========  ====================
-Interface                     Clock           SS        TT        FF        Farthest from mean
-============================  ==============  ========  ========  ========  ====================
-pixel input and output        ``clk_core``    0.461 ns  0.350 ns  0.286 ns  23 ps
-AHB and ``irq``               ``clk_fabric``  0.257 ns  0.199 ns  0.166 ns  1 ps
-============================  ==============  ========  ========  ========  ====================
+============================  ==============  ========  ========  ========
+Interface                     Clock           SS        TT        FF
+============================  ==============  ========  ========  ========
+pixel input and output        ``clk_core``    0.462 ns  0.349 ns  0.285 ns
+AHB and ``irq``               ``clk_fabric``  0.258 ns  0.200 ns  0.166 ns
+============================  ==============  ========  ========  ========
 
 Outline and pins
 ----------------
@@ -97,7 +98,7 @@ Ports                                                     Edge
 ``in_*``                                                  west, north of the tile cluster
 ``out_*``                                                 east
 ``ahb_*``, ``irq``                                        south, east of the tile cluster
-clocks, resets, ``scan_en``, ``test_mode``, scan chains   north
+clocks, resets, ``scan_en``, ``test_mode``, scan chains   north, but scan chains 0 to 23 south
 ========================================================  =====================================
 
 The block routes signals on M1 to M7 and builds its power grid on M7 to M9.
@@ -113,6 +114,100 @@ holds no cells, no routing on M1 to M4 and no supply rails of the partitions
 around it. Layers above M4 are not kept free. The monitor sits there because
 adaptive voltage scaling needs it inside the hottest logic, and the four lookup
 tiles are placed around it.
+
+Process-monitor access
+----------------------
+
+The figures below come from ``scripts/monitor_tracks.py``
+(``make -f tests/checks.mk monitor-tracks LAYOUT_NAME=final``, and
+``LAYOUT_NAME=b0/final`` for B0) on the layouts that ``make signoff`` builds
+from the release commit. The script counts the routing tracks of the top's DEF
+that cross the keep-out, in each layer's own direction, and finds which of them
+are free over the keep-out, over a band of 10 um beyond each of its two edges
+that the tracks cross, and over the corridor from the keep-out's edge to the
+die edge. A track is free over a span when no wire, via, supply wire, pin,
+blockage or cell shape of the top, or of a partition read in its own routed
+DEF, comes within the layer's spacing of a wire on the track. The spacing is
+taken for a long parallel run. The partitions own M1 to M6 inside their
+outlines, so those layers count as taken over every partition. The keep-out is
+the square of the specification, (113.510, 97.720) to (153.510, 137.720) um.
+
+======  ==========  =========  ======  ====  ===========  ===========  ====================
+Layer   Direction   Pitch, um  Across  Free  South/west   North/east   Corridor to the
+                                             band         band         nearest edge
+======  ==========  =========  ======  ====  ===========  ===========  ====================
+M5      vertical    0.048      833     39    49           76           20, south
+M6      horizontal  0.064      625     9     104          22           79, west
+M7      vertical    0.064      625     382   431          439          395, south
+M8      horizontal  0.080      499     0     0            0            0, west
+M9      vertical    0.080      500     0     0            0            0, south
+======  ==========  =========  ======  ====  ===========  ===========  ====================
+
+The corridors to the far edges hold 0 tracks on M5 (north, across the
+classifier), 4 on M6 (east), 356 on M7 (north) and none on M8 and M9. The
+top's B0 ECO resizes 13 cells in place and changes no route that these
+figures count.
+
+The free tracks lie as follows.
+
+======  ========================================================================
+Layer   Free tracks from the keep-out's centre line to the nearest edge
+======  ========================================================================
+M5      15, single tracks or short runs in the channel between ``u_tile0`` and
+        ``u_tile1``, x 129.468 to 136.908 um
+M6      68, in the channel between ``u_tile0`` and ``u_tile2``, the widest
+        runs at y 115.728 to 116.240 um (9) and 119.248 to 120.144 um (14)
+M7      370, over ``u_tile0``, ``u_tile1``, the channel between them and the
+        south strip, the widest runs at x 139.280 to 142.544 um (52) and
+        123.280 to 125.840 um (41)
+M8, M9  none
+======  ========================================================================
+
+M8 and M9 hold no free track anywhere near the keep-out. Their straps are
+1.6 um wide in pairs at a pitch of 5.4 um, which leaves gaps of 1.0 and 1.2 um,
+and a wire beside a strap of that width needs 1.0 um of space on any run of
+1.8 um or more.
+
+The SoC should wire the monitor as follows. The monitor's own pins stand on
+M1 to M4 inside the keep-out. Each signal climbs by a stack of vias to M7 at
+the keep-out's centre line (y 117.72 um), which lies in the channel between
+the north and south tiles, where the top owns M5 and M6. Over the tiles'
+corners inside the keep-out M5 and M6 belong to the tiles, so no stack may
+stand there. From the stack the signal runs straight south on M7, over
+``u_tile0`` or ``u_tile1`` and the south strip, and leaves the block at the
+south edge. The runs at x 123.280 to 125.840 um (41 tracks) and 139.280 to
+142.544 um (52 tracks) lie between M7 supply straps. The M6 tracks to the west
+edge and the M5 tracks to the south edge are a reserve. The hand-off LEF
+gives the exact shapes of M5 to M9 over the whole die, so the SoC's router
+sees these tracks.
+
+The monitor takes VDD and VSS from the block's grid inside the keep-out. The
+top's M7 straps cross the keep-out at a pitch of 5.4 um, and the pair over the
+channel between ``u_tile0`` and ``u_tile1`` (VSS at x 132.408 to 132.952 um,
+VDD at x 133.240 to 133.784 um) is reached by stacks of vias from M4 inside
+the channel, with M8 and M9 above it. The tiles' corners carry no rails, so the
+monitor's M1 and M2 rails stand alone and join the grid only through these
+stacks. A monitor that needs a supply of its own would bring it on M7 from the
+south edge in the same run as its signals, kept apart from the block's straps.
+
+What was assumed about the monitor:
+
+- It has up to eight digital signals, for example a clock, an enable, a few
+  select bits, a serial result and a valid flag, and one supply pair.
+- The supply pair is the block's VDD and VSS, because adaptive voltage
+  scaling wants the monitor on the rail of the logic it stands for.
+- Its pins are on M1 to M4, and it needs nothing on M5 and above inside the
+  keep-out beyond the stacks of vias.
+
+The free tracks are what the router left, and nothing reserves them, so a
+later route of the top may take them. Since the routed top leaves 41 or more
+free M7 tracks side by side from the keep-out to the south edge, no corridor
+was reserved. The smallest reservation that would keep the route is an M7
+routing blockage for the top's signals about 1 um wide (15 tracks, eight
+signals with a free track between neighbours) inside one of those runs, from
+the south edge to y 118.7 um, with M5 and M6 blockages of the same width at
+y 116.7 to 118.7 um for the stacks. Stacks need room on M5 and M6 at their own
+spot, which the script does not measure, since it counts whole tracks.
 
 Power
 -----
@@ -151,25 +246,115 @@ shift     1             1               100 MHz on both
 In shift mode every clock gate is held open by ``scan_en``, and the core reset
 follows ``rst_core_n`` directly because ``test_mode`` bypasses its synchronizer.
 
-Hand-off views
---------------
+Timing views
+------------
 
-The Makefile builds the views below from the routed database of each revision,
-A0 with ``make handoff`` and B0 with ``make handoff-b0``, into
-``build/handoff/``. The Liberty views are written one corner at a time, from
-constraints without the input drivers. B0 uses the same constraints file with
-``CORE_PERIOD`` set to 888.9 (ps).
+Every level has a Liberty view per corner (slow, typical and fast), written
+from its routed database by ``make abstract`` for A0 and ``make eco-abstract``
+for B0. The top's flow and sign-off read the partitions' views, and the SoC
+reads the top's. Each view is written in a session of its own corner, from the
+level's constraints without the input drivers, and on the parasitics of the
+sign-off's own extraction of the layout, which a parasitics run of the sign-off
+command writes into ``build/parasitics/LEVEL/``. Its arcs count from the clock
+pin, so they hold the block's clock insertion delay. The views are written in
+the functional mode, since the sign-off takes one view a corner for both modes.
+In shift they still time the functional ports that the scan enable leaves
+untimed, which makes them pessimistic there and never optimistic. The core
+reset has no arc in the top's view, because it is asynchronous and the block
+bounds it inside by a maximum delay of one core period.
 
-==========  ====================================================================
-View        Content
-==========  ====================================================================
-GDS         the layout, partitions merged
-LEF         the abstract with outline, pins, keep-out and routing obstructions
-Liberty     the timing model of the ports at the sign-off corners
-netlist     the routed netlist with scan chains
-SPEF        the parasitics of the top level
-SDC         the constraints of both modes, by clock and interface
-==========  ====================================================================
+``check-views`` in ``tests/checks.mk`` holds the views to flat timing of the
+routed hierarchy in both modes at both sign-off corners, for each revision.
+Each partition's view is timed inside the top, under the constraints that the
+top's sign-off wrote out, and its slack at every pin of every copy is compared
+with the slack that flat timing of the same hierarchy finds through that pin.
+The top's view stands alone in a netlist of one instance, with every port
+delay set to zero against the clock edge at the port, and is compared port by
+port with the flat top under the same constraints. A view may give at most
+5 ps more slack than flat timing in either mode, a third of the 15 ps hold
+margin of the top's repair and less than the 8 ps of hold uncertainty, since
+an optimistic view hides a miss at the level above. It may give at most 10 ps
+less in the functional mode, the setup margin that the B0 ECO keeps for
+differences of extraction, since a pessimistic view costs the SoC margin
+alone. The check fails once on a tile view whose hold check at one scan input
+is made 20 ps easier (``check-views-faults``).
+
+Hand-off
+--------
+
+Each level's views are copied into ``build/handoff/LEVEL/`` for A0 and
+``build/handoff/LEVEL_b0/`` for B0, and ``LEVEL`` below stands for
+``zoom_top``, ``lut_tile`` or ``classifier``. ``make handoff`` and
+``make handoff-b0`` copy the views of the flow and run on their own.
+``make handoff-signoff`` and ``make handoff-signoff-b0`` copy the views that
+only a sign-off run writes, and ``make signoff`` calls them after each level's
+run. ``make signoff`` builds every view from a clean checkout. The other
+targets of the top need the partitions' layouts first, which
+``make layout`` and ``make eco`` of each partition build. The statuses are
+those of the release run (README, status).
+
+====  ===============================  ============================================  ===========================  ===================
+Rev.  Deliverable                      Files                                         Make target                  Status
+====  ===============================  ============================================  ===========================  ===================
+both  routed database                  ``build/LEVEL/final.odb``, ``final.def``;     ``make layout``,             signed off
+                                       B0 in ``build/LEVEL/b0/``                     ``make eco``
+both  GDS, every partition merged      ``LEVEL.gds``                                 ``make handoff``,            signed off
+                                                                                     ``make handoff-b0``
+both  LEF abstract                     ``LEVEL.lef``                                 ``make handoff``,            signed off,
+                                                                                     ``make handoff-b0``          ``check-lef``
+both  Liberty per corner               ``LEVEL_slow.lib``, ``LEVEL_typical.lib``,    ``make handoff``,            open at the top's
+                                       ``LEVEL_fast.lib``                            ``make handoff-b0``          ``in_valid``
+both  SDC per mode, as signed off      ``LEVEL_MODE_CORNER.sdc``, and the source     ``make signoff``, collected  signed off
+                                       ``LEVEL.sdc``                                 by ``handoff-signoff``
+both  routed netlist with scan chains  ``LEVEL.v``, ``LEVEL_scan_chains.txt``        ``make handoff``,            signed off
+                                                                                     ``make handoff-b0``
+both  SPEF per corner                  ``LEVEL_slow.spef``, ``LEVEL_typical.spef``,  ``make signoff``, collected  signed off
+                                       ``LEVEL_fast.spef``                           by ``handoff-signoff``
+B0    ECO scripts                      ``flow/eco.tcl`` and the ECO steps of         ``make eco``                 signed off
+                                       ``tools/layout_hooks.tcl``
+====  ===============================  ============================================  ===========================  ===================
+
+Every level of A0 and B0 is signed off. The Liberty views pass the comparison
+with flat timing at every port but one: the top's view asks about 24 ps more
+hold at ``in_valid`` at the slow corner than flat timing finds, in both
+revisions, which is pessimistic and stands in ``signoff/pending`` (timing
+views, above).
+
+``MODE`` is ``func`` or ``shift`` and ``CORNER`` is ``slow``, ``typical`` or
+``fast``. The SDC of a mode and corner is the file that the sign-off wrote as
+it applied the constraints (``effective.sdc``), and ``LEVEL.sdc`` is the source
+it read. The SPEF of each corner is the sign-off's own extraction, on which
+the Liberty views are also timed. B0 takes the scan chain file of A0, since
+the ECO does not stitch again.
+
+The Liberty views of A0 are written under ``constraints/LEVEL.sdc`` at the A0
+core period, and those of B0 under the same file with ``CORE_PERIOD`` set to
+888.9 (ps).
+
+=========  ========================  ===============================
+View       Kit corner                Standard cells
+=========  ========================  ===============================
+slow       SS, 0.63 V, 100 C         NLDM, SS
+typical    TT, 0.70 V, 25 C          NLDM, TT
+fast       FF, 0.77 V, 0 C           NLDM, FF
+=========  ========================  ===============================
+
+The SRAMs (``fakeram_256x64`` in the tiles, ``fakeram7_2048x39`` at the top)
+have one timing view, typical at 0.7 V and 25 C, in every corner. Their
+delays are derated by 10% each way, later by 1.10 and earlier by 0.90. So
+these figures are estimates: the setup and hold slack of every path that
+starts or ends at an SRAM, at every corner and in both revisions, the arcs of
+the tiles' Liberty views that pass an SRAM, and the power and IR-drop figures,
+which count each SRAM at its Liberty power plus 1.5 mW.
+
+The LEF blocks the cell layers and M1 to M4 over the whole die except the
+process-monitor keep-out, where they carry no obstruction. M5 to M9 carry the
+shapes of the layout as they are over the whole die, so that the SoC's router
+sees the free tracks above the monitor and from it to the edges. The corners of the four tiles that reach
+into the keep-out stay blocked on M5 and M6 as the tiles' own abstracts give
+them. The supply pins ``VDD`` and ``VSS`` are the M9 straps of the grid, where
+the bumps land. ``check-lef`` in ``tests/checks.mk`` checks the outline, the
+keep-out, the pin edges and the supply pins of each revision's hand-off LEF.
 
 Table load
 ----------

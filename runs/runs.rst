@@ -39,6 +39,8 @@ B0 ECO at 1.125 GHz                    classifier  sign-off PASS       +0.013   
 B0 ECO at 1.125 GHz, first top         zoom_top    sign-off PASS       +0.018    0         +0.018      0            0           3,582        381.5 x 294.3
 south scan inputs buffered             zoom_top    sign-off PASS       +0.028    0         +0.019      0            0           3,574        381.5 x 294.3
 B0 ECO at 1.125 GHz, no change         zoom_top    sign-off OPEN       +0.010    0         +0.019      0            0           3,574        381.5 x 294.3
+views on sign-off RC, no scan pads     zoom_top    sign-off PASS       +0.021    0         +0.018      113          0           3,497        381.5 x 294.3
+B0 ECO on the rebuilt top              zoom_top    sign-off FAIL       +0.013    0         +0.018      113          0           3,497        381.5 x 294.3
 =====================================  ==========  ==================  ========  ========  ==========  ===========  ==========  ===========  ==========
 
 The records:
@@ -54,6 +56,13 @@ The records:
   and the flat timing of the whole hierarchy.
 * ``b0_eco.rst``: the B0 timing ECO of every level, its sign-off, and the
   flat timing check's hold miss on the tiles' scan inputs.
+* ``timing_views.rst``: the views against flat timing, the missing wires in
+  the views and their fix, the top rebuilt on the corrected views without the
+  scan input buffers, and its B0 ECO. The B0 run failed only on two pending
+  rows that nothing failed under any more. The global-route overflow of the
+  top counts the tracks left after the router's extra rounds (282 at commit
+  e48f0d2, whose rows above give 0 from the trial route); detailed routing
+  ends clean in both.
 
 ``lut_tile_placed.png`` is the placed tile as ``make picture`` draws it
 (``flow/picture.tcl``): the eight banks in facing pairs, the port logic in the

@@ -71,33 +71,35 @@ zoom_top,bench_cycles,3601
 zoom_top,bench_frames_end_ns,14720.2
 zoom_top,bench_frames_start_ns,11330.4
 zoom_top,bench_throughput_pct,100
-zoom_top,cell_area_um2,3574.07
+zoom_top,cell_area_um2,3497.12
 zoom_top,core_area_um2,110808
 zoom_top,die_area_um2,112263
 zoom_top,excepted_endpoints,550
 zoom_top,exceptions,11
-zoom_top,hold_slack_ns,0.018544
+zoom_top,hold_slack_ns,0.01753
 zoom_top,max_delays_ns,0.9259
 zoom_top,period_ns,0.9259
-zoom_top,power_mw,182.707
-zoom_top,setup_slack_ns,0.028295
+zoom_top,power_mw,182.639
+zoom_top,setup_slack_ns,0.021232
 zoom_top,synth_cells,11729
 zoom_top,timed_endpoints,22446
-zoom_top,wire_length_um,221624
+zoom_top,wire_length_um,221771
 zoom_top_b0,bench_cycles,3601
 zoom_top_b0,bench_frames_end_ns,14720.2
 zoom_top_b0,bench_frames_start_ns,11330.4
 zoom_top_b0,bench_throughput_pct,100
-zoom_top_b0,cell_area_um2,3574.07
+zoom_top_b0,cell_area_um2,3497.41
 zoom_top_b0,core_area_um2,110808
 zoom_top_b0,die_area_um2,112263
+zoom_top_b0,eco_added_pct,0
+zoom_top_b0,eco_moved_pct,0.026104
 zoom_top_b0,excepted_endpoints,550
 zoom_top_b0,exceptions,11
-zoom_top_b0,hold_slack_ns,0.018544
+zoom_top_b0,hold_slack_ns,0.01753
 zoom_top_b0,max_delays_ns,0.8889
 zoom_top_b0,period_ns,0.8889
-zoom_top_b0,power_mw,187.955
-zoom_top_b0,setup_slack_ns,0.009795
+zoom_top_b0,power_mw,187.885
+zoom_top_b0,setup_slack_ns,0.012717
 zoom_top_b0,synth_cells,11729
 zoom_top_b0,timed_endpoints,22446
-zoom_top_b0,wire_length_um,221624
+zoom_top_b0,wire_length_um,221774

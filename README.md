@@ -20,24 +20,20 @@ the top's own logic in the east.
 ## Targets and results
 
 Revision A0 unless stated, slow corner (SS, 0.63 V, 100 C) with 5% OCV. The
-figures come from the sign-off runs of the layouts built at commit 1fd9414,
-recorded in `runs/` (`runs/zoom_top_routed.rst`, `runs/b0_eco.rst` and the
-records they name), and `runs/signoff.csv` holds the command's own record of
-each level and revision. `make signoff` on a clean checkout of commit 9d419b7
-rebuilt every level of A0 and B0 bit for bit in 45 minutes, with the same
-verdicts and figures, and every own check passing (the ECO limits check came
-one commit later and was run on the same layouts).
+figures come from the sign-off runs of the layouts of release 1.0, recorded in
+`runs/` (`runs/timing_views.rst` and the records it names), and
+`runs/signoff.csv` holds the command's own record of each level and revision.
 
 | Target | Required | `lut_tile` | `classifier` | `zoom_top` | Measured by |
 |---|---|---|---|---|---|
-| sign-off verdict, A0 and B0 | SIGNOFF PASS | PASS, PASS | PASS, PASS | PASS, OPEN | sign-off command |
-| core clock, A0 | 1.08 GHz, setup slack >= 0 | +28.9 ps | +38.3 ps | +28.3 ps | sign-off, `slack` |
-| hold, SS and FF | slack >= 0 | +16.7 ps (FF) | +16.0 ps (FF) | +18.5 ps (FF) | sign-off, `slack` |
+| sign-off verdict, A0 and B0 | SIGNOFF PASS | PASS, PASS | PASS, PASS | PASS, PASS | sign-off command |
+| core clock, A0 | 1.08 GHz, setup slack >= 0 | +28.9 ps | +38.3 ps | +21.2 ps | sign-off, `slack` |
+| hold, SS and FF | slack >= 0 | +16.7 ps (FF) | +16.0 ps (FF) | +17.5 ps (FF) | sign-off, `slack` |
 | fabric clock | 400 MHz | | | met (in `slack`) | sign-off, `slack` |
 | scan shift | 100 MHz, both modes timed | met | met | met | sign-off, `slack` |
-| core clock, B0 | 1.125 GHz, setup slack >= 0 | +18.7 ps | +13.2 ps | +9.8 ps | B0 sign-off, `slack` |
-| hold, B0 | slack >= 0 | +16.7 ps (FF) | +16.0 ps (FF) | +18.5 ps (FF) | B0 sign-off, `slack` |
-| B0 ECO size | at most 3% of cells added, 5% moved | 0%, 0.065% | 0.015%, 0.008% | 0%, 0% (layout unchanged) | B0 sign-off, `frozen` and `goals`; `check-eco-limits` |
+| core clock, B0 | 1.125 GHz, setup slack >= 0 | +18.7 ps | +13.2 ps | +12.7 ps | B0 sign-off, `slack` |
+| hold, B0 | slack >= 0 | +16.7 ps (FF) | +16.0 ps (FF) | +17.5 ps (FF) | B0 sign-off, `slack` |
+| B0 ECO size | at most 3% of cells added, 5% moved | 0%, 0.065% | 0.015%, 0.008% | 0%, 0.026% | B0 sign-off, `frozen` and `goals`; `check-eco-limits` |
 | throughput | 1 pixel per cycle | | | 100% | testbench workload |
 | latency, window to averaging register | at most 28 cycles | | | 28 | `check-latency` |
 | utilization | tile 52%, classifier 58% | 52.9% | 57.2% | | `check-utilization` |
@@ -52,7 +48,9 @@ one commit later and was run on the same layouts).
 | DRC | no class beyond a stock block's | 0 judged | 0 judged | 0 judged | sign-off, `drc`, on the windows it samples |
 | coverage, lines and branches | at least 90% | 100%, 100% | 100%, 100% | 99.8%, 99.3% | sign-off, `coverage` |
 | mutants caught, all and control | at least 85% and 70% | 29 of 30, 17 of 20 | 29 of 30, 16 of 20 | 29 of 30, 20 of 20 | sign-off, `mutants`; survivors in `doc/test_plan.rst` |
-| flat timing, A0 and B0 | both modes, SS and FF | | | setup +29 ps and +13 ps, hold +8 ps and +8 ps (func); shift met | `check-flat-timing` |
+| flat timing, A0 and B0 | both modes, SS and FF | | | setup +21 ps and +12 ps, hold +16 ps and +16 ps (func); shift met | `check-flat-timing` |
+| timing views against flat timing, A0 and B0 | at most 5 ps optimistic, 10 ps pessimistic in func | within | within | within but `in_valid`: 24.4 ps and 23.1 ps pessimistic on hold | `check-views` |
+| hand-off LEF, A0 and B0 | keep-out free on M1 to M4, outline, pin sides, M9 supply pins | | | met | `check-lef` |
 
 The die of the top is 381.456 x 294.3 um (112,263 um2). The tile is
 109.296 x 100.44 um and the classifier 91.152 x 42.66 um. The design holds
@@ -62,41 +60,44 @@ the widest interpolation weight allowed (6 bits, `runs/weight_bits.rst`).
 
 ## Status
 
-Revision A0 is signed off: every level gives SIGNOFF PASS and every own check
-passes. Revision B0 is not signed off in full: the tile and the classifier
-give SIGNOFF PASS, and every own check passes, but the top's run is OPEN on
-the two items that `signoff/pending` lists. The B0 ECO found nothing to change
-at the top, whose A0 layout meets the B0 period at sign-off (+9.8 ps), and the
-frozen check stops on a start that equals the final layout.
+Release 1.0 is the state described here; its release run is recorded below.
+Revisions A0 and B0 give SIGNOFF PASS at every level in the runs of
+`runs/timing_views.rst`. One own check fails and stands in `signoff/pending`:
+the view check finds the top's timing view 24.4 ps (A0) and 23.1 ps (B0)
+pessimistic on hold at `in_valid` at the slow corner, against the 10 ps that
+it allows; every other port of every view is within its tolerance, and no
+view is more than 2.1 ps optimistic anywhere.
 
-Closed at commit 1fd9414, whose layouts later commits leave unchanged:
+Closed:
 
 - Specification, interface, design review, test plan and integration notes
   (`doc/`), the reference model and its cases, and the RTL of every level.
 - The testbench: ten runs, all passing on the RTL and on the synthesized and
   routed netlists, with coverage and mutants in CI.
-- The flow to GDS at every level, with partition views for the top, hand-off
-  views, and the own checks of scan shift, four-state reset, latency, cell
-  mix, utilization, outline and keep-out, top routes and flat timing.
-- A0 at 1.08 GHz: SIGNOFF PASS at every level and every own check passing
-  (`runs/lut_tile_routed.rst`, `runs/classifier_routed.rst`,
-  `runs/zoom_top_routed.rst`).
+- The flow to GDS at every level, with timing views for the top and the SoC,
+  hand-off views, and the own checks of scan shift, four-state reset,
+  latency, cell mix, utilization, outline and keep-out, top routes, flat
+  timing, the views against flat timing and the hand-off LEF.
+- A0 at 1.08 GHz: SIGNOFF PASS at every level (`runs/lut_tile_routed.rst`,
+  `runs/classifier_routed.rst`, `runs/timing_views.rst`).
 - B0 at 1.125 GHz: one timing ECO on each routed A0 database (`make eco`,
   `flow/eco.tcl`), each level under its own configuration
   (`signoff/LEVEL_b0.toml`) with the locked limits, a `[frozen]` table and the
-  ECO limits as goals (`runs/b0_eco.rst`).
+  ECO limits as goals (`runs/b0_eco.rst`, `runs/timing_views.rst`). At the
+  top the ECO resizes 13 cells and moves 0.026% of them.
+- The timing views are timed on the sign-off's own extraction; before that
+  they were written without wires and were up to 62 ps optimistic on hold at
+  the tile's inputs (`runs/timing_views.rst`). The top's hold repair now works
+  on the corrected views, and the hand-placed buffers before the south tiles'
+  scan inputs are gone.
+- The hand-off LEF of the top leaves the process-monitor keep-out free on M1
+  to M4 and shows the exact shapes of M5 to M9, and the integration notes say
+  how the SoC wires the monitor through the free M7 tracks to the south edge.
 
 Open, as `signoff/pending` lists it:
 
-- `zoom_top_b0:frozen`, a fault of the command: it stops on a start equal to
-  the final layout, which is the case when an ECO changes nothing. The own
-  check `check-eco-limits` (`scripts/check_eco_limits.py`, seen failing on
-  moved, added and missing inputs) stands in: no cell of the top was added,
-  moved or resized for B0. It gives the partitions the same counts as the
-  command's frozen check.
-- `zoom_top_b0:goals`: the goals on the share of cells added and moved read
-  figures that only the frozen check measures. `check-eco-limits` counts both
-  as 0.
+- `check-views`: the pessimism of the top's view at `in_valid`, above. Its
+  cause was not found.
 
 ### Limits of the evidence
 
@@ -112,11 +113,12 @@ Open, as `signoff/pending` lists it:
 - The sign-off's RTL-to-netlist comparison of the tile rests 120 of its 9,665
   compare points on 20,000 random cycles. The equivalence check in CI proves
   the placed tile's netlist equal to the RTL, with scan held off.
-- The partitions' timing views state the hold needed at their inputs short
-  of what flat timing finds, by about 38 ps at the tile's scan inputs, so the
-  top's own sign-off can pass a hold miss inside a partition. Flat timing
-  (`check-flat-timing`) is the judge there, and the south tiles' scan inputs
-  carry buffers for it (`runs/zoom_top_routed.rst`).
+- The timing views are written in the functional mode, since the sign-off
+  takes one view a corner for both modes. In shift they are up to 96 ps
+  pessimistic at the tile's table-load inputs and still time functional ports
+  that flat timing leaves untimed there.
+- The monitor's access was counted in whole free tracks of the routed top and
+  reserved by no blockage, so a later route of the top may take those tracks.
 
 ### RTL freeze
 
@@ -144,13 +146,15 @@ Other targets:
 | Command | Does |
 |---|---|
 | `make layout LEVEL=lut_tile` | one level to GDS (`lut_tile`, `classifier`, `zoom_top`) |
-| `make abstract LEVEL=lut_tile` | a level's LEF and a Liberty view per corner, each corner in a session of its own |
+| `make abstract LEVEL=lut_tile` | a level's LEF and a Liberty view per corner, each corner in a session of its own, on the parasitics of a parasitics-only run of the sign-off command |
 | `make eco LEVEL=lut_tile` | the B0 timing ECO of a level on its routed A0 database (partitions first) |
-| `make handoff LEVEL=zoom_top` | the hand-off views in `build/handoff/LEVEL/`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
+| `make handoff LEVEL=zoom_top` | the hand-off views in `build/handoff/LEVEL/`: GDS, LEF, Liberty per corner, netlist with its scan chains, SPEF, SDC |
 | `make handoff-b0 LEVEL=zoom_top` | the same views of B0 in `build/handoff/LEVEL_b0/`; its SDC takes the B0 period from `CORE_PERIOD=888.9` |
+| `make handoff-signoff LEVEL=zoom_top` | after the level's sign-off run, the SDC of each mode and corner as the sign-off applied it and the SPEF of each corner, into the same folder (`handoff-signoff-b0` for B0) |
 | `make signoff` | every level of A0 and then of B0 from a clean checkout to GDS, the sign-off command on each, then the own checks |
 | `make own-checks` | the own checks on the routed layouts |
 | `make -f tests/checks.mk own-checks-faults-all` | each own check against its faulty inputs |
+| `make -f tests/checks.mk monitor-tracks LAYOUT_NAME=final` | the free routing tracks over the process-monitor keep-out and to the die edges, a measurement (`LAYOUT_NAME=b0/final` for B0) |
 | `make picture LEVEL=zoom_top` | the layout picture |
 | `make versions` | the design tools' versions |
 
