@@ -318,7 +318,9 @@ Every level of A0 and B0 is signed off. The Liberty views pass the comparison
 with flat timing at every port but one: the top's view asks about 24 ps more
 hold at ``in_valid`` at the slow corner than flat timing finds, in both
 revisions, which is pessimistic and stands in ``signoff/pending`` (timing
-views, above).
+views, above). The router's timer, which writes the views, gives one OA332x2
+cell on that path about half the minimum delay that the sign-off's timer
+gives.
 
 ``MODE`` is ``func`` or ``shift`` and ``CORNER`` is ``slow``, ``typical`` or
 ``fast``. The SDC of a mode and corner is the file that the sign-off wrote as

@@ -188,7 +188,15 @@ The miss is ``in_valid`` at the top: its view asks 24.4 ps (A0) and 23.1 ps
 for a rising and a falling input alike, and the view gives -0.2990 ns. The
 view is pessimistic there, which costs the SoC hold margin at that one input
 and hides nothing, but it is outside the tolerance, so ``check-views`` fails
-and the miss stands in ``signoff/pending``. Its cause was not found.
+and the miss stands in ``signoff/pending``. The cause is the timer of the
+router, which writes the views: timed in the view session on the same layout,
+parasitics and Liberty, the path reaches ``u_input.in_ready_q`` 20 ps earlier
+than in the sign-off's timer, because the router's timer gives the OA332x2
+cell ``_12849_`` on it 19.4 ps of minimum delay where the sign-off's gives
+37.5 ps (the two report lines are in ``tools/README.rst``). The same layout
+read by OpenROAD's own view writer gave one scalar value an arc, without
+transition tables, and was not taken. The miss stays until the router's timer
+and the sign-off's agree on that cell.
 
 In shift the views still time the functional ports, which flat timing leaves
 untimed there (16 to 198 checks of the partitions, 236 of the top), and they

@@ -96,8 +96,10 @@ Closed:
 
 Open, as `signoff/pending` lists it:
 
-- `check-views`: the pessimism of the top's view at `in_valid`, above. Its
-  cause was not found.
+- `check-views`: the pessimism of the top's view at `in_valid`, above. The
+  router's timer, which writes the views, gives one OA332x2 cell on that hold
+  path 19.4 ps of delay where the sign-off's timer gives 37.5 ps
+  (`tools/README.rst`).
 
 ### Limits of the evidence
 
