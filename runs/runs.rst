@@ -41,6 +41,8 @@ south scan inputs buffered             zoom_top    sign-off PASS       +0.028   
 B0 ECO at 1.125 GHz, no change         zoom_top    sign-off OPEN       +0.010    0         +0.019      0            0           3,574        381.5 x 294.3
 views on sign-off RC, no scan pads     zoom_top    sign-off PASS       +0.021    0         +0.018      113          0           3,497        381.5 x 294.3
 B0 ECO on the rebuilt top              zoom_top    sign-off FAIL       +0.013    0         +0.018      113          0           3,497        381.5 x 294.3
+release 1.0, clean checkout, A0        zoom_top    sign-off PASS       +0.021    0         +0.018      113          0           3,497        381.5 x 294.3
+release 1.0, clean checkout, B0        zoom_top    sign-off PASS       +0.013    0         +0.018      113          0           3,497        381.5 x 294.3
 =====================================  ==========  ==================  ========  ========  ==========  ===========  ==========  ===========  ==========
 
 The records:
@@ -63,6 +65,8 @@ The records:
   top counts the tracks left after the router's extra rounds (282 at commit
   e48f0d2, whose rows above give 0 from the trial route); detailed routing
   ends clean in both.
+* ``release_1_0.rst``: release 1.0, ``make signoff`` and the release runs of
+  every level and revision on a clean checkout.
 
 ``lut_tile_placed.png`` is the placed tile as ``make picture`` draws it
 (``flow/picture.tcl``): the eight banks in facing pairs, the port logic in the

@@ -20,8 +20,8 @@ the top's own logic in the east.
 ## Targets and results
 
 Revision A0 unless stated, slow corner (SS, 0.63 V, 100 C) with 5% OCV. The
-figures come from the sign-off runs of the layouts of release 1.0, recorded in
-`runs/` (`runs/timing_views.rst` and the records it names), and
+figures come from the release run of release 1.0 (commit e55fc25), recorded in
+`runs/release_1_0.rst`, `runs/timing_views.rst` and the records they name, and
 `runs/signoff.csv` holds the command's own record of each level and revision.
 
 | Target | Required | `lut_tile` | `classifier` | `zoom_top` | Measured by |
@@ -60,13 +60,15 @@ the widest interpolation weight allowed (6 bits, `runs/weight_bits.rst`).
 
 ## Status
 
-Release 1.0 is the state described here; its release run is recorded below.
-Revisions A0 and B0 give SIGNOFF PASS at every level in the runs of
-`runs/timing_views.rst`. One own check fails and stands in `signoff/pending`:
-the view check finds the top's timing view 24.4 ps (A0) and 23.1 ps (B0)
-pessimistic on hold at `in_valid` at the slow corner, against the 10 ps that
-it allows; every other port of every view is within its tolerance, and no
-view is more than 2.1 ps optimistic anywhere.
+Release 1.0 is commit e55fc25. On a clean checkout of it `make signoff` and
+then `signoff run --release` on every level's A0 and B0 configuration gave
+SIGNOFF PASS at every level of both revisions, with no item held open by the
+release bars (`runs/release_1_0.rst`). A0 at 1.08 GHz and B0 at 1.125 GHz are
+signed off. One own check fails and stands in `signoff/pending`: the view
+check finds the top's timing view 24.4 ps (A0) and 23.1 ps (B0) pessimistic on
+hold at `in_valid` at the slow corner, against the 10 ps that it allows; every
+other port of every view is within its tolerance, and no view is more than
+2.1 ps optimistic anywhere. Every other own check passes in both revisions.
 
 Closed:
 
