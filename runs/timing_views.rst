@@ -23,7 +23,11 @@ each revision, and the tolerance is 5 ps of optimism in either mode and 10 ps
 of pessimism in the functional mode (integration notes, timing views).
 ``check-views-faults`` moves the hold check of one scan input of the tile's
 fast view by 20 ps and sees the check fail on it, and fails it on a missing
-view.
+view. Run on the layouts of release 1.0, it gave::
+
+    func   fast   lut_tile   scan_in        input        +0.2    +19.8 !  u_tile3/scan_in[9] u_tile0/scan_in[1]
+    FAIL  can't run: build/checks/views_faults/absent_fast.lib is missing
+    the view check failed on every faulty input
 
 Before the fix
 --------------
