@@ -53,3 +53,26 @@ classifier, and 0 added and 6 moved (0.026%) at the top.
 The one failure is ``check-views`` at the top's ``in_valid``, 24.4 ps (A0) and
 23.1 ps (B0) pessimistic on hold at the slow corner, which
 ``signoff/pending`` lists with its cause (``runs/timing_views.rst``).
+
+Review after the release
+------------------------
+
+A review of the own checks after the release run found that the layout
+checks' reader of routed wires (``wire_boxes`` in ``scripts/layout_data.py``)
+returned every wire shape as the object that the decoder writes each shape
+into, so that a list of them held the last shape decoded many times. The
+keep-out's wire checks of ``check-outline``, ``check-floorplan`` and
+``check-top-routes`` then looked at one wire shape per layout. Their faulty
+inputs had still failed them, so the fault tests did not show it. Each shape
+is now copied as it is read. On the release
+layouts, with the fix, ``check-outline`` passes for A0 and B0,
+``check-top-routes`` and the placed tile's ``check-floorplan`` pass, and
+``monitor-tracks`` gives the same figures. The fault generators of
+``check-outline-faults`` and ``check-top-routes-faults`` had to be adapted to
+the release's top, whose every net is routed: the planted keep-out wire now
+goes on a net of its own, and a crossing on a routed net is appended to its
+wire. Both then fail as listed. The shared helpers of the timing checks and
+the pass and fail report moved into ``scripts/check_common.py``, and
+``check-flat-timing``, ``check-views``, ``check-views-faults``, ``check-lef``,
+``check-lef-faults`` and ``check-utilization-faults`` were run again after the
+move, all as before.

@@ -5,6 +5,8 @@ import re
 import sys
 import tomllib
 
+from check_common import Report
+
 # edges of the interfaces in the integration notes, and of the other signal pins in PIN_SIDES
 INTERFACES = [("pixel input", ["in_*"], "west"), ("pixel output", ["out_*"], "east"),
               ("AHB and irq", ["ahb_*", "irq"], "south")]
@@ -15,22 +17,6 @@ SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 
 class CantRun(Exception):
     pass
-
-
-class Report:
-    def __init__(self, title):
-        self.title = title
-        self.failures = []
-        print(title)
-
-    def judge(self, name, good, detail):
-        print(f"{'PASS' if good else 'FAIL'}  {name}: {detail}")
-        if not good:
-            self.failures.append(name)
-
-    def finish(self):
-        print(f"{self.title}: {len(self.failures)} failed" if self.failures else f"{self.title}: all passed")
-        sys.exit(1 if self.failures else 0)
 
 
 def read_text(path):

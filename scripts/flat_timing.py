@@ -8,25 +8,12 @@ import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
+from check_common import PHYSICAL, UNFIT, need, stop
+
 SESSION = Path(__file__).with_name("flat_timing.tcl")
 RESULT = re.compile(r"^FLAT (\S+) (\S+) (setup|hold) (\S+) (\S+) (\d+)$", re.M)
 MODULE = re.compile(r"^\s*module\s+([A-Za-z_][\w$]*)", re.M)
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
-
-# messages of the timer that leave a result unfit to judge
-UNFIT = re.compile(r"^(?:Error.*|Warning \d+: .*(?:spef|SPEF|parasitic|not found|unannotated|no liberty|unknown).*)$", re.M)
-PHYSICAL = re.compile(r"module (TAPCELL|FILLER|DECAP)\w* not found")
-
-
-def stop(message):
-    print(f"FAIL  can't run: {message}")
-    sys.exit(2)
-
-
-def need(path):
-    if not Path(path).is_file():
-        stop(f"{path} is missing")
-    return path
 
 
 # instances of the top whose module is defined in one of the netlists

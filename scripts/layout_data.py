@@ -5,6 +5,8 @@ import traceback
 
 import odb
 
+from check_common import Report  # noqa: F401, taken from here by the checks
+
 # the specification's floorplan
 KEEPOUT_SIZE = 40.0
 KEEPOUT_AT = (0.35, 0.40)
@@ -12,26 +14,6 @@ KEEPOUT_LAYERS = ("M1", "V1", "M2", "V2", "M3", "V3", "M4")
 CHANNEL_LIMIT = 12.0
 PHYSICAL_TYPES = ("CORE_WELLTAP", "CORE_SPACER", "ENDCAP_PRE", "ENDCAP_POST")
 PHYSICAL_NAMES = re.compile(r"^(TAPCELL|FILLER|DECAP)")
-
-
-class Report:
-    def __init__(self, title):
-        self.title = title
-        self.failures = []
-        print(title)
-
-    def judge(self, name, good, detail):
-        print(f"{'PASS' if good else 'FAIL'}  {name}: {detail}")
-        if not good:
-            self.failures.append(name)
-
-    def note(self, text):
-        print(f"note  {text}")
-
-    def finish(self):
-        print(f"{self.title}: {len(self.failures)} failed" if self.failures else f"{self.title}: all passed")
-        sys.stdout.flush()
-        os._exit(1 if self.failures else 0)
 
 
 # an exception or a missing input ends the check as failed, never as passed
@@ -117,7 +99,8 @@ def wire_boxes(wire):
             if found.isVia():
                 yield from via_boxes(found.getTechVia() or found.getVia(), found.getViaXY())
             else:
-                yield found.getTechLayer().getName(), found
+                # the decoder writes every shape into one object, so each is copied before the next
+                yield found.getTechLayer().getName(), odb.Rect(found.xMin(), found.yMin(), found.xMax(), found.yMax())
 
 
 def special_boxes(net):

@@ -9,25 +9,12 @@ from collections import defaultdict
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
+from check_common import PHYSICAL, UNFIT, need, stop
+
 SESSION = Path(__file__).with_name("view_check.tcl")
 KIT_CORNERS = {"slow": "SS", "fast": "FF"}
 MODULE = re.compile(r"\bmodule\s+([A-Za-z_][\w$]*)\s*\((.*?)\);(.*?)\bendmodule\b", re.S)
 DECLARATION = re.compile(r"^\s*(input|output|inout)\s+(?:wire\s+)?(\[[^\]]+\]\s*)?([^;]+);", re.M)
-
-# messages of the timer that leave a result unfit to judge
-UNFIT = re.compile(r"^(?:Error.*|Warning \d+: .*(?:spef|SPEF|parasitic|not found|unannotated|no liberty|unknown).*)$", re.M)
-PHYSICAL = re.compile(r"module (TAPCELL|FILLER|DECAP)\w* not found")
-
-
-def stop(message):
-    print(f"FAIL  can't run: {message}")
-    sys.exit(2)
-
-
-def need(path):
-    if not Path(path).is_file():
-        stop(f"{path} is missing")
-    return str(path)
 
 
 # A netlist that holds the top's view as its one instance, with every port of the top brought out under its own name.
@@ -155,7 +142,7 @@ def main():
     sessions = []
     for mode in arguments.modes:
         for corner in arguments.corners:
-            effective = need(Path(arguments.effective_sdc) / mode / KIT_CORNERS[corner] / "effective.sdc")
+            effective = str(need(Path(arguments.effective_sdc) / mode / KIT_CORNERS[corner] / "effective.sdc"))
             ports_only = reports / f"{mode}_{corner}_ports.sdc"
             asynchronous = port_constraints(effective, ports_only)
             libs = getattr(arguments, f"{corner}_libs")

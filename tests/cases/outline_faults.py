@@ -30,7 +30,8 @@ def wire_across(block, net, layer, area):
 top = load_block(os.environ["GOOD_TOP_DEF"], lefs)
 area = keepout_box(top)
 any_cell(top).setLocation((area[0] + area[2]) // 2, (area[1] + area[3]) // 2)
-net = next(net for net in top.getNets() if net.getSigType() == "SIGNAL" and net.getWire() is None and net.getITermCount() > 1)
+# every net of the routed top has its wire, so the wire goes on a net of its own
+net = odb.dbNet_create(top, "keepout_probe")
 wire_across(top, net, "M3", area)
 print(f"planted an M3 wire of {net.getName()} across the keep-out")
 tile = top.findInst("u_tile1")

@@ -12,9 +12,12 @@ tech = block.getTech()
 
 # a signal wire straight across the keep-out
 def cross(net, layer):
-    wire = odb.dbWire_create(net)
     encoder = odb.dbWireEncoder()
-    encoder.begin(wire)
+    # a routed net takes the new path on its own wire, since a second wire crashes the database
+    if net.getWire() is None:
+        encoder.begin(odb.dbWire_create(net))
+    else:
+        encoder.append(net.getWire())
     encoder.newPath(tech.findLayer(layer), "ROUTED")
     encoder.addPoint(area[0] - 2 * micron, (area[1] + area[3]) // 2)
     encoder.addPoint(area[2] + 2 * micron, (area[1] + area[3]) // 2)

@@ -121,6 +121,10 @@ Open, as `signoff/pending` lists it:
   takes one view a corner for both modes. In shift they are up to 96 ps
   pessimistic at the tile's table-load inputs and still time functional ports
   that flat timing leaves untimed there.
+- The keep-out checks of the release run read every routed wire as the last
+  one decoded. The reader was fixed after the release, and the outline, route
+  and floorplan checks passed again on the release layouts
+  (`runs/release_1_0.rst`).
 - The monitor's access was counted in whole free tracks of the routed top and
   reserved by no blockage, so a later route of the top may take those tracks.
 
