@@ -10,6 +10,9 @@ SYNTHESIZE = $(SYNTH_TOOL) tools/synth.tcl
 PLACE_ROUTE = $(PNR_TOOL) -exit
 LAYOUT_HOOKS = tools/layout_hooks.tcl
 
+# timing views: the router's timer set to time as the sign-off does
+VIEW_HOOKS = tools/view_hooks.tcl
+
 # equivalence of a netlist against the RTL
 EQUIVALENCE = bash tools/equiv.sh
 
