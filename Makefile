@@ -128,7 +128,7 @@ endef
 NETLIST = $(RESULTS)/synth/$(LEVEL).v
 STAGE_SCRIPTS = flow/common.tcl $(LAYOUT_HOOKS) $(SDC_FILE)
 COMMON_SETTINGS = $(THREADS) $(call values,$(KIT_SETTINGS) $(CONSTRAINT_SETTINGS))
-export LAYOUT_HOOKS
+export LAYOUT_HOOKS VIEW_HOOKS
 
 .PHONY: synth floorplan grid scan global_place place cts global_route route final gds layout abstract picture equiv check \
   check-faults versions FORCE
@@ -238,7 +238,7 @@ $(VIEW_PARASITICS)/$(LEVEL)/parasitics/FF.spef $(VIEW_PARASITICS)/$(LEVEL)/paras
 
 abstract: $(RESULTS)/$(LEVEL)_slow.lib $(RESULTS)/$(LEVEL)_fast.lib $(RESULTS)/$(LEVEL)_typical.lib
 $(RESULTS)/abstract.stamp: $(RESULTS)/final.odb $(VIEW_SPEFS) FORCE
-	$(call stamp,$(RESULTS)/final.odb $(VIEW_SPEFS) $(STAGE_SCRIPTS) flow/abstract.tcl,$(FAST_LIBS) $(TYPICAL_LIBS) $(FAST_MACRO_LIBS) $(TYPICAL_MACRO_LIBS))
+	$(call stamp,$(RESULTS)/final.odb $(VIEW_SPEFS) $(STAGE_SCRIPTS) $(VIEW_HOOKS) flow/abstract.tcl,$(FAST_LIBS) $(TYPICAL_LIBS) $(FAST_MACRO_LIBS) $(TYPICAL_MACRO_LIBS))
 $(RESULTS)/$(LEVEL)_slow.lib: $(RESULTS)/abstract.stamp
 	$(call run,env VIEW_CORNER=slow VIEW_SPEF=$(VIEW_PARASITICS)/$(LEVEL)/parasitics/SS.spef TIMING_VIEW=1 $(PLACE_ROUTE) flow/abstract.tcl,abstract_slow)
 $(RESULTS)/$(LEVEL)_fast.lib: $(RESULTS)/abstract.stamp
@@ -292,7 +292,7 @@ $(VIEW_PARASITICS)/$(LEVEL)_b0/parasitics/FF.spef $(VIEW_PARASITICS)/$(LEVEL)_b0
 
 eco-abstract: $(foreach corner,slow fast typical,$(ECO_RESULTS)/$(LEVEL)_$(corner).lib)
 $(ECO_RESULTS)/abstract.stamp: $(ECO_RESULTS)/final.odb $(ECO_VIEW_SPEFS) FORCE
-	$(call stamp,$(ECO_RESULTS)/final.odb $(ECO_VIEW_SPEFS) $(STAGE_SCRIPTS) flow/abstract.tcl,$(ECO_PERIOD) $(ECO_THRESHOLDS))
+	$(call stamp,$(ECO_RESULTS)/final.odb $(ECO_VIEW_SPEFS) $(STAGE_SCRIPTS) $(VIEW_HOOKS) flow/abstract.tcl,$(ECO_PERIOD) $(ECO_THRESHOLDS))
 $(ECO_RESULTS)/$(LEVEL)_slow.lib: $(ECO_RESULTS)/abstract.stamp
 	$(call run,env RESULTS=$(ECO_RESULTS) CORE_PERIOD=$(ECO_PERIOD) VIEW_CORNER=slow VIEW_SPEF=$(VIEW_PARASITICS)/$(LEVEL)_b0/parasitics/SS.spef TIMING_LIBS="$(ECO_SLOW_LIBS)" MACRO_LIBS="$(call eco_views,slow)" TIMING_VIEW=1 $(PLACE_ROUTE) flow/abstract.tcl,eco_abstract_slow)
 $(ECO_RESULTS)/$(LEVEL)_fast.lib: $(ECO_RESULTS)/abstract.stamp

@@ -8,6 +8,11 @@ read_constraints
 # finds. The flow's extraction gave the tile about 9% more wire capacitance, and read alone it never reaches the timer.
 read_spef $::env(VIEW_SPEF)
 
+# The router's timer by default lets the inputs of a gate that carry one signal switch together, which halved the
+# minimum delay of a gate on the top's in_valid hold path. The sign-off times each input alone, and so must the view.
+source $::env(VIEW_HOOKS)
+time_inputs_apart
+
 # one corner a session, so that each view keeps its own clock-to-output
 write_timing_model -library_name ${level}_$::env(VIEW_CORNER) -cell_name $level $results/${level}_$::env(VIEW_CORNER).lib
 if {$::env(VIEW_CORNER) eq "slow"} {
