@@ -554,6 +554,12 @@ side with their pins facing the window logic, and the top logic fills the
 east part of the core. A south strip of about 12 um under the cluster holds
 the top-level registers of the south tiles.
 
+The pixel input pins lie on the west edge beside the classifier, so the
+pixel input stage (``u_input``) is placed in a region 40 um wide in the
+corner west of the classifier, next to its pins. Its input paths have 60% of
+the period, while its outputs toward the line buffers and the window have a
+whole period for the wire along the north strip.
+
 Over a partition the top can route only on M7, which is vertical, and of the
 layers allowed over the keep-out only M6 runs horizontally. So the tile's
 signal pins lie on the south edge of its own layout. Mirrored, the R0 and MY

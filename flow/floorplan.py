@@ -185,9 +185,18 @@ def top_level(measure, site):
         "south-west": (x0, cluster_east),
         "north": (x0, shift),
     }
+    # the input stage's region spans the west pins, from the core's west edge to the given width
+    regions = {}
+    if setting("INPUT_STAGE", ""):
+        region_east = snap_down(x0 + number("INPUT_STAGE_WIDTH"), site["width"])
+        region_south = snap_up(far_y + tile_height + channel / 2, site["height"])
+        if region_east > class_x - number("MACRO_HALO"):
+            sys.exit("floorplan: the input stage's region reaches the classifier")
+        regions[setting("INPUT_STAGE")] = (x0, region_south, region_east, y1)
+
     macro_area = sum(macro["width"] * macro["height"] for macro in measure["macros"])
     return {"die": die, "macros": places, "keepout": (centre_x - half, centre_y - half, centre_x + half, centre_y + half),
-            "spans": spans, "macro_area": macro_area}
+            "spans": spans, "macro_area": macro_area, "regions": regions}
 
 
 PLANS = {"bank_pairs": bank_pairs, "none": no_macros, "top": top_level}
@@ -262,6 +271,9 @@ def main():
         lines.append("set keepout {%.3f %.3f %.3f %.3f}" % plan["keepout"])
     else:
         lines.append("set keepout {}")
+    lines.append("set regions [dict create]")
+    for name, box in sorted(plan.get("regions", {}).items()):
+        lines.append("dict set regions {%s} {%.3f %.3f %.3f %.3f}" % (name, *box))
     lines.append("set pin_places {}")
     for name, layer, x, y in pin_places(measure, die, plan["spans"]):
         lines.append(f"lappend pin_places {{{{{name}}} {layer} {x:.3f} {y:.3f}}}")

@@ -60,6 +60,27 @@ if {[llength $keepout]} {
   }
 }
 
+# regions of logic held beside their pins, each filled with the cells of one instance
+dict for {name box} $regions {
+  set micron [$block getDbUnitsPerMicron]
+  lassign [lmap value $box {expr {round($value * $micron)}}] left bottom right top
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $left $bottom $right $top
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match "$name.*" [$inst getName]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {!$members} {
+    error "region $name holds no cell"
+  }
+  puts "region $name: $members cells in $box"
+}
+
 # signal pins
 foreach place $pin_places {
   lassign $place name layer x y

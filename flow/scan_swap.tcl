@@ -26,8 +26,12 @@ foreach inst [$block getInsts] {
       dict set nets [[$term getMTerm] getName] [$term getNet]
     }
   }
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
   set scan [odb::dbInst_create $block $scan_master $name]
+  if {$group ne "NULL"} {
+    $group addInst $scan
+  }
   dict for {pin net} $nets {
     [$scan findITerm $pin] connect $net
   }

@@ -22,6 +22,10 @@ BUFFER_CHANNEL = 20
 KEEPOUT_AT = 0.35 0.4
 KEEPOUT = 40
 MACRO_HALO = 2
+# The pixel input stage stands beside its pins in the corner west of the classifier. Its input paths have 60% of
+# the period, and from the east logic the wire along the north strip took them 40 to 60 ps past it.
+INPUT_STAGE = u_input
+INPUT_STAGE_WIDTH = 40
 # the scan ports of the south tiles (bits 0 to 23) lie on the south edge under them
 PIN_SIDES = in_*:west out_*:east ahb_*:south irq:south scan_*[[][0-9][]]:south-west scan_*[[]1[0-9][]]:south-west \
   scan_*[[]2[0-3][]]:south-west *:north
