@@ -71,35 +71,35 @@ zoom_top,bench_cycles,3601
 zoom_top,bench_frames_end_ns,14720.2
 zoom_top,bench_frames_start_ns,11330.4
 zoom_top,bench_throughput_pct,100
-zoom_top,cell_area_um2,3497.12
+zoom_top,cell_area_um2,3646.02
 zoom_top,core_area_um2,110808
 zoom_top,die_area_um2,112263
 zoom_top,excepted_endpoints,550
 zoom_top,exceptions,11
-zoom_top,hold_slack_ns,0.01753
+zoom_top,hold_slack_ns,0.017227
 zoom_top,max_delays_ns,0.9259
 zoom_top,period_ns,0.9259
-zoom_top,power_mw,182.639
-zoom_top,setup_slack_ns,0.021232
+zoom_top,power_mw,182.926
+zoom_top,setup_slack_ns,0.01694
 zoom_top,synth_cells,11729
 zoom_top,timed_endpoints,22446
-zoom_top,wire_length_um,221771
+zoom_top,wire_length_um,262558
 zoom_top_b0,bench_cycles,3601
 zoom_top_b0,bench_frames_end_ns,14720.2
 zoom_top_b0,bench_frames_start_ns,11330.4
 zoom_top_b0,bench_throughput_pct,100
-zoom_top_b0,cell_area_um2,3497.41
+zoom_top_b0,cell_area_um2,3646.47
 zoom_top_b0,core_area_um2,110808
 zoom_top_b0,die_area_um2,112263
-zoom_top_b0,eco_added_pct,0
-zoom_top_b0,eco_moved_pct,0.026104
+zoom_top_b0,eco_added_pct,0.00406554
+zoom_top_b0,eco_moved_pct,0.166687
 zoom_top_b0,excepted_endpoints,550
 zoom_top_b0,exceptions,11
-zoom_top_b0,hold_slack_ns,0.01753
+zoom_top_b0,hold_slack_ns,0.015472
 zoom_top_b0,max_delays_ns,0.8889
 zoom_top_b0,period_ns,0.8889
-zoom_top_b0,power_mw,187.885
-zoom_top_b0,setup_slack_ns,0.012717
+zoom_top_b0,power_mw,188.183
+zoom_top_b0,setup_slack_ns,0.011182
 zoom_top_b0,synth_cells,11729
 zoom_top_b0,timed_endpoints,22446
-zoom_top_b0,wire_length_um,221774
+zoom_top_b0,wire_length_um,262578
