@@ -74,15 +74,15 @@ interface, not from the clock pin. The port registers of one interface share a
 clock branch and lie within 30 ps of their mean, so the SoC clocks its own
 registers at each interface to arrive at that mean. The insertion delays below
 are the mean clock arrival at the port registers of each clock, from the A0
-sign-off run of the routed top (``runs/timing_views.rst``), and no port
-register lies more than 26 ps from its clock's mean. The B0 run gives the
+sign-off run of the routed top (``runs/input_stage.rst``), and no port
+register lies more than 19 ps from its clock's mean. The B0 run gives the
 same figures to the picosecond.
 
 ============================  ==============  ========  ========  ========
 Interface                     Clock           SS        TT        FF
 ============================  ==============  ========  ========  ========
-pixel input and output        ``clk_core``    0.462 ns  0.349 ns  0.285 ns
-AHB and ``irq``               ``clk_fabric``  0.258 ns  0.200 ns  0.166 ns
+pixel input and output        ``clk_core``    0.494 ns  0.372 ns  0.303 ns
+AHB and ``irq``               ``clk_fabric``  0.278 ns  0.215 ns  0.179 ns
 ============================  ==============  ========  ========  ========
 
 Outline and pins
@@ -136,30 +136,31 @@ the square of the specification, (113.510, 97.720) to (153.510, 137.720) um.
 Layer   Direction   Pitch, um  Across  Free  South/west   North/east   Corridor to the
                                              band         band         nearest edge
 ======  ==========  =========  ======  ====  ===========  ===========  ====================
-M5      vertical    0.048      833     39    49           76           20, south
-M6      horizontal  0.064      625     9     104          22           79, west
-M7      vertical    0.064      625     382   431          439          395, south
+M5      vertical    0.048      833     449   491          513          45, south
+M6      horizontal  0.064      625     215   406          306          159, west
+M7      vertical    0.064      625     235   382          402          343, south
 M8      horizontal  0.080      499     0     0            0            0, west
 M9      vertical    0.080      500     0     0            0            0, south
 ======  ==========  =========  ======  ====  ===========  ===========  ====================
 
-The corridors to the far edges hold 0 tracks on M5 (north, across the
-classifier), 4 on M6 (east), 356 on M7 (north) and none on M8 and M9. The
-top's B0 ECO resizes 13 cells in place and changes no route that these
-figures count.
+The corridors to the far edges hold 8 tracks on M5 (north, across the
+classifier), 45 on M6 (east), 292 on M7 (north) and none on M8 and M9. In B0,
+whose ECO resizes 34 cells and adds one buffer, the figures are the same but
+for one more free track on M5 (46 to the south) and one more on M7 over the
+keep-out and in its north band.
 
-The free tracks lie as follows.
+The free tracks lie as follows in A0.
 
 ======  ========================================================================
 Layer   Free tracks from the keep-out's centre line to the nearest edge
 ======  ========================================================================
-M5      15, single tracks or short runs in the channel between ``u_tile0`` and
-        ``u_tile1``, x 129.468 to 136.908 um
-M6      68, in the channel between ``u_tile0`` and ``u_tile2``, the widest
-        runs at y 115.728 to 116.240 um (9) and 119.248 to 120.144 um (14)
-M7      370, over ``u_tile0``, ``u_tile1``, the channel between them and the
-        south strip, the widest runs at x 139.280 to 142.544 um (52) and
-        123.280 to 125.840 um (41)
+M5      34, in 17 runs of one to nine tracks, the widest at x 128.460 to
+        128.844 um (9) and 128.940 to 129.180 um (6)
+M6      92, in 65 runs of one to five tracks, the widest at y 119.248 to
+        119.504 um (5)
+M7      243, in 56 runs, the widest at x 119.504 to 121.232 um (28),
+        117.712 to 119.376 um (27), 124.432 to 126.032 um (26) and 113.552 to
+        115.088 um (25)
 M8, M9  none
 ======  ========================================================================
 
@@ -175,8 +176,9 @@ the north and south tiles, where the top owns M5 and M6. Over the tiles'
 corners inside the keep-out M5 and M6 belong to the tiles, so no stack may
 stand there. From the stack the signal runs straight south on M7, over
 ``u_tile0`` or ``u_tile1`` and the south strip, and leaves the block at the
-south edge. The runs at x 123.280 to 125.840 um (41 tracks) and 139.280 to
-142.544 um (52 tracks) lie between M7 supply straps. The M6 tracks to the west
+south edge. The widest free runs, at x 119.504 to 121.232 um (28 tracks),
+117.712 to 119.376 um (27) and 124.432 to 126.032 um (26), lie between M7
+supply straps. The M6 tracks to the west
 edge and the M5 tracks to the south edge are a reserve. The hand-off LEF
 gives the exact shapes of M5 to M9 over the whole die, so the SoC's router
 sees these tracks.
@@ -255,8 +257,11 @@ for B0. The top's flow and sign-off read the partitions' views, and the SoC
 reads the top's. Each view is written in a session of its own corner, from the
 level's constraints without the input drivers, and on the parasitics of the
 sign-off's own extraction of the layout, which a parasitics run of the sign-off
-command writes into ``build/parasitics/LEVEL/``. Its arcs count from the clock
-pin, so they hold the block's clock insertion delay. The views are written in
+command writes into ``build/parasitics/LEVEL/``. The timer that writes it
+takes each input of a gate alone, as the sign-off's timer does, so that a
+signal reaching one gate at several inputs gets no shorter minimum delay than
+at sign-off. Its arcs count from the clock pin, so they hold the block's clock
+insertion delay. The views are written in
 the functional mode, since the sign-off takes one view a corner for both modes.
 In shift they still time the functional ports that the scan enable leaves
 untimed, which makes them pessimistic there and never optimistic. The core
@@ -302,8 +307,8 @@ both  GDS, every partition merged      ``LEVEL.gds``                            
                                                                                      ``make handoff-b0``
 both  LEF abstract                     ``LEVEL.lef``                                 ``make handoff``,            signed off,
                                                                                      ``make handoff-b0``          ``check-lef``
-both  Liberty per corner               ``LEVEL_slow.lib``, ``LEVEL_typical.lib``,    ``make handoff``,            open at the top's
-                                       ``LEVEL_fast.lib``                            ``make handoff-b0``          ``in_valid``
+both  Liberty per corner               ``LEVEL_slow.lib``, ``LEVEL_typical.lib``,    ``make handoff``,            signed off,
+                                       ``LEVEL_fast.lib``                            ``make handoff-b0``          ``check-views``
 both  SDC per mode, as signed off      ``LEVEL_MODE_CORNER.sdc``, and the source     ``make signoff``, collected  signed off
                                        ``LEVEL.sdc``                                 by ``handoff-signoff``
 both  routed netlist with scan chains  ``LEVEL.v``, ``LEVEL_scan_chains.txt``        ``make handoff``,            signed off
@@ -315,12 +320,8 @@ B0    ECO scripts                      ``flow/eco.tcl`` and the ECO steps of    
 ====  ===============================  ============================================  ===========================  ===================
 
 Every level of A0 and B0 is signed off. The Liberty views pass the comparison
-with flat timing at every port but one: the top's view asks about 24 ps more
-hold at ``in_valid`` at the slow corner than flat timing finds, in both
-revisions, which is pessimistic and stands in ``signoff/pending`` (timing
-views, above). The router's timer, which writes the views, gives one OA332x2
-cell on that path about half the minimum delay that the sign-off's timer
-gives.
+with flat timing at every port of every level, both corners and both
+revisions, and lie within 2.5 ps of it in the functional mode (release 1.1).
 
 ``MODE`` is ``func`` or ``shift`` and ``CORNER`` is ``slow``, ``typical`` or
 ``fast``. The SDC of a mode and corner is the file that the sign-off wrote as

@@ -571,7 +571,7 @@ Sizes, estimated before synthesis:
 ============  ===========================================================  ==============
 Item          Derivation                                                   Size
 ============  ===========================================================  ==============
-tile          8 banks of 16.72 x 42 um plus cells at 52% of the rest      about 110 x 110
+tile          8 banks of 16.72 x 42 um plus cells at 52% of the rest       about 110 x 110
 classifier    cells at 58%                                                 about 110 x 50
 line buffer   ``fakeram7_2048x39``                                         20.33 x 166.6
 die           0.4 H holds half the cluster and the south strip,

@@ -43,6 +43,11 @@ views on sign-off RC, no scan pads     zoom_top    sign-off PASS       +0.021   
 B0 ECO on the rebuilt top              zoom_top    sign-off FAIL       +0.013    0         +0.018      113          0           3,497        381.5 x 294.3
 release 1.0, clean checkout, A0        zoom_top    sign-off PASS       +0.021    0         +0.018      113          0           3,497        381.5 x 294.3
 release 1.0, clean checkout, B0        zoom_top    sign-off PASS       +0.013    0         +0.018      113          0           3,497        381.5 x 294.3
+gate inputs apart, clean build         zoom_top    sign-off FAIL       -0.015    -0.466    +0.019      not kept     0           3,601        381.5 x 294.3
+input stage beside its pins            zoom_top    sign-off PASS       +0.017    0         +0.017      756          0           3,646        381.5 x 294.3
+B0 ECO on the input-stage top          zoom_top    sign-off PASS       +0.011    0         +0.015      756          0           3,647        381.5 x 294.3
+release 1.1, clean checkout, A0        zoom_top    sign-off PASS       +0.017    0         +0.017      756          0           3,646        381.5 x 294.3
+release 1.1, clean checkout, B0        zoom_top    sign-off PASS       +0.011    0         +0.015      756          0           3,647        381.5 x 294.3
 =====================================  ==========  ==================  ========  ========  ==========  ===========  ==========  ===========  ==========
 
 The records:
@@ -66,6 +71,14 @@ The records:
   e48f0d2, whose rows above give 0 from the trial route); detailed routing
   ends clean in both.
 * ``release_1_0.rst``: release 1.0, ``make signoff`` and the release runs of
+  every level and revision on a clean checkout.
+* ``view_gate_inputs.rst``: the top's view pessimistic at ``in_valid``, its
+  cause in the timer that writes the views, and the views measured again.
+* ``input_stage.rst``: the clean build's setup miss in the pixel input
+  stage, the stale stages that had hidden it, and the stage placed beside its
+  pins. Its global route leaves 756 tracks of overflow, nearly all in the
+  channels beside the keep-out, which detailed routing clears.
+* ``release_1_1.rst``: release 1.1, ``make signoff`` and the release runs of
   every level and revision on a clean checkout.
 
 ``lut_tile_placed.png`` is the placed tile as ``make picture`` draws it

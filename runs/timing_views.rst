@@ -273,3 +273,6 @@ change (the same DEF, bit for bit). The top's A0 run gave SIGNOFF PASS. The
 top's B0 run failed only on the two pending rows that nothing failed under
 any more, which were then removed. Flat timing (``check-flat-timing``) passes
 in every mode and corner of both revisions.
+
+The ``in_valid`` miss was closed later in the generation of the views
+(``runs/view_gate_inputs.rst``).

@@ -5,8 +5,7 @@ Release 1.0 left one port of one view outside the tolerance of
 ``check-views``: the top's view asked 24.4 ps (A0) and 23.1 ps (B0) more hold
 at ``in_valid`` at the slow corner than flat timing found, and 12.4 and
 11.3 ps at the fast corner. This record finds the cause, changes the view
-stage and measures every view again on the layouts of release 1.0, which the
-change leaves as they were.
+stage and measures every view again on the layouts of release 1.0.
 
 Cause
 -----
@@ -43,11 +42,14 @@ before it writes the view. The layout stages keep the router's default, which
 is the more pessimistic for hold repair. The classifier's views came out the
 same, line for line. The tile's views changed in 641 lines (slow) and 544
 (fast): the hold constraints at ``tbl_beat`` and ``tbl_load`` fell by about
-6 ps. The top's layout did not change: its clock-tree stage ran again on the
-new tile views and wrote the same database, so every later stage stood, and
-the A0 and B0 DEFs and netlists of the top are the same files, bit for bit,
-as those of release 1.0. Only the views and the top's sign-off, which reads
-the partitions' views, had to be run again (``runs/release_1_1.rst``).
+6 ps. In the working build the top's layout seemed not to change: only its
+clock-tree stage ran again on the new tile views, wrote the same database,
+and every later stage stood. That was a fault of the stages' inputs, which
+left out the partitions' views everywhere but in the clock-tree stage. A clean
+build placed the top anew on the new views and missed setup in the pixel
+input stage, which ``runs/input_stage.rst`` records and fixes. The table
+below was measured on the top's release 1.0 layout with the new views, and
+``runs/release_1_1.rst`` gives the same check on the rebuilt top.
 
 After
 -----

@@ -14,26 +14,27 @@ banks. Revision A0 runs the core at 1.08 GHz. Revision B0 runs it at
 ![Routed top level](runs/zoom_top_routed.png)
 
 The routed top (`make picture LEVEL=zoom_top`): the four tiles around the
-process-monitor keep-out, the classifier north of them, the line buffers and
-the top's own logic in the east.
+process-monitor keep-out, the classifier north of them, the pixel input stage
+in the corner west of it, and the line buffers and the top's own logic in the
+east.
 
 ## Targets and results
 
 Revision A0 unless stated, slow corner (SS, 0.63 V, 100 C) with 5% OCV. The
-figures come from the release run of release 1.0 (commit e55fc25), recorded in
-`runs/release_1_0.rst`, `runs/timing_views.rst` and the records they name, and
+figures come from the release run of release 1.1 (commit f0d91e7), recorded in
+`runs/release_1_1.rst`, `runs/input_stage.rst` and the records they name, and
 `runs/signoff.csv` holds the command's own record of each level and revision.
 
 | Target | Required | `lut_tile` | `classifier` | `zoom_top` | Measured by |
 |---|---|---|---|---|---|
 | sign-off verdict, A0 and B0 | SIGNOFF PASS | PASS, PASS | PASS, PASS | PASS, PASS | sign-off command |
-| core clock, A0 | 1.08 GHz, setup slack >= 0 | +28.9 ps | +38.3 ps | +21.2 ps | sign-off, `slack` |
-| hold, SS and FF | slack >= 0 | +16.7 ps (FF) | +16.0 ps (FF) | +17.5 ps (FF) | sign-off, `slack` |
+| core clock, A0 | 1.08 GHz, setup slack >= 0 | +28.9 ps | +38.3 ps | +16.9 ps | sign-off, `slack` |
+| hold, SS and FF | slack >= 0 | +16.7 ps (FF) | +16.0 ps (FF) | +17.2 ps (FF) | sign-off, `slack` |
 | fabric clock | 400 MHz | | | met (in `slack`) | sign-off, `slack` |
 | scan shift | 100 MHz, both modes timed | met | met | met | sign-off, `slack` |
-| core clock, B0 | 1.125 GHz, setup slack >= 0 | +18.7 ps | +13.2 ps | +12.7 ps | B0 sign-off, `slack` |
-| hold, B0 | slack >= 0 | +16.7 ps (FF) | +16.0 ps (FF) | +17.5 ps (FF) | B0 sign-off, `slack` |
-| B0 ECO size | at most 3% of cells added, 5% moved | 0%, 0.065% | 0.015%, 0.008% | 0%, 0.026% | B0 sign-off, `frozen` and `goals`; `check-eco-limits` |
+| core clock, B0 | 1.125 GHz, setup slack >= 0 | +18.7 ps | +13.2 ps | +11.2 ps | B0 sign-off, `slack` |
+| hold, B0 | slack >= 0 | +16.7 ps (FF) | +16.0 ps (FF) | +15.5 ps (FF) | B0 sign-off, `slack` |
+| B0 ECO size | at most 3% of cells added, 5% moved | 0%, 0.065% | 0.015%, 0.008% | 0.004%, 0.167% | B0 sign-off, `frozen` and `goals`; `check-eco-limits` |
 | throughput | 1 pixel per cycle | | | 100% | testbench workload |
 | latency, window to averaging register | at most 28 cycles | | | 28 | `check-latency` |
 | utilization | tile 52%, classifier 58% | 52.9% | 57.2% | | `check-utilization` |
@@ -48,8 +49,8 @@ figures come from the release run of release 1.0 (commit e55fc25), recorded in
 | DRC | no class beyond a stock block's | 0 judged | 0 judged | 0 judged | sign-off, `drc`, on the windows it samples |
 | coverage, lines and branches | at least 90% | 100%, 100% | 100%, 100% | 99.8%, 99.3% | sign-off, `coverage` |
 | mutants caught, all and control | at least 85% and 70% | 29 of 30, 17 of 20 | 29 of 30, 16 of 20 | 29 of 30, 20 of 20 | sign-off, `mutants`; survivors in `doc/test_plan.rst` |
-| flat timing, A0 and B0 | both modes, SS and FF | | | setup +21 ps and +12 ps, hold +16 ps and +16 ps (func); shift met | `check-flat-timing` |
-| timing views against flat timing, A0 and B0 | at most 5 ps optimistic, 10 ps pessimistic in func | within | within | within but `in_valid`: 24.4 ps and 23.1 ps pessimistic on hold | `check-views` |
+| flat timing, A0 and B0 | both modes, SS and FF | | | setup +17 ps and +11 ps, hold +16 ps and +15 ps (func); shift met | `check-flat-timing` |
+| timing views against flat timing, A0 and B0 | at most 5 ps optimistic, 10 ps pessimistic in func | within | within | within | `check-views` |
 | hand-off LEF, A0 and B0 | keep-out free on M1 to M4, outline, pin sides, M9 supply pins | | | met | `check-lef` |
 
 The die of the top is 381.456 x 294.3 um (112,263 um2). The tile is
@@ -60,15 +61,14 @@ the widest interpolation weight allowed (6 bits, `runs/weight_bits.rst`).
 
 ## Status
 
-Release 1.0 is commit e55fc25. On a clean checkout of it `make signoff` and
+Release 1.1 is commit f0d91e7. On a clean checkout of it `make signoff` and
 then `signoff run --release` on every level's A0 and B0 configuration gave
 SIGNOFF PASS at every level of both revisions, with no item held open by the
-release bars (`runs/release_1_0.rst`). A0 at 1.08 GHz and B0 at 1.125 GHz are
-signed off. One own check fails and stands in `signoff/pending`: the view
-check finds the top's timing view 24.4 ps (A0) and 23.1 ps (B0) pessimistic on
-hold at `in_valid` at the slow corner, against the 10 ps that it allows; every
-other port of every view is within its tolerance, and no view is more than
-2.1 ps optimistic anywhere. Every other own check passes in both revisions.
+release bars (`runs/release_1_1.rst`). A0 at 1.08 GHz and B0 at 1.125 GHz
+are signed off, and every own check passes in both revisions, the comparison
+of the timing views with flat timing included. `signoff/pending` is empty.
+Release 1.0 (commit e55fc25, `runs/release_1_0.rst`) was also signed off but
+left the top's view 24 ps pessimistic at `in_valid`.
 
 Closed:
 
@@ -85,23 +85,25 @@ Closed:
 - B0 at 1.125 GHz: one timing ECO on each routed A0 database (`make eco`,
   `flow/eco.tcl`), each level under its own configuration
   (`signoff/LEVEL_b0.toml`) with the locked limits, a `[frozen]` table and the
-  ECO limits as goals (`runs/b0_eco.rst`, `runs/timing_views.rst`). At the
-  top the ECO resizes 13 cells and moves 0.026% of them.
+  ECO limits as goals (`runs/b0_eco.rst`, `runs/input_stage.rst`). At the
+  top the ECO resizes 34 cells and adds one buffer, 0.004% of the cells added
+  and 0.167% moved.
 - The timing views are timed on the sign-off's own extraction; before that
   they were written without wires and were up to 62 ps optimistic on hold at
   the tile's inputs (`runs/timing_views.rst`). The top's hold repair now works
   on the corrected views, and the hand-placed buffers before the south tiles'
-  scan inputs are gone.
+  scan inputs are gone. The views now time each input of a gate alone, as the
+  sign-off does, and every port of every view lies within 2.5 ps of flat
+  timing in the functional mode (`runs/view_gate_inputs.rst`,
+  `runs/release_1_1.rst`).
+- The pixel input stage of the top is placed beside its west pins, since from
+  the east logic its input paths missed setup after placement
+  (`runs/input_stage.rst`).
 - The hand-off LEF of the top leaves the process-monitor keep-out free on M1
   to M4 and shows the exact shapes of M5 to M9, and the integration notes say
   how the SoC wires the monitor through the free M7 tracks to the south edge.
 
-Open, as `signoff/pending` lists it:
-
-- `check-views`: the pessimism of the top's view at `in_valid`, above. The
-  router's timer, which writes the views, gives one OA332x2 cell on that hold
-  path 19.4 ps of delay where the sign-off's timer gives 37.5 ps
-  (`tools/README.rst`).
+Open: nothing is listed in `signoff/pending`.
 
 ### Limits of the evidence
 
@@ -121,10 +123,12 @@ Open, as `signoff/pending` lists it:
   takes one view a corner for both modes. In shift they are up to 96 ps
   pessimistic at the tile's table-load inputs and still time functional ports
   that flat timing leaves untimed there.
-- The keep-out checks of the release run read every routed wire as the last
-  one decoded. The reader was fixed after the release, and the outline, route
-  and floorplan checks passed again on the release layouts
-  (`runs/release_1_0.rst`).
+- The top's global route leaves 756 tracks of overflow, nearly all in the
+  channels beside the keep-out, which detailed routing clears (0 violations,
+  and the sign-off's routing check passes).
+- The top's A0 setup slack rests on the repairs after detailed routing: the
+  flow reads -67.8 ps after global route and +6.0 ps after routing, and the
+  sign-off +16.9 ps (`runs/input_stage.rst`).
 - The monitor's access was counted in whole free tracks of the routed top and
   reserved by no blockage, so a later route of the top may take those tracks.
 
