@@ -74,7 +74,7 @@ interface, not from the clock pin. The port registers of one interface share a
 clock branch and lie within 30 ps of their mean, so the SoC clocks its own
 registers at each interface to arrive at that mean. The insertion delays below
 are the mean clock arrival at the port registers of each clock, from the A0
-sign-off run of the routed top (``runs/input_stage.rst``), and no port
+sign-off run of the routed top (``runs/release_1_1.rst``), and no port
 register lies more than 19 ps from its clock's mean. The B0 run gives the
 same figures to the picosecond.
 
@@ -146,8 +146,8 @@ M9      vertical    0.080      500     0     0            0            0, south
 The corridors to the far edges hold 8 tracks on M5 (north, across the
 classifier), 45 on M6 (east), 292 on M7 (north) and none on M8 and M9. In B0,
 whose ECO resizes 34 cells and adds one buffer, the figures are the same but
-for one more free track on M5 (46 to the south) and one more on M7 over the
-keep-out and in its north band.
+for one more free track on M5, over the keep-out (450) and to the south edge
+(46), and one more on M7 in its north band (403).
 
 The free tracks lie as follows in A0.
 

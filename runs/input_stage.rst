@@ -39,15 +39,15 @@ period after the 40% input delay. The sign-off report of the clean build::
 
 The path already missed after placement with ideal clocks (-63.6 ps in the
 flow), so neither the clock tree nor the repairs after routing could be
-relied on to close it. Release 1.0 had met it with +21.2 ps from the same
-structure, which the small change of the views undid.
+relied on to close it. Release 1.0's top, with the stage in the same place,
+had met setup with +21.2 ps, which the small change of the views undid.
 
 Fix
 ---
 
 The floorplan now places the input stage in a region 40 um wide at the
 core's west edge, from the north-west tile's channel to the core's top, next
-to all fifteen pixel input pins (``INPUT_STAGE`` and ``INPUT_STAGE_WIDTH`` in
+to all fourteen pixel input pins (``INPUT_STAGE`` and ``INPUT_STAGE_WIDTH`` in
 ``flow/zoom_top.mk``, ``flow/floorplan.py`` and ``flow/floorplan.tcl``). The
 region is inclusive: the stage's 223 named cells must lie in it, and other
 cells may. Its outputs toward the line buffers and the window have a whole
@@ -75,21 +75,27 @@ after global route and repair   -42.4                 -67.8
 after detailed route, flow      -14.8                 +6.0
 A0 sign-off, setup SS           -15.4                 +16.9
 A0 sign-off, hold FF            +18.6                 +17.2
-B0 ECO start, flow              not run               -30.9
-B0 ECO end, flow                not run               +11.8
+B0 ECO start, flow              not kept              -30.9
+B0 ECO end, flow                no change kept        +11.8
 B0 sign-off, setup SS           -37.6                 +11.2
 B0 sign-off, hold FF            +18.6                 +15.5
 ==============================  ====================  ======================
+
+In the clean build before the fix, the B0 ECO found no change worth keeping,
+so its start figure was not kept and the B0 sign-off's frozen check stopped
+on a start equal to the final layout.
 
 After global route the worst path is a ripple adder of the ensemble sum
 (``u_residual.paired`` to ``u_residual.total``), whose cells lie in the
 narrow channel beside the keep-out. It fell from +9.7 ps after the setup
 repair to -67.8 ps once the hold repair had added 1,112 buffers and the
 placement had been legalized again, and the repairs after detailed routing
-brought it back. After routing, the worst paths are that adder and the
-``out_ready`` paths into the output FIFO, whose hold buffers at the port
-(seven of about 18 ps) also delay its longest paths. The pixel input paths
-now have +34.8 ps in the flow.
+brought it back. After routing, the worst paths in the flow are that adder
+(+6.0 ps), the ``out_ready`` paths into the output FIFO (+19.5 ps) and the
+window's paths into the output delay line (+20.9 ps). The pixel input paths
+now have +34.8 ps in the flow. In the run with the 10 ps margin the worst
+``out_ready`` path also carried seven hold buffers at the port, which delayed
+its longest paths too.
 
 The input paths' wire moved to the stage's outputs: the top's wire length
 rose from 222,810 um to 262,560 um and its cell area from 3,601 to 3,646

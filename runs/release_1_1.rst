@@ -70,3 +70,21 @@ functional mode the worst are the top's ``scan_out`` (setup, 2.5 ps
 pessimistic at the slow corner) and the tile's ``res_data`` (1.8 ps). The
 shift figures are the tile's table-load inputs, which the views time and
 flat timing leaves untimed in shift, as in release 1.0.
+
+Clock insertion at the ports
+----------------------------
+
+The insertion delays in the integration notes are the mean clock arrivals at
+the port registers that the top's A0 run in ``make signoff`` reports (its B0 run
+gives the same to the picosecond)::
+
+    port_skew/func/SS/clk_core    0.018659 ns (at most 0.046295), u_line_buffers.sram_address[5]$_DFF_P_/CLK at 0.4755, mean 0.4942
+    port_skew/func/SS/clk_fabric  0.00584 ns (at most 0.125), u_ahb_regs.ahb_hrdata[31]$_SDFFE_PP0P_/CLK at 0.2718, mean 0.2776
+    port_skew/func/TT/clk_core    0.014588 ns (at most 0.046295), u_line_buffers.sram_address[5]$_DFF_P_/CLK at 0.3577, mean 0.3723
+    port_skew/func/TT/clk_fabric  0.0041105 ns (at most 0.125), u_ahb_regs.cfg_word[7]$_DFFE_PP_/CLK at 0.2192, mean 0.2151
+    port_skew/func/FF/clk_core    0.012702 ns (at most 0.046295), u_line_buffers.sram_address[5]$_DFF_P_/CLK at 0.2904, mean 0.3031
+    port_skew/func/FF/clk_fabric  0.0045534 ns (at most 0.125), u_ahb_regs.cfg_word[7]$_DFFE_PP_/CLK at 0.1835, mean 0.1789
+
+The monitor-track figures of the integration notes come from
+``monitor-tracks`` on the top's A0 and B0 layouts of the working build, whose
+DEF files are the same, bit for bit, as those of this release run.
