@@ -447,6 +447,14 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
+# hold buffers of the routed level by the pins that their trees end at, with each end's hold slack before repair,
+# and the flow's hold slack against that of the level's last sign-off run
+HOLD_TABLE = $(BUILD)/hold_table/$(LEVEL)
+.PHONY: hold-table
+hold-table: $(RESULTS)/final.odb
+	$(call run,env HOLD_LAYOUT=final HOLD_SPEF=$(RESULTS)/final.spef HOLD_REPORTS=$(HOLD_TABLE) $(PLACE_ROUTE) scripts/hold_table.tcl,hold_table)
+	python3 scripts/hold_table.py --tables $(HOLD_TABLE) --signoff $(BUILD)/levels/$(LEVEL) --margin $(HOLD_MARGIN) --level $(LEVEL)
+
 # a script of one's own in the level's settings, to look into a stage
 .PHONY: session
 session:
