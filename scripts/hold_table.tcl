@@ -133,16 +133,17 @@ foreach net $trees {
 close $tree_file
 puts "hold buffers: [llength $hold_names] in [llength $trees] trees"
 
-# hold slack of each tree end at the fast corner: on the flow's extraction of the routed layout when given, then
-# with the hold buffers taken out, on placement estimates
+# hold slack of each tree end at the fast corner on the flow's extraction of the routed layout, and before repair:
+# the same path less the delay from the input of each run of hold buffers on it to the output of the run's last
 proc path_fields {pin kind} {
   set side [expr {$kind eq "logic" ? "-through" : "-to"}]
   set ends [find_timing_paths $side $pin -path_delay min -scenes fast -group_path_count 1]
   if {![llength $ends]} {
-    return [lrepeat 8 -]
+    return [lrepeat 9 -]
   }
   set end [lindex $ends 0]
-  set start [get_property [lindex [get_property $end points] 0] arrival]
+  set points [get_property $end points]
+  set start [get_property [lindex $points 0] arrival]
   set launch $start
   set start_pin [get_property $end startpoint]
   if {![get_property $start_pin is_port]} {
@@ -151,38 +152,45 @@ proc path_fields {pin kind} {
       set launch [get_property $clock_pin arrival_min_rise]
     }
   }
+  set added 0.0
+  set run_start ""
+  set last_output ""
+  foreach point $points {
+    set point_pin [get_property $point pin]
+    set held 0
+    if {![get_property $point_pin is_port]} {
+      set held [string match hold* [get_full_name [get_property $point_pin instance]]]
+    }
+    if {$held && $run_start eq ""} {
+      set run_start [get_property $point arrival]
+    }
+    if {$held && [get_property $point_pin direction] eq "output"} {
+      set last_output [get_property $point arrival]
+    }
+    if {!$held && $run_start ne ""} {
+      set added [expr {$added + $last_output - $run_start}]
+      set run_start ""
+    }
+  }
   set ps [lmap method {slack data_arrival_time target_clk_arrival margin data_required_time check_crpr} {expr {[$end $method] * 1e12}}]
   lassign $ps slack arrival capture hold required crpr
   set uncertainty [expr {$required - $capture - $hold - $crpr}]
-  set values [list $slack $launch [expr {$start - $launch}] [expr {$arrival - $start}] $capture $hold $uncertainty $crpr]
+  set values [list $slack [expr {$slack - $added}] $launch [expr {$start - $launch}] [expr {$arrival - $start - $added}] \
+    $capture $hold $uncertainty $crpr]
   return [lmap value $values {format %.1f $value}]
 }
 
-set routed {}
-if {$::env(HOLD_SPEF) ne ""} {
-  read_spef $::env(HOLD_SPEF)
-  set all_file [open $out_dir/routed.tsv w]
-  foreach end [find_timing_paths -path_delay min -scenes fast -group_path_count 1000000 -endpoint_path_count 1] {
-    puts $all_file "[get_full_name [get_property $end endpoint]]\t[format %.1f [expr {[$end slack] * 1e12}]]"
-  }
-  close $all_file
-  foreach row $end_rows {
-    dict set routed [lindex $row 0] [lindex [path_fields [lindex $row 0] [lindex $row 1]] 0]
-  }
+read_spef $::env(HOLD_SPEF)
+set all_file [open $out_dir/routed.tsv w]
+foreach end [find_timing_paths -path_delay min -scenes fast -group_path_count 1000000 -endpoint_path_count 1] {
+  puts $all_file "[get_full_name [get_property $end endpoint]]\t[format %.1f [expr {[$end slack] * 1e12}]]"
 }
+close $all_file
 
-# with the buffers out, each end's slack before repair
-remove_buffers {*}$hold_names
-if {[llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] hold*]]} {
-  error "hold buffers left after removal"
-}
-estimate_parasitics -placement
 set end_file [open $out_dir/ends.tsv w]
 puts $end_file "end\tkind\tlaunch\tlaunch_clock_net\tcapture_clock_net\ttree_buffers\ttree_ends\trouted_slack\tslack\tlaunch_clock\tclock_to_output\tdata_delay\tcapture_clock\thold_time\tuncertainty\tcrpr"
 foreach row $end_rows {
-  set name [lindex $row 0]
-  set flow_slack [expr {[dict exists $routed $name] ? [dict get $routed $name] : "-"}]
-  puts $end_file [join [concat $row [list $flow_slack] [path_fields $name [lindex $row 1]]] "\t"]
+  puts $end_file [join [concat $row [path_fields [lindex $row 0] [lindex $row 1]]] "\t"]
 }
 close $end_file
 puts "hold table written to $out_dir"
