@@ -8,6 +8,11 @@ THREADS = 6
 include tools/tools.mk
 include flow/$(LEVEL).mk
 SCAN_FIRST_CHAIN ?= 0
+# A stitch to another clock branch counts as 8 um longer, since there it took 11 to 24 ps of skew that CRPR does
+# not give back into its shift-mode hold, which a few um of wire do not make up. Strips are cut by place, or with
+# branches, the flops behind one clock gate, kept whole.
+SCAN_BRANCH_PENALTY ?= 8
+SCAN_STRIPS ?= places
 KEEPOUT_ROW_GAP ?= 0.216
 MACRO_BACK_GAP ?= 0.072
 
@@ -100,7 +105,7 @@ GRID_SETTINGS = TAP_DISTANCE GRID STRAP_PITCH UPPER_STRAP_PITCH PARTITIONS
 SWAP_SETTINGS = SCAN_TWIN FLOP_CELLS SCAN_ENABLE SCAN_ENABLE_PIN
 PLACE_SETTINGS = PLACE_DENSITY CELL_PAD SETUP_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 STITCH_SETTINGS = SCAN_CELLS SCAN_PINS SCAN_CLOCK_PIN SCAN_IN SCAN_OUT SCAN_CHAINS SCAN_FIRST_CHAIN \
-  SCAN_DOMAIN_CHAINS SCAN_MAX_FLOPS SYNC_FIRST_STAGE CLOCK_THROUGH
+  SCAN_BRANCH_PENALTY SCAN_STRIPS SCAN_DOMAIN_CHAINS SCAN_MAX_FLOPS SYNC_FIRST_STAGE CLOCK_THROUGH
 ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_ADJUSTMENTS RCX_RULES SETUP_MARGIN HOLD_MARGIN
 FINISH_SETTINGS = FILL_CELLS RCX_RULES
 CLOCK_SETTINGS = CLOCK_LAYER CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_MAX_SKEW CLOCK_MAX_SLEW SRAM_CELLS SRAM_CLOCK_PIN \
@@ -252,8 +257,8 @@ $(RESULTS)/$(LEVEL)_typical.lib: $(RESULTS)/abstract.stamp
 ECO_PERIOD = 888.9
 # about 1% of the period in hand for the sign-off's extraction
 ECO_SETUP_MARGIN = 10
-# A0 left every hold end 15 ps in hand, so the ECO buffers only ends that its own changes bring within 5 ps
-ECO_HOLD_MARGIN = 5
+# the ECO keeps the hold margin of A0, which its changes may take from a few ends
+ECO_HOLD_MARGIN = $(HOLD_MARGIN)
 ECO_THRESHOLDS = $(THRESHOLDS) SL
 ECO_RESULTS = $(RESULTS)/b0
 ECO_LEFS = $(foreach vt,$(filter-out $(THRESHOLDS),$(ECO_THRESHOLDS)),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)

@@ -32,5 +32,8 @@ SCAN_MAX_FLOPS = 300
 PLACE_DENSITY = 0.65
 CELL_PAD = 0
 SETUP_MARGIN = 0
+# Hold repair keeps 6 ps in hand. On the routed classifier the flow read hold at FF up to 2.6 ps better than the
+# sign-off did (ends under 40 ps), and 3 ps more covers the scatter between layouts and flat timing.
+HOLD_MARGIN = 6
 MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M6

@@ -36,5 +36,8 @@ SCAN_MAX_FLOPS = 300
 PLACE_DENSITY = 0.60
 CELL_PAD = 0
 SETUP_MARGIN = 0
+# Hold repair keeps 8 ps in hand. On the routed tile the flow read hold at FF up to 5.2 ps better than the sign-off
+# did (ends under 40 ps), and 3 ps more covers the scatter between layouts and the tile's place in flat timing.
+HOLD_MARGIN = 8
 MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M6

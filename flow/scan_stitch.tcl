@@ -108,9 +108,67 @@ proc port_along {port} {
   return [along [edge_of $port] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# flops in the order of a walk from a point, each step to the nearest flop left, where a flop on another clock
+# branch than the last counts as farther by the branch penalty
+proc branch_walk {flops x y} {
+  set left {}
+  foreach inst $flops {
+    lappend left [list {*}[$inst getLocation] [[[$inst findITerm $::env(SCAN_CLOCK_PIN)] getNet] getName] $inst]
+  }
+  set penalty [expr {round($::env(SCAN_BRANCH_PENALTY) * [$::block getDbUnitsPerMicron])}]
+  set branch ""
+  set ordered {}
+  while {[llength $left]} {
+    set best 0
+    set best_distance ""
+    set index 0
+    foreach item $left {
+      lassign $item item_x item_y item_branch
+      set distance [expr {abs($item_x - $x) + abs($item_y - $y) + ($item_branch eq $branch ? 0 : $penalty)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lassign [lindex $left $best] x y branch inst
+    lappend ordered $inst
+    set left [lreplace $left $best $best]
+  }
+  return $ordered
+}
+
+# flops branch by branch, the branches in the order of their mean place along the edge
+proc branch_order {keyed} {
+  set branches [dict create]
+  foreach item $keyed {
+    dict lappend branches [[[[lindex $item 3] findITerm $::env(SCAN_CLOCK_PIN)] getNet] getName] $item
+  }
+  set ranked {}
+  dict for {name items} $branches {
+    set sum 0.0
+    foreach item $items {
+      set sum [expr {$sum + [lindex $item 0]}]
+    }
+    lappend ranked [list [expr {$sum / [llength $items]}] $name $items]
+  }
+  set ordered {}
+  foreach branch [lsort -real -index 0 [lsort -index 1 $ranked]] {
+    lappend ordered {*}[lindex $branch 2]
+  }
+  return $ordered
+}
+
+proc port_centre {port} {
+  set box [$port getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # The flops of a domain are cut into strips along the scan pins' edge, one for each chain in the order of
-# its pins, and each chain runs away from the edge on the side of its scan input and back on the side of
-# its scan output, so that both of its ends lie near its own pins.
+# its pins. Each chain walks out from its scan input over the half of its strip on that side, and back to its
+# scan output over the other half, so that both of its ends lie near its own pins. The walk stays on one clock
+# branch while it can, because shift-mode hold from one branch to another carries the skew between them, and
+# from flop to flop on one branch only the skew of its leaves.
 proc strip_chains {flops chains} {
   set edge [edge_of [$::block findBTerm "$::env(SCAN_IN)\[[lindex $chains 0]\]"]]
   set keyed {}
@@ -119,6 +177,9 @@ proc strip_chains {flops chains} {
     lappend keyed [list [along $edge $x $y] [depth $edge $x $y] [$inst getName] $inst]
   }
   set keyed [lsort -integer -index 0 [lsort -index 2 $keyed]]
+  if {$::env(SCAN_STRIPS) eq "branches"} {
+    set keyed [branch_order $keyed]
+  }
   set anchored {}
   foreach chain $chains {
     set start [port_along [$::block findBTerm "$::env(SCAN_IN)\[$chain\]"]]
@@ -135,13 +196,14 @@ proc strip_chains {flops chains} {
     lassign $entry anchor chain rising
     set strip [lrange $keyed [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
     set half [expr {[llength $strip] / 2}]
-    set near [lrange $strip 0 [expr {$half - 1}]]
-    set far [lrange $strip $half end]
+    set near [lmap item [lrange $strip 0 [expr {$half - 1}]] {lindex $item 3}]
+    set far [lmap item [lrange $strip $half end] {lindex $item 3}]
     if {!$rising} {
       lassign [list $far $near] near far
     }
-    set ordered [concat [lsort -integer -index 1 $near] [lsort -integer -decreasing -index 1 $far]]
-    dict set result $chain [lmap item $ordered {lindex $item 3}]
+    set out [branch_walk $near {*}[port_centre [$::block findBTerm "$::env(SCAN_IN)\[$chain\]"]]]
+    set back [lreverse [branch_walk $far {*}[port_centre [$::block findBTerm "$::env(SCAN_OUT)\[$chain\]"]]]]
+    dict set result $chain [concat $out $back]
     incr part
   }
   return $result
