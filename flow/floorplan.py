@@ -126,6 +126,7 @@ def top_level(measure, site):
         sys.exit(f"floorplan: {len(tiles)} tiles and {len(buffers)} line buffers found, 4 of each expected")
     margin = number("CORE_MARGIN")
     channel = number("TILE_CHANNEL")
+    column_channel = number("TILE_COLUMN_CHANNEL")
     strip = number("SOUTH_STRIP")
     class_channel = number("CLASS_CHANNEL")
     north = number("NORTH_MARGIN")
@@ -143,8 +144,8 @@ def top_level(measure, site):
     south_half = margin + strip + tile_height + channel / 2
     north_half = tile_height + channel / 2 + class_channel + class_height + north + margin
     height = max(south_half / at_y, north_half / (1 - at_y))
-    west_half = margin + west + tile_width + channel / 2
-    east_half = tile_width + channel / 2 + east + buffer_block + margin
+    west_half = margin + west + tile_width + column_channel / 2
+    east_half = tile_width + column_channel / 2 + east + buffer_block + margin
     width = max(least_aspect * height, west_half / at_x, east_half / (1 - at_x))
     if width > most_aspect * height:
         sys.exit(f"floorplan: die {width:.1f} x {height:.1f} um is wider than the aspect allows")
@@ -153,8 +154,8 @@ def top_level(measure, site):
 
     centre_x = snap_down(at_x * die[0], site["width"])
     centre_y = snap_down(at_y * die[1], site["height"])
-    near_x = snap_down(centre_x - channel / 2 - tile_width, site["width"])
-    far_x = snap_up(centre_x + channel / 2, site["width"])
+    near_x = snap_down(centre_x - column_channel / 2 - tile_width, site["width"])
+    far_x = snap_up(centre_x + column_channel / 2, site["width"])
     near_y = snap_down(centre_y - channel / 2 - tile_height, site["height"])
     far_y = snap_up(centre_y + channel / 2, site["height"])
     places = {}
@@ -193,6 +194,15 @@ def top_level(measure, site):
         if region_east > class_x - number("MACRO_HALO"):
             sys.exit("floorplan: the input stage's region reaches the classifier")
         regions[setting("INPUT_STAGE")] = (x0, region_south, region_east, y1)
+    # the ensemble sum's region stands against the cluster's east face, under the line buffers and toward the
+    # output stage, since its operands from the four tiles would meet in the keep-out
+    if setting("SUM_STAGE", ""):
+        width, height = (float(word) for word in setting("SUM_STAGE_SIZE").split())
+        halo = number("MACRO_HALO")
+        region_west = snap_up(cluster_east + halo, site["width"])
+        region_north = snap_down(top - halo, site["height"])
+        regions[setting("SUM_STAGE")] = (region_west, snap_down(region_north - height, site["height"]),
+                                         snap_up(region_west + width, site["width"]), region_north)
 
     macro_area = sum(macro["width"] * macro["height"] for macro in measure["macros"])
     return {"die": die, "macros": places, "keepout": (centre_x - half, centre_y - half, centre_x + half, centre_y + half),

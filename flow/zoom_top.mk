@@ -13,11 +13,16 @@ CLASSIFIER_MASTER = classifier
 LINE_BUFFER_MASTER = fakeram7_2048x39
 TILE_ORIENTS = R0 MY MX R180
 TILE_CHANNEL = 8
+# The column channel between the west and east tiles carries the top's wires from the south strip to the channel
+# under the classifier. It is as wide as the channel limit allows after snapping to sites, since at 8 um its
+# global route left the top 20 ps worse off.
+TILE_COLUMN_CHANNEL = 11.8
 SOUTH_STRIP = 12
 CLASS_CHANNEL = 10
 NORTH_MARGIN = 10
 WEST_MARGIN = 4
-EAST_LOGIC = 12
+# the outline is fixed, so the wider column channel comes out of the east logic's allowance
+EAST_LOGIC = 10.1
 BUFFER_CHANNEL = 20
 KEEPOUT_AT = 0.35 0.4
 KEEPOUT = 40
@@ -26,6 +31,11 @@ MACRO_HALO = 2
 # the period, and from the east logic the wire along the north strip took them 40 to 60 ps past it.
 INPUT_STAGE = u_input
 INPUT_STAGE_WIDTH = 40
+# The ensemble sum adds the residuals of all four tiles, from their south and north edges, and feeds the output
+# stage in the east. Left to the placer it filled the column channel under the keep-out, where its adders, its
+# clock gates' long branches and the hold buffers crowded each other.
+SUM_STAGE = u_residual
+SUM_STAGE_SIZE = 12 64
 # the scan ports of the south tiles (bits 0 to 23) lie on the south edge under them
 PIN_SIDES = in_*:west out_*:east ahb_*:south irq:south scan_*[[][0-9][]]:south-west scan_*[[]1[0-9][]]:south-west \
   scan_*[[]2[0-3][]]:south-west *:north
