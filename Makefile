@@ -179,7 +179,7 @@ $(RESULTS)/floorplan.odb: $(RESULTS)/floorplan.stamp
 	$(call run,env NETLIST=$(NETLIST) $(PLACE_ROUTE) flow/floorplan.tcl,floorplan)
 
 $(RESULTS)/grid.stamp: $(RESULTS)/floorplan.odb FORCE
-	$(call stamp,$(RESULTS)/floorplan.odb $(STAGE_SCRIPTS) flow/grid.tcl $(GRID),$(call values,$(GRID_SETTINGS) MACRO_HALO))
+	$(call stamp,$(RESULTS)/floorplan.odb $(STAGE_SCRIPTS) flow/grid.tcl $(GRID) $(if $(CORRIDOR_SETTINGS),flow/corridor.tcl),$(call values,$(GRID_SETTINGS) MACRO_HALO))
 $(RESULTS)/grid.odb: $(RESULTS)/grid.stamp
 	$(call run,$(PLACE_ROUTE) flow/grid.tcl,grid)
 

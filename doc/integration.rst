@@ -111,9 +111,9 @@ A square of 40 x 40 um is kept free for the SoC's process monitor. Its centre
 lies at 35% of the width from the west edge and 40% of the height from the
 south edge, at (133.5, 117.7) um on the fixed outline. The area
 holds no cells, no routing on M1 to M4 and no supply rails of the partitions
-around it. Layers above M4 are not kept free. The monitor sits there because
-adaptive voltage scaling needs it inside the hottest logic, and the four lookup
-tiles are placed around it.
+around it. Above M4 only the monitor's corridor is kept free (next section).
+The monitor sits there because adaptive voltage scaling needs it inside the
+hottest logic, and the four lookup tiles are placed around it.
 
 Process-monitor access
 ----------------------
@@ -121,16 +121,20 @@ Process-monitor access
 The figures below come from ``scripts/monitor_tracks.py``
 (``make -f tests/checks.mk monitor-tracks LAYOUT_NAME=final``, and
 ``LAYOUT_NAME=b0/final`` for B0) on the layouts that ``make signoff`` builds
-from the release commit. The script counts the routing tracks of the top's DEF
-that cross the keep-out, in each layer's own direction, and finds which of them
+from the commit of release 1.1, which reserved no corridor. The script counts
+the routing tracks of the top's DEF that cross the keep-out, in each layer's
+own direction, and finds which of them
 are free over the keep-out, over a band of 10 um beyond each of its two edges
 that the tracks cross, and over the corridor from the keep-out's edge to the
 die edge. A track is free over a span when no wire, via, supply wire, pin,
 blockage or cell shape of the top, or of a partition read in its own routed
 DEF, comes within the layer's spacing of a wire on the track. The spacing is
 taken for a long parallel run. The partitions own M1 to M6 inside their
-outlines, so those layers count as taken over every partition. The keep-out is
-the square of the specification, (113.510, 97.720) to (153.510, 137.720) um.
+outlines, so those layers count as taken over every partition. The top's
+routing blockages above M4 close no track, because they reserve tracks for the
+SoC, and the script counts the free tracks inside them apart as reserved. The
+keep-out is the square of the specification, (113.510, 97.720) to
+(153.510, 137.720) um.
 
 ======  ==========  =========  ======  ====  ===========  ===========  ====================
 Layer   Direction   Pitch, um  Across  Free  South/west   North/east   Corridor to the
@@ -174,14 +178,14 @@ M1 to M4 inside the keep-out. Each signal climbs by a stack of vias to M7 at
 the keep-out's centre line (y 117.72 um), which lies in the channel between
 the north and south tiles, where the top owns M5 and M6. Over the tiles'
 corners inside the keep-out M5 and M6 belong to the tiles, so no stack may
-stand there. From the stack the signal runs straight south on M7, over
-``u_tile0`` or ``u_tile1`` and the south strip, and leaves the block at the
-south edge. The widest free runs, at x 119.504 to 121.232 um (28 tracks),
-117.712 to 119.376 um (27) and 124.432 to 126.032 um (26), lie between M7
-supply straps. The M6 tracks to the west
-edge and the M5 tracks to the south edge are a reserve. The hand-off LEF
-gives the exact shapes of M5 to M9 over the whole die, so the SoC's router
-sees these tracks.
+stand there. From the stack the signal runs straight south on M7 in the
+corridor that the top reserves for it, over ``u_tile0`` and the south strip,
+and leaves the block at the south edge. The corridor lies between the M7
+straps at x 122.984 um (VDD) and 127.008 um (VSS), inside the run of 26 free
+tracks at x 124.432 to 126.032 um that release 1.1 left there. The M6 tracks
+to the west edge and the M5 tracks to the south edge are a reserve. The
+hand-off LEF gives the exact shapes of M5 to M9 over the whole die, so the
+SoC's router sees these tracks.
 
 The monitor takes VDD and VSS from the block's grid inside the keep-out. The
 top's M7 straps cross the keep-out at a pitch of 5.4 um, and the pair over the
@@ -190,7 +194,8 @@ VDD at x 133.240 to 133.784 um) is reached by stacks of vias from M4 inside
 the channel, with M8 and M9 above it. The tiles' corners carry no rails, so the
 monitor's M1 and M2 rails stand alone and join the grid only through these
 stacks. A monitor that needs a supply of its own would bring it on M7 from the
-south edge in the same run as its signals, kept apart from the block's straps.
+south edge beside its signals, which takes a wider corridor than the one
+reserved.
 
 What was assumed about the monitor:
 
@@ -201,15 +206,83 @@ What was assumed about the monitor:
 - Its pins are on M1 to M4, and it needs nothing on M5 and above inside the
   keep-out beyond the stacks of vias.
 
-The free tracks are what the router left, and nothing reserves them, so a
-later route of the top may take them. Since the routed top leaves 41 or more
-free M7 tracks side by side from the keep-out to the south edge, no corridor
-was reserved. The smallest reservation that would keep the route is an M7
-routing blockage for the top's signals about 1 um wide (15 tracks, eight
-signals with a free track between neighbours) inside one of those runs, from
-the south edge to y 118.7 um, with M5 and M6 blockages of the same width at
-y 116.7 to 118.7 um for the stacks. Stacks need room on M5 and M6 at their own
-spot, which the script does not measure, since it counts whole tracks.
+Obstructions on M7, M5 and M6 reserve the corridor. They keep the top's own
+router out of it, and the hand-off LEF leaves them out, so that the SoC's
+router sees the corridor free.
+
+======  ==================  ===================  ==========================================
+Layer   x, um               y, um                Reserved for
+======  ==================  ===================  ==========================================
+M7      124.528 to 125.488  0 to 118.720         15 tracks at x 124.560 to 125.456 um, from
+                                                 the south edge to the north end of the
+                                                 stacks
+M5, M6  124.528 to 125.488  116.720 to 118.720   the stacks of vias, on the keep-out's
+                                                 centre line in the channel between
+                                                 ``u_tile0`` and ``u_tile2``
+======  ==================  ===================  ==========================================
+
+The corridor holds eight signals with a free track between neighbours. The
+supply pair is the block's, reached by the stacks under the straps over the
+channel between ``u_tile0`` and ``u_tile1``, so it takes no room in the
+corridor. The stack area is 2 um long,
+so that each stack can stand on M5 and M6 tracks of its own. The M7 blockage
+runs 1 um past the centre line, to the north end of the stacks, so that the
+top's wires keep clear of the stacks' landings on M7.
+
+The grid stage places the corridor once the grid is built
+(``flow/corridor.tcl``, with the ``CORRIDOR_*`` settings of
+``flow/zoom_top.mk``). It reads the keep-out from the placement blockage that
+the floorplan also obstructs on M1 to M4, and the straps from the grid's supply
+shapes on M7. Of the gaps between straps that hold the corridor with the
+wide-metal spacing of 0.072 um on both sides, it takes the one nearest the
+keep-out's centre that lies over ``u_tile0`` and inside the keep-out, and in it
+the 15 tracks nearest the gap's middle. The stage stops if the stacks would
+stand on a partition or macro, or if a blockage would overlap a supply shape,
+so no strap is cut. ``u_tile0`` is named because release 1.1 left 26 free
+tracks side by side in its gap nearest the keep-out's centre, while the nearest
+gap over ``u_tile1`` had 10, and the two gaps over the channel between the
+tiles carried 2,011 and 3,125 um of the top's M7 wire south of the centre line.
+
+``check-corridor`` in ``tests/checks.mk``, which ``make signoff`` runs, fails
+when a blockage is missing or differs from the size that the settings give,
+when a wire, via, special wire, pin or cell of the top enters the corridor or
+the stack area, when the revision's hand-off LEF blocks them, and when it cannot
+read its inputs. ``check-corridor-faults`` sees it fail on a signal wire and a
+supply strap put into the corridor, on the M7 blockage narrowed by four tracks
+and removed, on a DEF cut short, on a missing DEF and on a LEF that blocks the
+corridor.
+
+The corridor takes 0.17% of the M7 routing resources that the global router
+counts. In the route of release 1.1 no M7 wire lay in the corridor, and two
+clock nets crossed the stack area on M6. The top was laid out again from the
+grid stage with the corridor, on the partitions and floorplan of release 1.1,
+and compares with release 1.1 as follows.
+
+==================================================  ====================  ====================
+Figure                                              Release 1.1           With the corridor
+==================================================  ====================  ====================
+M7 resources of the global router                   1,733,434             1,730,522
+M6 resources of the global router                   1,156,403             1,156,322
+M5 resources of the global router                   1,603,052             1,602,992
+Global route overflow after repair                  756 tracks on 523     697 tracks on 506
+                                                    gcell edges           gcell edges
+Detailed route violations, first pass and end       1,157 and 0           1,095 and 0
+Design rule violations of the final layout          0                     0
+Signal wire length                                  262,558 um            262,723 um
+Setup and hold slack, slow corner                   6.01 and 45.17 ps     17.80 and 41.94 ps
+Setup and hold slack, fast corner                   208.51 and 17.39 ps   204.59 and 17.29 ps
+Free M7 tracks from the centre line to the south    243                   271, 15 of them
+edge                                                                      reserved
+==================================================  ====================  ====================
+
+Overflow and violations fell and the slow setup slack rose with the corridor,
+so the reservation cost this route nothing that could be measured. One pair of
+routes does not tell the corridor's effect apart from the differences between
+two routes of the same design. The slack figures are the flow's own final
+reports. The layout with the corridor has not been through sign-off, and its
+B0 ECO was not run. Its hand-off LEF was written by the abstract stage's two
+LEF commands on the routed database and ``flow/handoff_lef.py``, without the
+sign-off's parasitics, which the LEF does not use.
 
 Power
 -----
@@ -353,8 +426,10 @@ which count each SRAM at its Liberty power plus 1.5 mW.
 The LEF blocks the cell layers and M1 to M4 over the whole die except the
 process-monitor keep-out, where they carry no obstruction. M5 to M9 carry the
 shapes of the layout as they are over the whole die, so that the SoC's router
-sees the free tracks above the monitor and from it to the edges. The corners of the four tiles that reach
-into the keep-out stay blocked on M5 and M6 as the tiles' own abstracts give
+sees the free tracks above the monitor and from it to the edges. The
+blockages that reserve the monitor's corridor are left out, so the corridor
+shows free. The corners of the four tiles that reach into the keep-out stay
+blocked on M5 and M6 as the tiles' own abstracts give
 them. The supply pins ``VDD`` and ``VSS`` are the M9 straps of the grid, where
 the bumps land. ``check-lef`` in ``tests/checks.mk`` checks the outline, the
 keep-out, the pin edges and the supply pins of each revision's hand-off LEF.

@@ -8,5 +8,10 @@ tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_
 source $::env(GRID)
 pdngen
 
+# the process-monitor corridor lies in a gap between the straps that pdngen has just laid
+if {[info exists ::env(CORRIDOR_LAYER)]} {
+  source flow/corridor.tcl
+}
+
 check_supplies
 save_stage grid

@@ -5,7 +5,7 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("--bloated", required=True, help="the writer's abstract with each layer in use blocked over the die")
 parser.add_argument("--shapes", required=True, help="the writer's abstract with the shapes as they are")
-parser.add_argument("--def", dest="def_file", required=True, help="the routed DEF, for the keep-out's blockages")
+parser.add_argument("--def", dest="def_file", required=True, help="the routed DEF, for the keep-out's and the corridor's blockages")
 parser.add_argument("--tech", required=True, help="the technology LEF, for the layers' order and types")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
@@ -45,16 +45,22 @@ def def_blockages(path, lef_units):
     if not units or start < 0 or end < 0:
         stop(f"{path} has no units or no BLOCKAGES section")
     scale = lef_units / int(units.group(1))
-    placement, layers = [], {}
+    placement, found = [], []
     for kind, layer, *corners in BLOCKAGE.findall(text[start:end]):
         box = tuple(round(int(value) * scale) for value in corners)
         if kind == "PLACEMENT":
             placement.append(box)
         else:
-            layers.setdefault(layer, []).append(box)
+            found.append((layer, box))
+
+    # The keep-out's routing blockages lie on its placement blockage. The others reserve tracks for the SoC's
+    # wiring to the monitor, against the top's own router only.
+    layers, reserved = {}, {}
+    for layer, box in found:
+        (layers if box in placement else reserved).setdefault(layer, []).append(box)
     if not placement or not layers:
-        stop(f"{path} has no keep-out: {len(placement)} placement and {len(layers)} layer blockages")
-    return placement, layers
+        stop(f"{path} has no keep-out: {len(placement)} placement and {len(layers)} layer blockages on it")
+    return placement, layers, reserved
 
 
 def lef_units(lines):
@@ -87,6 +93,10 @@ def obstructions(lines, units):
             continue
         stop(f"line {index + 1} of the OBS section is not read: {line.strip()}")
     stop("the OBS section has no END")
+
+
+def within(box, area):
+    return area[0] <= box[0] and area[1] <= box[1] and box[2] <= area[2] and box[3] <= area[3]
 
 
 def overlaps(box, area):
@@ -123,7 +133,7 @@ def main():
         lines = handle.read().splitlines()
     units = lef_units(lines)
     bloated, first, last = obstructions(lines, units)
-    keepout, blocked = def_blockages(args.def_file, units)
+    keepout, blocked, reserved = def_blockages(args.def_file, units)
 
     # The layers with a routing blockage in the keep-out, the cuts next to them and the cell layers, which its
     # placement blockage keeps out, stay free there. The others show their exact shapes over it.
@@ -139,6 +149,9 @@ def main():
     # The layers that the keep-out leaves to the top show their exact shapes over the whole die, so that the SoC sees
     # the free tracks into the keep-out and from it to the edges. The others are blocked whole but for the keep-out.
     exact = {name for name in order if tech[name] in ("ROUTING", "CUT") and name not in free}
+    hidden = sorted(set(reserved) - exact)
+    if hidden:
+        stop(f"tracks are reserved on {hidden}, which the abstract blocks whole")
 
     layers = {}
     for layer, boxes in bloated.items():
@@ -149,7 +162,7 @@ def main():
         layers[layer] = boxes
 
     # exact shapes, read as the file streams, since the cell layers run to tens of megabytes
-    kept = {}
+    kept, opened = {}, {}
     with open(args.shapes) as handle:
         inside = False
         layer = None
@@ -168,7 +181,12 @@ def main():
                 stop(f"line {line_number} of {args.shapes} is not read: {line.strip()}")
             if layer not in exact:
                 continue
-            layers.setdefault(layer, []).append(tuple(round(float(value) * units) for value in found.groups()))
+            box = tuple(round(float(value) * units) for value in found.groups())
+            # the writer gives the reserved tracks' blockages as shapes, which would close them to the SoC
+            if any(within(box, area) for area in reserved.get(layer, [])):
+                opened[layer] = opened.get(layer, 0) + 1
+                continue
+            layers.setdefault(layer, []).append(box)
             kept[layer] = kept.get(layer, 0) + 1
     if not inside:
         stop(f"{args.shapes} has no OBS section")
@@ -184,7 +202,7 @@ def main():
         handle.write("\n".join(lines[:first] + section + lines[last + 1:]) + "\n")
     counts = ", ".join(f"{layer} {len(layers[layer])}" for layer in sorted(layers, key=order.index) if layers[layer])
     print(f"handoff_lef: keep-out {len(keepout)} box, free of {', '.join(sorted(free & set(bloated), key=order.index))}; "
-          f"exact shapes over the die {kept}; obstructions by layer {counts}")
+          f"exact shapes over the die {kept}; reserved blockages left out {opened}; obstructions by layer {counts}")
 
 
 main()

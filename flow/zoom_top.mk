@@ -53,6 +53,19 @@ BUMP_LAYER = M9
 BUMP_PITCH = 50
 BUMP_PAD = 16
 
+# process-monitor corridor
+# The SoC wires the monitor's signals on M7 from stacks of vias on the keep-out's centre line south to the die edge,
+# so obstructions keep the top's router off 15 tracks there, eight signals with a free track between neighbours. The
+# corridor runs over u_tile0, where the route of release 1.1 left 26 tracks free side by side in the strap gap nearest
+# the keep-out's centre. In the nearest gap over u_tile1 it left 10, and the gaps over the channel between the two
+# tiles carried 5,136 um of the top's M7 wire south of the centre line.
+CORRIDOR_SETTINGS = CORRIDOR_LAYER CORRIDOR_SIGNALS CORRIDOR_TILE CORRIDOR_STACK_LAYERS CORRIDOR_STACK_LENGTH
+CORRIDOR_LAYER = M7
+CORRIDOR_SIGNALS = 8
+CORRIDOR_TILE = u_tile0
+CORRIDOR_STACK_LAYERS = M5 M6
+CORRIDOR_STACK_LENGTH = 2
+
 # scan
 SCAN_CHAINS = 20
 SCAN_FIRST_CHAIN = 60

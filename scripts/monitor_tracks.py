@@ -19,8 +19,9 @@ def touches(box, areas):
     return any(box[0] < area[2] and area[0] < box[2] and box[1] < area[3] and area[1] < box[3] for area in areas)
 
 
-# routed wires and vias, supply, pins, blockages and cell geometry of a block, as (layer, box) in its own units
-def block_shapes(block, layers, skip_masters=()):
+# routed wires and vias, supply, pins, blockages and cell geometry of a block, as (layer, box) in its own units, with
+# the blockages put into reserved instead when that list is given
+def block_shapes(block, layers, skip_masters=(), reserved=None):
     for net in block.getNets():
         for layer, box in special_boxes(net):
             if layer in layers:
@@ -38,7 +39,10 @@ def block_shapes(block, layers, skip_masters=()):
         box = blockage.getBBox()
         layer = box.getTechLayer()
         if layer is not None and layer.getName() in layers:
-            yield layer.getName(), rectangle(box)
+            if reserved is None:
+                yield layer.getName(), rectangle(box)
+            else:
+                reserved.append((layer.getName(), rectangle(box)))
     geometry = {}
     for inst in block.getInsts():
         master = inst.getMaster()
@@ -112,6 +116,7 @@ class Layer:
         self.spans = spans(keepout, die, band, self.horizontal)
         self.shapes = [[] for _ in self.tracks]
         self.owned = [[] for _ in self.tracks]
+        self.reserved = []
 
     # a box closes, over its own length, each track whose wire would come within the layer's spacing of it
     def add(self, box, owned=False):
@@ -127,6 +132,19 @@ class Layer:
         last = bisect.bisect_left(self.tracks, across[1] + reach)
         for index in range(first, last):
             (self.owned if owned else self.shapes)[index].append(along)
+
+    # free tracks whose wire lies inside a reserved area over the whole span
+    def reserved_tracks(self, span, owned=True):
+        found = []
+        for track in self.free(span, owned):
+            for box in self.reserved:
+                along = (box[0], box[2]) if self.horizontal else (box[1], box[3])
+                across = (box[1], box[3]) if self.horizontal else (box[0], box[2])
+                if along[0] <= span[0] and span[1] <= along[1] and across[0] <= track - self.width / 2 \
+                        and track + self.width / 2 <= across[1]:
+                    found.append(track)
+                    break
+        return found
 
     def free(self, span, owned=True):
         found = []
@@ -179,12 +197,16 @@ def main():
     margin = 2 * top.getDbUnitsPerMicron()
     areas = [(die[0], keepout[1] - margin, die[2], keepout[3] + margin), (keepout[0] - margin, die[1], keepout[2] + margin, die[3])]
 
-    # the top's own shapes
+    # The top's own shapes. Its routing blockages on these layers keep its own router off tracks that are left to
+    # the SoC, so they close no track and are counted apart.
     count = 0
-    for layer, box in block_shapes(top, LAYERS, skip_masters=tuple(partition_files)):
+    reserved = []
+    for layer, box in block_shapes(top, LAYERS, skip_masters=tuple(partition_files), reserved=reserved):
         if touches(box, areas):
             layers[layer].add(box)
             count += 1
+    for layer, box in reserved:
+        layers[layer].reserved.append(box)
 
     # each partition copy, its shapes read in its own database and its outline closed on its layers
     for master, path in partition_files.items():
@@ -213,12 +235,15 @@ def main():
     lines = [f"Free routing tracks over the process-monitor keep-out of {top.getName()}",
              f"top      {arguments.def_file}"]
     lines += [f"under    {master} {path}" for master, path in partition_files.items()]
-    lines += [f"keep-out {box_text(top, keepout)}, bands {arguments.band:g} um, {count} shapes near it",
-              "A track is free over a span when no wire, via, supply wire, pin, blockage or cell geometry of the top or of a",
+    lines.append(f"keep-out {box_text(top, keepout)}, bands {arguments.band:g} um, {count} shapes near it")
+    lines += [f"reserved {layer} {box_text(top, box)}" for layer, box in reserved]
+    lines += ["A track is free over a span when no wire, via, supply wire, pin, blockage or cell geometry of the top or of a",
               "partition lies within the layer's spacing of a wire on it. The corridor runs from the keep-out's edge to the die",
-              "edge. Partition outlines are closed on M1 to M6 in the first table and open in the second.", ""]
+              "edge. Partition outlines are closed on M1 to M6 in the first table and open in the second. The top's routing",
+              "blockages above M4 reserve tracks for the SoC. They close no track, and reserved counts the free tracks that",
+              "lie inside one over the whole span.", ""]
     header = (f"{'layer':<7}{'direction':<12}{'pitch':>7}{'across':>8}{'free':>6}{'band':>8}{'band':>8}"
-              f"  {'near edge':<11}{'free':>6}  {'far edge':<10}{'free':>6}")
+              f"  {'near edge':<11}{'free':>6}{'reserved':>10}  {'far edge':<10}{'free':>6}")
     for owned in (True, False):
         lines.append("partition outlines closed on M1 to M6" if owned else "shapes only, partition outlines open")
         lines.append(header)
@@ -231,12 +256,17 @@ def main():
             band_text = [f"{edge.split()[0][0].upper()} {len(free[edge])}" for edge in bands]
             lines.append(f"{name:<7}{'horizontal' if layer.horizontal else 'vertical':<12}{microns(top, layer.pitch):>7.3f}"
                          f"{len(layer.tracks):>8}{len(free['keep-out']):>6}{band_text[0]:>8}{band_text[1]:>8}"
-                         f"  {edges[0]:<11}{len(free[edges[0]]):>6}  {edges[1]:<10}{len(free[edges[1]]):>6}")
+                         f"  {edges[0]:<11}{len(free[edges[0]]):>6}{len(layer.reserved_tracks(layer.spans[edges[0]], owned)):>10}"
+                         f"  {edges[1]:<10}{len(free[edges[1]]):>6}")
             across = sorted(set(free[edges[0]]) & set(free["keep-out"]))
             axis = "y" if layer.horizontal else "x"
             details.append(f"{name} {edges[0]}: {len(free[edges[0]])} free from the keep-out's edge, {len(across)} of them across "
                            f"the whole keep-out, {len(free[edges[0] + ' half'])} from its centre line at {axis} um in "
                            f"{runs(top, free[edges[0] + ' half'], layer.pitch)}")
+            kept = layer.reserved_tracks(layer.spans[edges[0] + " half"], owned)
+            if kept:
+                details.append(f"{name} {edges[0]}: {len(kept)} of the free tracks from the centre line are reserved, "
+                               f"{runs(top, kept, layer.pitch)}")
         lines += [""] + details + [""]
     text = "\n".join(lines)
     with open(arguments.report, "w") as handle:

@@ -223,6 +223,32 @@ monitor-tracks:
 	$(MONITOR_TRACKS) --def $(call layout_file,zoom_top,def) --partition lut_tile=$(call layout_file,lut_tile,def) \
 	  --partition classifier=$(call layout_file,classifier,def) --report $(CHECK_DIR)/monitor_tracks/$(subst /,_,$(LAYOUT_NAME)).txt
 
+# the process-monitor corridor of the top: its obstructions as the settings size them, no top-level shape in them, and
+# the revision's hand-off LEF leaving them free for the SoC
+CORRIDOR_DEF ?= $(call layout_file,zoom_top,def)
+CORRIDOR = $(OPENROAD_PYTHON) scripts/check_corridor.py $(addprefix --lef ,$(KIT_LEFS) $(PARTITION_LEFS)) --settings flow/zoom_top.mk
+.PHONY: check-corridor check-corridor-faults
+check-corridor:
+	$(CORRIDOR) --def $(CORRIDOR_DEF) --handoff $(HANDOFF_LEF)
+
+CORRIDOR_FAULTS = $(CHECK_DIR)/corridor_faults$(LEVEL_SUFFIX)
+CORRIDOR_NET = out_valid
+corridor_fault = $(call expect_failure,$(CORRIDOR) --def $(CORRIDOR_FAULTS)/$(1).def --handoff $(HANDOFF_LEF),$(CORRIDOR_FAULTS)/$(1).log,$(2))
+check-corridor-faults:
+	@mkdir -p $(CORRIDOR_FAULTS)
+	env CHECK_LEFS="$(KIT_LEFS) $(PARTITION_LEFS)" SETTINGS=flow/zoom_top.mk GOOD_DEF=$(CORRIDOR_DEF) GOOD_LEF=$(HANDOFF_LEF) \
+	  CORRIDOR_NET=$(CORRIDOR_NET) FAULTS=$(CORRIDOR_FAULTS) $(OPENROAD_PYTHON) tests/cases/corridor_faults.py > $(CORRIDOR_FAULTS)/make.log 2>&1
+	$(call corridor_fault,wire,FAIL  corridor wires: 1 top-level)
+	@grep -q "'$(CORRIDOR_NET) on M7'" $(CORRIDOR_FAULTS)/wire.log || { echo "the corridor check missed $(CORRIDOR_NET) on M7"; exit 1; }
+	$(call corridor_fault,supply,FAIL  corridor special wires: 1 top-level)
+	$(call corridor_fault,narrow,FAIL  obstruction M7: x)
+	$(call corridor_fault,open,FAIL  obstruction M7: none in the DEF)
+	$(call corridor_fault,cut,FAIL  can't run: $(CORRIDOR_FAULTS)/cut.def does not end with END DESIGN)
+	$(call corridor_fault,garbled,FAIL  can't run: $(CORRIDOR_FAULTS)/garbled.def could not be read)
+	$(call corridor_fault,absent,FAIL  can't run: $(CORRIDOR_FAULTS)/absent.def is missing)
+	$(call expect_failure,$(CORRIDOR) --def $(CORRIDOR_DEF) --handoff $(CORRIDOR_FAULTS)/blocked.lef,$(CORRIDOR_FAULTS)/blocked.log,FAIL  hand-off LEF: 1 of)
+	@echo "the corridor check failed on every faulty input"
+
 # flat timing of the top with every partition copy, in both modes at both corners
 FLAT_PARASITICS ?= $(if $(filter placed,$(LAYOUT_NAME)),none,build/signoff)
 LEVEL_SUFFIX ?=
@@ -300,7 +326,8 @@ check-lef-faults:
 # the own checks that apply to a level, all run, failures counted
 OWN_CHECKS_lut_tile = check-cell-mix check-utilization check-scan-shift
 OWN_CHECKS_classifier = check-cell-mix check-utilization check-scan-shift
-OWN_CHECKS_zoom_top = check-latency check-reset-x check-cell-mix check-scan-shift check-outline check-top-routes check-flat-timing check-lef check-views
+OWN_CHECKS_zoom_top = check-latency check-reset-x check-cell-mix check-scan-shift check-outline check-top-routes check-flat-timing check-lef \
+  check-corridor check-views
 LEVELS = lut_tile classifier zoom_top
 
 define run_checks
