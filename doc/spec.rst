@@ -546,8 +546,9 @@ Floorplan
 The keep-out for the process monitor is 40 x 40 um, centred at 35% of the
 width from the west edge and 40% of the height from the south edge. It lies
 in the middle of a 2x2 cluster of tiles. Each tile reserves its inner corner
-(20 x 20 um plus half the channel) as a placement blockage and a routing
-blockage on M1 to M4 with no supply rails, and the copies are placed R0
+(16 x 16 um, a quarter of the keep-out less half of an 8 um channel) as a
+placement blockage and a routing blockage on M1 to M4 with no supply rails,
+and the copies are placed R0
 (south-west), MY (south-east), MX (north-west) and R180 (north-east). The
 classifier lies north of the cluster, the line buffers stand at the east
 side with their pins facing the window logic, and the top logic fills the
@@ -559,6 +560,16 @@ pixel input stage (``u_input``) is placed in a region 40 um wide in the
 corner west of the classifier, next to its pins. Its input paths have 60% of
 the period, while its outputs toward the line buffers and the window have a
 whole period for the wire along the north strip.
+
+The residuals of the four tiles leave from their south and north edges and
+would meet in the keep-out. The ensemble sum (``u_residual``) is therefore
+placed in a region 12 x 64 um against the cluster's east face, under the line
+buffers, on the way to the output stage. Its inputs have a whole period from
+the residual input registers beside the tiles. The channel between the west
+and east tiles is 11.9 um wide, the most that the channel limit allows on the
+placement grid, and carries the top's wires between the south strip and the
+channel under the classifier. The channel between the south and north tiles
+is 8.1 um wide.
 
 Over a partition the top can route only on M7, which is vertical, and of the
 layers allowed over the keep-out only M6 runs horizontally. So the tile's

@@ -84,6 +84,11 @@ EQUIV_HOLD = scan_en:0 test_mode:0
 PLACE_DENSITY = 0.60
 CELL_PAD = 0
 SETUP_MARGIN = 0
+# Hold repair keeps 15 ps in hand. On the routed top of release 1.1 the flow read FF hold up to 6.9 ps better than
+# the sign-off on paths from registers, but up to 12.8 ps better on paths from input ports, whose budgets the flow
+# counts from the register nearest the mean arrival of both corners at once. 2 ps more covers the scatter between
+# layouts.
+HOLD_MARGIN = 15
 # Repair aims 30 ps under the cells' slew limit of 320 ps, since the sign-off extraction reads the scan enable
 # nets up to 3% slower than the flow's.
 SLEW_LIMIT = 290
