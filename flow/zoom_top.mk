@@ -71,9 +71,9 @@ SCAN_CHAINS = 20
 SCAN_FIRST_CHAIN = 60
 SCAN_DOMAIN_CHAINS = clk_fabric:2
 SCAN_MAX_FLOPS = 300
-# The output FIFO's entries each have a clock gate, and their flops lie interleaved. Cut by place, chains
-# crossed between gated branches at half their stitches, each crossing a hold repair, so the top's chains take
-# the branches whole.
+# The output stage's FIFO entries and base delay stages each have a clock gate, and their flops lie interleaved.
+# Cut by place, chains crossed between gated branches at half their stitches, each crossing a hold repair, so the
+# top's chains take the branches whole.
 SCAN_STRIPS = branches
 
 # checks

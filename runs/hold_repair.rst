@@ -123,3 +123,167 @@ B0 (ECO)                                                                      +1
 The placed figure is timed with ideal clocks. The hold repair at the clock
 tree stage inserted 1,942 buffers, global route 1,139 more and the repair
 after detailed routing 1,765.
+
+Fixes
+-----
+
+Scan order. ``flow/scan_stitch.tcl`` still cuts each clock domain into
+strips along the scan pins' edge, one a chain, but now walks each half of a
+strip from flop to nearest flop, where a flop behind another clock gate
+counts 8 um farther (``SCAN_BRANCH_PENALTY``). A stitch between gated
+branches carries 11 to 24 ps of skew that CRPR does not give back, which a
+few um of wire do not make up. At the top the strips take whole branches
+(``SCAN_STRIPS = branches``), since the 39 FIFO entries and the base delay
+stages of the output stage each have a clock gate, and their flops lie
+interleaved: cut by place, half of the
+top's 5,190 stitches crossed between gated branches, and now 195 do. The
+partitions keep strips cut by place (see the trials below).
+
+Repair margin. Each level's ``HOLD_MARGIN`` is now the largest difference
+seen between the flow's FF hold and the sign-off's at ends under 40 ps, plus
+3 ps for the scatter between layouts and for flat timing, where the release's
+partitions read their worst internal hold within 1 ps of their own sign-off
+(classifier +16 against +16.0, tiles +17 against +16.7). That gives 8 ps for
+the tile (5.2 ps seen) and 6 ps for the classifier (2.6 ps). The top keeps
+15 ps, since its port paths were read up to 12.8 ps better. The flow times
+both corners in one session, so its port budgets count from the register
+nearest the mean clock arrival at both corners at once, while the sign-off
+takes one corner a run. The B0 ECO keeps each level's A0 margin in place of
+its former 5 ps.
+
+The ensemble sum. Its operands leave the four tiles from their south and
+north edges and would meet in the keep-out. Left to the placer, the de-rotation,
+pair and total registers of ``u_residual`` filled the column channel
+between ``u_tile0`` and ``u_tile1`` from the south strip to the classifier's
+channel, with one clock gate a stage. The first layout with the new stitches
+showed why this costs hold as well as setup: the gate of the de-rotation
+stage stood in the channel south of the keep-out and fed flops 210 um apart,
+its branch reached them 89 ps after the residual input registers that feed
+them, and the hold repair put in 3,000 buffers at global route
+(``u_fan1.resid_data[35]`` to ``u_residual.turned[95]``: -51.6 ps after global
+route). The floorplan now holds ``u_residual`` in a region of 12 x 64 um
+against the cluster's east face, under the line buffers and toward the output
+stage (``SUM_STAGE``), where its stages and their gates lie together. The
+column channel is widened from 8.1 to 11.9 um, the most that the 12 um limit
+allows on the placement grid, and the east logic's allowance gives the room,
+so the outline is unchanged.
+
+The monitor's corridor is reserved as described in the integration notes and
+checked by ``check-corridor``.
+
+Trials
+------
+
+Flow figures of the top (slow setup in ps, hold buffers, stitches between
+gated branches), each a full layout with the partitions of the final
+configuration and a hold margin of 15 ps. The congestion total is the last
+line of the global router's table, not its overflow count.
+
+==========================================  ==========  ============  ==============  =======  ==========  ==========
+Top configuration                           Clock tree  Global route  Detailed route  Buffers  Crossings   Congestion
+==========================================  ==========  ============  ==============  =======  ==========  ==========
+release 1.1                                 -26.6       -67.8         +6.0            4,870    2,560       437
+walk by place, column channel 11.9 um       -20.4       -23.0         +6.0            6,022                289
+as above, column 8.1 um, sum region         -23.5       +0.5          +6.9            3,403                23
+column 11.9 um, sum region                  -10.9       +20.6         +23.5           3,117    1,152       23
+as above, branch penalty 25 um              -26.6       +12.0         +33.6           2,760    1,001       197
+strips by branch, penalty 8 um (kept)       -38.0       -8.3          +17.4           1,471    195         22
+strips by branch, penalty 25 um             -4.5        +25.2         +23.0           2,121    122         247
+==========================================  ==========  ============  ==============  =======  ==========  ==========
+
+The second row is the layout whose de-rotation gate fed both ends of the
+column channel. The setup figures scatter by 20 ps or so from one layout to
+the next, so only the buffer counts, the crossings and the congestion mark a
+trend. The kept configuration has the fewest buffers and meets the aim of
+-46 ps after global route.
+
+In the partitions, strips cut by whole branches halved the crossings again
+but not the cost:
+
+=========================================  =======  ===========  ============  ===========  ============
+Partition configuration (margin 8 / 6 ps)  Buffers  Stitch wire  Utilization  Setup, flow  Hold, flow
+=========================================  =======  ===========  ============  ===========  ============
+tile, walk by place (kept)                 1,302    6,342 um     50.4%        +28.8        +9.1
+tile, strips by branch                     889      8,576 um     49.8%        +28.9        +8.9
+tile, each branch walked whole, first try  934      8,952 um     49.9%        +30.4        +9.5
+classifier, walk by place (kept)           234      3,846 um     56.6%        +23.8        +11.1
+classifier, strips by branch               182      4,012 um     56.3%        +15.3        +10.6
+classifier, each branch walked whole       192      3,723 um     56.4%        +18.0        +6.7
+=========================================  =======  ===========  ============  ===========  ============
+
+Cut by branch, the tile falls under the lower edge of its utilization band
+(52% with 2 points either way, ``check-utilization``), and the classifier
+loses 8 ps of setup, so both keep strips cut by place. Release 1.1 had
+5,592 um of stitch wire in the tile and 3,618 um in the classifier.
+
+After
+-----
+
+The figures come from the working build of this change, whose sign-off runs
+gave SIGNOFF PASS at every level in A0 and B0; the release record gives them
+again from a clean checkout. M is the level's repair margin (8, 6 and 15 ps).
+
+``lut_tile`` (1,302 buffers in 568 trees, -54%; 15,482 placed cells,
+2,474.1 um2, 99,560 um of wire, 2.95 mW without its SRAMs):
+
+==============================  =====  =======  ====================  =======  ===============  =====  ======  ====  =====
+Ends                            Ends   Buffers  Slack < 0, 0-M, >M    Median   Launch, capture  CRPR   Clk-QN  Wire  Hold
+==============================  =====  =======  ====================  =======  ===============  =====  ======  ====  =====
+logic inputs                    163    706      149, 5, 9             -24.9    108.8, 142.5     6.6    38.4    18.9  50.0
+data inputs (D)                 167    205      29, 6, 132            11.5     105.6, 129.5     3.9    37.0    6.6   4.0
+scan stitches across units      114    181      19, 42, 53            7.5      104.5, 126.9     3.9    38.3    0.2   7.8
+scan stitches across branches   87     94       8, 34, 45             8.2      105.9, 126.8     8.1    36.3    0.1   7.2
+SRAM pins                       64     86       4, 13, 47             11.5     110.4, 142.2     6.6    38.1    56.7  50.0
+scan inputs from ports          12     30       12, 0, 0              -18.6    111.2, 128.6     0.0    0.0     16.1  9.0
+==============================  =====  =======  ====================  =======  ===============  =====  ======  ====  =====
+
+``classifier`` (234 buffers in 140 trees, -58%; 12,650 cells, 2,039.3 um2,
+48,731 um, 2.01 mW):
+
+==============================  =====  =======  ====================  =======  ===============  =====  ======  ====  =====
+Ends                            Ends   Buffers  Slack < 0, 0-M, >M    Median   Launch, capture  CRPR   Clk-QN  Wire  Hold
+==============================  =====  =======  ====================  =======  ===============  =====  ======  ====  =====
+data inputs (D)                 78     154      77, 0, 1              -12.3    89.9, 106.4      0.0    0.0     16.2  3.6
+scan stitches across branches   29     29       0, 6, 23              10.0     87.9, 104.7      4.1    37.8    0.2   9.4
+scan inputs from ports          12     28       12, 0, 0              -15.8    89.9, 106.2      0.0    0.0     16.4  7.7
+scan stitches across units      19     19       0, 2, 17              8.9      89.8, 105.8      4.1    36.7    0.1   7.9
+logic inputs                    2      4        2, 0, 0               -14.0    89.9, 106.5      0.0    0.0     16.8  6.1
+==============================  =====  =======  ====================  =======  ===============  =====  ======  ====  =====
+
+``zoom_top`` (1,471 buffers in 875 trees, -70%; 20,747 placed cells,
+3,335.2 um2, 269,722 um, 5.06 mW without the line buffers and partitions):
+
+==============================  =====  =======  ====================  =======  ===============  =====  ======  ====  =====
+Ends                            Ends   Buffers  Slack < 0, 0-M, >M    Median   Launch, capture  CRPR   Clk-QN  Wire  Hold
+==============================  =====  =======  ====================  =======  ===============  =====  ======  ====  =====
+data inputs (D)                 499    898      21, 70, 408           20.4     290.2, 331.5     23.2   38.5    6.8   7.2
+scan stitches across branches   212    238      1, 111, 100           14.7     287.8, 329.3     33.9   37.5    0.2   7.2
+logic inputs                    73     146      9, 9, 55              36.3     298.5, 333.1     18.9   0.0     41.9  0.0
+SRAM pins                       56     93       12, 24, 20            9.1      289.3, 350.2     27.5   37.5    60.0  50.0
+scan inputs behind logic        22     50       4, 4, 14              19.2     287.6, 329.2     17.4   33.5    23.2  6.8
+scan stitches across units      14     26       1, 9, 4               10.2     290.5, 329.6     23.2   38.5    0.2   6.9
+scan inputs, one branch         5      5        0, 4, 1               12.6     290.4, 334.0     42.8   29.1    0.2   7.6
+partition pins                  2      2        0, 0, 2               23.3     290.9, 195.2     0.0    0.0     16.0  80.5
+==============================  =====  =======  ====================  =======  ===============  =====  ======  ====  =====
+
+Against the sign-off on the new layouts, the flow read FF hold at ends under
+40 ps at most +6.5 ps better in the tile (a port path, against 8 ps of
+margin), +2.6 ps in the classifier and +8.0 ps at the top (+6.3 ps on port
+paths).
+
+What remains, and why:
+
+- The tile's logic inputs (706 buffers) are the address and data gates in
+  front of its banks, whose hold time is the SRAM's 50 ps at every corner.
+  They need the delay. The kit's own hold cells are barred in layout with the
+  other fractional-drive cells, so BUFx2 cells give it.
+- Data inputs, most of the top's buffers (898): short paths between
+  registers on different gated branches of the top's tree, whose capture
+  clock comes 41 ps after the launch with 23 ps given back by CRPR, and the
+  classifier's column inputs, whose input delay is 0 against a capture clock
+  16 ps late inside the partition.
+- Scan stitches across branches (264 at the top, 275 in the tile, 48 in the
+  classifier): the crossings that the strips must make, and the ends whose
+  skew the walk could not avoid.
+- Scan inputs from ports (30 in the tile, 28 in the classifier): the first
+  flop of each chain, whose input delay is 0.
