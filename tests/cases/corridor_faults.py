@@ -37,7 +37,10 @@ layer = block.getTech().findLayer(corridor_layer)
 corridor = corners(obstruction_on(block, corridor_layer).getBBox())
 net = block.findNet(os.environ["CORRIDOR_NET"])
 encoder = odb.dbWireEncoder()
-encoder.append(net.getWire())
+if net.getWire() is None:
+    encoder.begin(odb.dbWire_create(net))
+else:
+    encoder.append(net.getWire())
 encoder.newPath(layer, "ROUTED")
 middle = (corridor[0] + corridor[2]) // 2
 encoder.addPoint(middle, corridor[1] + 10 * micron)
