@@ -74,15 +74,15 @@ interface, not from the clock pin. The port registers of one interface share a
 clock branch and lie within 30 ps of their mean, so the SoC clocks its own
 registers at each interface to arrive at that mean. The insertion delays below
 are the mean clock arrival at the port registers of each clock, from the A0
-sign-off run of the routed top (``runs/release_1_1.rst``), and no port
-register lies more than 19 ps from its clock's mean. The B0 run gives the
+sign-off run of the routed top (``runs/release_1_2.rst``), and no port
+register lies more than 17 ps from its clock's mean. The B0 run gives the
 same figures to the picosecond.
 
 ============================  ==============  ========  ========  ========
 Interface                     Clock           SS        TT        FF
 ============================  ==============  ========  ========  ========
-pixel input and output        ``clk_core``    0.494 ns  0.372 ns  0.303 ns
-AHB and ``irq``               ``clk_fabric``  0.278 ns  0.215 ns  0.179 ns
+pixel input and output        ``clk_core``    0.518 ns  0.393 ns  0.322 ns
+AHB and ``irq``               ``clk_fabric``  0.207 ns  0.163 ns  0.138 ns
 ============================  ==============  ========  ========  ========
 
 Outline and pins
@@ -120,51 +120,52 @@ Process-monitor access
 
 The figures below come from ``scripts/monitor_tracks.py``
 (``make -f tests/checks.mk monitor-tracks LAYOUT_NAME=final``, and
-``LAYOUT_NAME=b0/final`` for B0) on the layouts that ``make signoff`` builds
-from the commit of release 1.1, which reserved no corridor. The script counts
-the routing tracks of the top's DEF that cross the keep-out, in each layer's
-own direction, and finds which of them
-are free over the keep-out, over a band of 10 um beyond each of its two edges
-that the tracks cross, and over the corridor from the keep-out's edge to the
-die edge. A track is free over a span when no wire, via, supply wire, pin,
+``LAYOUT_NAME=b0/final`` for B0) on the layouts of release 1.2
+(``runs/release_1_2.rst``). The script counts the routing tracks of the top's
+DEF that cross the keep-out, in each layer's own direction, and finds which of
+them are free over the keep-out, over a band of 10 um beyond each of its two
+edges that the tracks cross, and over the corridor from the keep-out's edge to
+the die edge. A track is free over a span when no wire, via, supply wire, pin,
 blockage or cell shape of the top, or of a partition read in its own routed
 DEF, comes within the layer's spacing of a wire on the track. The spacing is
-taken for a long parallel run. The partitions own M1 to M6 inside their
-outlines, so those layers count as taken over every partition. The top's
-routing blockages above M4 close no track, because they reserve tracks for the
-SoC, and the script counts the free tracks inside them apart as reserved. The
-keep-out is the square of the specification, (113.510, 97.720) to
-(153.510, 137.720) um.
+taken for a long parallel run. The top's routing blockages above M4 close no
+track, because they reserve tracks for the SoC, and the script counts the free
+tracks inside them apart as reserved. The keep-out is the square of the
+specification, (113.510, 97.720) to (153.510, 137.720) um.
+
+The table counts the shapes of the partitions' own layouts. Counted with each
+partition's outline closed on M1 to M6, as its abstract shows it, M5 keeps 79
+free tracks over the keep-out and 33 to the south edge, M6 keeps 2 and 82 to
+the west edge, and M7, which the partitions do not use, is unchanged.
 
 ======  ==========  =========  ======  ====  ===========  ===========  ====================
 Layer   Direction   Pitch, um  Across  Free  South/west   North/east   Corridor to the
                                              band         band         nearest edge
 ======  ==========  =========  ======  ====  ===========  ===========  ====================
-M5      vertical    0.048      833     449   491          513          45, south
-M6      horizontal  0.064      625     215   406          306          159, west
-M7      vertical    0.064      625     235   382          402          343, south
+M5      vertical    0.048      833     592   520          510          72, south
+M6      horizontal  0.064      625     299   410          317          192, west
+M7      vertical    0.064      625     353   414          406          357, south, 15 of
+                                                                       them reserved
 M8      horizontal  0.080      499     0     0            0            0, west
 M9      vertical    0.080      500     0     0            0            0, south
 ======  ==========  =========  ======  ====  ===========  ===========  ====================
 
-The corridors to the far edges hold 8 tracks on M5 (north, across the
-classifier), 45 on M6 (east), 292 on M7 (north) and none on M8 and M9. In B0,
-whose ECO resizes 34 cells and adds one buffer, the figures are the same but
-for one more free track on M5, over the keep-out (450) and to the south edge
-(46), and one more on M7 in its north band (403).
+The corridors to the far edges hold 19 tracks on M5 (north, across the
+classifier), 51 on M6 (east), 334 on M7 (north) and none on M8 and M9. B0
+gives the same figures but for one track less on M5 to the north edge (18).
 
 The free tracks lie as follows in A0.
 
 ======  ========================================================================
 Layer   Free tracks from the keep-out's centre line to the nearest edge
 ======  ========================================================================
-M5      34, in 17 runs of one to nine tracks, the widest at x 128.460 to
-        128.844 um (9) and 128.940 to 129.180 um (6)
-M6      92, in 65 runs of one to five tracks, the widest at y 119.248 to
-        119.504 um (5)
-M7      243, in 56 runs, the widest at x 119.504 to 121.232 um (28),
-        117.712 to 119.376 um (27), 124.432 to 126.032 um (26) and 113.552 to
-        115.088 um (25)
+M5      63, in 34 runs of one to nine tracks, the widest at x 126.924 to
+        127.308 um (9) and 127.788 to 128.028 um (6)
+M6      166, in 64 runs of one to twelve tracks, the widest at y 116.560 to
+        117.264 um (12)
+M7      318, in 58 runs, the widest at x 145.104 to 147.664 um (41), 118.672 to
+        121.104 um (39) and 124.432 to 126.864 um (39), which holds the
+        reserved corridor
 M8, M9  none
 ======  ========================================================================
 
@@ -181,8 +182,8 @@ corners inside the keep-out M5 and M6 belong to the tiles, so no stack may
 stand there. From the stack the signal runs straight south on M7 in the
 corridor that the top reserves for it, over ``u_tile0`` and the south strip,
 and leaves the block at the south edge. The corridor lies between the M7
-straps at x 122.984 um (VDD) and 127.008 um (VSS), inside the run of 26 free
-tracks at x 124.432 to 126.032 um that release 1.1 left there. The M6 tracks
+straps at x 122.984 um (VDD) and 127.008 um (VSS), inside a run of 39 free
+tracks at x 124.432 to 126.864 um in release 1.2. The M6 tracks
 to the west edge and the M5 tracks to the south edge are a reserve. The
 hand-off LEF gives the exact shapes of M5 to M9 over the whole die, so the
 SoC's router sees these tracks.
@@ -253,36 +254,14 @@ and removed, on a DEF cut short, on a missing DEF and on a LEF that blocks the
 corridor.
 
 The corridor takes 0.17% of the M7 routing resources that the global router
-counts. In the route of release 1.1 no M7 wire lay in the corridor, and two
-clock nets crossed the stack area on M6. The top was laid out again from the
-grid stage with the corridor, on the partitions and floorplan of release 1.1,
-and compares with release 1.1 as follows.
-
-==================================================  ====================  ====================
-Figure                                              Release 1.1           With the corridor
-==================================================  ====================  ====================
-M7 resources of the global router                   1,733,434             1,730,522
-M6 resources of the global router                   1,156,403             1,156,322
-M5 resources of the global router                   1,603,052             1,602,992
-Global route overflow after repair                  756 tracks on 523     697 tracks on 506
-                                                    gcell edges           gcell edges
-Detailed route violations, first pass and end       1,157 and 0           1,095 and 0
-Design rule violations of the final layout          0                     0
-Signal wire length                                  262,558 um            262,723 um
-Setup and hold slack, slow corner                   6.01 and 45.17 ps     17.80 and 41.94 ps
-Setup and hold slack, fast corner                   208.51 and 17.39 ps   204.59 and 17.29 ps
-Free M7 tracks from the centre line to the south    243                   271, 15 of them
-edge                                                                      reserved
-==================================================  ====================  ====================
-
-Overflow and violations fell and the slow setup slack rose with the corridor,
-so the reservation cost this route nothing that could be measured. One pair of
+counts. It was first tried on the partitions and floorplan of release 1.1,
+where the top's global route ended with 697 tracks of overflow against 756
+without it, and detailed routing with no violation in either case, so the
+reservation cost that route nothing that could be measured. One pair of
 routes does not tell the corridor's effect apart from the differences between
-two routes of the same design. The slack figures are the flow's own final
-reports. The layout with the corridor has not been through sign-off, and its
-B0 ECO was not run. Its hand-off LEF was written by the abstract stage's two
-LEF commands on the routed database and ``flow/handoff_lef.py``, without the
-sign-off's parasitics, which the LEF does not use.
+two routes of the same design. Release 1.2, with its other changes to the
+top, routes with 22 tracks of overflow and no violation, and
+``check-corridor`` passes on its A0 and B0 layouts.
 
 Power
 -----
@@ -394,7 +373,8 @@ B0    ECO scripts                      ``flow/eco.tcl`` and the ECO steps of    
 
 Every level of A0 and B0 is signed off. The Liberty views pass the comparison
 with flat timing at every port of every level, both corners and both
-revisions, and lie within 2.5 ps of it in the functional mode (release 1.1).
+revisions, and lie within 0.9 ps optimistic and 2.6 ps pessimistic of it in
+the functional mode (release 1.2).
 
 ``MODE`` is ``func`` or ``shift`` and ``CORNER`` is ``slow``, ``typical`` or
 ``fast``. The SDC of a mode and corner is the file that the sign-off wrote as

@@ -15,60 +15,71 @@ banks. Revision A0 runs the core at 1.08 GHz. Revision B0 runs it at
 
 The routed top (`make picture LEVEL=zoom_top`): the four tiles around the
 process-monitor keep-out, the classifier north of them, the pixel input stage
-in the corner west of it, and the line buffers and the top's own logic in the
-east.
+in the corner west of it, the ensemble sum against the tiles' east face, and
+the line buffers and the top's own logic in the east.
 
 ## Targets and results
 
 Revision A0 unless stated, slow corner (SS, 0.63 V, 100 C) with 5% OCV. The
-figures come from the release run of release 1.1 (commit f0d91e7), recorded in
-`runs/release_1_1.rst`, `runs/input_stage.rst` and the records they name, and
+figures come from the release run of release 1.2 (commit 60b9d25), recorded in
+`runs/release_1_2.rst`, `runs/hold_repair.rst` and the records they name, and
 `runs/signoff.csv` holds the command's own record of each level and revision.
 
 | Target | Required | `lut_tile` | `classifier` | `zoom_top` | Measured by |
 |---|---|---|---|---|---|
 | sign-off verdict, A0 and B0 | SIGNOFF PASS | PASS, PASS | PASS, PASS | PASS, PASS | sign-off command |
-| core clock, A0 | 1.08 GHz, setup slack >= 0 | +28.9 ps | +38.3 ps | +16.9 ps | sign-off, `slack` |
-| hold, SS and FF | slack >= 0 | +16.7 ps (FF) | +16.0 ps (FF) | +17.2 ps (FF) | sign-off, `slack` |
+| core clock, A0 | 1.08 GHz, setup slack >= 0 | +34.9 ps | +26.6 ps | +33.7 ps | sign-off, `slack` |
+| hold, SS and FF | slack >= 0 | +5.5 ps (FF) | +10.7 ps (FF) | +17.4 ps (FF) | sign-off, `slack` |
 | fabric clock | 400 MHz | | | met (in `slack`) | sign-off, `slack` |
 | scan shift | 100 MHz, both modes timed | met | met | met | sign-off, `slack` |
-| core clock, B0 | 1.125 GHz, setup slack >= 0 | +18.7 ps | +13.2 ps | +11.2 ps | B0 sign-off, `slack` |
-| hold, B0 | slack >= 0 | +16.7 ps (FF) | +16.0 ps (FF) | +15.5 ps (FF) | B0 sign-off, `slack` |
-| B0 ECO size | at most 3% of cells added, 5% moved | 0%, 0.065% | 0.015%, 0.008% | 0.004%, 0.167% | B0 sign-off, `frozen` and `goals`; `check-eco-limits` |
+| core clock, B0 | 1.125 GHz, setup slack >= 0 | +20.6 ps | +14.6 ps | +15.3 ps | B0 sign-off, `slack` |
+| hold, B0 | slack >= 0 | +8.7 ps (FF) | +10.8 ps (FF) | +17.4 ps (FF) | B0 sign-off, `slack` |
+| B0 ECO size | at most 3% of cells added, 5% moved | 0.750%, 0.083% | 0.142%, 0.079% | 0.154%, 0% | B0 sign-off, `frozen` and `goals`; `check-eco-limits` |
 | throughput | 1 pixel per cycle | | | 100% | testbench workload |
 | latency, window to averaging register | at most 28 cycles | | | 28 | `check-latency` |
-| utilization | tile 52%, classifier 58% | 52.9% | 57.2% | | `check-utilization` |
+| utilization | tile 52%, classifier 58% | 50.4% | 56.6% | | `check-utilization` |
 | outline aspect | 1.2 to 1.4 | | | 1.296 | `check-outline` |
-| channels between partitions | at most 12 um | | | 8.09 to 10.26 um | `check-outline` |
+| channels between partitions | at most 12 um | | | 8.10 to 11.88 um | `check-outline` |
 | keep-out, 40 x 40 um | no cells, no M1 to M4 | | | clean | `check-outline`, `check-top-routes` |
 | pin sides | in west, out east, AHB and irq south | | | 0 off their edge | `check-outline` |
 | scan chains | at most 300 flops | 12 chains, longest 251 | 12 chains, longest 190 | 80 chains in all, longest 274 | `check-scan-shift` |
 | SLVT share, A0 and B0 | at most 32% (A0 goal 15%) | 0%, 0% | 0%, 0% | 0%, 0% | `check-cell-mix` |
-| static IR drop, A0 and B0 | 3% per rail: 1% partition, 2% top | 0.51%, 0.53% | 0.14%, 0.14% | 1.54%, 1.58% | sign-off, `ir` |
+| static IR drop, A0 and B0 | 3% per rail: 1% partition, 2% top | 0.54%, 0.57% | 0.17%, 0.18% | 1.48%, 1.53% | sign-off, `ir` |
 | routing layers | partitions M1 to M6, top M1 to M7, power M8 and M9 | met | met | met | sign-off, `routing` |
 | DRC | no class beyond a stock block's | 0 judged | 0 judged | 0 judged | sign-off, `drc`, on the windows it samples |
 | coverage, lines and branches | at least 90% | 100%, 100% | 100%, 100% | 99.8%, 99.3% | sign-off, `coverage` |
 | mutants caught, all and control | at least 85% and 70% | 29 of 30, 17 of 20 | 29 of 30, 16 of 20 | 29 of 30, 20 of 20 | sign-off, `mutants`; survivors in `doc/test_plan.rst` |
-| flat timing, A0 and B0 | both modes, SS and FF | | | setup +17 ps and +11 ps, hold +16 ps and +15 ps (func); shift met | `check-flat-timing` |
+| flat timing, A0 and B0 | both modes, SS and FF | | | setup +27 ps and +15 ps, hold +8 ps and +9 ps (func); shift met | `check-flat-timing` |
 | timing views against flat timing, A0 and B0 | at most 5 ps optimistic, 10 ps pessimistic in func | within | within | within | `check-views` |
 | hand-off LEF, A0 and B0 | keep-out free on M1 to M4, outline, pin sides, M9 supply pins | | | met | `check-lef` |
+| monitor corridor, A0 and B0 | 15 M7 tracks to the south edge and the via stacks reserved, nothing of the top in them | | | met | `check-corridor` |
 
 The die of the top is 381.456 x 294.3 um (112,263 um2). The tile is
 109.296 x 100.44 um and the classifier 91.152 x 42.66 um. The design holds
-about 103,000 standard cells after routing (taps, fill and decap left out) and
-36 SRAMs, against the estimate of 120,000: the tile measures 17,054 cells at
+about 95,000 standard cells after routing (taps, fill and decap left out) and
+36 SRAMs, against the estimate of 120,000: the tile measures 15,482 cells at
 the widest interpolation weight allowed (6 bits, `runs/weight_bits.rst`).
+Release 1.1 held about 103,000, of which 16,715 were the hold repair's
+buffers, against 6,913 now (`runs/hold_repair.rst`).
 
 ## Status
 
-Release 1.1 is commit f0d91e7. On a clean checkout of it `make signoff` and
+Release 1.2 is commit 60b9d25. On a clean checkout of it `make signoff` and
 then `signoff run --release` on every level's A0 and B0 configuration gave
 SIGNOFF PASS at every level of both revisions, with no item held open by the
-release bars (`runs/release_1_1.rst`). A0 at 1.08 GHz and B0 at 1.125 GHz
-are signed off, and every own check passes in both revisions, the comparison
-of the timing views with flat timing included. `signoff/pending` is empty.
-Release 1.0 (commit e55fc25, `runs/release_1_0.rst`) was also signed off but
-left the top's view 24 ps pessimistic at `in_valid`.
+release bars (`runs/release_1_2.rst`). A0 at 1.08 GHz and B0 at 1.125 GHz
+are signed off, and every own check passes in both revisions. `signoff/pending`
+is empty. Release 1.2 cuts the hold repair's buffers by 54% in the tile, 58% in
+the classifier and 70% at the top against release 1.1, whose top reached its
+setup only through the repairs after detailed routing; it now meets the aim
+after global route (-8.3 ps, against -67.8) with 22 tracks of overflow
+(against 756) and reserves the process monitor's routing corridor.
+
+Earlier releases are rebuilt from their commits in the same way: check out
+the commit into a clean folder, link `build/` to an empty folder, and run
+`make signoff`. Release 1.1 is commit f0d91e7 (`runs/release_1_1.rst`) and
+release 1.0 commit e55fc25 (`runs/release_1_0.rst`), which left the top's view
+24 ps pessimistic at `in_valid`.
 
 Closed:
 
@@ -79,29 +90,33 @@ Closed:
 - The flow to GDS at every level, with timing views for the top and the SoC,
   hand-off views, and the own checks of scan shift, four-state reset,
   latency, cell mix, utilization, outline and keep-out, top routes, flat
-  timing, the views against flat timing and the hand-off LEF.
+  timing, the views against flat timing, the hand-off LEF and the monitor's
+  corridor.
 - A0 at 1.08 GHz: SIGNOFF PASS at every level (`runs/lut_tile_routed.rst`,
   `runs/classifier_routed.rst`, `runs/timing_views.rst`).
 - B0 at 1.125 GHz: one timing ECO on each routed A0 database (`make eco`,
   `flow/eco.tcl`), each level under its own configuration
   (`signoff/LEVEL_b0.toml`) with the locked limits, a `[frozen]` table and the
-  ECO limits as goals (`runs/b0_eco.rst`, `runs/input_stage.rst`). At the
-  top the ECO resizes 34 cells and adds one buffer, 0.004% of the cells added
-  and 0.167% moved.
-- The timing views are timed on the sign-off's own extraction; before that
-  they were written without wires and were up to 62 ps optimistic on hold at
-  the tile's inputs (`runs/timing_views.rst`). The top's hold repair now works
-  on the corrected views, and the hand-placed buffers before the south tiles'
-  scan inputs are gone. The views now time each input of a gate alone, as the
-  sign-off does, and every port of every view lies within 2.5 ps of flat
-  timing in the functional mode (`runs/view_gate_inputs.rst`,
-  `runs/release_1_1.rst`).
-- The pixel input stage of the top is placed beside its west pins, since from
-  the east logic its input paths missed setup after placement
-  (`runs/input_stage.rst`).
+  ECO limits as goals (`runs/b0_eco.rst`). At the top the ECO adds 0.154% of
+  the cells and moves none.
+- Hold repair (`runs/hold_repair.rst`): the scan chains walk each clock branch
+  before they cross to the next, and the top's chains take gated branches
+  whole; each partition's repair margin comes from the measured difference
+  between the flow's hold and the sign-off's (8 ps in the tile, 6 ps in the
+  classifier, 15 ps kept at the top for its port paths).
+- The top's floorplan holds the pixel input stage beside its west pins
+  (`runs/input_stage.rst`) and the ensemble sum against the cluster's east
+  face, and widens the channel between the west and east tiles to 11.9 um
+  (`runs/hold_repair.rst`).
+- The timing views are timed on the sign-off's own extraction, one corner a
+  session, and take each input of a gate alone, as the sign-off does
+  (`runs/timing_views.rst`, `runs/view_gate_inputs.rst`). Every port of every
+  view lies within 0.9 ps optimistic and 2.6 ps pessimistic of flat timing in
+  the functional mode.
 - The hand-off LEF of the top leaves the process-monitor keep-out free on M1
-  to M4 and shows the exact shapes of M5 to M9, and the integration notes say
-  how the SoC wires the monitor through the free M7 tracks to the south edge.
+  to M4 and shows the exact shapes of M5 to M9. The top reserves 15 M7 tracks
+  from the keep-out's centre line to the south edge, and the via stacks on M5
+  and M6, for the monitor's wiring (`doc/integration.rst`).
 
 Open: nothing is listed in `signoff/pending`.
 
@@ -114,23 +129,30 @@ Open: nothing is listed in `signoff/pending`.
   the cells' pins and extracts no device. The SRAMs are black boxes in the
   GDS, taken as their LEF pins.
 - The DRC deck runs on the windows that the command samples (36 of 121 at the
-  tile, 234 of 1,170 at the top), and markers of the rules that stock blocks
-  also break are not judged.
-- The sign-off's RTL-to-netlist comparison of the tile rests 120 of its 9,665
-  compare points on 20,000 random cycles. The equivalence check in CI proves
-  the placed tile's netlist equal to the RTL, with scan held off.
+  tile, 36 of 50 in the classifier, 234 of 1,170 at the top), and markers of
+  the rules that stock blocks also break are not judged.
+- The sign-off's RTL-to-netlist comparison rests 126 of the tile's 9,665
+  compare points and 625 of the classifier's 6,795 on 20,000 random cycles
+  (120 and 164 in release 1.1). The equivalence check in CI proves the placed
+  tile's netlist equal to the RTL, with scan held off.
 - The timing views are written in the functional mode, since the sign-off
-  takes one view a corner for both modes. In shift they are up to 96 ps
+  takes one view a corner for both modes. In shift they are up to 109 ps
   pessimistic at the tile's table-load inputs and still time functional ports
   that flat timing leaves untimed there.
-- The top's global route leaves 756 tracks of overflow, nearly all in the
-  channels beside the keep-out, which detailed routing clears (0 violations,
-  and the sign-off's routing check passes).
-- The top's A0 setup slack rests on the repairs after detailed routing: the
-  flow reads -67.8 ps after global route and +6.0 ps after routing, and the
-  sign-off +16.9 ps (`runs/input_stage.rst`).
-- The monitor's access was counted in whole free tracks of the routed top and
-  reserved by no blockage, so a later route of the top may take those tracks.
+- The tile's hold at FF is +5.5 ps at sign-off, the least of any level. Its
+  repair margin of 8 ps rests on differences between the flow's and the
+  sign-off's hold measured on two layouts (at most 5.2 and 6.5 ps).
+- The tile's utilization is 50.4%, within the 2-point band of its 52% target
+  that `check-utilization` allows. Its chains stay cut by place, since cut by
+  clock branch they would take out 400 more hold buffers and leave 49.8%.
+- The top keeps a hold margin of 15 ps because, with both corners in one
+  session, the flow counts port budgets from another register than the
+  sign-off does at FF, and read port paths up to 12.8 ps better in release 1.1.
+- The setup figures of single layouts scatter by about 20 ps when the scan
+  order or the floorplan changes, so the trials in `runs/hold_repair.rst` mark
+  trends in buffer counts and overflow more than in slack.
+- `make -n` at the top level runs the partitions' stages for real, since the
+  partitions' make is started without the flags of the top's.
 
 ### RTL freeze
 
@@ -166,6 +188,7 @@ Other targets:
 | `make signoff` | every level of A0 and then of B0 from a clean checkout to GDS, the sign-off command on each, then the own checks |
 | `make own-checks` | the own checks on the routed layouts |
 | `make -f tests/checks.mk own-checks-faults-all` | each own check against its faulty inputs |
+| `make hold-table LEVEL=zoom_top` | the routed level's hold buffers by the pins they serve, with each end's hold before repair and the flow's hold against the last sign-off's |
 | `make -f tests/checks.mk monitor-tracks LAYOUT_NAME=final` | the free routing tracks over the process-monitor keep-out and to the die edges, a measurement (`LAYOUT_NAME=b0/final` for B0) |
 | `make picture LEVEL=zoom_top` | the layout picture |
 | `make versions` | the design tools' versions |
