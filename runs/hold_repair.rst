@@ -121,7 +121,7 @@ B0 (ECO)                                                                      +1
 ========================  ========  ==========  ============  ==============  =========
 
 The placed figure is timed with ideal clocks. The hold repair at the clock
-tree stage inserted 1,942 buffers, global route 1,139 more and the repair
+tree stage inserted 1,966 buffers, global route 1,139 more and the repair
 after detailed routing 1,765.
 
 Fixes
@@ -200,16 +200,16 @@ trend. The kept configuration has the fewest buffers and meets the aim of
 In the partitions, strips cut by whole branches halved the crossings again
 but not the cost:
 
-=========================================  =======  ===========  ============  ===========  ============
+=========================================  =======  ===========  ===========  ===========  ==========
 Partition configuration (margin 8 / 6 ps)  Buffers  Stitch wire  Utilization  Setup, flow  Hold, flow
-=========================================  =======  ===========  ============  ===========  ============
+=========================================  =======  ===========  ===========  ===========  ==========
 tile, walk by place (kept)                 1,302    6,342 um     50.4%        +28.8        +9.1
 tile, strips by branch                     889      8,576 um     49.8%        +28.9        +8.9
 tile, each branch walked whole, first try  934      8,952 um     49.9%        +30.4        +9.5
 classifier, walk by place (kept)           234      3,846 um     56.6%        +23.8        +11.1
 classifier, strips by branch               182      4,012 um     56.3%        +15.3        +10.6
 classifier, each branch walked whole       192      3,723 um     56.4%        +18.0        +6.7
-=========================================  =======  ===========  ============  ===========  ============
+=========================================  =======  ===========  ===========  ===========  ==========
 
 Cut by branch, the tile falls under the lower edge of its utilization band
 (52% with 2 points either way, ``check-utilization``), and the classifier
@@ -270,6 +270,23 @@ Against the sign-off on the new layouts, the flow read FF hold at ends under
 40 ps at most +6.5 ps better in the tile (a port path, against 8 ps of
 margin), +2.6 ps in the classifier and +8.0 ps at the top (+6.3 ps on port
 paths).
+
+The top's setup, slow corner, in the flow and at sign-off, against release 1.1
+(placed with ideal clocks):
+
+========================  ========  ==========  ============  ==============  =========
+Revision                  Placed    Clock tree  Global route  Detailed route  Sign-off
+========================  ========  ==========  ============  ==============  =========
+A0, release 1.1           +62.1     -26.6       -67.8         +6.0            +16.9
+A0                        +47.1     -38.0       -8.3          +17.4           +33.7
+B0 (ECO), release 1.1                                                         +11.2
+B0 (ECO)                                                      +10.4           +15.3
+========================  ========  ==========  ============  ==============  =========
+
+The B0 figure under detailed route is the ECO's own final report. Global route
+now leaves 22 tracks of overflow, against 756, and the hold repair put in 370
+buffers at the clock tree stage, 669 at global route and 432 after detailed
+routing, against 1,966, 1,139 and 1,765.
 
 What remains, and why:
 

@@ -48,13 +48,15 @@ input stage beside its pins            zoom_top    sign-off PASS       +0.017   
 B0 ECO on the input-stage top          zoom_top    sign-off PASS       +0.011    0         +0.015      756          0           3,647        381.5 x 294.3
 release 1.1, clean checkout, A0        zoom_top    sign-off PASS       +0.017    0         +0.017      756          0           3,646        381.5 x 294.3
 release 1.1, clean checkout, B0        zoom_top    sign-off PASS       +0.011    0         +0.015      756          0           3,647        381.5 x 294.3
-sum stage in the column channel         zoom_top    detailed route      +0.006    0         +0.018      not counted  not run     3,700        381.5 x 294.3
+sum stage in column channel            zoom_top    detailed route      +0.006    0         +0.018      not counted  not run     3,700        381.5 x 294.3
 chains by branch, margins by level     lut_tile    sign-off PASS       +0.035    0         +0.005      2            0           2,474        109.3 x 100.4
 chains by branch, margins by level     classifier  sign-off PASS       +0.027    0         +0.011      2            0           2,039        91.2 x 42.7
 sum region, wide column, corridor      zoom_top    sign-off PASS       +0.034    0         +0.017      22           0           3,335        381.5 x 294.3
 B0 ECO, margins by level               lut_tile    sign-off PASS       +0.021    0         +0.009      2            0           2,484        109.3 x 100.4
 B0 ECO, margins by level               classifier  sign-off PASS       +0.015    0         +0.011      2            0           2,042        91.2 x 42.7
 B0 ECO on the rebuilt top              zoom_top    sign-off PASS       +0.015    0         +0.017      22           0           3,338        381.5 x 294.3
+release 1.2, clean checkout, A0        zoom_top    sign-off PASS       +0.034    0         +0.017      22           0           3,335        381.5 x 294.3
+release 1.2, clean checkout, B0        zoom_top    sign-off PASS       +0.015    0         +0.017      22           0           3,338        381.5 x 294.3
 =====================================  ==========  ==================  ========  ========  ==========  ===========  ==========  ===========  ==========
 
 The records:
@@ -94,6 +96,8 @@ The records:
   trials that were not kept, and the figures after. The first row above is
   the trial whose de-rotation gate fed both ends of the column channel; its
   overflow was not counted in tracks.
+* ``release_1_2.rst``: release 1.2, ``make signoff`` and the release runs of
+  every level and revision on a clean checkout.
 
 ``lut_tile_placed.png`` is the placed tile as ``make picture`` draws it
 (``flow/picture.tcl``): the eight banks in facing pairs, the port logic in the
