@@ -158,10 +158,20 @@ between ``u_tile0`` and ``u_tile1`` from the south strip to the classifier's
 channel, with one clock gate a stage. The first layout with the new stitches
 showed why this costs hold as well as setup: the gate of the de-rotation
 stage stood in the channel south of the keep-out and fed flops 210 um apart,
-its branch reached them 89 ps after the residual input registers that feed
-them, and the hold repair put in 3,000 buffers at global route
+its branch reached them 126 ps after the residual input registers that feed
+them at global route and 89 ps after on the routed layout, and the hold repair put in 3,000 buffers at global route
 (``u_fan1.resid_data[35]`` to ``u_residual.turned[95]``: -51.6 ps after global
-route). The floorplan now holds ``u_residual`` in a region of 12 x 64 um
+route). The lines of that report that make the miss (FF, ps)::
+
+      322.63 ^ u_fan1.resid_data[35]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+      383.74   data arrival time
+      254.60 ^ clkbuf_leaf_5_clk_core/Y (BUFx12_ASAP7_75t_L)
+      366.94 ^ u_residual.u_gate_turned.u_icg/GCLK (ICGx5_ASAP7_75t_L)
+      448.57 ^ u_residual.turned[95]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+      -26.58   clock reconvergence pessimism
+      -51.59   slack (VIOLATED)
+
+The floorplan now holds ``u_residual`` in a region of 12 x 64 um
 against the cluster's east face, under the line buffers and toward the output
 stage (``SUM_STAGE``), where its stages and their gates lie together. The
 column channel is widened from 8.1 to 11.9 um, the most that the 12 um limit
