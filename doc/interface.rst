@@ -145,7 +145,7 @@ unmapped.
 ======  ===================  ======  ==========
 Offset  Register             Access  Reset
 ======  ===================  ======  ==========
-0x000   ID                   RO      0x5A4D0A00
+0x000   ID                   RO      see below
 0x004   CTRL                 RW      0x00000000
 0x008   STATUS               RO      0x00000000
 0x00C   IRQ_STATUS           W1C     0x00000000
@@ -168,13 +168,21 @@ Offset  Register             Access  Reset
    * - ID
      - 31:0
      - ID
-     - 0x5A4D0A00
-     - identification, constant
+     - 0x5A4D0A00 or 0x5A4D0A01
+     - identification, constant: 0x5A4D0A00 in the base function, 0x5A4D0A01
+       in the bypass function
    * - CTRL
      - 0
      - ENABLE
      - 0
      - the engine may start frames, taken at frame start
+   * - CTRL
+     - 1
+     - BYPASS
+     - 0
+     - bypass function only: every quad of the frame is the bilinear base
+       alone, taken at frame start. Reads 0 and ignores writes in the base
+       function
    * - STATUS
      - 0
      - CORE_READY
@@ -221,6 +229,11 @@ Offset  Register             Access  Reset
      - 64
      - coherence threshold of the classifier, in units of 1/256
 
+The engine is built in two functions from one RTL. The base function is
+revisions A0 and B0. The bypass function (revisions A1 and B1) adds CTRL.BYPASS
+and reports 0x5A4D0A01 in ID, so that firmware can tell whether BYPASS exists.
+Every other register, port and timing is the same in both.
+
 FRAME_SIZE reads back as written, so a value outside 8..4,096 is kept and only
 the frame uses the clamped value. STATUS follows the core through synchronizers,
 so a fabric reset does not change it. Its reset value is what it reads while the
@@ -244,9 +257,13 @@ CTRL, FRAME_SIZE and the two thresholds reach the core as one word. The fabric
 copies the four registers whenever the crossing is idle, so a value written
 once is held by the core within the crossing time below and stays there. A
 frame uses the whole word as the core holds it when the frame's first pixel is
-taken. The geometry and the enable apply from that pixel, and the thresholds
-from the frame's first item at the classifier. The items of the previous frame
-that are still in the pipeline keep the previous thresholds.
+taken. The geometry and the enable apply from that pixel, the thresholds from
+the frame's first item at the classifier, and BYPASS from the frame's first
+item at the residual average. The items of the previous frame that are still
+in the pipeline keep the previous thresholds and BYPASS. A write of BYPASS
+during a frame therefore applies from the next frame on, and every quad of one
+frame is either bypassed or not. The tiles keep running and the tables load
+in the same way whatever BYPASS holds.
 
 The crossing time is at most 16 ``clk_fabric`` cycles plus 16 ``clk_core``
 cycles, about 55 ns at 400 MHz and 1.08 GHz. It bounds the time from the end of
@@ -390,8 +407,8 @@ Where two requests meet on one address or resource the outcome is as follows.
      - No transfer is taken while the reset is low. A transfer whose address
        phase is in the first cycle after the release is performed.
    * - register write and a frame in flight
-     - Takes effect at the next frame start, the thresholds from the first item
-       of that frame. A write made less than the crossing time before a
+     - Takes effect at the next frame start, the thresholds and BYPASS from
+       the first item of that frame. A write made less than the crossing time before a
        frame's first pixel applies to that frame or to the next one, and the
        order is free.
    * - two register writes and a frame start

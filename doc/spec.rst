@@ -59,6 +59,27 @@ only, so it is captured in that cycle. A write replaces the addressed word.
 The project's simulation models of the two SRAMs (``sim/``) write exactly; the
 kit's model ORs the new word into the old one.
 
+Functions and revisions
+-----------------------
+
+The RTL describes two functions. The base function is built without
+defines. The bypass function is built with the define ``ZOOM_BYPASS`` and
+adds the BYPASS control of the residual (see Registers and Ensemble average).
+Each function has its own design description, ``designs/zoom_top.json`` and
+``designs/zoom_top_bypass.json``. The partitions are the same in both.
+
+==========  ========  ==========  ==========================================
+Revision    Function  Core clock  Made from
+==========  ========  ==========  ==========================================
+A0          base      1.08 GHz    the layout flow, with spare cells
+B0          base      1.125 GHz   timing ECO on the routed A0
+A1          bypass    1.08 GHz    metal-only ECO on the routed A0
+B1          bypass    1.125 GHz   the same metal-only ECO on the routed B0
+==========  ========  ==========  ==========================================
+
+A1 and B1 keep every cell of their base revision in its place and change
+wiring only, using the spare cells described under Spare cells.
+
 Image geometry and windows
 --------------------------
 
@@ -158,7 +179,10 @@ values (a signed 12-bit sum, -2048 to 2032) and forms::
 
     resid = (sum + 8) >>> 4
 
-a signed value from -128 to 127 in output steps.
+a signed value from -128 to 127 in output steps. In the bypass function,
+``resid`` is zero for every item of a frame that was started with BYPASS set.
+The averaging register then takes zero in place of the rounded sum, so the
+quad is the base image alone.
 
 Classifier
 ----------
@@ -278,8 +302,11 @@ Frames
 The engine is idle after reset. While idle and enabled (CTRL.ENABLE as last
 received from the fabric), it accepts pixels. An accepted pixel with
 ``in_sof`` starts a frame. It latches ``W``, ``H`` (each clamped to 8..4,096),
-the enable and the two class thresholds, and toggles the frame bit. The
-classifier is fed from the latched thresholds. An accepted pixel without
+the enable, the two class thresholds and, in the bypass function, BYPASS, and
+toggles the frame bit. The classifier is fed from the latched thresholds. The
+averaging stage takes the latched BYPASS when the frame's first item (the one
+with ``sof``) reaches it, and keeps it for the rest of the frame, so the last
+items of the previous frame keep their own. An accepted pixel without
 ``in_sof`` while idle is dropped and sets FRAME_ERROR.
 
 Within a frame the engine follows the latched geometry. ``in_sof`` on any
@@ -393,8 +420,8 @@ read as zero and ignore writes.
 ======  ===================  ======  ===========  ==================================================
 Offset  Name                 Access  Reset        Fields
 ======  ===================  ======  ===========  ==================================================
-0x000   ID                   RO      0x5A4D0A00   identification
-0x004   CTRL                 RW      0x00000000   [0] ENABLE, sampled at frame start
+0x000   ID                   RO      see text     identification
+0x004   CTRL                 RW      0x00000000   [0] ENABLE, [1] BYPASS, sampled at frame start
 0x008   STATUS               RO      0x00000000   [0] CORE_READY, [1] BUSY (frame in progress)
 0x00C   IRQ_STATUS           W1C     0x00000000   [0] FRAME_DONE, [1] FRAME_ERROR
 0x010   IRQ_ENABLE           RW      0x00000000   [1:0] enables of IRQ_STATUS bits
@@ -403,6 +430,10 @@ Offset  Name                 Access  Reset        Fields
 0x01C   COHERENCE_THRESHOLD  RW      0x00000040   [7:0] TC
 0x4000  TABLE window         WO      none         bank [13:11], word [10:3], half [2]
 ======  ===================  ======  ===========  ==================================================
+
+ID reads 0x5A4D0A00 in the base function and 0x5A4D0A01 in the bypass
+function. CTRL.BYPASS exists only in the bypass function. In the base function
+it reads 0 and ignores writes.
 
 ``irq`` is high while any IRQ_STATUS bit and its enable are both set. A
 status bit set by an event in the same cycle as a write of one to it stays
@@ -594,6 +625,75 @@ The outline is fixed at RTL freeze from the measured cell areas at 381.456 x
 294.3 um (aspect 1.296), with the tiles at 109.296 x 100.44 um and the
 classifier at 91.152 x 42.66 um. The partitions route on M1 to M6 and carry their supply pins on M6. The top
 routes signals on M1 to M7 and builds its grid on M7 to M9.
+
+Spare cells
+-----------
+
+Every level carries spare cells in its base layers, so that a functional
+change after the base masks are fixed can be made in metal alone. The mix
+follows the changes that each level can expect:
+
+* a register bit with a load enable, which takes a flip-flop, a select and
+  a decode gate,
+* an enable, a select or an inversion on a few control signals,
+* a bus-wide enable or select on a data word, which takes one two-input gate
+  per bit,
+* a timing repair of a patched net, which takes a buffer of one of two drive
+  strengths.
+
+The spares come in two cluster kinds. A logic cluster serves the first two
+kinds and a timing repair. A bus cluster serves one bus-wide change of up to
+16 bits, or half of the 32-bit average word, with the control that drives it.
+
+=====================  =============  ===========
+Cell                   Logic cluster  Bus cluster
+=====================  =============  ===========
+``SDFHx1`` (R)         1              0
+``NAND2x1`` (R)        2              4
+``NOR2x1`` (R)         2              4
+``AND2x2`` (R)         2              16
+``OR2x2`` (R)          1              0
+``AO22x1`` (R)         1              2
+``XOR2x1`` (R)         1              0
+``INVx1`` (R)          2              2
+``BUFx2`` (R)          1              1
+``BUFx4`` (L)          1              1
+Spare cells            14             30
+``TIELOx1`` (R)        2              4
+=====================  =============  ===========
+
+The flip-flop is a scan flip-flop, so that a flip-flop taken into use can
+join a scan chain by wiring alone. Only the kit's R and L flavours are used,
+which leaves the SLVT share untouched.
+
+=============  ===============================================  =========  ========  ======
+Level          Where                                            Logic      Bus       Spare
+=============  ===============================================  =========  ========  ======
+``lut_tile``   a 4 x 3 grid over the placement area, and one    14         0         196
+               each beside the difference input and the table
+               port
+``classifier`` a 4 x 2 grid, and two each beside the grading    12         0         168
+               stage and the class output register
+``zoom_top``   a grid over the top's own logic, two beside the  14         3         286
+               register file, one beside the core link and one
+               beside the pixel input stage, two bus clusters
+               beside the ensemble sum and one beside the
+               output stage
+=============  ===============================================  =========  ========  ======
+
+That is 1.3% to 1.4% of each level's placed cells. Each cluster stands
+where the flow finds the unit's cells by name after global placement, and
+is legalized with the rest. Every spare input is tied low through a tie cell
+of its own cluster, each tie cell driving at most eight cells, and every
+output is open. The flip-flop's clock is tied low, so it is no clock sink,
+and it stays out of the scan chains. Timing repair, resizing and the clock
+tree leave the spares alone.
+
+A change that takes a spare flip-flop connects its clock to the nearest leaf
+of the clock tree that clocks the register it stands for, and links it into
+the nearest chain of its clock domain with room under the 300-flop limit.
+New paths can get no hold buffer, so a change is checked for hold on the
+routed layout and uses a spare buffer where a path is short.
 
 Power
 -----
