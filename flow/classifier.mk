@@ -28,6 +28,10 @@ STRAP_PITCH = 5.4
 SCAN_CHAINS = 12
 SCAN_MAX_FLOPS = 300
 
+# spares
+SPARE_GRID = 4 2
+SPARE_UNITS = u_grade.*:logic:2 class_data*:logic:2
+
 # placement
 PLACE_DENSITY = 0.65
 CELL_PAD = 0

@@ -145,13 +145,36 @@ proc save_stage {stage} {
   write_db $::results/$stage.odb
 }
 
-# unconstrained endpoints, unclocked registers and loops
+# Unconstrained endpoints, unclocked registers and loops. The spare flip-flops have their clock tied off on
+# purpose, so the pins of spare cells are left out; a finding with no pin listed still fails.
 proc check_constraints {} {
   with_output_to_variable report {
     check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
   }
-  if {[string trim $report] ne ""} {
-    puts $report
+  set findings {}
+  set finding ""
+  set items {}
+  set spares 0
+  foreach line [split $report \n] {
+    if {[string trim $line] eq ""} continue
+    if {![string is space [string index $line 0]]} {
+      if {$finding ne "" && ([llength $items] || !$spares)} {
+        lappend findings $finding {*}$items
+      }
+      set finding $line
+      set items {}
+      set spares 0
+    } elseif {[string first $::env(SPARE_PREFIX) [string trim $line]] == 0} {
+      incr spares
+    } else {
+      lappend items $line
+    }
+  }
+  if {$finding ne "" && ([llength $items] || !$spares)} {
+    lappend findings $finding {*}$items
+  }
+  if {[llength $findings]} {
+    puts [join $findings \n]
     error "timing is not fully constrained"
   }
 }

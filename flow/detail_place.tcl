@@ -1,5 +1,5 @@
 source flow/common.tcl
-load_stage scan_stitch
+load_stage spares
 check_constraints
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -32,6 +32,10 @@ STRAP_PITCH = 5.4
 SCAN_CHAINS = 12
 SCAN_MAX_FLOPS = 300
 
+# spares
+SPARE_GRID = 6 4
+SPARE_UNITS = difference*:logic:1 table_word*:logic:1
+
 # placement
 PLACE_DENSITY = 0.60
 CELL_PAD = 0

@@ -80,6 +80,10 @@ SCAN_STRIPS = branches
 CLOCK_PORTS = clk_core clk_fabric
 EQUIV_HOLD = scan_en:0 test_mode:0
 
+# spares
+SPARE_GRID = 5 4
+SPARE_UNITS = u_ahb_regs.*:logic:2 u_core_link.*:logic:1 u_input.*:logic:1 u_residual.*:bus:2 u_output.*:bus:1
+
 # placement
 PLACE_DENSITY = 0.60
 CELL_PAD = 0
