@@ -26,6 +26,11 @@ set rtl_options [list -top $design]
 foreach module $::env(BLACKBOXES) {
   lappend rtl_options -blackbox $module
 }
+if {[info exists ::env(RTL_DEFINES)]} {
+  foreach define $::env(RTL_DEFINES) {
+    lappend rtl_options -define $define
+  }
+}
 read_rtl {*}$rtl_options {*}$::env(RTL_FILES)
 
 # the clock gates of the wrapper stay, also where their enable is constant
