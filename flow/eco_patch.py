@@ -2170,6 +2170,29 @@ class Engine:
             if len(assignment) != len(items):
                 missing = [item["type"] for item in items if item["item"] not in assignment]
                 raise EcoError(f"no placed free spare for {len(missing)} mapped cells of types {sorted(set(missing))}")
+
+            # swaps and moves to a free spare that shorten the total distance
+            improved = True
+            while improved:
+                improved = False
+                for first, second in itertools.combinations(items, 2):
+                    if first["type"] != second["type"]:
+                        continue
+                    one, other = first["item"], second["item"]
+                    before = manhattan(self.places[assignment[one]], positions[one]) + manhattan(self.places[assignment[other]], positions[other])
+                    after = manhattan(self.places[assignment[other]], positions[one]) + manhattan(self.places[assignment[one]], positions[other])
+                    if after < before - 1e-6:
+                        assignment[one], assignment[other] = assignment[other], assignment[one]
+                        improved = True
+                for item in items:
+                    current = assignment[item["item"]]
+                    target = positions[item["item"]]
+                    for name in free.get(item["type"], []):
+                        if name not in taken and manhattan(self.places[name], target) < manhattan(self.places[current], target) - 1e-6:
+                            taken.discard(current)
+                            taken.add(name)
+                            current = assignment[item["item"]] = name
+                            improved = True
             for item in items:
                 links = [self.places[assignment[link]] for link in item["links"]]
                 positions[item["item"]] = mean(item["fixed"] + links) or everything
