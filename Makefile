@@ -413,7 +413,7 @@ signoff-early: $(EARLY_INPUT)
 	$(SIGNOFF) run signoff/$(LEVEL).toml --early $(EARLY_INPUT)
 
 # every level to GDS and through sign-off, partitions first, then their views, then the top, then the own checks
-# on the routed layouts; then the same for the B0 ECO. Each level's run keeps its own folder, which the top's
+# on the routed layouts; then the same for the B0 ECO, and last the top's metal-only revisions A1 and B1. Each level's run keeps its own folder, which the top's
 # configuration names, because a partition's run empties the default folders of the other partitions. The hand-off
 # views that a run writes are collected right after it, whatever its verdict. A failed level does not stop the others.
 SIGNOFF_LEVELS = lut_tile classifier zoom_top
@@ -421,6 +421,13 @@ SIGNOFF_FLAGS ?=
 ROUTED_CHECKS = LAYOUT_NAME=final SCAN_NETLIST_NAME=final.v FLAT_PARASITICS=$(BUILD)/levels
 ECO_CHECKS = LAYOUT_NAME=b0/final SCAN_NETLIST_NAME=b0/final.v FLAT_PARASITICS=$(BUILD)/levels LEVEL_SUFFIX=_b0 \
   CORE_PERIOD=$(ECO_PERIOD)
+# the metal-only revisions of the top, on the partitions of A0 and of B0
+METAL_CHECKS_a1 = LAYOUT_NAME=final LAYOUT_NAME_zoom_top=a1/final SCAN_NETLIST_NAME=a1/final.v SCAN_CHAIN_NAME=a1/scan_chains.txt \
+  PARTITION_NETLIST_NAME=final.v PARTITION_CHAIN_NAME=scan_chains.txt FLAT_PARASITICS=$(BUILD)/levels LEVEL_SUFFIX=_a1 \
+  PARTITION_SUFFIX= VIEW_FOLDER=a1/ PARTITION_VIEW_FOLDER=
+METAL_CHECKS_b1 = LAYOUT_NAME=b0/final LAYOUT_NAME_zoom_top=b1/final SCAN_NETLIST_NAME=b1/final.v SCAN_CHAIN_NAME=b1/scan_chains.txt \
+  PARTITION_NETLIST_NAME=b0/final.v PARTITION_CHAIN_NAME=scan_chains.txt FLAT_PARASITICS=$(BUILD)/levels LEVEL_SUFFIX=_b1 \
+  PARTITION_SUFFIX=_b0 VIEW_FOLDER=b1/ PARTITION_VIEW_FOLDER=b0/ CORE_PERIOD=$(ECO_PERIOD)
 level_make = env -u MAKEFLAGS $(addprefix -u ,$(FLOW_SETTINGS)) $(MAKE) --no-print-directory BUILD=$(BUILD)
 signoff:
 	@failed=0; \
@@ -441,7 +448,14 @@ signoff:
 	for level in $(SIGNOFF_LEVELS); do \
 	  $(level_make) -f tests/checks.mk check-eco-limits LEVEL=$$level || failed=$$((failed + 1)); \
 	done; \
-	echo "sign-off: $$failed failed among the levels of A0 and B0 and their own checks"; test $$failed -eq 0
+	for revision in $(METAL_REVISIONS); do \
+	  $(level_make) LEVEL=zoom_top handoff-$$revision || exit 1; \
+	  $(SIGNOFF) run signoff/zoom_top_$$revision.toml --out $(BUILD)/levels/zoom_top_$$revision $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
+	  $(level_make) LEVEL=zoom_top handoff-signoff-$$revision || failed=$$((failed + 1)); \
+	done; \
+	$(level_make) -f tests/checks.mk own-checks-metal LEVEL=zoom_top $(METAL_CHECKS_a1) || failed=$$((failed + 1)); \
+	$(level_make) -f tests/checks.mk own-checks-metal LEVEL=zoom_top $(METAL_CHECKS_b1) || failed=$$((failed + 1)); \
+	echo "sign-off: $$failed failed among the levels of A0, B0, A1 and B1 and their own checks"; test $$failed -eq 0
 
 # the own checks alone, on the routed layouts and the parasitics of the last sign-off, A0 and then B0
 .PHONY: own-checks
@@ -488,3 +502,4 @@ clean:
 	rm -rf $(RESULTS)
 
 FORCE:
+include flow/bypass.mk

@@ -226,8 +226,12 @@ for index in range(first_chain, first_chain + int(os.environ["SCAN_CHAINS"])):
     judge(f"scan chain {index}", good,
           f"{len(flops)} flops, clocks {sorted(str(root) for root in roots)}, {'reaches' if reached else 'misses'} its scan output")
     lengths.append(len(flops))
-missing = scan_flops - on_chain
-judge("scan flops on chains", not missing, f"{len(scan_flops) - len(missing)} of {len(scan_flops)} scan flops on a chain")
+# unused spare flops have their clock tied off and stay out of the chains
+spares = {name for name in scan_flops - on_chain if name.startswith(os.environ["SPARE_PREFIX"])}
+missing = scan_flops - on_chain - spares
+judge("scan flops on chains", not missing,
+      f"{len(scan_flops) - len(missing) - len(spares)} of {len(scan_flops) - len(spares)} scan flops on a chain, "
+      f"{len(spares)} unused spare flops left out")
 
 # routing layers
 top_layer = limits["routing"]["top_layer"]

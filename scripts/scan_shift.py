@@ -129,7 +129,7 @@ def write_chains(path, chains):
     Path(path).write_text("\n".join(lines) + "\n")
 
 
-def check_chains(chains, netlist, scan_cells):
+def check_chains(chains, netlist, scan_cells, spare_prefix):
     on_chain = {}
     for chain in chains:
         for flop in chain.flops:
@@ -140,7 +140,9 @@ def check_chains(chains, netlist, scan_cells):
             if flop in on_chain:
                 raise Failure(f"{chain.where}: {flop} is on chains {on_chain[flop]} and {chain.index}")
             on_chain[flop] = chain.index
-    missing = [name for name, cell in netlist.cells.items() if re.search(scan_cells, cell) and name not in on_chain]
+    # unused spare flops have their clock tied off and stay out of the chains
+    missing = [name for name, cell in netlist.cells.items()
+               if re.search(scan_cells, cell) and name not in on_chain and not name.startswith(spare_prefix)]
     if missing:
         raise Failure(f"{len(missing)} scan flops of {netlist.path} are on no chain, the first is {missing[0]}")
 
@@ -385,6 +387,7 @@ def main():
                         help="input held through the shift; the rest are 0")
     parser.add_argument("--scan-cells", default="^SDFH", help="pattern of the scan flop cells")
     parser.add_argument("--scan-input-pin", default="SI")
+    parser.add_argument("--spare-prefix", default="spare_", help="name prefix of spare cells, whose unused flops are on no chain")
     parser.add_argument("--fault", help="plant a fault first: order:C, move:C:D or cut:C")
     parser.add_argument("--output", required=True, help="folder for the bench and its file list")
     args = parser.parse_args()
@@ -403,7 +406,7 @@ def main():
             netlist.path = output / Path(args.netlist).name
             netlist.path.write_text(netlist.text)
 
-    check_chains(chains, netlist, args.scan_cells)
+    check_chains(chains, netlist, args.scan_cells, args.spare_prefix)
     netlists = [netlist]
     for chain in chains:
         chain.scan_in = bit_name(*netlist.port_bit(chain.scan_in, "input", chain.where))
@@ -423,7 +426,7 @@ def main():
             partition_netlists[path] = Netlist(path, module)
         inner = partition_netlists[path]
         inner_chains = read_chains(chain_path)
-        check_chains(inner_chains, inner, args.scan_cells)
+        check_chains(inner_chains, inner, args.scan_cells, args.spare_prefix)
         for chain in inner_chains:
             name_in, bit_in = inner.port_bit(chain.scan_in, "input", chain.where)
             name_out, bit_out = inner.port_bit(chain.scan_out, "output", chain.where)

@@ -10,11 +10,11 @@ gds = "build/zoom_top/a1/final.gds"
 # revision A1 runs the core at 1.08 GHz
 [[mode]]
 name = "func"
-sdc = ["constraints/zoom_top.sdc"]
+sdc = ["constraints/zoom_top.sdc", "constraints/zoom_top_bypass.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/zoom_top.sdc"]
+sdc = ["constraints/zoom_top.sdc", "constraints/zoom_top_bypass.sdc"]
 
 [[macro]]
 name = "fakeram7_2048x39"

@@ -10,12 +10,12 @@ gds = "build/zoom_top/b1/final.gds"
 # revision B1 runs the core at 1.125 GHz
 [[mode]]
 name = "func"
-sdc = ["constraints/zoom_top.sdc"]
+sdc = ["constraints/zoom_top.sdc", "constraints/zoom_top_bypass.sdc"]
 vars = { CORE_PERIOD = "888.9" }
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/zoom_top.sdc"]
+sdc = ["constraints/zoom_top.sdc", "constraints/zoom_top_bypass.sdc"]
 vars = { CORE_PERIOD = "888.9" }
 
 [[macro]]

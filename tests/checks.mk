@@ -94,7 +94,10 @@ SCAN_MODELS_zoom_top = sim/fakeram7_2048x39.v sim/fakeram_256x64.v
 SCAN_PARTITIONS_zoom_top = u_tile0:0:lut_tile u_tile1:12:lut_tile u_tile2:24:lut_tile u_tile3:36:lut_tile u_classifier:48:classifier
 SCAN_FAULTS ?= tests/cases/scan_shift_faults.txt
 
-scan_partition = --partition $(word 1,$(1)):$(word 2,$(1)):build/$(word 3,$(1))/$(SCAN_NETLIST_NAME):build/$(word 3,$(1))/$(SCAN_CHAIN_NAME)
+# a metal-only revision of the top keeps the partitions of its base revision
+PARTITION_NETLIST_NAME ?= $(SCAN_NETLIST_NAME)
+PARTITION_CHAIN_NAME ?= $(SCAN_CHAIN_NAME)
+scan_partition = --partition $(word 1,$(1)):$(word 2,$(1)):build/$(word 3,$(1))/$(PARTITION_NETLIST_NAME):build/$(word 3,$(1))/$(PARTITION_CHAIN_NAME)
 SCAN_ARGUMENTS = --netlist $(SCAN_NETLIST) --top $(LEVEL) --chains $(SCAN_CHAIN_FILE) --cells $(CELL_MODELS) \
   $(addprefix --verilog ,$(SCAN_MODELS_$(LEVEL))) $(foreach entry,$(SCAN_PARTITIONS_$(LEVEL)),$(call scan_partition,$(subst :, ,$(entry))))
 
@@ -120,7 +123,7 @@ check-scan-shift-faults:
 
 # layout of each level, the placed one until routing writes its own
 LAYOUT_NAME ?= placed
-layout_file = build/$(1)/$(LAYOUT_NAME).$(2)
+layout_file = build/$(1)/$(or $(LAYOUT_NAME_$(1)),$(LAYOUT_NAME)).$(2)
 KIT = $(FLOW_HOME)/platforms/asap7
 KIT_LIBRARY = $(KIT)/lib/NLDM
 PARTITION_LEFS ?= build/lut_tile/lut_tile.lef build/classifier/classifier.lef
@@ -252,7 +255,8 @@ check-corridor-faults:
 # flat timing of the top with every partition copy, in both modes at both corners
 FLAT_PARASITICS ?= $(if $(filter placed,$(LAYOUT_NAME)),none,build/signoff)
 LEVEL_SUFFIX ?=
-spef_of = $(FLAT_PARASITICS)/$(1)$(LEVEL_SUFFIX)/parasitics/{kit_corner}.spef
+PARTITION_SUFFIX ?= $(LEVEL_SUFFIX)
+spef_of = $(FLAT_PARASITICS)/$(1)$(if $(filter zoom_top,$(1)),$(LEVEL_SUFFIX),$(PARTITION_SUFFIX))/parasitics/{kit_corner}.spef
 flat_spefs = .=$(call $(1),zoom_top) $(foreach copy,u_tile0 u_tile1 u_tile2 u_tile3,$(copy)=$(call $(1),lut_tile)) u_classifier=$(call $(1),classifier)
 FLAT_NETLISTS = $(foreach level,zoom_top lut_tile classifier,--netlist $(call layout_file,$(level),v))
 FLAT_TIMING = python3 scripts/flat_timing.py --top zoom_top --sdc constraints/zoom_top.sdc --slow-libs $(call kit_libs,SS) \
@@ -329,6 +333,8 @@ OWN_CHECKS_classifier = check-cell-mix check-utilization check-scan-shift
 OWN_CHECKS_zoom_top = check-latency check-reset-x check-cell-mix check-scan-shift check-outline check-top-routes check-flat-timing check-lef \
   check-corridor check-views
 LEVELS = lut_tile classifier zoom_top
+# the top's checks of a metal-only revision, whose partitions are those of its base
+METAL_CHECKS = check-scan-shift check-flat-timing check-views check-lef check-corridor
 
 define run_checks
 @passed=0; failed=0; \
@@ -352,6 +358,10 @@ own-checks-faults:
 own-checks-all:
 	@failed=0; for level in $(LEVELS); do $(MAKE) --no-print-directory -f tests/checks.mk own-checks LEVEL=$$level || failed=1; done; test $$failed -eq 0
 
+.PHONY: own-checks-metal
+own-checks-metal:
+	$(call run_checks,$(METAL_CHECKS))
+
 own-checks-faults-all:
 	@failed=0; for level in $(LEVELS); do $(MAKE) --no-print-directory -f tests/checks.mk own-checks-faults LEVEL=$$level || failed=1; done; test $$failed -eq 0
 
@@ -360,8 +370,9 @@ own-checks-faults-all:
 # 5 ps optimistic, its pessimism there reported alone (doc/integration.rst, timing views).
 VIEW_OPTIMISM = 5
 VIEW_PESSIMISM = 10
-VIEW_FOLDER = $(if $(LEVEL_SUFFIX),b0/,)
-view_of = build/$(1)/$(VIEW_FOLDER)$(1)_{corner}.lib
+VIEW_FOLDER ?= $(if $(LEVEL_SUFFIX),b0/,)
+PARTITION_VIEW_FOLDER ?= $(VIEW_FOLDER)
+view_of = build/$(1)/$(if $(filter zoom_top,$(1)),$(VIEW_FOLDER),$(PARTITION_VIEW_FOLDER))$(1)_{corner}.lib
 # $(call view_check,TILE_VIEW)
 view_check = python3 scripts/view_check.py --top zoom_top --copy u_tile0=lut_tile --copy u_tile1=lut_tile --copy u_tile2=lut_tile \
   --copy u_tile3=lut_tile --copy u_classifier=classifier --slow-libs $(call kit_libs,SS) --fast-libs $(call kit_libs,FF) \
