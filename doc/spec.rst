@@ -648,42 +648,44 @@ kinds and a timing repair. A bus cluster serves one bus-wide change of up to
 =====================  =============  ===========
 Cell                   Logic cluster  Bus cluster
 =====================  =============  ===========
-``SDFHx1`` (R)         1              0
+``SDFHx1`` (R)         1              1
 ``NAND2x1`` (R)        2              4
 ``NOR2x1`` (R)         2              4
 ``AND2x2`` (R)         2              16
-``OR2x2`` (R)          1              0
-``AO22x1`` (R)         1              2
+``OR2x2`` (R)          2              0
+``AO22x1`` (R)         2              2
 ``XOR2x1`` (R)         1              0
-``INVx1`` (R)          2              2
+``INVx1`` (R)          2              3
 ``BUFx2`` (R)          1              1
 ``BUFx4`` (L)          1              1
-Spare cells            14             30
+Spare cells            16             32
 ``TIELOx1`` (R)        2              4
 =====================  =============  ===========
 
-The flip-flop is a scan flip-flop, so that a flip-flop taken into use can
-join a scan chain by wiring alone. Only the kit's R and L flavours are used,
-which leaves the SLVT share untouched.
+A register bit with a load enable and a synchronous reset takes a NOR2, an
+AO22 and an AND2 besides its flip-flop, and an inverter where its true value
+is read, since the scan flip-flop has only an inverted output and no reset
+pin. The logic cluster therefore holds two AO22 and two OR2. The bus cluster
+has its own flip-flop, so that a per-frame control of its bus need not come
+from another cluster. The flip-flop is a scan flip-flop, so that a flip-flop
+taken into use can join a scan chain by wiring alone. Only the kit's R and L
+flavours are used, which leaves the SLVT share untouched.
 
-=============  ===============================================  =========  ========  ======
-Level          Where                                            Logic      Bus       Spare
-=============  ===============================================  =========  ========  ======
-``lut_tile``   a 4 x 3 grid over the placement area, and one    14         0         196
-               each beside the difference input and the table
-               port
-``classifier`` a 4 x 2 grid, and two each beside the grading    12         0         168
-               stage and the class output register
-``zoom_top``   a grid over the top's own logic, two beside the  14         3         286
-               register file, one beside the core link and one
-               beside the pixel input stage, two bus clusters
-               beside the ensemble sum and one beside the
-               output stage
-=============  ===============================================  =========  ========  ======
+Logic clusters stand on a grid over the placement area wherever no macro,
+partition or blockage lies, and beside the units likeliest to change:
 
-That is 1.3% to 1.4% of each level's placed cells. Each cluster stands
-where the flow finds the unit's cells by name after global placement, and
-is legalized with the rest. Every spare input is tied low through a tie cell
+=============  =================================================  ========  =======  ======  =====
+Level          Beside                                             Grid      Logic    Bus     Spare
+=============  =================================================  ========  =======  ======  =====
+``lut_tile``   difference input register, table word register     6 x 4     13       0       208
+``classifier`` grading stage (2), class output register (2)       4 x 2     12       0       192
+``zoom_top``   register file (2), core link, pixel input stage,   5 x 4     12       3       288
+               ensemble sum (2 bus), output stage (bus)
+=============  =================================================  ========  =======  ======  =====
+
+That is 1.3% of the placed cells of the tile and of the top and 1.5% of the
+classifier's. Each cluster stands where the flow finds the unit's cells by
+name after global placement, and is legalized with the rest. Every spare input is tied low through a tie cell
 of its own cluster, each tie cell driving at most eight cells, and every
 output is open. The flip-flop's clock is tied low, so it is no clock sink,
 and it stays out of the scan chains. Timing repair, resizing and the clock
