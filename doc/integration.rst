@@ -336,6 +336,49 @@ differences of extraction, since a pessimistic view costs the SoC margin
 alone. The check fails once on a tile view whose hold check at one scan input
 is made 20 ps easier (``check-views-faults``).
 
+Spare cells
+-----------
+
+Every level carries spare cells in its base layers for changes in metal alone.
+The mix of a cluster, the counts and the reasons for them are given in the
+specification (spare cells). The clusters stand at the centres below, in um
+from the level's own origin, as the layouts of release 1.3 place them.
+``make layout`` writes the same list to ``build/LEVEL/spares.txt``.
+
+================  ======  ==========================================================
+Level             Kind    Cluster (centre x, y)
+================  ======  ==========================================================
+``lut_tile``      logic   difference_0 (9.6, 1.3), table_word_0 (66.2, 42.9),
+                          grid0 to grid5 along y = 13.4 at x = 10.0, 27.9, 45.7, 63.6,
+                          81.4, 99.3, grid6 and grid7 at y = 37.9, grid8 and grid9
+                          at y = 62.5 (x = 63.6, 99.3), grid10 (63.6, 87.1)
+``classifier``    logic   u_grade_0 (75.4, 12.1), u_grade_1 (74.3, 29.6),
+                          class_data_0 and class_data_1 (79.5, 1.9), grid0 to grid3
+                          along y = 11.2 and grid4 to grid7 along y = 31.4, at
+                          x = 12.2, 34.5, 56.7, 79.0
+``zoom_top``      logic   u_ahb_regs_0 (142.2, 6.0), u_ahb_regs_1 (134.0, 45.7),
+                          u_core_link_0 (134.2, 11.8), u_input_0 (38.2, 233.7),
+                          grid0 (266.6, 37.6), grid1 (342.4, 37.6), grid2 (266.6, 110.6),
+                          grid3 (342.4, 110.6), grid4 (342.4, 183.7), grid5 (39.0, 256.7),
+                          grid6 (190.7, 256.7), grid7 (342.4, 256.7)
+``zoom_top``      bus     u_residual_0 (259.6, 66.8), u_residual_1 (261.0, 106.9),
+                          u_output_0 (297.9, 92.5)
+================  ======  ==========================================================
+
+A spare is named ``spare_CLUSTER_N``, its tie cells ``spare_CLUSTER_tieK`` and
+the tie nets ``spare_CLUSTER_lowK``. Every input of a spare is on a tie net and
+every output is open. The gates, buffers and tie cells and the tie nets carry
+the database's dont-touch flag, so that repair leaves them alone, and a change
+clears it on the cells and nets that it rewires. The spare flip-flops carry no
+flag, because the clock tree builder stops at a dont-touch flip-flop, and their
+clock pin is tied low, so they are no clock sinks. A flip-flop taken into use
+needs a clock from a leaf of the right tree, its scan enable from the level's
+``scan_en`` tree, and a place in a chain of its clock domain with room under
+300 flip-flops; the chain list of the revision must then be updated.
+
+Revisions A1 and B1 use spares of the top only. The partitions are those of
+A0 and B0.
+
 Hand-off
 --------
 
