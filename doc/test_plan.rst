@@ -6,10 +6,15 @@ The zoom engine is verified at the top level by one self-checking testbench,
 by someone other than the RTL's author. It drives both pixel streams and the
 AHB-Lite port, compares every output quad and flag with the reference model,
 and checks the port and register rules of the interface document as it goes.
-The testbench has ten runs, selected by ``+test=NAME``. The partitions have no
-bench of their own. Their sign-off checks use the same runs with the partition
-in place as ``u_tile0`` or ``u_classifier``, so a partition is seen only
-through the top-level ports.
+The testbench has twelve runs, selected by ``+test=NAME``. The base function
+uses the first ten. The bypass function uses all twelve, and its design
+description builds the testbench with the define ``ZOOM_BYPASS`` as it builds
+the RTL. The define sets the expected ID (0x5A4D0A00 or 0x5A4D0A01) and the
+writable bits of CTRL, and selects the two bypass runs. A testbench built
+without it ends ``test=bypass`` and ``test=bypass_reset`` with ``BENCH FAIL``.
+The partitions have no bench of their own. Their sign-off checks use the ten
+base runs with the partition in place as ``u_tile0`` or ``u_classifier``, so a
+partition is seen only through the top-level ports.
 
 Reference model and cases
 -------------------------
@@ -19,15 +24,18 @@ configuration and the table contents, bit for bit as the specification defines
 it. It covers the replicated borders, the base image, the four rotations and
 their differences, quantization with ``WEIGHT_BITS``, trilinear interpolation,
 the ensemble average, the classifier and the clip, and gives ``out_sof`` and
-``out_eol`` for every quad. It has no notion of time, so the testbench checks
-values and order while the timing rules are checked by the testbench itself.
+``out_eol`` for every quad. A frame started with BYPASS set takes a residual
+of zero, so its quads are the base image. The model has no notion of time, so
+the testbench checks values and order while the timing rules are checked by the
+testbench itself.
 For the case generator the model can also add one to a single y interpolation
 result, to find items on which such an error is seen.
 
 ``model/make_cases.py`` generates the cases in ``tests/cases/``. Each case holds
 a configuration, a table image, input frames and the expected quads, or a
-checksum per row for the widest frames. The generated files are committed with
-the generator. Between them the cases reach:
+checksum per row for the widest frames. Word 11 of a frame record holds the
+frame's BYPASS, which is zero in the cases of the ten base runs. The generated
+files are committed with the generator. Between them the cases reach:
 
 * every cell index on each axis, odd and even, with weights 0 and ``S - 1``,
 * all four classes, and differences of -1023 and 1023,
@@ -41,10 +49,13 @@ the generator. Between them the cases reach:
   ``D = A^2``, graded with ``TS = A`` (``D = e^2``, not strong) and
   ``TS = A - 1`` (``D = e^2 + 4A - 4``, strong), for ``A`` of 20 and 10,000,
 * a frame after each core reset whose thresholds differ from those of the frame
-  before it, so that a stale threshold copy changes its quads.
+  before it, so that a stale threshold copy changes its quads,
+* frames with and without BYPASS in turn, each of which BYPASS changes in its
+  first and last quad and in every row,
+* a table word that a bypassed frame reads and the next frame shows.
 
-The generator asserts that every rounding block, boundary frame and threshold
-change is seen in the expected quads.
+The generator asserts that every rounding block, boundary frame, threshold
+change and BYPASS frame is seen in the expected quads.
 
 Runs
 ----
@@ -69,7 +80,9 @@ Runs
        ERROR with its two cycles and no change made, back-to-back and
        sequential transfers, wait states of another slave, IDLE transfers,
        ``irq`` against IRQ_STATUS and IRQ_ENABLE, and table writes before and
-       after refused ones, checked through a frame.
+       after refused ones, checked through a frame. ID reads the value of
+       its function. In the base function CTRL bit 1 reads 0 after a write of
+       1, and the frame after a write of 0x3 to CTRL keeps its residual.
      - R5
    * - ``test=flags``
      - Pixels without ``in_sof`` while idle, ``in_sof`` in mid-frame, a
@@ -120,6 +133,32 @@ Runs
        give both outcomes. OKAY means the word is in all four tiles, and after
        ERROR or an abandoned write every tile holds the same word.
      - R5, R9, S2
+   * - ``test=bypass``
+     - Bypass function only. ID reads 0x5A4D0A01. Six 64 x 16 frames back to
+       back at full rate, BYPASS off and on in turn. CTRL is written and read
+       back just after the last pixel of a frame, just after its first pixel
+       (so that the write reaches the core before the frame's first item
+       reaches the average) and in mid-frame. Every frame must keep the
+       BYPASS it started with, and each starts before the last quads of the
+       one before have left. Every pixel offered is taken, and the first quad
+       of every frame leaves 37 cycles after pixel (2, 2). The same frames
+       again with the output stalled, so that the last quads of a frame wait
+       in the FIFO while the next starts. A table word written in a bypassed
+       frame that reads it, shown by the next frame. BYPASS with ENABLE clear
+       takes no pixel.
+     - none
+   * - ``test=bypass_reset``
+     - Bypass function only. A core reset in mid-frame with BYPASS set, the
+       quads before it bypassed. Its release comes with a CTRL read in the
+       same ``clk_fabric`` cycle, which returns 0x3, and the frame offered
+       through the reset is bypassed. Minimum core resets give two frames of
+       the same frame bit on either side of a reset in mid-frame, with BYPASS
+       changed before it in both directions, and the later frame must take
+       its own. A fabric reset just after the first pixel of a bypassed frame,
+       whose first transfer reads CTRL as 0, and the frame stays bypassed. A
+       fabric reset just after the first pixel of a frame without BYPASS,
+       whose first transfer writes 0x3, and only the next frame is bypassed.
+     - none
 
 The thresholds of a frame after a core reset are written before the reset,
 because the first configuration word the core takes after a reset can be one
@@ -135,9 +174,12 @@ twice would hold the second of the back-to-back writes in ``test=wide`` for
 two row starts, about 1,900 ns against a bound of 1,034 ns.
 
 Every run ends with ``BENCH PASS`` only when all its checks held, and a
-watchdog ends a run that stops making progress. The ten runs simulate about
-230 us together and take under 10 s, because sign-off repeats them on netlists
-and for every mutant.
+watchdog ends a run that stops making progress. The runs are kept short
+because sign-off repeats them on netlists and for every mutant. In the bench
+check of ``signoff run signoff/zoom_top.toml --only design,bench`` the ten runs
+of the base function simulate 234 us in 5.5 s, and in that of
+``signoff/zoom_top_a1.toml`` the twelve runs of the bypass function simulate
+295 us in 8.1 s.
 
 Reset and table cases
 ---------------------
@@ -167,22 +209,36 @@ The sign-off command runs the testbench on the RTL, and every run again on the
 synthesized and the final netlists from random and all-ones starting states.
 It also measures coverage, where all runs together must reach 90% of the RTL's
 lines and branches, and mutants, where the runs must catch 26 of 30 mutants
-drawn over all modules and 14 of 20 in control logic, at each level.
+drawn over all modules and 14 of 20 in control logic, at each level. The
+figures of the top come from ``signoff run signoff/zoom_top.toml`` (base) and
+``signoff run signoff/zoom_top_a1.toml`` (bypass), each with ``--only
+design,bench,coverage,mutants``, on the RTL that adds the bypass function. The
+partitions' figures come from their sign-off runs before that change, which
+added only a package constant that no partition uses. They were not run
+again.
 
-=========  ==========================  ===========================
-Measure    Level                       Result
-=========  ==========================  ===========================
-lines      top                         836 of 838 (99.8%)
-branches   top                         263 of 265 (99.2%)
-mutants    top                         29 of 30, control 20 of 20
-mutants    ``lut_tile`` (``u_tile0``)  29 of 30, control 17 of 20
-mutants    classifier                  29 of 30, control 16 of 20
-=========  ==========================  ===========================
+=========  ==========================  ========  ===========================
+Measure    Level                       Function  Result
+=========  ==========================  ========  ===========================
+lines      top                         base      837 of 839 (99.8%)
+branches   top                         base      265 of 267 (99.3%)
+mutants    top                         base      29 of 30, control 20 of 20
+lines      top                         bypass    852 of 854 (99.8%)
+branches   top                         bypass    277 of 279 (99.3%)
+mutants    top                         bypass    29 of 30, control 20 of 20
+mutants    ``lut_tile`` (``u_tile0``)  base      29 of 30, control 17 of 20
+mutants    classifier                  base      29 of 30, control 16 of 20
+=========  ==========================  ========  ===========================
 
-The two lines and one of the two branches not reached hold a FRAME_DONE event
-in ``core_link`` that arrives while the previous one is still crossing, and no
-two frames of the runs end that close together. The other branch is the
-``test_mode`` arm of the reset synchronizer.
+In both functions the two lines and one of the two branches not reached hold
+a FRAME_DONE event in ``core_link`` that arrives while the previous one is
+still crossing, and no two frames of the runs end that close together. The
+other branch is the ``test_mode`` arm of the reset synchronizer. Every line and
+branch of the bypass logic is reached. No mutant of the two draws fell in it,
+so the bypass runs were also seen to fail on hand-made faults of that logic in
+a scratch copy of the RTL (BYPASS followed live after frame start, taken for
+the items still in flight at frame start, taken one item late, kept through a
+fabric reset, and one more stage before the FIFO).
 
 The mutants that survive cannot change any top-level output under any input
 sequence that the specification allows. Their place in the top makes them
@@ -200,7 +256,8 @@ invisible:
      - Columns of rows 0 and 1 then shift into the top's and the classifier's
        windows. Neither creates an item, and the first column of row 2
        carries ``first``, which loads every window column, so no item ever
-       sees them. The port traces of all ten runs are identical.
+       sees them. The port traces of all ten runs are identical. The same
+       mutant survives in the bypass function.
    * - ``lut_tile``
      - ``valid[16]`` stuck at 1, and ``valid`` not cleared by the reset
      - Both only raise ``res_valid`` without an item. The top uses

@@ -45,6 +45,7 @@ F_EXPECTED = 7
 F_ALTERNATE = 8
 F_CHECK = 9
 F_CHECK_ROWS = 10
+F_BYPASS = 11
 
 CHECK_QUADS = 0
 CHECK_ROW_CRC = 1
@@ -168,7 +169,7 @@ def packed(quad):
 
 class Frame:
     def __init__(self, pixels=None, strength=DEFAULT_STRENGTH, coherence=DEFAULT_COHERENCE,
-                 frame_size=None, generated=None, table=None, alternate_table=None):
+                 frame_size=None, generated=None, table=None, alternate_table=None, bypass=False):
         self.pixels = pixels
         self.generated = generated
         if generated is not None:
@@ -181,6 +182,7 @@ class Frame:
         self.frame_size = frame_size if frame_size is not None else frame_size_value(self.width, self.height)
         self.table = table
         self.alternate_table = alternate_table
+        self.bypass = bypass
 
 
 class Case:
@@ -241,7 +243,7 @@ class Writer:
 
 
 def expected_quads(frame, table, words):
-    return zm.zoom_frame(frame.pixels, table, frame.strength, frame.coherence, words)
+    return zm.zoom_frame(frame.pixels, table, frame.strength, frame.coherence, words, frame.bypass)
 
 
 def write_case(case, table, directory):
@@ -265,6 +267,7 @@ def write_case(case, table, directory):
         writer.put(record + F_HEIGHT, frame.height)
         writer.put(record + F_STRENGTH, frame.strength)
         writer.put(record + F_COHERENCE, frame.coherence)
+        writer.put(record + F_BYPASS, int(frame.bypass))
 
         if frame.generated is not None:
             writer.put(record + F_PIXELS, 0)
@@ -280,13 +283,14 @@ def write_case(case, table, directory):
             writer.put(record + F_PIXELS, writer.block(pixels, f"frame {index} pixels", ("pixels", key)))
             writer.put(record + F_SEED, 0)
             writer.put(record + F_CHECK, CHECK_QUADS)
-            expected_key = ("quads", key, frame.strength, frame.coherence, id(frame_table))
+            expected_key = ("quads", key, frame.strength, frame.coherence, id(frame_table), frame.bypass)
             start = writer.block([packed(quad) for quad in quads], f"frame {index} quads", expected_key)
             writer.put(record + F_EXPECTED, start)
             if frame.alternate_table is not None:
                 alternate = expected_quads(frame, frame.alternate_table, words)
                 assert alternate != quads, f"{case.name} frame {index}: variants do not differ"
-                alternate_key = ("quads", key, frame.strength, frame.coherence, id(frame.alternate_table))
+                alternate_key = ("quads", key, frame.strength, frame.coherence, id(frame.alternate_table),
+                                 frame.bypass)
                 writer.put(record + F_ALTERNATE,
                            writer.block([packed(quad) for quad in alternate], f"frame {index} alternate quads",
                                         alternate_key))
@@ -436,6 +440,24 @@ def stale_changes(frame, table, strength, coherence):
     own = zm.zoom_frame(frame.pixels, table, frame.strength, frame.coherence)
     other = zm.zoom_frame(frame.pixels, table, strength, coherence)
     return sum(1 for mine, theirs in zip(own, other) if mine != theirs)
+
+
+def bypass_differences(frame, table):
+    """Per item, whether BYPASS changes its quad."""
+    normal = zm.zoom_frame(frame.pixels, table, frame.strength, frame.coherence)
+    bypassed = zm.zoom_frame(frame.pixels, table, frame.strength, frame.coherence, bypass=True)
+    return [mine != theirs for mine, theirs in zip(normal, bypassed)]
+
+
+def check_bypass_frames(case, table):
+    """BYPASS must change the first and last quad of every frame and a quad of
+    every row, so that BYPASS taken an item early or late, or a frame that
+    follows a register write or a reset with the wrong value, is seen."""
+    for index, frame in enumerate(case.frames):
+        differs = bypass_differences(frame, frame.table or table)
+        rows = [any(differs[r * frame.width:(r + 1) * frame.width]) for r in range(frame.height)]
+        assert differs[0] and differs[-1] and all(rows), f"{case.name} frame {index}: BYPASS not seen"
+        print(f"{case.name}: {sum(differs)} of {len(differs)} quads of frame {index} change with BYPASS")
 
 
 def strength_edge(step, below):
@@ -604,8 +626,42 @@ def build_cases(table, generator):
         case.add(frame)
     cases.append(case)
 
+    # BYPASS over back-to-back frames, and a table word written in a bypassed frame
+    case = Case("bypass")
+    for n, bypass in enumerate([False, True, False, True, False, True]):
+        case.add(Frame(scene(16, 64, 81 + n, 3 * n), strength=256, coherence=128, bypass=bypass))
+    during = scene(12, 40, 87)
+    after = scene(12, 40, 88, 5)
+    case.add(Frame(during, bypass=True))
+    during_words = set()
+    after_words = set()
+    zm.zoom_frame(during, table, DEFAULT_STRENGTH, DEFAULT_COHERENCE, during_words)
+    zm.zoom_frame(after, table, DEFAULT_STRENGTH, DEFAULT_COHERENCE, after_words)
+    # a word that the bypassed frame reads as well, whose new value it must not show
+    values = random.Random(SEED + 2)
+    after_table = None
+    for bank, word in sorted(after_words & during_words):
+        value = values.getrandbits(64)
+        trial = with_word(table, bank, word, value)
+        if zm.zoom_frame(after, trial, DEFAULT_STRENGTH, DEFAULT_COHERENCE) != \
+                zm.zoom_frame(after, table, DEFAULT_STRENGTH, DEFAULT_COHERENCE):
+            after_table = trial
+            case.writes = [(bank * zm.WORDS + word, value)]
+            break
+    assert after_table is not None
+    case.add(Frame(after, table=after_table))
+    check_bypass_frames(case, table)
+    cases.append(case)
+
+    # BYPASS through a core reset and a fabric reset
+    case = Case("bypass_reset")
+    for n, bypass in enumerate([True, True, False, True, False, True, False, True]):
+        case.add(Frame(scene(16, 40, 91 + n, 4 * n), strength=180, coherence=150, bypass=bypass))
+    check_bypass_frames(case, table)
+    cases.append(case)
+
     border = sum(left_border_check(frame, frame.table or table) for case in cases for frame in case.frames
-                 if frame.generated is None)
+                 if frame.generated is None and not frame.bypass)
     assert border > 0
     print(f"left border: {border} quads of columns 0 and 1 change with a stale classifier window")
     return cases

@@ -176,6 +176,35 @@ class Frames(unittest.TestCase):
         second = output_image(zm.zoom_frame(turned, table, 256, 64), 8, 8)
         self.assertEqual(second, turn_left(first))
 
+    def test_bypass_gives_base_image(self):
+        table = random_table(6)
+        image = random_image(7, 9, 12)
+        frame = zm.Frame(image)
+        normal = zm.zoom_frame(image, table, 256, 64)
+        bypassed = zm.zoom_frame(image, table, 256, 64, bypass=True)
+        self.assertNotEqual(normal, bypassed)
+        for index, ((data, sof, eol), (_, normal_sof, normal_eol)) in enumerate(zip(bypassed, normal)):
+            window = frame.window(*divmod(index, 12))
+            for q in range(4):
+                self.assertEqual((data >> (10 * q)) & 1023, zm.base_value(window, q >> 1, q & 1))
+            self.assertEqual((sof, eol), (normal_sof, normal_eol))
+
+    def test_bypass_ignores_table_and_thresholds(self):
+        image = random_image(8, 8, 10)
+        reference = zm.zoom_frame(image, zm.Table(), 256, 64)
+        for seed, strength, coherence in [(10, 0, 0), (11, 65535, 255), (12, 300, 90)]:
+            table = random_table(seed)
+            self.assertEqual(zm.zoom_frame(image, table, strength, coherence, bypass=True), reference)
+
+    def test_bypass_reads_the_same_words(self):
+        table = random_table(13)
+        image = random_image(14, 8, 8)
+        normal = set()
+        bypassed = set()
+        zm.zoom_frame(image, table, 256, 64, normal)
+        zm.zoom_frame(image, table, 256, 64, bypassed, bypass=True)
+        self.assertEqual(normal, bypassed)
+
     def test_rotations_see_different_patches(self):
         generator = random.Random(9)
         window = [[generator.randrange(1024) for _ in range(5)] for _ in range(5)]

@@ -187,8 +187,9 @@ def base_value(window, sy, sx):
     return (total + 8) >> 4
 
 
-def item_quad(window, table, cls, error=None):
-    """error, as (rotation, lane, parity), is passed to that rotation's interpolation."""
+def item_quad(window, table, cls, error=None, bypass=False):
+    """error, as (rotation, lane, parity), is passed to that rotation's interpolation.
+    bypass gives the quad of a frame started with CTRL.BYPASS set, whose residual is zero."""
     sums = [[0, 0], [0, 0]]
     for rotation in range(4):
         plane_error = error[1:] if error is not None and error[0] == rotation else None
@@ -200,7 +201,7 @@ def item_quad(window, table, cls, error=None):
     quad = 0
     for sy in range(2):
         for sx in range(2):
-            resid = (sums[sy][sx] + 8) >> 4
+            resid = 0 if bypass else (sums[sy][sx] + 8) >> 4
             pixel = clamp(base_value(window, sy, sx) + resid, 0, PIXEL_MAX)
             quad |= pixel << (10 * (2 * sy + sx))
     return quad
@@ -219,10 +220,11 @@ def lookup_words(window, cls):
     return words
 
 
-def zoom_frame(pixels, table, strength, coherence, words=None):
+def zoom_frame(pixels, table, strength, coherence, words=None, bypass=False):
     """Quads of one frame in raster order, as (data, sof, eol).
 
     When words is a set, the bank and word of every node read is added to it.
+    The tiles look up a bypassed frame as any other, so its words are added too.
     """
     frame = Frame(pixels)
     quads = []
@@ -232,7 +234,7 @@ def zoom_frame(pixels, table, strength, coherence, words=None):
             cls = classify(window, strength, coherence)
             if words is not None:
                 words |= lookup_words(window, cls)
-            quads.append((item_quad(window, table, cls), r == 0 and c == 0, c == frame.width - 1))
+            quads.append((item_quad(window, table, cls, bypass=bypass), r == 0 and c == 0, c == frame.width - 1))
     return quads
 
 
