@@ -409,6 +409,10 @@ EARLY_INPUT = $(or $(EARLY_INPUT_$(LEVEL)),$(NETLIST))
 SOURCE_CHECKS ?= lock,design,bench,coverage,mutants
 signoff-sources:
 	$(SIGNOFF) run signoff/$(LEVEL).toml --only $(SOURCE_CHECKS) --out $(BUILD)/sources/$(LEVEL)
+# the bypass function's sources, under the configuration of A1
+.PHONY: signoff-sources-bypass
+signoff-sources-bypass:
+	$(SIGNOFF) run signoff/zoom_top_a1.toml --only $(SOURCE_CHECKS) --out $(BUILD)/sources/zoom_top_a1
 signoff-early: $(EARLY_INPUT)
 	$(SIGNOFF) run signoff/$(LEVEL).toml --early $(EARLY_INPUT)
 
@@ -470,6 +474,7 @@ own-checks:
 
 CI_STEPS = \
   "signoff-sources LEVEL=lut_tile" "signoff-sources LEVEL=classifier" "signoff-sources LEVEL=zoom_top" \
+  "signoff-sources-bypass LEVEL=zoom_top" \
   "place LEVEL=lut_tile" "equiv LEVEL=lut_tile" \
   "signoff-early LEVEL=lut_tile" "signoff-early LEVEL=classifier" "signoff-early LEVEL=zoom_top" \
   "check LEVEL=lut_tile" "check-faults LEVEL=lut_tile"
