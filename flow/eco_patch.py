@@ -1507,6 +1507,31 @@ def scan_chains(design):
     return {"chains": chains, "position": position, "links": links, "unchained": unchained, "scan_cells": scan_cells}
 
 
+def clock_periods(path):
+    """period of each clock port of an SDC file, where a variable takes the smallest value it is set to"""
+    text = open_text(path)
+    values = {}
+    for name, value in re.findall(r"^\s*set\s+(\w+)\s+(\S+)", text, re.M):
+        values.setdefault(name, []).append(value)
+
+    def resolve(token, depth=0):
+        if token.startswith("$"):
+            found = [resolve(value, depth + 1) for value in values.get(token[1:], [])] if depth < 8 else []
+            found = [value for value in found if value is not None]
+            return min(found) if found else None
+        try:
+            return float(token)
+        except ValueError:
+            return None
+    periods = {}
+    for line in re.findall(r"create_clock\s+(.*)", text):
+        period = re.search(r"-period\s+(\S+)", line)
+        port = re.search(r"get_ports\s+\{?(\w+(?:\[\d+\])?)", line)
+        if period and port and resolve(period.group(1)):
+            periods[port.group(1)] = resolve(period.group(1))
+    return periods
+
+
 def read_chain_list(path):
     chains = {}
     with open(path) as handle:
@@ -1521,6 +1546,11 @@ def read_chain_list(path):
 
 def manhattan(first, second):
     return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+
+def hpwl(points):
+    return max(point[0] for point in points) - min(point[0] for point in points) + \
+        max(point[1] for point in points) - min(point[1] for point in points)
 
 
 def mean(points):
@@ -2109,12 +2139,106 @@ class Engine:
             return self.net_place(self.base.instance(instance).pins.get(pin)) or self.place_of_instance(instance)
         return self.place_of_instance(instance)
 
+    def excluded_nets(self):
+        """clock, scan-enable, scan and tie nets, which give a patch cell no location"""
+        excluded = set(self.base.clock_nets) | set(self.ties)
+        excluded.update(name for name, _ in self.options.hold)
+        for net, loads in self.base.loads.items():
+            pins = [pin for load, pin in loads if load not in ("port", "assign")]
+            if pins and all(pin in ("SE", "SI") for pin in pins):
+                excluded.add(net)
+        return excluded
+
+    def net_points(self, net):
+        points = [self.net_place(net)]
+        for load, pin in self.base.loads.get(net, []):
+            if load == "assign":
+                continue
+            points.append(self.pin_place(load, pin))
+        return [point for point in points if point is not None]
+
+    def copies(self, net):
+        """the net and every net that carries the same value through non-inverting repeaters"""
+        memo = self.copies_memo
+        if net in memo:
+            return memo[net]
+        root = net
+        seen = {root}
+        while True:
+            driver = self.base.drivers.get(root)
+            if driver is None or driver[0] in ("port", "const", "assign"):
+                break
+            repeater = self.base.is_repeater(driver[0])
+            if not repeater or repeater[2]:
+                break
+            upstream = self.base.instance(driver[0]).pins.get(repeater[0])
+            if upstream is None or upstream in self.excluded or upstream in seen:
+                break
+            seen.add(upstream)
+            root = upstream
+        result = [root]
+        pending = [root]
+        while pending:
+            current = pending.pop()
+            for load, pin in self.base.loads.get(current, []):
+                if load in ("port", "assign") or load.startswith(self.options.spare_prefix):
+                    continue
+                repeater = self.base.is_repeater(load)
+                if repeater and not repeater[2] and pin == repeater[0]:
+                    output = self.base.instance(load).pins.get(repeater[1])
+                    if output and output not in result and output not in self.excluded:
+                        result.append(output)
+                        pending.append(output)
+        for other in result:
+            memo[other] = result
+        return result
+
+    def nearest_copy(self, net, place):
+        copies = self.copies(net)
+        if len(copies) == 1 or place is None:
+            return net
+        return min(copies, key=lambda other: (min([manhattan(point, place) for point in self.net_points(other)] or [1e9]), other != net))
+
+    def port_fed(self, net, depth=6):
+        """whether a data input port reaches the net through at most depth cells of logic"""
+        memo = self.port_fed_memo
+        if (net, depth) in memo:
+            return memo[(net, depth)]
+        memo[(net, depth)] = False
+        driver = self.base.drivers.get(net)
+        result = False
+        if driver is None or driver[0] == "const" or net in self.excluded:
+            result = False
+        elif driver[0] == "port":
+            result = len(self.base.loads.get(net, [])) <= self.options.critical_fanout
+        elif driver[0] == "assign":
+            result = self.port_fed(self.base.netlist.assigns[driver[1]][1], depth)
+        elif depth > 0:
+            instance = self.base.instance(driver[0])
+            if instance.kind == "logic":
+                result = any(self.port_fed(other, depth - 1) for pin, other in instance.pins.items()
+                             if other is not None and instance.pins_direction[pin] != "output")
+        memo[(net, depth)] = result
+        return result
+
+    def module_registers(self, key):
+        if "." not in key:
+            return []
+        prefix = key.rsplit(".", 1)[0] + "."
+        prefix_spare = self.options.spare_prefix
+        return [self.places[name] for other, name in self.base.registers.items()
+                if other.startswith(prefix) and not name.startswith(prefix_spare) and name in self.places]
+
     def place(self):
+        self.excluded = self.excluded_nets()
+        self.port_fed_memo = {}
+        self.copies_memo = {}
+        critical_weight = self.options.critical_weight
         items = []
         for gate in self.gates:
-            items.append({"item": ("gate", gate["id"]), "type": gate["type"], "fixed": [], "links": []})
+            items.append({"item": ("gate", gate["id"]), "type": gate["type"], "anchors": [], "links": [], "critical": False})
         for flop in self.flops:
-            items.append({"item": ("flop", flop["key"]), "type": "FLOP", "fixed": [], "links": []})
+            items.append({"item": ("flop", flop["key"]), "type": "FLOP", "anchors": [], "links": [], "critical": False})
         by_item = {item["item"]: item for item in items}
 
         def item_of(signal):
@@ -2124,89 +2248,240 @@ class Engine:
                 return ("flop", signal[1])
             return None
 
+        # A base net anchors its patch load at its driver, or at the nearest of its pins when it is a wide net
+        # (resets and other trees), where a new load joins the tree without a long branch.
         def connect(item, signal):
             other = item_of(signal)
             if other is not None:
                 if other != item["item"]:
                     item["links"].append(other)
                     by_item[other]["links"].append(item["item"])
+                return
+            if signal[0] == "net":
+                net = signal[1]
+                if net in self.excluded:
+                    return
+                critical = self.port_fed(net)
+                weight = critical_weight if critical else 1.0
+                item["critical"] = item["critical"] or critical
+                copies = self.copies(net)
+                if len(copies) > 1:
+                    points = [point for other in copies for point in ([self.net_place(other)] if len(self.base.loads.get(other, [])) >
+                              self.options.critical_fanout else self.net_points(other)) if point is not None]
+                    if points:
+                        item["anchors"].append(("nearest", points, weight))
+                    return
+                if len(self.base.loads.get(net, [])) > self.options.critical_fanout:
+                    points = self.net_points(net)
+                    if points:
+                        item["anchors"].append(("nearest", points, weight))
+                    return
+                place = self.net_place(net)
             else:
                 place = self.signal_place(signal)
-                if place is not None:
-                    item["fixed"].append(place)
+                weight = 1.0
+            if place is not None:
+                item["anchors"].append(("fixed", place, weight))
         for gate in self.gates:
             for signal in gate["inputs"]:
                 connect(by_item[("gate", gate["id"])], signal)
         for root in self.roots:
             other = item_of(root["signal"])
-            if other is not None:
-                by_item[other]["fixed"].append(self.pin_place(*root["pin"]))
+            place = self.pin_place(*root["pin"])
+            if other is not None and place is not None:
+                by_item[other]["anchors"].append(("fixed", place, 1.0))
         for flop in self.flops:
             connect(by_item[("flop", flop["key"])], flop["signal"])
-        everything = mean([place for item in items for place in item["fixed"]]) or (0.0, 0.0)
-        positions = {item["item"]: mean(item["fixed"]) or everything for item in items}
-        for _ in range(30):
-            for item in items:
-                positions[item["item"]] = mean(item["fixed"] + [positions[link] for link in item["links"]]) or everything
+
+        # the period of the fastest register that a cell feeds orders the assignment, so that a cone of the core
+        # clock gets the spares near its pins before a cone of a slower clock
+        periods = clock_periods(self.options.sdc) if self.options.sdc and os.path.exists(self.options.sdc) else {}
+        new_clocks = self.new.register_clocks()
+        base_clocks = self.base.register_clocks()
+        feeds = {item["item"]: [] for item in items}
+        for gate in self.gates:
+            for signal in gate["inputs"]:
+                if item_of(signal) is not None:
+                    feeds[item_of(signal)].append(("item", ("gate", gate["id"])))
+        for flop in self.flops:
+            if item_of(flop["signal"]) is not None:
+                feeds[item_of(flop["signal"])].append(("period", periods.get(new_clocks[flop["key"]]["source"])))
+        for root in self.roots:
+            key = self.base.register_keys.get(root["pin"][0])
+            if item_of(root["signal"]) is not None and key is not None:
+                feeds[item_of(root["signal"])].append(("period", periods.get(base_clocks[key]["source"])))
+        for item in items:
+            found, pending, seen = [], [item["item"]], set()
+            while pending:
+                current = pending.pop()
+                for kind, value in feeds[current]:
+                    if kind == "period" and value:
+                        found.append(value)
+                    elif kind == "item" and value not in seen:
+                        seen.add(value)
+                        pending.append(value)
+            item["period"] = min(found) if found else None
+        slowest = max([item["period"] for item in items if item["period"]] or [0.0]) + 1.0
+
+        everything = mean([anchor[1] for item in items for anchor in item["anchors"] if anchor[0] == "fixed"]) or (0.0, 0.0)
+        positions = {item["item"]: everything for item in items}
+        fixed = {}
+
+        def anchor_point(anchor, position):
+            if anchor[0] == "fixed":
+                return anchor[1]
+            return min(anchor[1], key=lambda point: manhattan(point, position))
+
+        def target(item):
+            position = positions[item["item"]]
+            total, x, y = 0.0, 0.0, 0.0
+            for anchor in item["anchors"]:
+                point = anchor_point(anchor, position)
+                total += anchor[2]
+                x += anchor[2] * point[0]
+                y += anchor[2] * point[1]
+            for link in item["links"]:
+                point = fixed.get(link, positions[link])
+                total += 1.0
+                x += point[0]
+                y += point[1]
+            return (x / total, y / total) if total else position
+
+        def settle(limit=400):
+            for sweep in range(limit):
+                moved = 0.0
+                for item in items:
+                    if item["item"] in fixed:
+                        continue
+                    new = target(item)
+                    moved = max(moved, manhattan(new, positions[item["item"]]))
+                    positions[item["item"]] = new
+                if moved < 0.05:
+                    return sweep + 1
+            return limit
+
+        sweeps = settle()
         free = {}
         for spare in self.spares.values():
             if spare["free"] and self.place_of_instance(spare["name"]) is not None:
                 free.setdefault(spare["type"], []).append(spare["name"])
         assignment = {}
-        for _ in range(4):
-            assignment = {}
-            taken = set()
-            pairs = []
-            for item in items:
-                target = positions[item["item"]]
-                for name in free.get(item["type"], []):
-                    pairs.append((manhattan(self.places[name], target), item["item"], name))
-            pairs.sort()
-            for distance, item, name in pairs:
-                if item in assignment or name in taken:
-                    continue
-                assignment[item] = name
-                taken.add(name)
-            if len(assignment) != len(items):
-                missing = [item["type"] for item in items if item["item"] not in assignment]
-                raise EcoError(f"no placed free spare for {len(missing)} mapped cells of types {sorted(set(missing))}")
+        taken = set()
+        targets = {}
 
-            # swaps and moves to a free spare that shorten the total distance
-            improved = True
-            while improved:
-                improved = False
-                for first, second in itertools.combinations(items, 2):
-                    if first["type"] != second["type"]:
+        # new registers first, on the free flop beside the registers of their own module
+        flop_items = [item for item in items if item["type"] == "FLOP"]
+        if len(flop_items) > len(free.get("FLOP", [])):
+            raise EcoError(f"{len(flop_items)} new registers but {len(free.get('FLOP', []))} placed free spare flip-flops")
+        pairs = []
+        for item in flop_items:
+            module = self.module_registers(item["item"][1])
+            item["module_registers"] = len(module)
+            for name in free.get("FLOP", []):
+                place = self.places[name]
+                beside = min((manhattan(place, point) for point in module), default=0.0)
+                pairs.append((beside + 0.5 * manhattan(place, positions[item["item"]]), item["item"], name))
+        pairs.sort()
+        for score, key, name in pairs:
+            if key in assignment or name in taken:
+                continue
+            assignment[key] = name
+            taken.add(name)
+            targets[key] = positions[key]
+            fixed[key] = self.places[name]
+
+        # then the gates, the most anchored first, each on the nearest free spare of its type
+        pending = [item for item in items if item["item"] not in assignment]
+        while pending:
+            settle()
+
+            def anchoring(item):
+                strength = sum(anchor[2] for anchor in item["anchors"]) + sum(1.0 for link in item["links"] if link in fixed)
+                return (-(item["period"] or slowest), strength, item["critical"], -len(item["links"]))
+            item = max(pending, key=anchoring)
+            position = positions[item["item"]]
+            choices = [name for name in free.get(item["type"], []) if name not in taken]
+            if not choices:
+                raise EcoError(f"no placed free spare {item['type']} left for {item['item']}")
+            name = min(choices, key=lambda name: (manhattan(self.places[name], position), name))
+            assignment[item["item"]] = name
+            taken.add(name)
+            targets[item["item"]] = position
+            fixed[item["item"]] = self.places[name]
+            pending.remove(item)
+
+        # swaps and moves to a free spare that shorten the weighted star length of the patch
+        def local_cost(names):
+            cost = 0.0
+            for key in names:
+                item = by_item[key]
+                place = fixed[key]
+                for anchor in item["anchors"]:
+                    cost += anchor[2] * manhattan(place, anchor_point(anchor, place))
+                for link in item["links"]:
+                    cost += manhattan(place, fixed[link])
+            return cost
+        gate_items = [item for item in items if item["type"] != "FLOP"]
+        for _ in range(10):
+            improved = False
+            for first, second in itertools.combinations(gate_items, 2):
+                if first["type"] != second["type"]:
+                    continue
+                one, other = first["item"], second["item"]
+                affected = {one, other} | set(first["links"]) | set(second["links"])
+                before = local_cost(affected)
+                fixed[one], fixed[other] = fixed[other], fixed[one]
+                if local_cost(affected) < before - 1e-6:
+                    assignment[one], assignment[other] = assignment[other], assignment[one]
+                    improved = True
+                else:
+                    fixed[one], fixed[other] = fixed[other], fixed[one]
+            for item in gate_items:
+                key = item["item"]
+                affected = {key} | set(item["links"])
+                for name in free.get(item["type"], []):
+                    if name in taken:
                         continue
-                    one, other = first["item"], second["item"]
-                    before = manhattan(self.places[assignment[one]], positions[one]) + manhattan(self.places[assignment[other]], positions[other])
-                    after = manhattan(self.places[assignment[other]], positions[one]) + manhattan(self.places[assignment[one]], positions[other])
-                    if after < before - 1e-6:
-                        assignment[one], assignment[other] = assignment[other], assignment[one]
+                    before = local_cost(affected)
+                    current = fixed[key]
+                    fixed[key] = self.places[name]
+                    if local_cost(affected) < before - 1e-6:
+                        taken.discard(assignment[key])
+                        taken.add(name)
+                        assignment[key] = name
                         improved = True
-                for item in items:
-                    current = assignment[item["item"]]
-                    target = positions[item["item"]]
-                    for name in free.get(item["type"], []):
-                        if name not in taken and manhattan(self.places[name], target) < manhattan(self.places[current], target) - 1e-6:
-                            taken.discard(current)
-                            taken.add(name)
-                            current = assignment[item["item"]] = name
-                            improved = True
-            for item in items:
-                links = [self.places[assignment[link]] for link in item["links"]]
-                positions[item["item"]] = mean(item["fixed"] + links) or everything
+                    else:
+                        fixed[key] = current
+            if not improved:
+                break
+
         self.assignment = assignment
-        self.targets = positions
         for item in items:
-            name = assignment[item["item"]]
-            item["spare"] = name
-            item["distance"] = manhattan(self.places[name], positions[item["item"]])
+            key = item["item"]
+            # the reported target is the weighted mean of the final pins and neighbours
+            total, x, y = 0.0, 0.0, 0.0
+            for anchor in item["anchors"]:
+                point = anchor_point(anchor, fixed[key])
+                total, x, y = total + anchor[2], x + anchor[2] * point[0], y + anchor[2] * point[1]
+            for link in item["links"]:
+                total, x, y = total + 1.0, x + fixed[link][0], y + fixed[link][1]
+            targets[key] = (x / total, y / total) if total else fixed[key]
+            item["spare"] = assignment[key]
+            item["distance"] = manhattan(self.places[assignment[key]], targets[key])
+        self.targets = targets
         self.placed_items = items
+        self.record["placement"] = {"settle_sweeps": sweeps, "critical_cells": sum(1 for item in items if item["critical"]),
+                                    "star_length_um": round(local_cost(list(fixed)) / 2, 1),
+                                    "cells": [{"item": list(item["item"]), "spare": item["spare"], "critical": item["critical"], "period": item["period"],
+                                               "anchors": [[anchor[0], [round(value, 1) for value in anchor_point(anchor, fixed[item["item"]])],
+                                                            anchor[2]] for anchor in item["anchors"]],
+                                               "links": [list(link) for link in item["links"]]} for item in items]}
         distances = [item["distance"] for item in items]
         if distances:
+            self.step(f"clock periods {periods or 'not read'}")
             self.step(f"placed {len(items)} cells on spares: distance to the mean of their pins {min(distances):.1f} to "
-                      f"{max(distances):.1f} um, mean {sum(distances) / len(distances):.1f} um")
+                      f"{max(distances):.1f} um, mean {sum(distances) / len(distances):.1f} um, "
+                      f"{self.record['placement']['critical_cells']} on port-fed nets")
 
     # clock and scan of new registers
 
@@ -2289,6 +2564,162 @@ class Engine:
                                                                       f"({link['chain_length']} flops)" if "chain" in link else ""))
         self.record["scan_chains_base"] = {port: len(chain["flops"]) for port, chain in sorted(chains.items())}
 
+    # buffering of long and wide patch nets
+
+    def buffer_nets(self):
+        options = self.options
+        edits = self.edits
+        self.buffers = []
+        used = set(self.assignment.values())
+        free = [spare for name, spare in sorted(self.spares.items())
+                if spare["type"] == "BUF" and spare["free"] and name in self.places and name not in used]
+        stubs = self.base_netlist.stubs
+
+        def direction(instance, pin):
+            return pin_direction(self.cells, stubs, self.base.instance(instance).cell, pin)
+
+        final = {}
+        for edit in edits:
+            if edit[0] == "eco_connect":
+                final[(edit[1], edit[2])] = edit[3]
+            elif edit[0] == "eco_disconnect":
+                final[(edit[1], edit[2])] = None
+        drivers = {}
+        loads = {}
+        for index, edit in enumerate(edits):
+            if edit[0] != "eco_connect":
+                continue
+            instance, pin, net = edit[1:]
+            if direction(instance, pin) == "output":
+                drivers[net] = instance
+            elif net not in self.excluded and instance in self.places:
+                loads.setdefault(net, []).append((instance, pin, index))
+
+        # On the first routed A1 the x1 spare gates gave about 16 ps of output slew per fF at the slow corner and
+        # the wires about 0.2 fF per um, so 60 um with two loads already costs some 200 ps. The length scales with drive.
+        def reach(cell_name):
+            return options.buffer_length * min(3, drive_strength(cell_name))
+
+        # stage delay in ps of a driver of the given strength over a wire, from the slow-corner figures above
+        def stage_delay(strength, length, load):
+            return 15.0 + 10.0 / strength * (0.2 * length + load) + 0.002 * length * length
+
+        def best_chain(source, strength, sink, load, spread):
+            nodes = [spare for spare in free if spare["name"] not in used]
+            places = [self.places[spare["name"]] for spare in nodes]
+            strengths = [drive_strength(spare["cell"]) for spare in nodes]
+            cost = {-1: 0.0}
+            previous = {}
+            done = set()
+            best = (stage_delay(strength, manhattan(source, sink) + spread, load), -1)
+            while True:
+                open_nodes = [node for node in cost if node not in done]
+                if not open_nodes:
+                    break
+                node = min(open_nodes, key=lambda node: cost[node])
+                done.add(node)
+                if cost[node] >= best[0]:
+                    break
+                place, power = (source, strength) if node < 0 else (places[node], strengths[node])
+                if node >= 0:
+                    finish = cost[node] + stage_delay(power, manhattan(place, sink) + spread, load)
+                    if finish < best[0]:
+                        best = (finish, node)
+                for other in range(len(nodes)):
+                    if other in done:
+                        continue
+                    value = cost[node] + stage_delay(power, manhattan(place, places[other]), 0.6)
+                    if value < cost.get(other, 1e18):
+                        cost[other] = value
+                        previous[other] = node
+            chain = []
+            node = best[1]
+            while node >= 0:
+                chain.append(nodes[node])
+                node = previous[node]
+            return chain[::-1]
+
+        # the longest nets take the buffers first
+        def span(net):
+            points = [self.places[instance] for instance, _, _ in loads[net]]
+            source = self.places[drivers[net]] if net in drivers else self.net_place(net)
+            return -hpwl(points + ([source] if source else [])), net
+
+        before, after = [], []
+        for net in sorted(loads, key=span):
+            group = loads[net]
+            points = [self.places[instance] for instance, _, _ in group]
+            if net in drivers:
+                source = self.places[drivers[net]]
+                driver_strength = min(3, drive_strength(self.base.instance(drivers[net]).cell))
+                limit = reach(self.base.instance(drivers[net]).cell)
+                length = hpwl([source] + points)
+                far = [load for load, point in zip(group, points) if manhattan(source, point) > limit / 3]
+                if length <= limit:
+                    far = []
+            else:
+                staying = [self.pin_place(load, pin) for load, pin in self.base.loads.get(net, [])
+                           if load not in ("port", "assign") and final.get((load, pin), net) == net]
+                existing = [point for point in [self.net_place(net)] + staying if point is not None]
+                if not existing:
+                    continue
+                driver = self.base.drivers.get(net)
+                limit = reach(self.base.instance(driver[0]).cell) if driver and driver[0] not in ("port", "assign", "const") \
+                    and self.base.instance(driver[0]).kind != "box" else options.buffer_length
+                driver_strength = limit / options.buffer_length
+                far = [load for load, point in zip(group, points) if min(manhattan(point, other) for other in existing) > limit]
+                goal = mean([self.places[load[0]] for load in far]) if far else None
+                source = min(existing, key=lambda point: manhattan(point, goal)) if far else None
+                length = hpwl([source] + [self.places[load[0]] for load in far]) if far else 0.0
+            wide = len(group) >= options.buffer_fanout
+            if wide:
+                far = group
+            if not far:
+                continue
+            goal = mean([self.places[load[0]] for load in far])
+            if net not in drivers:
+                source = min(existing, key=lambda point: manhattan(point, goal))
+            spread = hpwl([self.places[load[0]] for load in far]) / 2
+            last = None
+            if wide:
+                strong = [spare for spare in free if spare["name"] not in used and drive_strength(spare["cell"]) >= 4]
+                if strong:
+                    last = min(strong, key=lambda spare: (manhattan(self.places[spare["name"]], goal), spare["name"]))
+                    used.add(last["name"])
+            sink = self.places[last["name"]] if last else goal
+            sink_load = 0.6 if last else 0.6 * len(far) + 0.2 * spread
+            chain = best_chain(source, driver_strength, sink, sink_load, 0.0 if last else spread)
+            chain += [last] if last else []
+            used.update(spare["name"] for spare in chain)
+            if not chain:
+                self.step(f"net {net}: {length:.0f} um with {len(group)} patch loads, no spare buffer along it")
+                continue
+            net_in = net
+            for position, spare in enumerate(chain):
+                name = spare["name"]
+                while True:
+                    output = f"eco_{next(self.net_counter)}"
+                    if output not in self.base.drivers and output not in self.base.loads:
+                        break
+                before.append(("eco_create_net", output))
+                self.created.append(output)
+                input_pin = spare["order"][0]
+                if self.base.instance(name).pins.get(input_pin) is not None:
+                    after.append(("eco_disconnect", name, input_pin))
+                after.append(("eco_connect", name, input_pin, net_in))
+                after.append(("eco_connect", name, self.cells[spare["cell"]].outputs()[0], output))
+                self.buffers.append({"spare": name, "cell": spare["cell"], "net": net, "stage": position + 1,
+                                     "input_net": net_in, "output_net": output, "place": list(self.places[name]),
+                                     "reason": "fanout" if wide else "length", "net_length_um": round(length, 1),
+                                     "loads": len(far) if position == len(chain) - 1 else 1})
+                net_in = output
+            for instance, pin, index in far:
+                edits[index] = ("eco_connect", instance, pin, net_in)
+            self.step(f"net {net}: {length:.0f} um, {len(group)} patch loads, {len(far)} behind "
+                      + ", ".join(f"{spare['name']} ({spare['cell'].split('_')[0]})" for spare in chain))
+        self.edits = before + edits + after
+        self.record["buffers"] = self.buffers
+
     # edits
 
     def make_edits(self):
@@ -2298,11 +2729,13 @@ class Engine:
         counter = itertools.count(1)
         tie_loads = {net: len(self.base.loads.get(net, [])) for net in self.ties}
 
-        def new_net():
-            while True:
+        def new_net(name=None):
+            if name is not None and (name in self.base.drivers or name in self.base.loads or name in created):
+                raise EcoError(f"net {name} exists in the base")
+            while name is None:
                 name = f"eco_{next(counter)}"
-                if name not in self.base.drivers and name not in self.base.loads:
-                    break
+                if name in self.base.drivers or name in self.base.loads:
+                    name = None
             edits.append(("eco_create_net", name))
             created.append(name)
             return name
@@ -2325,7 +2758,7 @@ class Engine:
                 edits.append(("eco_connect", spare, cell.outputs()[0], name))
             elif signal[0] == "spare":
                 spare = self.assignment[("flop", signal[1])]
-                name = new_net()
+                name = new_net(register_net(signal[1]))
                 edits.append(("eco_connect", spare, signal[2], name))
             elif signal[0] == "pin":
                 name = self.base.instance(signal[1]).pins.get(signal[2])
@@ -2342,6 +2775,8 @@ class Engine:
         def net_for(signal, place):
             if signal[0] == "const":
                 return near_tie(place)
+            if signal[0] == "net" and signal[1] not in self.excluded:
+                return self.nearest_copy(signal[1], place)
             return output_net(signal)
 
         def reconnect(instance, pin, net):
@@ -2390,6 +2825,9 @@ class Engine:
                           "through_buffers": root["passed"], "form": root["form"],
                           "rectified": root.get("rectified") if root["form"] == "rectified" else None})
         self.edits = edits
+        self.net_counter = counter
+        self.created = created
+        self.buffer_nets()
         self.record["roots"] = roots
         self.record["patch_after_mapping"] = mapped
         self.record["registers"] = flops
@@ -2399,13 +2837,24 @@ class Engine:
             used[item["type"]] = used.get(item["type"], 0) + 1
         if flops:
             used["FLOP"] = len(flops)
+        if self.buffers:
+            used["BUF"] = len(self.buffers)
         self.record["counts"] = {"differing_points": len(self.differing), "new_registers": len(self.new_registers),
                                  "patch_cells_before_mapping": len(self.patch_cells), "spare_gates": len(mapped),
                                  "spare_flops": len(flops), "spares_used": used, "spares_free_before": self.free_counts,
-                                 "cut_nets": len(self.cuts), "edits": len(edits),
+                                 "cut_nets": len(self.cuts), "edits": len(self.edits), "buffers": len(self.buffers),
                                  "distance_um_max": round(max([item["distance_um"] for item in mapped + flops] or [0]), 3),
                                  "distance_um_mean": round(sum(item["distance_um"] for item in mapped + flops) / max(1, len(mapped + flops)), 3)}
-        self.step(f"{len(edits)} wiring edits, {len(created)} new nets")
+        self.step(f"{len(self.edits)} wiring edits, {len(created)} new nets, {len(self.buffers)} spare buffers")
+
+
+def register_net(key):
+    return "eco_" + re.sub(r"[^A-Za-z0-9]+", "_", key).rstrip("_")
+
+
+def drive_strength(cell_name):
+    match = re.search(r"x(\d+)", cell_name.split("_")[0])
+    return int(match.group(1)) if match else 1
 
 
 def tcl_word(text):
@@ -2724,6 +3173,7 @@ def main():
     parser.add_argument("--def", dest="def_file", default="build/zoom_top/final.def", help="routed base DEF")
     parser.add_argument("--new", default="build/zoom_top_bypass/synth/zoom_top.v", help="synthesized netlist of the new function")
     parser.add_argument("--chains", default="build/zoom_top/scan_chains.txt")
+    parser.add_argument("--sdc", default="constraints/zoom_top.sdc", help="constraints whose clock periods order the placement")
     parser.add_argument("--out", required=True)
     parser.add_argument("--top", default="zoom_top")
     parser.add_argument("--liberty", nargs="*", help="cell libraries (default: the slow corner of the flavours in use)")
@@ -2741,6 +3191,10 @@ def main():
     parser.add_argument("--max-patch", type=int, default=400)
     parser.add_argument("--max-chain", type=int, default=300)
     parser.add_argument("--tie-fanout", type=int, default=8)
+    parser.add_argument("--critical-fanout", type=int, default=16, help="widest base net that can be timing-critical")
+    parser.add_argument("--critical-weight", type=float, default=4.0, help="pull of a net fed by an input port")
+    parser.add_argument("--buffer-length", type=float, default=60.0, help="wire an x1 patch gate drives unbuffered, um")
+    parser.add_argument("--buffer-fanout", type=int, default=8, help="patch loads that take a buffer beside them")
     parser.add_argument("--cycles", type=int, default=8)
     parser.add_argument("--check-vectors", type=int, default=2048)
     parser.add_argument("--check-edits", help="apply this edit file instead of computing one, and run the self-check")

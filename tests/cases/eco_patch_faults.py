@@ -40,10 +40,11 @@ if not connects:
 # faulty edit files
 faults = {}
 faults["dropped_connect"] = [line for index, line in enumerate(lines) if index != connects[-1]]
-gate_inputs = [index for index in connects if re.match(r"eco_connect \S+ (A|B|A1|A2|B1|B2) ", lines[index])
-               and not lines[index].split()[-1].startswith("eco_")]
 with open(os.path.join(good, "eco_patch.json")) as handle:
     kinds = {gate["spare"]: gate["type"] for gate in json.load(handle)["patch_after_mapping"]}
+# inputs of mapped gates only, since a spare buffer passes its input unchanged
+gate_inputs = [index for index in connects if re.match(r"eco_connect \S+ (A|B|A1|A2|B1|B2) ", lines[index])
+               and not lines[index].split()[-1].startswith("eco_") and lines[index].split()[1] in kinds]
 for first in gate_inputs:
     second = next((other for other in gate_inputs if lines[other].split()[-1] != lines[first].split()[-1]
                    and kinds.get(lines[other].split()[1]) != kinds.get(lines[first].split()[1])), None)
@@ -56,12 +57,13 @@ for first in gate_inputs:
 with open(os.path.join(good, "eco_patch.json")) as handle:
     registers = json.load(handle)["registers"]
 clocks = {register["spare"]: register["clock_net"] for register in registers}
+spare_domains = {register["spare"]: register["domain"] for register in registers}
 domains = {register["domain"]: register["clock_net"] for register in registers}
 if len(domains) > 1:
     clocked = [index for index in connects if re.match(r"eco_connect \S+ CLK ", lines[index]) and lines[index].split()[1] in clocks]
     if clocked:
         spare = lines[clocked[0]].split()[1]
-        other = next(net for net in domains.values() if net != clocks[spare])
+        other = next(net for domain, net in domains.items() if domain != spare_domains[spare])
         wrong = list(lines)
         wrong[clocked[0]] = " ".join(lines[clocked[0]].split()[:-1] + [other])
         faults["wrong_clock"] = wrong
