@@ -2571,8 +2571,9 @@ class Engine:
         edits = self.edits
         self.buffers = []
         used = set(self.assignment.values())
+        # A free AND2 or OR2 with its inputs joined serves as a buffer of x2 drive where no spare buffer is near.
         free = [spare for name, spare in sorted(self.spares.items())
-                if spare["type"] == "BUF" and spare["free"] and name in self.places and name not in used]
+                if spare["type"] in self.options.buffer_types and spare["free"] and name in self.places and name not in used]
         stubs = self.base_netlist.stubs
 
         def direction(instance, pin):
@@ -2703,10 +2704,10 @@ class Engine:
                         break
                 before.append(("eco_create_net", output))
                 self.created.append(output)
-                input_pin = spare["order"][0]
-                if self.base.instance(name).pins.get(input_pin) is not None:
-                    after.append(("eco_disconnect", name, input_pin))
-                after.append(("eco_connect", name, input_pin, net_in))
+                for input_pin in spare["order"] if spare["type"] != "BUF" else spare["order"][:1]:
+                    if self.base.instance(name).pins.get(input_pin) is not None:
+                        after.append(("eco_disconnect", name, input_pin))
+                    after.append(("eco_connect", name, input_pin, net_in))
                 after.append(("eco_connect", name, self.cells[spare["cell"]].outputs()[0], output))
                 self.buffers.append({"spare": name, "cell": spare["cell"], "net": net, "stage": position + 1,
                                      "input_net": net_in, "output_net": output, "place": list(self.places[name]),
@@ -3194,6 +3195,7 @@ def main():
     parser.add_argument("--critical-fanout", type=int, default=16, help="widest base net that can be timing-critical")
     parser.add_argument("--critical-weight", type=float, default=4.0, help="pull of a net fed by an input port")
     parser.add_argument("--buffer-length", type=float, default=60.0, help="wire an x1 patch gate drives unbuffered, um")
+    parser.add_argument("--buffer-types", nargs="+", default=["BUF"], help="spare types that may serve as buffers")
     parser.add_argument("--buffer-fanout", type=int, default=8, help="patch loads that take a buffer beside them")
     parser.add_argument("--cycles", type=int, default=8)
     parser.add_argument("--check-vectors", type=int, default=2048)
