@@ -30,6 +30,9 @@ METAL_LIBS_b1 = $(ECO_SLOW_LIBS)
 METAL_ENV_a1 = ECO_LEFS=""
 METAL_ENV_b1 = $(ECO_ENV)
 METAL_SDC = constraints/zoom_top_bypass.sdc
+# Spare AND2 and OR2 gates with their inputs joined serve as buffers where no spare buffer is near. Buffered copies
+# of a cut net are taken only for input ports' nets, since on B0 a copy behind a hold buffer closed a loop.
+ECO_PATCH_OPTIONS = --buffer-types BUF AND2 OR2 --copies ports
 METAL_CELL_LEFS_a1 = $(CELL_LEFS)
 METAL_CELL_LEFS_b1 = $(ECO_CELL_LEFS)
 METAL_CELL_GDS_a1 = $(CELL_GDS)
@@ -42,10 +45,10 @@ eco-metal: $(foreach revision,$(METAL_REVISIONS),$(RESULTS)/$(revision)/final.gd
 
 define metal_rules
 $(RESULTS)/$(1)/patch.stamp: $(METAL_BASE_$(1))/final.odb $(BYPASS_NETLIST) FORCE
-	$$(call stamp,$(METAL_BASE_$(1))/final.v $(METAL_BASE_$(1))/final.def $(BYPASS_NETLIST) $(RESULTS)/scan_chains.txt flow/eco_patch.py,$(METAL_LIBS_$(1)))
+	$$(call stamp,$(METAL_BASE_$(1))/final.v $(METAL_BASE_$(1))/final.def $(BYPASS_NETLIST) $(RESULTS)/scan_chains.txt flow/eco_patch.py,$(METAL_LIBS_$(1)) $(ECO_PATCH_OPTIONS))
 $(RESULTS)/$(1)/patch/eco_edits.tcl: $(RESULTS)/$(1)/patch.stamp
 	$$(call run,python3 flow/eco_patch.py --base $(METAL_BASE_$(1))/final.v --def $(METAL_BASE_$(1))/final.def --new $(BYPASS_NETLIST) \
-	  --chains $(RESULTS)/scan_chains.txt --liberty $(METAL_LIBS_$(1)) --macro-liberty $(MACRO_LIBS) --out $(RESULTS)/$(1)/patch,eco_patch_$(1))
+	  --chains $(RESULTS)/scan_chains.txt $(ECO_PATCH_OPTIONS) --liberty $(METAL_LIBS_$(1)) --macro-liberty $(MACRO_LIBS) --out $(RESULTS)/$(1)/patch,eco_patch_$(1))
 $(RESULTS)/$(1)/metal.stamp: $(RESULTS)/$(1)/patch/eco_edits.tcl FORCE
 	$$(call stamp,$(METAL_BASE_$(1))/final.odb $(RESULTS)/$(1)/patch/eco_edits.tcl $(STAGE_SCRIPTS) $(METAL_SDC) flow/eco_metal.tcl,$$(call values,$$(ROUTE_SETTINGS)))
 $(RESULTS)/$(1)/final.odb: $(RESULTS)/$(1)/metal.stamp

@@ -2194,7 +2194,13 @@ class Engine:
         return result
 
     def nearest_copy(self, net, place):
+        if self.options.copies == "none":
+            return net
         copies = self.copies(net)
+        # On B0 a copy behind the timing ECO's hold buffers closed a loop through the patch, so there only the
+        # copies of an input port's net are taken.
+        if self.options.copies == "ports" and (self.base.drivers.get(copies[0]) or ("",))[0] != "port":
+            return net
         if len(copies) == 1 or place is None:
             return net
         return min(copies, key=lambda other: (min([manhattan(point, place) for point in self.net_points(other)] or [1e9]), other != net))
@@ -3196,6 +3202,8 @@ def main():
     parser.add_argument("--critical-weight", type=float, default=4.0, help="pull of a net fed by an input port")
     parser.add_argument("--buffer-length", type=float, default=60.0, help="wire an x1 patch gate drives unbuffered, um")
     parser.add_argument("--buffer-types", nargs="+", default=["BUF"], help="spare types that may serve as buffers")
+    parser.add_argument("--copies", choices=["all", "ports", "none"], default="all",
+                        help="buffered copies of a cut net that the patch may take: of every net, of input ports' nets, or none")
     parser.add_argument("--buffer-fanout", type=int, default=8, help="patch loads that take a buffer beside them")
     parser.add_argument("--cycles", type=int, default=8)
     parser.add_argument("--check-vectors", type=int, default=2048)
