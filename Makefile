@@ -420,7 +420,9 @@ signoff-early: $(EARLY_INPUT)
 # on the routed layouts; then the same for the B0 ECO, and last the top's metal-only revisions A1 and B1. Each level's run keeps its own folder, which the top's
 # configuration names, because a partition's run empties the default folders of the other partitions. The hand-off
 # views that a run writes are collected right after it, whatever its verdict. A failed level does not stop the others.
+# The two partitions' runs, and those of A1 and B1, go side by side, since none needs the other's report.
 SIGNOFF_LEVELS = lut_tile classifier zoom_top
+PARTITION_LEVELS = lut_tile classifier
 SIGNOFF_FLAGS ?=
 ROUTED_CHECKS = LAYOUT_NAME=final SCAN_NETLIST_NAME=final.v FLAT_PARASITICS=$(BUILD)/levels
 ECO_CHECKS = LAYOUT_NAME=b0/final SCAN_NETLIST_NAME=b0/final.v FLAT_PARASITICS=$(BUILD)/levels LEVEL_SUFFIX=_b0 \
@@ -434,31 +436,31 @@ METAL_CHECKS_b1 = LAYOUT_NAME=b0/final LAYOUT_NAME_zoom_top=b1/final SCAN_NETLIS
   PARTITION_SUFFIX=_b0 VIEW_FOLDER=b1/ PARTITION_VIEW_FOLDER=b0/ CORE_PERIOD=$(ECO_PERIOD)
 level_make = env -u MAKEFLAGS $(addprefix -u ,$(FLOW_SETTINGS)) $(MAKE) --no-print-directory BUILD=$(BUILD)
 signoff:
-	@failed=0; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  case $$level in zoom_top) goals="layout bumps handoff";; *) goals="layout handoff";; esac; \
-	  $(level_make) LEVEL=$$level $$goals || exit 1; \
-	  $(SIGNOFF) run signoff/$$level.toml --out $(BUILD)/levels/$$level $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
-	  $(level_make) LEVEL=$$level handoff-signoff || failed=$$((failed + 1)); \
-	done; \
+	@failed=0; mkdir -p $(BUILD); rm -f $(BUILD)/signoff_failures; \
+	run_signoff() { $(SIGNOFF) run signoff/$$1.toml --out $(BUILD)/levels/$$1 $(SIGNOFF_FLAGS) || echo $$1 >> $(BUILD)/signoff_failures; }; \
+	for level in $(PARTITION_LEVELS); do $(level_make) LEVEL=$$level layout handoff || exit 1; done; \
+	for level in $(PARTITION_LEVELS); do run_signoff $$level & done; wait; \
+	for level in $(PARTITION_LEVELS); do $(level_make) LEVEL=$$level handoff-signoff || failed=$$((failed + 1)); done; \
+	$(level_make) LEVEL=zoom_top layout bumps handoff || exit 1; \
+	run_signoff zoom_top; \
+	$(level_make) LEVEL=zoom_top handoff-signoff || failed=$$((failed + 1)); \
 	$(level_make) -f tests/checks.mk own-checks-all $(ROUTED_CHECKS) || failed=$$((failed + 1)); \
-	for level in $(SIGNOFF_LEVELS); do \
-	  goals="eco handoff-b0"; \
-	  $(level_make) LEVEL=$$level $$goals || exit 1; \
-	  $(SIGNOFF) run signoff/$${level}_b0.toml --out $(BUILD)/levels/$${level}_b0 $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
-	  $(level_make) LEVEL=$$level handoff-signoff-b0 || failed=$$((failed + 1)); \
-	done; \
+	for level in $(PARTITION_LEVELS); do $(level_make) LEVEL=$$level eco handoff-b0 || exit 1; done; \
+	for level in $(PARTITION_LEVELS); do run_signoff $${level}_b0 & done; wait; \
+	for level in $(PARTITION_LEVELS); do $(level_make) LEVEL=$$level handoff-signoff-b0 || failed=$$((failed + 1)); done; \
+	$(level_make) LEVEL=zoom_top eco handoff-b0 || exit 1; \
+	run_signoff zoom_top_b0; \
+	$(level_make) LEVEL=zoom_top handoff-signoff-b0 || failed=$$((failed + 1)); \
 	$(level_make) -f tests/checks.mk own-checks-all $(ECO_CHECKS) || failed=$$((failed + 1)); \
 	for level in $(SIGNOFF_LEVELS); do \
 	  $(level_make) -f tests/checks.mk check-eco-limits LEVEL=$$level || failed=$$((failed + 1)); \
 	done; \
-	for revision in $(METAL_REVISIONS); do \
-	  $(level_make) LEVEL=zoom_top handoff-$$revision || exit 1; \
-	  $(SIGNOFF) run signoff/zoom_top_$$revision.toml --out $(BUILD)/levels/zoom_top_$$revision $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
-	  $(level_make) LEVEL=zoom_top handoff-signoff-$$revision || failed=$$((failed + 1)); \
-	done; \
+	for revision in $(METAL_REVISIONS); do $(level_make) LEVEL=zoom_top handoff-$$revision || exit 1; done; \
+	for revision in $(METAL_REVISIONS); do run_signoff zoom_top_$$revision & done; wait; \
+	for revision in $(METAL_REVISIONS); do $(level_make) LEVEL=zoom_top handoff-signoff-$$revision || failed=$$((failed + 1)); done; \
 	$(level_make) -f tests/checks.mk own-checks-metal LEVEL=zoom_top $(METAL_CHECKS_a1) || failed=$$((failed + 1)); \
 	$(level_make) -f tests/checks.mk own-checks-metal LEVEL=zoom_top $(METAL_CHECKS_b1) || failed=$$((failed + 1)); \
+	failed=$$((failed + $$(cat $(BUILD)/signoff_failures 2>/dev/null | wc -l))); \
 	echo "sign-off: $$failed failed among the levels of A0, B0, A1 and B1 and their own checks"; test $$failed -eq 0
 
 # the own checks alone, on the routed layouts and the parasitics of the last sign-off, A0 and then B0

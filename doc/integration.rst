@@ -356,7 +356,8 @@ Level             Kind    Cluster (centre x, y)
                           class_data_0 and class_data_1 (79.5, 1.9), grid0 to grid3
                           along y = 11.2 and grid4 to grid7 along y = 31.4, at
                           x = 12.2, 34.5, 56.7, 79.0
-``zoom_top``      logic   u_ahb_regs_0 (142.2, 6.0), u_ahb_regs_1 (134.0, 45.7),
+``zoom_top``      logic   u_ahb_regs_0 (141.6, 2.6), u_ahb_regs_1 (143.7, 8.1),
+                          u_ahb_regs_2 (134.1, 37.6), u_ahb_regs_3 (133.5, 52.7),
                           u_core_link_0 (134.2, 11.8), u_input_0 (38.2, 233.7),
                           grid0 (266.6, 37.6), grid1 (342.4, 37.6), grid2 (266.6, 110.6),
                           grid3 (342.4, 110.6), grid4 (342.4, 183.7), grid5 (39.0, 256.7),
@@ -412,6 +413,11 @@ both  SPEF per corner                  ``LEVEL_slow.spef``, ``LEVEL_typical.spef
                                        ``LEVEL_fast.spef``                           by ``handoff-signoff``
 B0    ECO scripts                      ``flow/eco.tcl`` and the ECO steps of         ``make eco``                 signed off
                                        ``tools/layout_hooks.tcl``
+A1,   top, every view above            ``build/handoff/zoom_top_a1/`` and            ``make handoff-a1``,         see README
+B1                                     ``zoom_top_b1/``; the SDC joins               ``make handoff-b1``,
+                                       ``constraints/zoom_top_bypass.sdc``           ``handoff-signoff-a1``, -b1
+A1,   metal-only ECO scripts           ``flow/eco_patch.py``, ``flow/eco_metal.tcl``,  ``make eco-metal``           see README
+B1                                     ``flow/eco_chains.py``
 ====  ===============================  ============================================  ===========================  ===================
 
 Every level of A0 and B0 is signed off. The Liberty views pass the comparison
@@ -424,7 +430,9 @@ the functional mode (release 1.2).
 it applied the constraints (``effective.sdc``), and ``LEVEL.sdc`` is the source
 it read. The SPEF of each corner is the sign-off's own extraction, on which
 the Liberty views are also timed. B0 takes the scan chain file of A0, since
-the ECO does not stitch again.
+the ECO does not stitch again. A1 and B1 change only the top. Their
+partitions are those of A0 and B0, and their chain files add the spare
+flip-flops that the change links into chains 60, 61, 66 and 78.
 
 The Liberty views of A0 are written under ``constraints/LEVEL.sdc`` at the A0
 core period, and those of B0 under the same file with ``CORE_PERIOD`` set to
