@@ -356,8 +356,7 @@ Level             Kind    Cluster (centre x, y)
                           class_data_0 and class_data_1 (79.5, 1.9), grid0 to grid3
                           along y = 11.2 and grid4 to grid7 along y = 31.4, at
                           x = 12.2, 34.5, 56.7, 79.0
-``zoom_top``      logic   u_ahb_regs_0 (141.6, 2.6), u_ahb_regs_1 (143.7, 8.1),
-                          u_ahb_regs_2 (134.1, 37.6), u_ahb_regs_3 (133.5, 52.7),
+``zoom_top``      logic   u_ahb_regs_0 (142.2, 6.0), u_ahb_regs_1 (134.0, 45.7),
                           u_core_link_0 (134.2, 11.8), u_input_0 (38.2, 233.7),
                           grid0 (266.6, 37.6), grid1 (342.4, 37.6), grid2 (266.6, 110.6),
                           grid3 (342.4, 110.6), grid4 (342.4, 183.7), grid5 (39.0, 256.7),

@@ -679,14 +679,14 @@ Level          Beside                                             Grid      Logi
 =============  =================================================  ========  =======  ======  =====
 ``lut_tile``   difference input register, table word register     6 x 4     13       0       208
 ``classifier`` grading stage (2), class output register (2)       4 x 2     12       0       192
-``zoom_top``   register file (4), core link, pixel input stage,   5 x 4     14       3       320
+``zoom_top``   register file (2), core link, pixel input stage,   5 x 4     12       3       288
                ensemble sum (2 bus), output stage (bus)
 =============  =================================================  ========  =======  ======  =====
 
-That is 1.3% of the placed cells of the tile, 1.5% of the classifier's and
-1.4% of the top's. The register file takes four clusters because the
-read-back and write logic of a single new register bit took nine AO22 there
-(runs/metal_eco.rst). Each cluster stands where the flow finds the unit's cells by
+That is 1.3% of the placed cells of the tile and of the top and 1.5% of the
+classifier's. The read-back and write logic of the bypass change took nine
+AO22 beside the register file, where two clusters hold four, so the register
+file is short of spares for a change of that kind (runs/metal_eco.rst). Each cluster stands where the flow finds the unit's cells by
 name after global placement, and is legalized with the rest. Every spare input is tied low through a tie cell
 of its own cluster, each tie cell driving at most eight cells, and every
 output is open. The flip-flop's clock is tied low, so it is no clock sink,

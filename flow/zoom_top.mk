@@ -82,9 +82,7 @@ EQUIV_HOLD = scan_en:0 test_mode:0
 
 # spares
 SPARE_GRID = 5 4
-# The register file takes four logic clusters: the read-back and write logic of one new register bit needed nine
-# AO22 there, and with two clusters the rest stood 130 um away and broke the slew limit.
-SPARE_UNITS = u_ahb_regs.*:logic:4 u_core_link.*:logic:1 u_input.*:logic:1 u_residual.*:bus:2 u_output.*:bus:1
+SPARE_UNITS = u_ahb_regs.*:logic:2 u_core_link.*:logic:1 u_input.*:logic:1 u_residual.*:bus:2 u_output.*:bus:1
 
 # placement
 PLACE_DENSITY = 0.60
