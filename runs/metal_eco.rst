@@ -40,11 +40,12 @@ new registers                      6, on spare flip-flops
 cells of the new netlist taken     25
 spare gates                        78: 40 AND2, 12 AO22, 10 OR2, 9 INV,
                                    4 NOR2, 3 NAND2
-spare buffers                      12
-spares used of 288                 96
-wiring edits, new nets             686, 84
-nets changed and routed again      208
+spare buffers                      13
+spares used of 288                 97
+wiring edits                       690
+nets changed and routed again      209
 distance to the pins' mean         34.9 um mean, 183.3 um largest
+routing                            0 violations, 0 wiring faults
 self-check                         8 cycles of 2,048 and 2,048 vectors,
                                    6,105 compare points, passed
 =================================  ==========================================
@@ -53,47 +54,68 @@ The 32 bits of the average word come out as the base's own D net of each bit
 ANDed with one shared select, because synthesis had merged the zeroing into
 the rounding adder's last stage and the plain walk took 136 gates.
 
-============================  ==========================  =====================  ============
-Register                      Spare                       Clock leaf             Chain
-============================  ==========================  =====================  ============
-``u_ahb_regs.cfg_word[51]``   ``spare_u_ahb_regs_0_0``    clk_fabric leaf 0      scan_in[78]
-``u_ahb_regs.ctrl_bypass``    ``spare_u_ahb_regs_1_0``    clk_fabric leaf 1      scan_in[78]
-``u_core_link.cfg_bypass``    ``spare_u_core_link_0_0``   clk_core leaf 66       scan_in[61]
-``u_input.sampled_bypass``    ``spare_u_input_0_0``       clk_core leaf 47       scan_in[60]
-``u_input.bypass``            ``spare_grid5_0``           clk_core leaf 50       scan_in[61]
+============================  ==========================  ======================  ============
+Register                      Spare                       Clock leaf              Chain
+============================  ==========================  ======================  ============
+``u_ahb_regs.cfg_word[51]``   ``spare_u_ahb_regs_0_0``    clk_fabric leaf 0       scan_in[78]
+``u_ahb_regs.ctrl_bypass``    ``spare_u_ahb_regs_1_0``    clk_fabric leaf 1       scan_in[78]
+``u_core_link.cfg_bypass``    ``spare_u_core_link_0_0``   clk_core leaf 66        scan_in[61]
+``u_input.sampled_bypass``    ``spare_u_input_0_0``       clk_core leaf 47        scan_in[60]
+``u_input.bypass``            ``spare_grid5_0``           clk_core leaf 50        scan_in[61]
 ``u_residual.held_bypass``    ``spare_grid2_0``           the average register's  scan_in[66]
                                                           gated clock
-============================  ==========================  =====================  ============
+============================  ==========================  ======================  ============
 
 Every new register joins a chain of its own clock domain, so none is left
 unscanned. Chains 60, 61, 66 and 78 grow by one or two flip-flops and invert
 once more for each.
 
-First run and fix
------------------
+Runs
+----
 
 The first patch placed its cells nearest-first by the mean of the pins'
 origins, and the new registers, which touch few base pins, drifted. The frame
 latch ``u_input.bypass`` landed at (190, 257) um, far from the pixel input
 stage whose frame-start condition loads it from ``in_valid`` with 60% of the
-period, and weak x1 spares drove 100 to 200 um of wire with slews of 350 to
-550 ps. The crossing of the held BYPASS bit was timed as a synchronous path,
-since the constraints found the word by register name:
+period, and weak x1 spares drove 100 to 200 um of wire. The crossing of the
+held BYPASS bit was timed as a synchronous path, since the constraints found
+the word by register name. The fixes: new registers anchored beside their own
+module's registers, the most anchored cells assigned first, long nets buffered
+with spare buffers, the output net of each new register named ``eco_`` and the
+register's name, and ``constraints/zoom_top_bypass.sdc`` bounding the held
+bit's crossing like the rest of the word, found by that net.
 
-=====================  ===============  ===============
-A1, flow, slow/fast    First patch      Final patch
-=====================  ===============  ===============
-setup, SS              -248.3 ps        +42.4 ps
-hold, FF               -64.0 ps         +18.0 ps
-=====================  ===============  ===============
+The sign-off of that A1 then passed every check but ``electrical``: 14 pins
+over the 0.32 ns slew limit at SS, worst 0.49 ns at ``spare_grid0_8/B``. The
+read-back and write logic of the new register bit takes nine AO22 beside the
+register file, whose two clusters hold four, so the rest of that logic stands
+in ``grid0`` 130 um away, and the nets between them, two base nets among them,
+are long. Three attempts at the slew limit:
 
-The fixes: new registers are anchored beside their own module's registers,
-cells are assigned the most anchored first, long nets get spare buffers
-(12 used), the output net of each new register is named ``eco_`` and the
-register's name, and ``constraints/zoom_top_bypass.sdc`` bounds the held bit's
-crossing like the rest of the word, found by that net. B1 on the B0 base with
-the same patch gives +11.7 ps setup and +18.0 ps hold in the flow, against
-+11.7 and +18.0 for B0 itself: the patch costs the top no slack.
+=================================================  =========  =========  ===============================
+Attempt (flow, A1)                                 Setup, SS  Hold, FF   Slew over 0.29 ns (flow limit)
+=================================================  =========  =========  ===============================
+first patch                                        -248.3 ps  -64.0 ps   not read
+placement, spare buffers on long nets              +42.5 ps   +18.0 ps   17 pins
+spare AND2 and OR2 as buffers, copies of port      +42.4 ps   +18.0 ps   21 pins
+nets only (kept)
+four clusters beside the register file             +8.7 ps    +16.6 ps   0 pins
+=================================================  =========  =========  ===============================
+
+The four clusters closed A1 and B1 in the flow, and the A1 sign-off of that
+layout failed only on ``electrical``, on a port buffer that its base had lost:
+the A0 of that layout lost the buffer of
+``ahb_haddr[0]`` to the setup repair's rebuilt logic at placement
+(``port_buffers``) and missed FF hold by 0.04 ps on ``in_data[8]``, a port
+path. Holding the port buffers dont-touch did not keep that buffer, so the top
+went back to two clusters, whose A0 and B0 pass every check. The spare
+buffers did not help more because the free ones near the register file were
+used up. B1 takes the same patch on B0 with the same outcome.
+
+A1 and B1 therefore stay open on ``electrical`` alone (``signoff/pending``),
+with their other checks as the release record gives them. What would close
+them: more AO22 beside the register file, as the four-cluster trial showed,
+on a base whose port buffers the repair keeps.
 
 Sign-off
 --------

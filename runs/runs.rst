@@ -57,6 +57,13 @@ B0 ECO, margins by level               classifier  sign-off PASS       +0.015   
 B0 ECO on the rebuilt top              zoom_top    sign-off PASS       +0.015    0         +0.017      22           0           3,338        381.5 x 294.3
 release 1.2, clean checkout, A0        zoom_top    sign-off PASS       +0.034    0         +0.017      22           0           3,335        381.5 x 294.3
 release 1.2, clean checkout, B0        zoom_top    sign-off PASS       +0.015    0         +0.017      22           0           3,338        381.5 x 294.3
+spare cells, A0                        lut_tile    sign-off PASS       +0.025    0         +0.008      18           0           2,500        109.3 x 100.4
+spare cells, A0                        classifier  sign-off PASS       +0.030    0         +0.010      1            0           2,056        91.2 x 42.7
+spare cells, A0                        zoom_top    sign-off PASS       +0.049    0         +0.017      147          0           3,434        381.5 x 294.3
+spare cells, B0                        zoom_top    sign-off PASS       +0.019    0         +0.017      147          0           3,436        381.5 x 294.3
+A1, first patch                        zoom_top    ECO route (flow)    -0.248    -0.717    -0.064      not run      0           3,434        381.5 x 294.3
+A1, two register-file clusters         zoom_top    sign-off, 1 check   +0.042    0         +0.018      not run      0           3,434        381.5 x 294.3
+A1, four register-file clusters        zoom_top    ECO route (flow)    +0.009    0         +0.017      not run      0           3,459        381.5 x 294.3
 =====================================  ==========  ==================  ========  ========  ==========  ===========  ==========  ===========  ==========
 
 The records:
@@ -98,6 +105,10 @@ The records:
   overflow was not counted in tracks.
 * ``release_1_2.rst``: release 1.2, ``make signoff`` and the release runs of
   every level and revision on a clean checkout.
+* ``spare_cells.rst``: spare cells in every level's base, A0 and B0 signed
+  off on them, against release 1.2.
+* ``metal_eco.rst``: the metal-only ECO of the bypass function in A1 and B1,
+  its patch, its three attempts at the slew limit and what stays open.
 
 ``lut_tile_placed.png`` is the placed tile as ``make picture`` draws it
 (``flow/picture.tcl``): the eight banks in facing pairs, the port logic in the

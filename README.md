@@ -10,6 +10,9 @@ three levels: the top `zoom_top` with four line-buffer SRAMs, one `classifier`
 partition and four copies of the `lut_tile` partition, each with eight table
 banks. Revision A0 runs the core at 1.08 GHz. Revision B0 runs it at
 1.125 GHz and is made by a timing ECO on the routed A0 database of each level.
+Every level carries spare cells in its base layers. Revisions A1 and B1 add
+the bypass function (CTRL.BYPASS and ID 0x5A4D0A01) to the top of A0 and B0 by
+a metal-only ECO on those spares.
 
 ![Routed top level](runs/zoom_top_routed.png)
 
@@ -21,35 +24,43 @@ the line buffers and the top's own logic in the east.
 ## Targets and results
 
 Revision A0 unless stated, slow corner (SS, 0.63 V, 100 C) with 5% OCV. The
-figures come from the release run of release 1.2 (commit 60b9d25), recorded in
-`runs/release_1_2.rst`, `runs/hold_repair.rst` and the records they name, and
+sign-off figures of A0 and B0 come from the recorded sign-off runs of the
+working build of commit 253fe1d (`runs/spare_cells.rst`), those of A1 and B1
+from the runs of commit a2ed33e (`runs/metal_eco.rst`), and
 `runs/signoff.csv` holds the command's own record of each level and revision.
+The own checks' rows (scan chains, SLVT share, outline and keep-out, pin
+sides, top routes, flat timing, views, hand-off LEF, corridor) and figures
+marked (1.2) come from release 1.2 (`runs/release_1_2.rst`); on the layouts
+with spares they run in the release run of release 1.3 (Status).
 
 | Target | Required | `lut_tile` | `classifier` | `zoom_top` | Measured by |
 |---|---|---|---|---|---|
 | sign-off verdict, A0 and B0 | SIGNOFF PASS | PASS, PASS | PASS, PASS | PASS, PASS | sign-off command |
-| core clock, A0 | 1.08 GHz, setup slack >= 0 | +34.9 ps | +26.6 ps | +33.7 ps | sign-off, `slack` |
-| hold, SS and FF | slack >= 0 | +5.5 ps (FF) | +10.7 ps (FF) | +17.4 ps (FF) | sign-off, `slack` |
+| sign-off verdict, A1 and B1 | SIGNOFF PASS | | | open: `electrical` (slew), see Status | sign-off command |
+| core clock, A0 | 1.08 GHz, setup slack >= 0 | +24.7 ps | +30.3 ps | +48.9 ps | sign-off, `slack` |
+| hold, SS and FF | slack >= 0 | +8.1 ps (FF) | +9.9 ps (FF) | +16.9 ps (FF) | sign-off, `slack` |
 | fabric clock | 400 MHz | | | met (in `slack`) | sign-off, `slack` |
 | scan shift | 100 MHz, both modes timed | met | met | met | sign-off, `slack` |
-| core clock, B0 | 1.125 GHz, setup slack >= 0 | +20.6 ps | +14.6 ps | +15.3 ps | B0 sign-off, `slack` |
-| hold, B0 | slack >= 0 | +8.7 ps (FF) | +10.8 ps (FF) | +17.4 ps (FF) | B0 sign-off, `slack` |
-| B0 ECO size | at most 3% of cells added, 5% moved | 0.750%, 0.083% | 0.142%, 0.079% | 0.154%, 0% | B0 sign-off, `frozen` and `goals`; `check-eco-limits` |
+| core clock, B0 | 1.125 GHz, setup slack >= 0 | +19.2 ps | +13.5 ps | +18.9 ps | B0 sign-off, `slack` |
+| hold, B0 | slack >= 0 | +10.4 ps (FF) | +10.8 ps (FF) | +16.9 ps (FF) | B0 sign-off, `slack` |
+| B0 ECO size | at most 3% of cells added, 5% moved | 0.527%, 0.057% | 0.334%, 0.008% | 0.118%, 0% | B0 sign-off, `frozen` and `goals` |
+| spare cells | about 1% to 2% of cells, R and L only | 208 (1.33%) | 192 (1.49%) | 288 (1.30%) | `build/LEVEL/spares.txt`, `runs/spare_cells.rst` |
+| A1 and B1, metal only | base layers, pins, outline kept | | | see Status | A1 and B1 sign-off, `frozen` |
 | throughput | 1 pixel per cycle | | | 100% | testbench workload |
 | latency, window to averaging register | at most 28 cycles | | | 28 | `check-latency` |
-| utilization | tile 52%, classifier 58% | 50.4% | 56.6% | | `check-utilization` |
+| utilization | tile 52%, classifier 58% | 50.9% | 57.0% | | the flow's final report; `check-utilization` (1.2: 50.4%, 56.6%) |
 | outline aspect | 1.2 to 1.4 | | | 1.296 | `check-outline` |
 | channels between partitions | at most 12 um | | | 8.10 to 11.88 um | `check-outline` |
 | keep-out, 40 x 40 um | no cells, no M1 to M4 | | | clean | `check-outline`, `check-top-routes` |
 | pin sides | in west, out east, AHB and irq south | | | 0 off their edge | `check-outline` |
 | scan chains | at most 300 flops | 12 chains, longest 251 | 12 chains, longest 190 | 80 chains in all, longest 274 | `check-scan-shift` |
 | SLVT share, A0 and B0 | at most 32% (A0 goal 15%) | 0%, 0% | 0%, 0% | 0%, 0% | `check-cell-mix` |
-| static IR drop, A0 and B0 | 3% per rail: 1% partition, 2% top | 0.54%, 0.57% | 0.17%, 0.18% | 1.48%, 1.53% | sign-off, `ir` |
+| static IR drop, A0 and B0 | 3% per rail: 1% partition, 2% top | 0.52%, 0.54% | 0.23%, 0.24% | passed; 1.48%, 1.53% (1.2) | sign-off, `ir` |
 | routing layers | partitions M1 to M6, top M1 to M7, power M8 and M9 | met | met | met | sign-off, `routing` |
 | DRC | no class beyond a stock block's | 0 judged | 0 judged | 0 judged | sign-off, `drc`, on the windows it samples |
 | coverage, lines and branches | at least 90% | 100%, 100% | 100%, 100% | 99.8%, 99.3% | sign-off, `coverage` |
 | mutants caught, all and control | at least 85% and 70% | 29 of 30, 17 of 20 | 29 of 30, 16 of 20 | 29 of 30, 20 of 20 | sign-off, `mutants`; survivors in `doc/test_plan.rst` |
-| flat timing, A0 and B0 | both modes, SS and FF | | | setup +27 ps and +15 ps, hold +8 ps and +9 ps (func); shift met | `check-flat-timing` |
+| flat timing, A0 and B0 | both modes, SS and FF | | | setup +27 ps and +15 ps, hold +8 ps and +9 ps (func); shift met (1.2) | `check-flat-timing` |
 | timing views against flat timing, A0 and B0 | at most 5 ps optimistic, 10 ps pessimistic in func | within | within | within | `check-views` |
 | hand-off LEF, A0 and B0 | keep-out free on M1 to M4, outline, pin sides, M9 supply pins | | | met | `check-lef` |
 | monitor corridor, A0 and B0 | 15 M7 tracks to the south edge and the via stacks reserved, nothing of the top in them | | | met | `check-corridor` |
@@ -64,29 +75,43 @@ buffers, against 6,913 now (`runs/hold_repair.rst`).
 
 ## Status
 
-Release 1.2 is commit 60b9d25. On a clean checkout of it `make signoff` and
-then `signoff run --release` on every level's A0 and B0 configuration gave
-SIGNOFF PASS at every level of both revisions, with no item held open by the
-release bars (`runs/release_1_2.rst`). A0 at 1.08 GHz and B0 at 1.125 GHz
-are signed off, and every own check passes in both revisions. `signoff/pending`
-is empty. Release 1.2 cuts the hold repair's buffers by 54% in the tile, 58% in
-the classifier and 70% at the top against release 1.1, whose top reached its
-setup only through the repairs after detailed routing; it now meets the aim
-after global route (-8.3 ps, against -67.8) with 22 tracks of overflow
-(against 756) and reserves the process monitor's routing corridor.
+Every level now carries spare cells in its base layers, and on those layouts
+A0 and B0 give SIGNOFF PASS at every level, recorded in `runs/signoff.csv`
+(`runs/spare_cells.rst`). Revisions A1 and B1 make the bypass function by a
+metal-only ECO on the routed top of A0 and B0 (`make eco-metal`,
+`runs/metal_eco.rst`). Their routing is clean and their timing met in the
+flow, but they stay open on one check: the sign-off's slew limit of 0.32 ns is
+broken at SS on 14 pins of A1 (worst 0.49 ns) and 13 of B1, on the long nets
+between the register file and the patch cells that its two spare clusters
+could not hold. Both items stand in `signoff/pending`. A trial with four
+clusters beside the register file closed them, but its A0 failed on a port
+buffer that the repair removed and on FF hold by 0.04 ps, so it was not kept.
 
-Earlier releases are rebuilt from their commits in the same way: check out
-the commit into a clean folder, link `build/` to an empty folder, and run
-`make signoff`. Release 1.1 is commit f0d91e7 (`runs/release_1_1.rst`) and
-release 1.0 commit e55fc25 (`runs/release_1_0.rst`), which left the top's view
-24 ps pessimistic at `in_valid`.
+Release 1.3 is commit a2ed33e: `make signoff SIGNOFF_FLAGS=--release` on a
+clean checkout builds and signs off all eight configurations. Its record
+(`runs/release_1_3.rst`) is not in this commit; until it lands, the figures
+above are those of the working build's recorded runs. Release 1.2 (commit
+60b9d25, `runs/release_1_2.rst`) is rebuilt from its commit as the earlier
+releases are: check out the commit into a clean folder, link `build/` to an
+empty folder, and run `make signoff`. Release 1.1 is commit f0d91e7
+(`runs/release_1_1.rst`) and release 1.0 commit e55fc25
+(`runs/release_1_0.rst`).
 
 Closed:
 
 - Specification, interface, design review, test plan and integration notes
   (`doc/`), the reference model and its cases, and the RTL of every level.
-- The testbench: ten runs, all passing on the RTL and on the synthesized and
-  routed netlists, with coverage and mutants in CI.
+- The testbench: ten runs of the base function, all passing on the RTL and on
+  the synthesized and routed netlists, and twelve of the bypass function
+  (`test=bypass`, `test=bypass_reset`), with coverage and mutants of both
+  functions in CI.
+- The bypass function (CTRL.BYPASS, ID 0x5A4D0A01) in the RTL under the
+  define `ZOOM_BYPASS`, given by `designs/zoom_top_bypass.json`; without it the
+  base synthesizes to the same netlist as before. The design review of the
+  change is in `doc/design_review.rst` (T1 to T7).
+- Spare cells in the base layers of every level (`flow/spares.tcl`,
+  `runs/spare_cells.rst`): 208 in each tile, 192 in the classifier and 288 at
+  the top, listed with their places in `doc/integration.rst`.
 - The flow to GDS at every level, with timing views for the top and the SoC,
   hand-off views, and the own checks of scan shift, four-state reset,
   latency, cell mix, utilization, outline and keep-out, top routes, flat
@@ -97,8 +122,13 @@ Closed:
 - B0 at 1.125 GHz: one timing ECO on each routed A0 database (`make eco`,
   `flow/eco.tcl`), each level under its own configuration
   (`signoff/LEVEL_b0.toml`) with the locked limits, a `[frozen]` table and the
-  ECO limits as goals (`runs/b0_eco.rst`). At the top the ECO adds 0.154% of
+  ECO limits as goals (`runs/b0_eco.rst`). At the top the ECO adds 0.118% of
   the cells and moves none.
+- The metal-only ECO of A1 and B1 as a scripted stage (`make eco-metal`:
+  `flow/eco_patch.py`, `flow/eco_metal.tcl`, `flow/eco_chains.py`): 78 spare
+  gates, 13 spare buffers and 6 spare flip-flops, every new flip-flop in a
+  chain of its domain, routing clean, and equivalence, frozen base layers,
+  crossings and timing passing at sign-off (`runs/metal_eco.rst`).
 - Hold repair (`runs/hold_repair.rst`): the scan chains walk each clock branch
   before they cross to the next, and the top's chains take gated branches
   whole; each partition's repair margin comes from the measured difference
@@ -118,7 +148,12 @@ Closed:
   from the keep-out's centre line to the south edge, and the via stacks on M5
   and M6, for the monitor's wiring (`doc/integration.rst`).
 
-Open: nothing is listed in `signoff/pending`.
+Open, in `signoff/pending`:
+
+- `zoom_top_a1:electrical` and `zoom_top_b1:electrical`: the patch's slew at
+  SS, worst 0.49 ns against 0.32 ns, after three attempts
+  (`runs/metal_eco.rst`). The fix is more spare AO22 beside the register
+  file, on a base whose port buffers the repair keeps.
 
 ### Limits of the evidence
 
@@ -139,10 +174,10 @@ Open: nothing is listed in `signoff/pending`.
   takes one view a corner for both modes. In shift they are up to 109 ps
   pessimistic at the tile's table-load inputs and still time functional ports
   that flat timing leaves untimed there.
-- The tile's hold at FF is +5.5 ps at sign-off, the least of any level. Its
+- The tile's hold at FF is +8.1 ps at sign-off on the layout with spares. Its
   repair margin of 8 ps rests on differences between the flow's and the
-  sign-off's hold measured on two layouts (at most 5.2 and 6.5 ps).
-- The tile's utilization is 50.4%, within the 2-point band of its 52% target
+  sign-off's hold measured on three layouts (at most 5.2, 6.5 and 7.2 ps).
+- The tile's utilization is 50.9%, within the 2-point band of its 52% target
   that `check-utilization` allows. Its chains stay cut by place, since cut by
   clock branch they would take out 400 more hold buffers and leave 49.8%.
 - The top keeps a hold margin of 15 ps because, with both corners in one
@@ -151,6 +186,9 @@ Open: nothing is listed in `signoff/pending`.
 - The setup figures of single layouts scatter by about 20 ps when the scan
   order or the floorplan changes, so the trials in `runs/hold_repair.rst` mark
   trends in buffer counts and overflow more than in slack.
+- The cut points of the metal-only patch rest on random simulation; the
+  sign-off's equivalence check of A1 and B1 against the bypass netlist is the
+  proof. A spare flip-flop's clock comes from a leaf of its sibling register.
 - `make -n` at the top level runs the partitions' stages for real, since the
   partitions' make is started without the flags of the top's.
 
@@ -170,7 +208,7 @@ The test command, which CI runs on a clean checkout, is
 
 It installs the packages it needs, prints the versions of the design tools and
 runs `make ci`: the sign-off command's source, bench, coverage and mutant checks
-at every level, the tile's flow through detailed placement with its
+at every level and of the bypass function, the tile's flow through detailed placement with its
 equivalence proof, the early sign-off of every level, and the floorplan and
 scan check of the placed tile with its faulty inputs. It takes about six
 minutes.
@@ -185,7 +223,10 @@ Other targets:
 | `make handoff LEVEL=zoom_top` | the hand-off views in `build/handoff/LEVEL/`: GDS, LEF, Liberty per corner, netlist with its scan chains, SPEF, SDC |
 | `make handoff-b0 LEVEL=zoom_top` | the same views of B0 in `build/handoff/LEVEL_b0/`; its SDC takes the B0 period from `CORE_PERIOD=888.9` |
 | `make handoff-signoff LEVEL=zoom_top` | after the level's sign-off run, the SDC of each mode and corner as the sign-off applied it and the SPEF of each corner, into the same folder (`handoff-signoff-b0` for B0) |
-| `make signoff` | every level of A0 and then of B0 from a clean checkout to GDS, the sign-off command on each, then the own checks |
+| `make synth-bypass LEVEL=zoom_top` | the bypass function's netlist (`designs/zoom_top_bypass.json`) |
+| `make eco-metal LEVEL=zoom_top` | A1 and B1: the metal-only ECO of the bypass function on the routed A0 and B0 top |
+| `make handoff-a1 LEVEL=zoom_top` | the hand-off views of A1 in `build/handoff/zoom_top_a1/` (`handoff-b1` for B1) |
+| `make signoff` | every level of A0 and then of B0 from a clean checkout to GDS, then A1 and B1, the sign-off command on each, then the own checks |
 | `make own-checks` | the own checks on the routed layouts |
 | `make -f tests/checks.mk own-checks-faults-all` | each own check against its faulty inputs |
 | `make hold-table LEVEL=zoom_top` | the routed level's hold buffers by the pins they serve, with each end's hold before repair and the flow's hold against the last sign-off's |
