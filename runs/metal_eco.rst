@@ -112,8 +112,21 @@ went back to two clusters, whose A0 and B0 pass every check. The spare
 buffers did not help more because the free ones near the register file were
 used up. B1 takes the same patch on B0 with the same outcome.
 
-A1 and B1 therefore stay open on ``electrical`` alone (``signoff/pending``),
-with their other checks as the release record gives them. What would close
+A1 and B1 therefore stay open on ``electrical`` alone (``signoff/pending``).
+The recorded sign-off of the kept patch on the working build of commit a2ed33e
+gave A1 SIGNOFF OPEN with 29 checks passing, ``electrical`` open on 13 pins
+(worst 0.496 ns at ``spare_grid0_12/A``, 0.479 ns at the base pin
+``_13035_/B2``), and among the passing checks equivalence with the bypass
+netlist, frozen base layers, pins, pin order and outline, crossings, and
+setup +48.7 ps and FF hold +16.9 ps (the A0 base: +48.9 and +16.9 ps). B1's
+run gave 13 pins on the same nets (worst 0.458 ns).
+
+=====================  ==========  ==========  ==============
+Run                    Setup, SS   Hold, FF    Verdict
+=====================  ==========  ==========  ==============
+A0, base               +48.9 ps    +16.9 ps    PASS
+A1, metal-only ECO     +48.7 ps    +16.9 ps    OPEN (slew)
+=====================  ==========  ==========  ============== What would close
 them: more AO22 beside the register file, as the four-cluster trial showed,
 on a base whose port buffers the repair keeps.
 

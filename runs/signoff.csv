@@ -103,3 +103,20 @@ zoom_top_b0,setup_slack_ns,0.018906
 zoom_top_b0,synth_cells,11729
 zoom_top_b0,timed_endpoints,22446
 zoom_top_b0,wire_length_um,273342
+zoom_top_a1,bench_cycles,3601
+zoom_top_a1,bench_frames_end_ns,14720.2
+zoom_top_a1,bench_frames_start_ns,11330.4
+zoom_top_a1,bench_throughput_pct,100
+zoom_top_a1,cell_area_um2,3434.25
+zoom_top_a1,core_area_um2,110808
+zoom_top_a1,die_area_um2,112263
+zoom_top_a1,excepted_endpoints,554
+zoom_top_a1,exceptions,13
+zoom_top_a1,hold_slack_ns,0.016915
+zoom_top_a1,max_delays_ns,0.9259
+zoom_top_a1,period_ns,0.9259
+zoom_top_a1,power_mw,182.526
+zoom_top_a1,setup_slack_ns,0.048678
+zoom_top_a1,synth_cells,11741
+zoom_top_a1,timed_endpoints,22470
+zoom_top_a1,wire_length_um,280585

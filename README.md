@@ -81,7 +81,7 @@ A0 and B0 give SIGNOFF PASS at every level, recorded in `runs/signoff.csv`
 metal-only ECO on the routed top of A0 and B0 (`make eco-metal`,
 `runs/metal_eco.rst`). Their routing is clean and their timing met in the
 flow, but they stay open on one check: the sign-off's slew limit of 0.32 ns is
-broken at SS on 14 pins of A1 (worst 0.49 ns) and 13 of B1, on the long nets
+broken at SS on 13 pins of A1 (worst 0.50 ns) and 13 of B1 (worst 0.46 ns), on the long nets
 between the register file and the patch cells that its two spare clusters
 could not hold. Both items stand in `signoff/pending`. A trial with four
 clusters beside the register file closed them, but its A0 failed on a port
@@ -151,7 +151,7 @@ Closed:
 Open, in `signoff/pending`:
 
 - `zoom_top_a1:electrical` and `zoom_top_b1:electrical`: the patch's slew at
-  SS, worst 0.49 ns against 0.32 ns, after three attempts
+  SS, worst 0.50 ns against 0.32 ns, after three attempts
   (`runs/metal_eco.rst`). The fix is more spare AO22 beside the register
   file, on a base whose port buffers the repair keeps.
 
