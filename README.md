@@ -150,6 +150,11 @@ Closed:
 
 Open, in `signoff/pending`:
 
+- `check-top-routes` (own check): its trial global route of the top with
+  spares leaves 3,208 routing cells over capacity around the tile cluster,
+  against none in release 1.2, although the layout routes with no violation;
+  the top's own global route left 147 tracks of overflow against 22. The cause
+  is not yet found.
 - `zoom_top_a1:electrical` and `zoom_top_b1:electrical`: the patch's slew at
   SS, worst 0.50 ns against 0.32 ns, after three attempts
   (`runs/metal_eco.rst`). The fix is more spare AO22 beside the register
