@@ -77,7 +77,9 @@ buffers, against 6,913 now (`runs/hold_repair.rst`).
 
 Every level now carries spare cells in its base layers, and on those layouts
 A0 and B0 give SIGNOFF PASS at every level, recorded in `runs/signoff.csv`
-(`runs/spare_cells.rst`). Revisions A1 and B1 make the bypass function by a
+(`runs/spare_cells.rst`). One own check fails on the top with spares:
+`check-top-routes`, whose trial global route finds the tile cluster's
+surroundings over capacity (Open, below). Revisions A1 and B1 make the bypass function by a
 metal-only ECO on the routed top of A0 and B0 (`make eco-metal`,
 `runs/metal_eco.rst`). Their routing is clean and their timing met in the
 flow, but they stay open on one check: the sign-off's slew limit of 0.32 ns is
