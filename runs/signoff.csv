@@ -120,3 +120,20 @@ zoom_top_a1,setup_slack_ns,0.048678
 zoom_top_a1,synth_cells,11741
 zoom_top_a1,timed_endpoints,22470
 zoom_top_a1,wire_length_um,280585
+zoom_top_b1,bench_cycles,3601
+zoom_top_b1,bench_frames_end_ns,14720.2
+zoom_top_b1,bench_frames_start_ns,11330.4
+zoom_top_b1,bench_throughput_pct,100
+zoom_top_b1,cell_area_um2,3436.17
+zoom_top_b1,core_area_um2,110808
+zoom_top_b1,die_area_um2,112263
+zoom_top_b1,excepted_endpoints,554
+zoom_top_b1,exceptions,13
+zoom_top_b1,hold_slack_ns,0.016915
+zoom_top_b1,max_delays_ns,0.8889
+zoom_top_b1,period_ns,0.8889
+zoom_top_b1,power_mw,187.795
+zoom_top_b1,setup_slack_ns,0.019122
+zoom_top_b1,synth_cells,11741
+zoom_top_b1,timed_endpoints,22470
+zoom_top_b1,wire_length_um,280593
