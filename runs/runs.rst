@@ -64,6 +64,8 @@ spare cells, B0                        zoom_top    sign-off PASS       +0.019   
 A1, first patch                        zoom_top    ECO route (flow)    -0.248    -0.717    -0.064      not run      0           3,434        381.5 x 294.3
 A1, two register-file clusters         zoom_top    sign-off, 1 check   +0.042    0         +0.018      not run      0           3,434        381.5 x 294.3
 A1, four register-file clusters        zoom_top    ECO route (flow)    +0.009    0         +0.017      not run      0           3,459        381.5 x 294.3
+release 1.3, clean checkout, A0        zoom_top    sign-off PASS       +0.049    0         +0.017      147          0           3,434        381.5 x 294.3
+release 1.3, clean checkout, B0        zoom_top    sign-off PASS       +0.019    0         +0.017      147          0           3,436        381.5 x 294.3
 =====================================  ==========  ==================  ========  ========  ==========  ===========  ==========  ===========  ==========
 
 The records:
@@ -107,6 +109,8 @@ The records:
   every level and revision on a clean checkout.
 * ``spare_cells.rst``: spare cells in every level's base, A0 and B0 signed
   off on them, against release 1.2.
+* ``release_1_3.rst``: release 1.3, ``make signoff`` with the release bars on
+  a clean checkout, as far as it ran in its session.
 * ``metal_eco.rst``: the metal-only ECO of the bypass function in A1 and B1,
   its patch, its three attempts at the slew limit and what stays open.
 

@@ -1,0 +1,72 @@
+Release 1.3
+===========
+
+Release 1.3 is commit a2ed33e. It was cloned into a clean folder, with
+``build/`` linked to an empty folder, and built and signed off there by one
+run of ``make signoff SIGNOFF_FLAGS=--release``, so that every level's run in
+it was a release run of the sign-off command, which takes the place of a
+separate ``signoff run --release`` on each configuration. The run builds every level of
+A0 from the RTL, the B0 timing ECO of every level, and the metal-only ECO of
+A1 and B1 at the top, with the own checks after each revision.
+
+Results
+-------
+
+==================  ============  ===========  ===========  ==========================
+Configuration       Verdict       Setup, SS    Hold, FF     Notes
+==================  ============  ===========  ===========  ==========================
+``lut_tile``        PASS          +24.7 ps     +8.1 ps      29 checks
+``classifier``      PASS          +30.3 ps     +9.9 ps      28 checks
+``zoom_top``        PASS          +48.9 ps     +16.9 ps     30 checks
+``lut_tile_b0``     PASS          +19.2 ps     +10.4 ps     0.527% added, 0.057% moved
+``classifier_b0``   PASS          +13.5 ps     +10.8 ps     0.334% added, 0.008% moved
+``zoom_top_b0``     PASS          +18.9 ps     +16.9 ps     0.118% added, none moved
+``zoom_top_a1``     not finished  +48.7 ps     +16.9 ps     working build: OPEN, slew
+``zoom_top_b1``     not finished  +19.1 ps     +16.9 ps     working build: OPEN, slew
+==================  ============  ===========  ===========  ==========================
+
+Every figure of the six A0 and B0 runs equals that of the working build's
+recorded runs (``runs/signoff.csv``), so the layouts rebuilt from the commit
+are those that were recorded.
+
+Own checks, A0: the tile and the classifier pass their three each, and the top
+passes nine of ten. ``check-top-routes`` fails: its trial global route of the
+top leaves 3,208 routing cells over capacity around the tile cluster, 2,283 of
+them on M3 over the tiles, where release 1.2 left none; its checks of the
+keep-out (no top-level signal on M1 to M4 in it, no partition bus across it)
+pass. Flat timing of the A0 hierarchy gives setup +25 ps and hold +8 ps in the
+functional mode (+31 ps hold at SS), and the views lie within their tolerance
+at every port. Utilization is 50.9% in the tile and 57.0% in the classifier.
+
+Own checks, B0: the same, nine of ten at the top, ``check-top-routes`` failing
+with 2,945 routing cells over capacity. Flat timing of the B0 hierarchy gives
+setup +14 ps and hold +10 ps in the functional mode. ``check-eco-limits``
+passes at every level: 0.529% of the tile's cells added and 0.057% moved,
+0.335% and 0.008% in the classifier, 0.118% and none at the top.
+
+A1 and B1: the run built both revisions with ``make eco-metal`` and their
+hand-off views, and their release runs of the sign-off command had not
+finished when this record was written, at the end of the session, so their
+verdicts and the own checks of A1 and B1 are not given here. The release's A0
+and A1 DEFs are byte for byte those of the working build (compared with
+``cmp``), whose recorded runs of A1 and B1 gave SIGNOFF OPEN with only
+``electrical`` open (13 pins over the slew limit each) and the timing in the
+table above. A release run fails on an open item by its bars, so A1 and B1
+cannot pass it until the slew item is closed. The figures of those two rows
+are the working build's.
+
+Not run in this session: the release runs of A1 and B1 to their end, and the
+own checks of A1 and B1 (``own-checks-metal``).
+
+Lines of the run's log:
+
+::
+
+    SIGNOFF PASS lut_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS classifier: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS zoom_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    FAIL  cluster congestion: 3208 routing cells over capacity in the south strip, the tile channels, the keep-out, over the tiles and in the north channel
+    zoom_top: 9 own checks passed, 1 failed
+    SIGNOFF PASS lut_tile_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS classifier_b0: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS zoom_top_b0: 31 passed; not applicable: antenna, rebuilt, faults
