@@ -124,3 +124,6 @@ north of it and the line buffers at the north-east. Its own cells are too small
 to show at this size.
 ``lut_tile_routed.png``, ``classifier_routed.png`` and ``zoom_top_routed.png``
 are the routed levels as ``make picture`` draws them from the final DEF.
+``zoom_top_a1_routed.png`` is the top of A1 after the metal-only ECO, drawn
+the same way; its cells are those of A0, in the same places. The pictures are
+those of release 1.3.
