@@ -21,8 +21,8 @@ Configuration       Verdict       Setup, SS    Hold, FF     Notes
 ``lut_tile_b0``     PASS          +19.2 ps     +10.4 ps     0.527% added, 0.057% moved
 ``classifier_b0``   PASS          +13.5 ps     +10.8 ps     0.334% added, 0.008% moved
 ``zoom_top_b0``     PASS          +18.9 ps     +16.9 ps     0.118% added, none moved
-``zoom_top_a1``     not finished  +48.7 ps     +16.9 ps     working build: OPEN, slew
-``zoom_top_b1``     not finished  +19.1 ps     +16.9 ps     working build: OPEN, slew
+``zoom_top_a1``     FAIL          +48.7 ps     +16.9 ps     electrical (slew), record
+``zoom_top_b1``     FAIL          +19.1 ps     +16.9 ps     electrical (slew), record
 ==================  ============  ===========  ===========  ==========================
 
 Every figure of the six A0 and B0 runs equals that of the working build's
@@ -45,18 +45,17 @@ passes at every level: 0.529% of the tile's cells added and 0.057% moved,
 0.335% and 0.008% in the classifier, 0.118% and none at the top.
 
 A1 and B1: the run built both revisions with ``make eco-metal`` and their
-hand-off views, and their release runs of the sign-off command had not
-finished when this record was written, at the end of the session, so their
-verdicts and the own checks of A1 and B1 are not given here. The release's A0
-and A1 DEFs are byte for byte those of the working build (compared with
-``cmp``), whose recorded runs of A1 and B1 gave SIGNOFF OPEN with only
-``electrical`` open (13 pins over the slew limit each) and the timing in the
-table above. A release run fails on an open item by its bars, so A1 and B1
-cannot pass it until the slew item is closed. The figures of those two rows
-are the working build's.
+hand-off views, and their release runs gave SIGNOFF FAIL with 29 checks
+passing: ``electrical``, the open slew item, which a release run does not
+hold open, and ``record``, since the commit's ``runs/signoff.csv`` held no row
+of A1 and B1 yet (they were recorded in a later commit). Equivalence with the
+bypass netlist, frozen base layers, pins, pin order and outline, crossings and
+timing passed. The release's A0 and A1 DEFs are byte for byte those of the
+working build (``cmp``). The setup and hold figures of those two rows are the
+working build's recorded ones.
 
-Not run in this session: the release runs of A1 and B1 to their end, and the
-own checks of A1 and B1 (``own-checks-metal``).
+Not run in this session: the own checks of A1 and B1 (``own-checks-metal``),
+which the run had not reached when the session ended.
 
 Lines of the run's log:
 
@@ -70,3 +69,5 @@ Lines of the run's log:
     SIGNOFF PASS lut_tile_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS classifier_b0: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
     SIGNOFF PASS zoom_top_b0: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF FAIL zoom_top_a1 (not signed off): 29 passed; failed: electrical, record; not applicable: antenna, rebuilt, faults
+    SIGNOFF FAIL zoom_top_b1 (not signed off): 29 passed; failed: electrical, record; not applicable: antenna, rebuilt, faults

@@ -93,9 +93,9 @@ Release 1.3 is commit a2ed33e: one `make signoff SIGNOFF_FLAGS=--release` on
 a clean checkout of it builds and signs off all eight configurations
 (`runs/release_1_3.rst`). There the six runs of A0 and B0 gave SIGNOFF PASS
 as release runs, with every figure equal to the working build's recorded one,
-and every own check passed but `check-top-routes` at the top. The release
-runs of A1 and B1 and their own checks had not finished when this was
-written; their layouts equal the working build's, whose runs gave OPEN. Release 1.2 (commit
+and every own check passed but `check-top-routes` at the top. A1 and B1
+gave SIGNOFF FAIL there on the open slew item and on the record rows that
+commit lacked; their own checks had not run when the session ended. Release 1.2 (commit
 60b9d25, `runs/release_1_2.rst`) is rebuilt from its commit as the earlier
 releases are: check out the commit into a clean folder, link `build/` to an
 empty folder, and run `make signoff`. Release 1.1 is commit f0d91e7
