@@ -1964,9 +1964,194 @@ class Engine:
         if matches:
             self.step(f"{len(matches)} of {len(self.roots)} roots are their base net combined with one or two signals of the new netlist")
 
+    def base_fan_in(self, net, depth, limit):
+        """nets of the base in the combinational fan-in of a net, with their depth"""
+        found = {net: 0}
+        queue = [net]
+        for current in queue:
+            if len(found) >= limit or found[current] >= depth or self.base.source_of(current) is not None:
+                continue
+            driver = self.base.drivers.get(current)
+            if not driver or driver[0] in ("port", "const"):
+                continue
+            if driver[0] == "assign":
+                inputs = [self.base.netlist.assigns[driver[1]][1]]
+            else:
+                instance = self.base.instance(driver[0])
+                if instance.kind != "logic":
+                    continue
+                inputs = [value for pin, value in instance.pins.items() if instance.pins_direction[pin] != "output" and value]
+            for value in inputs:
+                if value not in found:
+                    found[value] = found[current] + 1
+                    queue.append(value)
+        return found
+
+    def hunt(self, new_net, base_net, wanted):
+        """vector sets on which a root's new and base nets differ often: random batches until some differ, then
+        vectors near those"""
+        options = self.options
+        found = []
+        for batch in range(options.hunt_batches):
+            sources = Sources(f"{options.seed}/hunt/{new_net}/{batch}", options.compare_vectors, self.held)
+            new_values = self.new.simulate(sources)
+            base_values = self.base.simulate(sources)
+            difference = new_values[self.new.net_ids[new_net]] ^ base_values[self.base.net_ids[base_net]]
+            indices = []
+            while difference and len(indices) < wanted:
+                lowest = difference & -difference
+                indices.append(lowest.bit_length() - 1)
+                difference ^= lowest
+            if indices:
+                found.append((sources, indices))
+            if sum(len(indices) for _, indices in found) >= wanted:
+                break
+        sets = []
+        for number, (sources, indices) in enumerate(found):
+            local = LocalSources(f"{options.seed}/hunt/{new_net}/local{number}", options.vectors, sources, indices, dict(self.held))
+            new_values = self.new.simulate(local)
+            base_values = self.base.simulate(local)
+            sets.append(({net: new_values[index] for net, index in self.new.net_ids.items()},
+                         {net: base_values[index] for net, index in self.base.net_ids.items()}))
+        return sets, sum(len(indices) for _, indices in found)
+
+    def rectify_support(self):
+        """roots that equal the base's own net combined with a small function of base nets and new registers,
+        its support found greedily on simulation vectors where the two nets differ"""
+        options = self.options
+        width = options.vectors
+        mask = self.signature_mask
+        new_state_nets = {}
+        for key in self.new_registers:
+            instance = self.new.instance(self.new.registers[key])
+            for pin, net in instance.pins.items():
+                if instance.pins_direction[pin] == "output" and net:
+                    new_state_nets[net] = key
+            new_state_nets.setdefault(instance.pins.get("D"), key)
+        for root in self.roots:
+            if root["pin"][0] == "port":
+                continue
+            new_net = self.new.points[root["point"]]["net"]
+            base_net = self.base.instance(root["pin"][0]).pins.get(root["pin"][1])
+            if new_net not in self.new_signature or base_net not in self.base_signature or base_net in self.excluded:
+                continue
+            if root.get("rectified") and len(root["rectified"]["signals"]) == 1:
+                continue
+            sets = [(self.new_signature, self.base_signature)] + ([self.local] if self.local else [])
+            hunted, differing = self.hunt(new_net, base_net, options.hunt_vectors)
+            sets += hunted
+
+            def joined(values):
+                total = 0
+                for number, value in enumerate(values):
+                    total |= (value & mask) << (number * width)
+                return total
+            new_value = joined([new_set[new_net] for new_set, _ in sets])
+            base_value = joined([base_set[base_net] for _, base_set in sets])
+            everything = (1 << (width * len(sets))) - 1
+            candidates = {}
+            for net, depth in self.base_fan_in(base_net, options.support_depth, options.support_limit).items():
+                if net == base_net or net in self.excluded or net in self.base.clock_nets or net.startswith("1'b"):
+                    continue
+                if any(net not in base_set for _, base_set in sets):
+                    continue
+                candidates[("net", net)] = (joined([base_set[net] for _, base_set in sets]), depth)
+            # the new registers' outputs and data inputs, which the patch builds anyway
+            for net in new_state_nets:
+                if net and all(net in new_set for new_set, _ in sets):
+                    candidates[("new", net)] = (joined([new_set[net] for new_set, _ in sets]), 0)
+            # a value seen on every vector, or equal to another candidate's, adds nothing
+            unique = {}
+            for key, (value, depth) in sorted(candidates.items(), key=lambda item: (item[1][1], item[0])):
+                if value in (0, everything) or value in unique or (value ^ everything) in unique:
+                    continue
+                unique[value] = key
+            candidates = {key: value for value, key in unique.items()}
+            best = None
+            for operation in ("or", "and", "xor"):
+                if operation == "or":
+                    if base_value & ~new_value & everything:
+                        continue
+                    care, target = ~base_value & everything, new_value
+                elif operation == "and":
+                    if new_value & ~base_value & everything:
+                        continue
+                    care, target = base_value, new_value
+                else:
+                    care, target = everything, new_value ^ base_value
+                chosen = self.greedy_support(candidates, care, target, options.support_size)
+                if chosen is None:
+                    continue
+                if best is None or len(chosen) < len(best[1]):
+                    best = (operation, chosen, care, target)
+            if best is None:
+                self.step(f"  {root['point']}: no support of at most {options.support_size} signals among {len(candidates)} "
+                          f"candidates, {differing} differing vectors hunted")
+                continue
+            operation, chosen, care, target = best
+            table, seen = 0, 0
+            for index in range(1 << len(chosen)):
+                rows = care
+                for position, key in enumerate(chosen):
+                    rows &= candidates[key] if (index >> position) & 1 else ~candidates[key]
+                if rows:
+                    seen += 1
+                    if rows & target:
+                        table |= 1 << index
+            root["support"] = {"base_net": base_net, "operation": operation,
+                               "signals": [[kind, net] for kind, net in chosen], "table": table,
+                               "patterns_seen": seen, "patterns": 1 << len(chosen), "hunted_vectors": differing,
+                               "method": f"random, {len(sets)} sets of {width} vectors, {differing} vectors found where the nets differ"}
+            self.step(f"  {root['point']}: base net {operation} a function of {len(chosen)} signals "
+                      f"({', '.join(net for _, net in chosen)}), {seen} of {1 << len(chosen)} patterns seen, "
+                      f"{differing} differing vectors hunted")
+
+    def greedy_support(self, candidates, care, target, size):
+        """the fewest candidates, picked greedily, on whose values the target is a function over the care set"""
+        def conflicts(classes):
+            total = 0
+            for rows in classes:
+                ones = (rows & target).bit_count()
+                total += min(ones, rows.bit_count() - ones)
+            return total
+        classes = [care]
+        chosen = []
+        remaining = conflicts(classes)
+        while remaining:
+            if len(chosen) >= size:
+                return None
+            trial = None
+            for key, value in candidates.items():
+                if key in chosen:
+                    continue
+                split = [part for rows in classes for part in (rows & value, rows & ~value) if part]
+                count = conflicts(split)
+                if trial is None or count < trial[0]:
+                    trial = (count, key, split)
+            if trial is None or trial[0] >= remaining:
+                return None
+            remaining, key, classes = trial
+            chosen.append(key)
+        # drop what the rest already decides
+        for key in list(chosen):
+            rest = [other for other in chosen if other != key]
+            classes = [care]
+            for other in rest:
+                classes = [part for rows in classes for part in (rows & candidates[other], rows & ~candidates[other]) if part]
+            if conflicts(classes) == 0:
+                chosen = rest
+        return chosen
+
     def root_node(self, root, form):
         if form == "walk":
             return self.walk(self.new.points[root["point"]]["net"])
+        if form == "support":
+            support = root["support"]
+            old = self.network.leaf(("net", support["base_net"]))
+            variables = [self.network.leaf(("net", net)) if kind == "net" else self.walk(net) for kind, net in support["signals"]]
+            signal = decompose(self.network, support["table"], variables)
+            operation = {"and": self.network.conj, "or": self.network.disj, "xor": self.network.exclusive}[support["operation"]]
+            return operation(old, signal)
         rectified = root["rectified"]
         old = self.network.leaf(("net", rectified["base_net"]))
         signal = self.network.const(1)
@@ -1991,10 +2176,11 @@ class Engine:
         self.patch_cells = {}
         # the compare value of a register is the data it takes, so every root is a D pin's value
         self.rectify()
+        self.rectify_support()
         for root in self.roots:
             # the rectified form is taken where it maps onto fewer spare gates than the plain walk
             trials = []
-            for form in (["rectified"] if root.get("rectified") else []) + ["walk"]:
+            for form in (["rectified"] if root.get("rectified") else []) + (["support"] if root.get("support") else []) + ["walk"]:
                 saved = (dict(self.walk_memo), copy.deepcopy(self.patch_cells), dict(self.cuts),
                          list(self.network.nodes), dict(self.network.index))
                 node = self.root_node(root, form)
@@ -2002,7 +2188,7 @@ class Engine:
                 trials.append((len(cover(self.network, [node], weights)[0]), form, node,
                                (self.walk_memo, self.patch_cells, self.cuts, self.network.nodes, self.network.index)))
                 self.walk_memo, self.patch_cells, self.cuts, self.network.nodes, self.network.index = saved
-            cost, form, node, state = min(trials, key=lambda trial: (trial[0], trial[1] != "rectified"))
+            cost, form, node, state = min(trials, key=lambda trial: (trial[0], ["rectified", "support", "walk"].index(trial[1])))
             self.walk_memo, self.patch_cells, self.cuts, self.network.nodes, self.network.index = state
             root["node"] = node
             root["form"] = form
@@ -2830,7 +3016,8 @@ class Engine:
             reconnect(instance, pin, net)
             roots.append({"point": root["point"], "pin": f"{instance}/{pin}", "net": net,
                           "through_buffers": root["passed"], "form": root["form"],
-                          "rectified": root.get("rectified") if root["form"] == "rectified" else None})
+                          "rectified": root.get("rectified") if root["form"] == "rectified" else None,
+                          "support": root.get("support") if root["form"] == "support" else None})
         self.edits = edits
         self.net_counter = counter
         self.created = created
@@ -3195,6 +3382,11 @@ def main():
     parser.add_argument("--exhaustive-inputs", type=int, default=20)
     parser.add_argument("--min-toggles", type=int, default=16)
     parser.add_argument("--max-candidates", type=int, default=200)
+    parser.add_argument("--hunt-batches", type=int, default=16, help="random batches searched for vectors where a root differs")
+    parser.add_argument("--hunt-vectors", type=int, default=256, help="differing vectors that end the search")
+    parser.add_argument("--support-depth", type=int, default=8, help="levels of the base cone searched for support signals")
+    parser.add_argument("--support-limit", type=int, default=400, help="nets of the base cone searched for support signals")
+    parser.add_argument("--support-size", type=int, default=8, help="most support signals of a rectified root")
     parser.add_argument("--max-patch", type=int, default=400)
     parser.add_argument("--max-chain", type=int, default=300)
     parser.add_argument("--tie-fanout", type=int, default=8)
