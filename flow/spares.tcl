@@ -52,8 +52,60 @@ proc covered {x y} {
   return 0
 }
 
+# channels between two partitions, which carry the partitions' buses
+set partition_boxes {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $::env(PARTITIONS) [[$inst getMaster] getName]] >= 0} {
+    set box [$inst getBBox]
+    lappend partition_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set widest [expr {round($::env(SPARE_CHANNEL) * $micron)}]
+set channels {}
+foreach one $partition_boxes {
+  lassign $one left bottom right top
+  foreach other $partition_boxes {
+    lassign $other other_left other_bottom other_right other_top
+    set low [expr {max($bottom, $other_bottom)}]
+    set high [expr {min($top, $other_top)}]
+    if {$other_left > $right && $other_left - $right <= $widest && $high > $low} {
+      lappend channels [list vertical $right $low $other_left $high]
+    }
+    set low [expr {max($left, $other_left)}]
+    set high [expr {min($right, $other_right)}]
+    if {$other_bottom > $top && $other_bottom - $top <= $widest && $high > $low} {
+      lappend channels [list horizontal $low $top $high $other_bottom]
+    }
+  }
+}
+
+# A cluster whose centre falls in a channel goes to the nearer end of it that is free, so that its cells
+# and tie nets take no tracks from the buses.
+proc out_of_channels {x y half_width half_height} {
+  set clearance [expr {2 * $::row_height}]
+  foreach channel $::channels {
+    lassign $channel direction left bottom right top
+    if {$x < $left || $x > $right || $y < $bottom || $y > $top} continue
+    if {$direction eq "vertical"} {
+      set ends [list [list $x [expr {$bottom - $half_height - $clearance}]] [list $x [expr {$top + $half_height + $clearance}]]]
+      set order [expr {$y - $bottom <= $top - $y ? {0 1} : {1 0}}]
+    } else {
+      set ends [list [list [expr {$left - $half_width - $clearance}] $y] [list [expr {$right + $half_width + $clearance}] $y]]
+      set order [expr {$x - $left <= $right - $x ? {0 1} : {1 0}}]
+    }
+    foreach index $order {
+      lassign [lindex $ends $index] end_x end_y
+      if {![covered $end_x $end_y]} {
+        return [list $end_x $end_y]
+      }
+    }
+  }
+  return [list $x $y]
+}
+
 # cells of a cluster in rows around its centre, every input tied low, flops out of the tree and the chains
 set clusters {}
+set footprints {}
 proc place_cluster {name kind x y group} {
   global db block prefix tie_master tie_pin row_height
   set cells {}
@@ -64,6 +116,23 @@ proc place_cluster {name kind x y group} {
   }
   set per_row 8
   set rows [expr {([llength $cells] + $per_row - 1) / $per_row}]
+  set widest_cell [tcl::mathfunc::max {*}[lmap master $cells {$master getWidth}]]
+  set half_width [expr {$per_row / 2 * 4 * $widest_cell / 3}]
+  set half_height [expr {($rows + 2) * $row_height / 2}]
+  lassign [out_of_channels $x $y $half_width $half_height] x y
+  # clear of the clusters placed before, one cluster height at a time away from the channels
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach footprint $::footprints {
+      lassign $footprint other_x other_y other_width other_height
+      if {abs($x - $other_x) < $half_width + $other_width && abs($y - $other_y) < $half_height + $other_height} {
+        set y [expr {$y < $other_y ? $other_y - $other_height - $half_height : $other_y + $other_height + $half_height}]
+        set moved 1
+      }
+    }
+  }
+  lappend ::footprints [list $x $y $half_width $half_height]
   set bottom [expr {$y - $rows * $row_height / 2}]
   set placed {}
   set index 0
