@@ -2386,10 +2386,29 @@ class Engine:
         # On B0 a copy behind the timing ECO's hold buffers closed a loop through the patch, so there only the
         # copies of an input port's net are taken.
         if self.options.copies == "ports" and (self.base.drivers.get(copies[0]) or ("",))[0] != "port":
-            return net
+            # A net that an input port feeds through a few gates lies on a tight port path, and a patch load on
+            # a weak gate there costs tens of ps, so such a net is tapped behind the strongest repeater after it.
+            if not self.port_fed(net):
+                return net
+            downstream = [net]
+            for other in copies[copies.index(net) + 1:]:
+                driver = self.base.drivers.get(other)
+                if driver and self.base.instance(driver[0]).pins.get(self.base.is_repeater(driver[0])[0]) in downstream:
+                    downstream.append(other)
+            if place is not None:
+                near = [other for other in downstream
+                        if min([manhattan(point, place) for point in self.net_points(other)] or [1e9]) <= self.options.tap_reach]
+                downstream = near or [net]
+            return max(downstream, key=lambda other: (self.tap_strength(other), other == net))
         if len(copies) == 1 or place is None:
             return net
         return min(copies, key=lambda other: (min([manhattan(point, place) for point in self.net_points(other)] or [1e9]), other != net))
+
+    def tap_strength(self, net):
+        driver = self.base.drivers.get(net)
+        if not driver or driver[0] in ("port", "const", "assign"):
+            return 0
+        return drive_strength(self.base.instance(driver[0]).cell)
 
     def port_fed(self, net, depth=6):
         """whether a data input port reaches the net through at most depth cells of logic"""
@@ -3397,6 +3416,7 @@ def main():
     parser.add_argument("--copies", choices=["all", "ports", "none"], default="all",
                         help="buffered copies of a cut net that the patch may take: of every net, of input ports' nets, or none")
     parser.add_argument("--buffer-fanout", type=int, default=8, help="patch loads that take a buffer beside them")
+    parser.add_argument("--tap-reach", type=float, default=30.0, help="farthest copy of a port-fed net that a patch load may take, um")
     parser.add_argument("--cycles", type=int, default=8)
     parser.add_argument("--check-vectors", type=int, default=2048)
     parser.add_argument("--check-edits", help="apply this edit file instead of computing one, and run the self-check")
