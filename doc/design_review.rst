@@ -158,7 +158,8 @@ cluster with its tie cells takes 1.63 um2 and a bus cluster 2.80 um2, which
 raises the tile from 50.4% to at most 50.9% and the classifier from 56.6% to at
 most 57.1%, within their targets. The resets, the ID and the tie and keep-out
 rules showed no fault. Findings T1 to T7 follow, each fix in
-the specification, the RTL or the ECO as the table says.
+the specification, the RTL or the ECO as the table says, and T8, which a check
+found later.
 
 .. list-table::
    :header-rows: 1
@@ -280,3 +281,16 @@ the specification, the RTL or the ECO as the table says.
        record, and the scan shift check of A1 and B1 reads it. The integration
        notes give the chains that change.
      - ``check-scan-shift`` on the A1 and B1 netlists
+   * - T8
+     - Found after the review, by ``check-top-routes`` in the first release
+       run of release 1.3. A cluster placed at the median of its unit's cells
+       falls where those cells are. The top's register file lies partly in
+       the 11.9 um channel between the south tiles, so one of its clusters
+       stood in that channel, and its cells and tie nets took vertical tracks
+       from the south tiles' buses. A trial global route of the whole top
+       then left 3,208 routing cells over capacity around the cluster.
+     - minor
+     - A cluster whose centre falls in a channel between two partitions moves
+       to the nearer free end of the channel, and no cluster overlaps another
+       (specification, spare cells).
+     - ``check-top-routes`` on A0 and B0

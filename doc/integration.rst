@@ -353,16 +353,16 @@ Level             Kind    Cluster (centre x, y)
                           81.4, 99.3, grid6 and grid7 at y = 37.9, grid8 and grid9
                           at y = 62.5 (x = 63.6, 99.3), grid10 (63.6, 87.1)
 ``classifier``    logic   u_grade_0 (75.4, 12.1), u_grade_1 (74.3, 29.6),
-                          class_data_0 and class_data_1 (79.5, 1.9), grid0 to grid3
+                          class_data_0 (79.6, 1.8), class_data_1 (79.5, 2.9), grid0 to grid3
                           along y = 11.2 and grid4 to grid7 along y = 31.4, at
                           x = 12.2, 34.5, 56.7, 79.0
-``zoom_top``      logic   u_ahb_regs_0 (142.2, 6.0), u_ahb_regs_1 (134.0, 45.7),
-                          u_core_link_0 (134.2, 11.8), u_input_0 (38.2, 233.7),
+``zoom_top``      logic   u_ahb_regs_0 (133.4, 12.2), u_ahb_regs_1 (142.0, 6.1),
+                          u_core_link_0 (134.1, 10.3), u_input_0 (38.1, 234.0),
                           grid0 (266.6, 37.6), grid1 (342.4, 37.6), grid2 (266.6, 110.6),
                           grid3 (342.4, 110.6), grid4 (342.4, 183.7), grid5 (39.0, 256.7),
                           grid6 (190.7, 256.7), grid7 (342.4, 256.7)
-``zoom_top``      bus     u_residual_0 (259.6, 66.8), u_residual_1 (261.0, 106.9),
-                          u_output_0 (297.9, 92.5)
+``zoom_top``      bus     u_residual_0 (259.3, 65.9), u_residual_1 (261.2, 107.9),
+                          u_output_0 (297.8, 92.6)
 ================  ======  ==========================================================
 
 A spare is named ``spare_CLUSTER_N``, its tie cells ``spare_CLUSTER_tieK`` and

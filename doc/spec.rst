@@ -684,10 +684,13 @@ Level          Beside                                             Grid      Logi
 =============  =================================================  ========  =======  ======  =====
 
 That is 1.3% of the placed cells of the tile and of the top and 1.5% of the
-classifier's. The read-back and write logic of the bypass change took nine
-AO22 beside the register file, where two clusters hold four, so the register
-file is short of spares for a change of that kind (runs/metal_eco.rst). Each cluster stands where the flow finds the unit's cells by
-name after global placement, and is legalized with the rest. Every spare input is tied low through a tie cell
+classifier's. Each cluster stands where the flow finds the unit's cells by
+name after global placement, and is legalized with the rest. A cluster whose
+centre falls in a channel between two partitions (at most 12 um wide) is moved
+to the nearer free end of that channel, because the channels carry the
+partitions' buses, and no cluster overlaps one placed before it. The top's
+register file lies partly in the channel between the two south tiles, so its
+clusters stand in the south strip at the channel's end. Every spare input is tied low through a tie cell
 of its own cluster, each tie cell driving at most eight cells, and every
 output is open. The flip-flop's clock is tied low, so it is no clock sink,
 and it stays out of the scan chains. Timing repair, resizing and the clock

@@ -3,36 +3,36 @@ classifier,bench_cycles,3601
 classifier,bench_frames_end_ns,14720.2
 classifier,bench_frames_start_ns,11330.4
 classifier,bench_throughput_pct,100
-classifier,cell_area_um2,2055.62
+classifier,cell_area_um2,2059.12
 classifier,core_area_um2,3604.18
 classifier,die_area_um2,3888.54
 classifier,excepted_endpoints,0
 classifier,exceptions,1
-classifier,hold_slack_ns,0.009909
+classifier,hold_slack_ns,0.01084
 classifier,period_ns,0.9259
-classifier,power_mw,1.99723
-classifier,setup_slack_ns,0.030333
+classifier,power_mw,2.00256
+classifier,setup_slack_ns,0.025065
 classifier,synth_cells,11918
 classifier,timed_endpoints,9052
-classifier,wire_length_um,48897.7
+classifier,wire_length_um,48706
 classifier_b0,bench_cycles,3601
 classifier_b0,bench_frames_end_ns,14720.2
 classifier_b0,bench_frames_start_ns,11330.4
 classifier_b0,bench_throughput_pct,100
-classifier_b0,cell_area_um2,2060.07
+classifier_b0,cell_area_um2,2062.95
 classifier_b0,core_area_um2,3604.18
 classifier_b0,die_area_um2,3888.54
-classifier_b0,eco_added_pct,0.333566
-classifier_b0,eco_moved_pct,0.00775735
+classifier_b0,eco_added_pct,0.248216
+classifier_b0,eco_moved_pct,0.100838
 classifier_b0,excepted_endpoints,0
 classifier_b0,exceptions,1
-classifier_b0,hold_slack_ns,0.010831
+classifier_b0,hold_slack_ns,0.010772
 classifier_b0,period_ns,0.8889
-classifier_b0,power_mw,2.0796
-classifier_b0,setup_slack_ns,0.013491
+classifier_b0,power_mw,2.08709
+classifier_b0,setup_slack_ns,0.016091
 classifier_b0,synth_cells,11918
 classifier_b0,timed_endpoints,9052
-classifier_b0,wire_length_um,48946.2
+classifier_b0,wire_length_um,48750.3
 lut_tile,bench_cycles,3601
 lut_tile,bench_frames_end_ns,14720.2
 lut_tile,bench_frames_start_ns,11330.4
@@ -71,69 +71,69 @@ zoom_top,bench_cycles,3601
 zoom_top,bench_frames_end_ns,14720.2
 zoom_top,bench_frames_start_ns,11330.4
 zoom_top,bench_throughput_pct,100
-zoom_top,cell_area_um2,3434.25
+zoom_top,cell_area_um2,3446.25
 zoom_top,core_area_um2,110808
 zoom_top,die_area_um2,112263
 zoom_top,excepted_endpoints,550
 zoom_top,exceptions,11
-zoom_top,hold_slack_ns,0.016916
+zoom_top,hold_slack_ns,0.013704
 zoom_top,max_delays_ns,0.9259
 zoom_top,period_ns,0.9259
-zoom_top,power_mw,182.508
-zoom_top,setup_slack_ns,0.048945
+zoom_top,power_mw,182.613
+zoom_top,setup_slack_ns,0.009313
 zoom_top,synth_cells,11729
 zoom_top,timed_endpoints,22446
-zoom_top,wire_length_um,273328
+zoom_top,wire_length_um,271822
 zoom_top_b0,bench_cycles,3601
 zoom_top_b0,bench_frames_end_ns,14720.2
 zoom_top_b0,bench_frames_start_ns,11330.4
 zoom_top_b0,bench_throughput_pct,100
-zoom_top_b0,cell_area_um2,3436.17
+zoom_top_b0,cell_area_um2,3448.34
 zoom_top_b0,core_area_um2,110808
 zoom_top_b0,die_area_um2,112263
-zoom_top_b0,eco_added_pct,0.117546
-zoom_top_b0,eco_moved_pct,0
+zoom_top_b0,eco_added_pct,0.112668
+zoom_top_b0,eco_moved_pct,0.0495741
 zoom_top_b0,excepted_endpoints,550
 zoom_top_b0,exceptions,11
-zoom_top_b0,hold_slack_ns,0.016916
+zoom_top_b0,hold_slack_ns,0.013704
 zoom_top_b0,max_delays_ns,0.8889
 zoom_top_b0,period_ns,0.8889
-zoom_top_b0,power_mw,187.774
-zoom_top_b0,setup_slack_ns,0.018906
+zoom_top_b0,power_mw,187.887
+zoom_top_b0,setup_slack_ns,0.011121
 zoom_top_b0,synth_cells,11729
 zoom_top_b0,timed_endpoints,22446
-zoom_top_b0,wire_length_um,273342
+zoom_top_b0,wire_length_um,271847
 zoom_top_a1,bench_cycles,3601
 zoom_top_a1,bench_frames_end_ns,14720.2
 zoom_top_a1,bench_frames_start_ns,11330.4
 zoom_top_a1,bench_throughput_pct,100
-zoom_top_a1,cell_area_um2,3434.25
+zoom_top_a1,cell_area_um2,3446.25
 zoom_top_a1,core_area_um2,110808
 zoom_top_a1,die_area_um2,112263
 zoom_top_a1,excepted_endpoints,554
 zoom_top_a1,exceptions,13
-zoom_top_a1,hold_slack_ns,0.016915
+zoom_top_a1,hold_slack_ns,0.013923
 zoom_top_a1,max_delays_ns,0.9259
 zoom_top_a1,period_ns,0.9259
-zoom_top_a1,power_mw,182.526
-zoom_top_a1,setup_slack_ns,0.048678
+zoom_top_a1,power_mw,182.626
+zoom_top_a1,setup_slack_ns,0.007095
 zoom_top_a1,synth_cells,11741
 zoom_top_a1,timed_endpoints,22470
-zoom_top_a1,wire_length_um,280585
+zoom_top_a1,wire_length_um,274998
 zoom_top_b1,bench_cycles,3601
 zoom_top_b1,bench_frames_end_ns,14720.2
 zoom_top_b1,bench_frames_start_ns,11330.4
 zoom_top_b1,bench_throughput_pct,100
-zoom_top_b1,cell_area_um2,3436.17
+zoom_top_b1,cell_area_um2,3448.34
 zoom_top_b1,core_area_um2,110808
 zoom_top_b1,die_area_um2,112263
 zoom_top_b1,excepted_endpoints,554
 zoom_top_b1,exceptions,13
-zoom_top_b1,hold_slack_ns,0.016915
+zoom_top_b1,hold_slack_ns,0.013831
 zoom_top_b1,max_delays_ns,0.8889
 zoom_top_b1,period_ns,0.8889
-zoom_top_b1,power_mw,187.795
-zoom_top_b1,setup_slack_ns,0.019122
+zoom_top_b1,power_mw,187.9
+zoom_top_b1,setup_slack_ns,0.00856
 zoom_top_b1,synth_cells,11741
 zoom_top_b1,timed_endpoints,22470
-zoom_top_b1,wire_length_um,280593
+zoom_top_b1,wire_length_um,275017

@@ -103,5 +103,55 @@ violation, and its setup improved at every stage; of the 99 um2 of extra cell
 area at the top, 28 um2 are spares and ties; the rest came with a placement
 that the spares changed and was not taken apart. Power moved by under 0.5%.
 
+Spares out of the channels
+--------------------------
+
+The first release run of release 1.3 (commit a2ed33e) failed one own check,
+``check-top-routes``: its trial global route of the top, which sets every
+wire aside and routes the whole top again, left 3,208 routing cells over
+capacity around the tile cluster, 2,283 of them on M3 over the tiles, where
+release 1.2, rebuilt from its commit and checked the same way, left none. The
+cells over the tiles are the router's spill once it cannot meet the demand,
+so the table shows the result and not its source. The source was in the
+placement: the top's register file lies partly in the 11.9 um channel between
+the two south tiles (208 of its 283 cells at x = 120 to 140 um), and the
+second of its spare clusters, placed at the median of those cells, stood in
+that channel at (134.0, 45.7) um, with 16 cells and two tie nets on the
+vertical tracks that the south tiles' buses use. A cluster whose centre falls
+in a channel between two partitions now moves to the nearer free end of the
+channel, and no cluster overlaps one placed before (two clusters of the
+classifier had the same centre). The register-file clusters now stand side
+by side in the south strip.
+
+=================================  ===============  ===============
+``check-top-routes``, top          A0               B0
+=================================  ===============  ===============
+commit a2ed33e                     3,208 over       2,945 over
+this change                        0 over           0 over
+=================================  ===============  ===============
+
+The tile's layout does not change, since it has no partition channels and no
+two of its clusters overlap. The classifier's and the top's do, and were
+signed off again on the working build of commit 8730529 (recorded in
+``runs/signoff.csv``):
+
+==============  ===================  ===================  ===================  ===================
+Sign-off (ps)   A0, commit a2ed33e   A0, this change      B0, commit a2ed33e   B0, this change
+==============  ===================  ===================  ===================  ===================
+``classifier``  +30.3 / +9.9         +25.1 / +10.8        +13.5 / +10.8        +16.1 / +10.8
+``zoom_top``    +48.9 / +16.9        +9.3 / +13.7         +18.9 / +16.9        +11.1 / +13.7
+==============  ===================  ===================  ===================  ===================
+
+Slow setup and FF hold, each SIGNOFF PASS. The top's setup fell by 40 ps in
+A0: the classifier's new timing views and the moved clusters gave a different
+global placement, and the worst path is now ``scan_in[63]`` to
+``u_fan3.resid_data[10]``, a scan-input port path timed in the functional
+mode. The B0 ECO then adds 0.248% of the
+classifier's cells and moves 0.101%, and 0.113% and 0.050% at the top.
+Utilization is 57.1% in the classifier (57.0% before), power 2.003 mW and
+182.61 mW in A0, and the top's global route keeps its 147 tracks of
+overflow, which detailed routing clears; they are not the source of the
+check's failure. Static drop at the top is 1.49% in A0 and 1.53% in B0.
+
 Not checked here: the release run, which gives these figures again from a
 clean checkout (``runs/release_1_3.rst``).

@@ -24,28 +24,27 @@ the line buffers and the top's own logic in the east.
 ## Targets and results
 
 Revision A0 unless stated, slow corner (SS, 0.63 V, 100 C) with 5% OCV. The
-sign-off figures of A0 and B0 come from the recorded sign-off runs of the
-working build of commit 253fe1d (`runs/spare_cells.rst`), those of A1 and B1
-from the runs of commit a2ed33e (`runs/metal_eco.rst`), and
-`runs/signoff.csv` holds the command's own record of each level and revision.
-The own checks' rows (scan chains, SLVT share, outline and keep-out, pin
-sides, top routes, flat timing, views, hand-off LEF, corridor) and figures
-marked (1.2) come from release 1.2 (`runs/release_1_2.rst`); on the layouts
-with spares they run in the release run of release 1.3 (Status).
+sign-off figures come from the recorded sign-off runs of the working build
+of commit 8730529 (`runs/spare_cells.rst`, `runs/metal_eco.rst`), and
+`runs/signoff.csv` holds the command's own record of each level and
+revision. The own checks' figures come from the same build, and figures
+marked (1.2) from release 1.2 (`runs/release_1_2.rst`). The release run of
+release 1.3 repeats them from a clean checkout (Status).
 
 | Target | Required | `lut_tile` | `classifier` | `zoom_top` | Measured by |
 |---|---|---|---|---|---|
 | sign-off verdict, A0 and B0 | SIGNOFF PASS | PASS, PASS | PASS, PASS | PASS, PASS | sign-off command |
-| sign-off verdict, A1 and B1 | SIGNOFF PASS | | | open: `electrical` (slew), see Status | sign-off command |
-| core clock, A0 | 1.08 GHz, setup slack >= 0 | +24.7 ps | +30.3 ps | +48.9 ps | sign-off, `slack` |
-| hold, SS and FF | slack >= 0 | +8.1 ps (FF) | +9.9 ps (FF) | +16.9 ps (FF) | sign-off, `slack` |
+| sign-off verdict, A1 and B1 | SIGNOFF PASS | | | PASS, PASS | sign-off command |
+| core clock, A0 | 1.08 GHz, setup slack >= 0 | +24.7 ps | +25.1 ps | +9.3 ps | sign-off, `slack` |
+| hold, SS and FF | slack >= 0 | +8.1 ps (FF) | +10.8 ps (FF) | +13.7 ps (FF) | sign-off, `slack` |
 | fabric clock | 400 MHz | | | met (in `slack`) | sign-off, `slack` |
 | scan shift | 100 MHz, both modes timed | met | met | met | sign-off, `slack` |
-| core clock, B0 | 1.125 GHz, setup slack >= 0 | +19.2 ps | +13.5 ps | +18.9 ps | B0 sign-off, `slack` |
-| hold, B0 | slack >= 0 | +10.4 ps (FF) | +10.8 ps (FF) | +16.9 ps (FF) | B0 sign-off, `slack` |
-| B0 ECO size | at most 3% of cells added, 5% moved | 0.527%, 0.057% | 0.334%, 0.008% | 0.118%, 0% | B0 sign-off, `frozen` and `goals` |
+| core clock, B0 | 1.125 GHz, setup slack >= 0 | +19.2 ps | +16.1 ps | +11.1 ps | B0 sign-off, `slack` |
+| hold, B0 | slack >= 0 | +10.4 ps (FF) | +10.8 ps (FF) | +13.7 ps (FF) | B0 sign-off, `slack` |
+| core clock and hold, A1 and B1 | as A0 and B0 | | | A1 +7.1 ps, +13.9 ps; B1 +8.6 ps, +13.8 ps | A1 and B1 sign-off, `slack` |
+| B0 ECO size | at most 3% of cells added, 5% moved | 0.527%, 0.057% | 0.248%, 0.101% | 0.113%, 0.050% | B0 sign-off, `frozen` and `goals` |
 | spare cells | about 1% to 2% of cells, R and L only | 208 (1.33%) | 192 (1.49%) | 288 (1.30%) | `build/LEVEL/spares.txt`, `runs/spare_cells.rst` |
-| A1 and B1, metal only | base layers, pins, outline kept | | | see Status | A1 and B1 sign-off, `frozen` |
+| A1 and B1, metal only | base layers, pins, outline kept | | | kept; 56 spare gates, 6 spare buffers, 6 spare flip-flops | A1 and B1 sign-off, `frozen`; `runs/metal_eco.rst` |
 | throughput | 1 pixel per cycle | | | 100% | testbench workload |
 | latency, window to averaging register | at most 28 cycles | | | 28 | `check-latency` |
 | utilization | tile 52%, classifier 58% | 50.9% | 57.0% | | the flow's final report; `check-utilization` (1.2: 50.4%, 56.6%) |
@@ -55,7 +54,7 @@ with spares they run in the release run of release 1.3 (Status).
 | pin sides | in west, out east, AHB and irq south | | | 0 off their edge | `check-outline` |
 | scan chains | at most 300 flops | 12 chains, longest 251 | 12 chains, longest 190 | 80 chains in all, longest 274 | `check-scan-shift` |
 | SLVT share, A0 and B0 | at most 32% (A0 goal 15%) | 0%, 0% | 0%, 0% | 0%, 0% | `check-cell-mix` |
-| static IR drop, A0 and B0 | 3% per rail: 1% partition, 2% top | 0.52%, 0.54% | 0.23%, 0.24% | passed; 1.48%, 1.53% (1.2) | sign-off, `ir` |
+| static IR drop, A0 and B0 | 3% per rail: 1% partition, 2% top | 0.52%, 0.54% | 0.21%, 0.22% | 1.49%, 1.53% | sign-off, `ir` |
 | routing layers | partitions M1 to M6, top M1 to M7, power M8 and M9 | met | met | met | sign-off, `routing` |
 | DRC | no class beyond a stock block's | 0 judged | 0 judged | 0 judged | sign-off, `drc`, on the windows it samples |
 | coverage, lines and branches | at least 90% | 100%, 100% | 100%, 100% | 99.8%, 99.3% | sign-off, `coverage` |
@@ -75,32 +74,33 @@ buffers, against 6,913 now (`runs/hold_repair.rst`).
 
 ## Status
 
-Every level now carries spare cells in its base layers, and on those layouts
-A0 and B0 give SIGNOFF PASS at every level, recorded in `runs/signoff.csv`
-(`runs/spare_cells.rst`). One own check fails on the top with spares:
-`check-top-routes`, whose trial global route finds the tile cluster's
-surroundings over capacity (Open, below). Revisions A1 and B1 make the bypass function by a
+Every level carries spare cells in its base layers, and on those layouts A0
+and B0 give SIGNOFF PASS at every level (`runs/spare_cells.rst`). Revisions A1 and B1 make the bypass function by a
 metal-only ECO on the routed top of A0 and B0 (`make eco-metal`,
-`runs/metal_eco.rst`). Their routing is clean and their timing met in the
-flow, but they stay open on one check: the sign-off's slew limit of 0.32 ns is
-broken at SS on 13 pins of A1 (worst 0.50 ns) and 13 of B1 (worst 0.46 ns), on the long nets
-between the register file and the patch cells that its two spare clusters
-could not hold. Both items stand in `signoff/pending`. A trial with four
-clusters beside the register file closed them, but its A0 failed on a port
-buffer that the repair removed and on FF hold by 0.04 ps, so it was not kept.
+`runs/metal_eco.rst`), and give SIGNOFF PASS with their base layers, pins and
+outline frozen and their netlists proved equal to the bypass function. All
+eight configurations are recorded in `runs/signoff.csv` from the working
+build of commit 8730529, and `signoff/pending` is empty. On that build
+`check-top-routes` passes on A0 and B0; every own check of every revision
+runs in the release run.
 
-Release 1.3 is commit a2ed33e: one `make signoff SIGNOFF_FLAGS=--release` on
-a clean checkout of it builds and signs off all eight configurations
-(`runs/release_1_3.rst`). There the six runs of A0 and B0 gave SIGNOFF PASS
-as release runs, with every figure equal to the working build's recorded one,
-and every own check passed but `check-top-routes` at the top. A1 and B1
-gave SIGNOFF FAIL there on the open slew item and on the record rows that
-commit lacked; their own checks had not run when the session ended. Release 1.2 (commit
-60b9d25, `runs/release_1_2.rst`) is rebuilt from its commit as the earlier
-releases are: check out the commit into a clean folder, link `build/` to an
-empty folder, and run `make signoff`. Release 1.1 is commit f0d91e7
-(`runs/release_1_1.rst`) and release 1.0 commit e55fc25
-(`runs/release_1_0.rst`).
+Two changes since the first release run of release 1.3 (commit a2ed33e)
+closed its open items. The ECO now writes a root as its base net combined
+with a small function of nets that the base already has, so the read-back
+logic of the new register bit takes four signals a bit instead of the read
+multiplexer's cone, and the patch fits beside the register file (56 spare
+gates and 6 buffers, against 78 and 13). And a spare cluster that falls in a
+channel between two partitions moves to the channel's end, which took the
+register file's second cluster out of the channel between the south tiles
+and cleared `check-top-routes`.
+
+Release 1.3 is made by one `make signoff SIGNOFF_FLAGS=--release` on a clean
+checkout of the commit that carries these records (`runs/release_1_3.rst`,
+which also keeps the first release run, of commit a2ed33e). Release 1.2 (commit 60b9d25, `runs/release_1_2.rst`) is
+rebuilt from its commit as the earlier releases are: check out the commit
+into a clean folder, link `build/` to an empty folder, and run
+`make signoff`. Release 1.1 is commit f0d91e7 (`runs/release_1_1.rst`) and
+release 1.0 commit e55fc25 (`runs/release_1_0.rst`).
 
 Closed:
 
@@ -130,10 +130,10 @@ Closed:
   ECO limits as goals (`runs/b0_eco.rst`). At the top the ECO adds 0.118% of
   the cells and moves none.
 - The metal-only ECO of A1 and B1 as a scripted stage (`make eco-metal`:
-  `flow/eco_patch.py`, `flow/eco_metal.tcl`, `flow/eco_chains.py`): 78 spare
-  gates, 13 spare buffers and 6 spare flip-flops, every new flip-flop in a
-  chain of its domain, routing clean, and equivalence, frozen base layers,
-  crossings and timing passing at sign-off (`runs/metal_eco.rst`).
+  `flow/eco_patch.py`, `flow/eco_metal.tcl`, `flow/eco_chains.py`): 56 spare
+  gates, 6 spare buffers and 6 spare flip-flops, every new flip-flop in a
+  chain of its domain, routing clean, and SIGNOFF PASS of A1 at 1.08 GHz and
+  B1 at 1.125 GHz (`runs/metal_eco.rst`).
 - Hold repair (`runs/hold_repair.rst`): the scan chains walk each clock branch
   before they cross to the next, and the top's chains take gated branches
   whole; each partition's repair margin comes from the measured difference
@@ -153,17 +153,7 @@ Closed:
   from the keep-out's centre line to the south edge, and the via stacks on M5
   and M6, for the monitor's wiring (`doc/integration.rst`).
 
-Open, in `signoff/pending`:
-
-- `check-top-routes` (own check): its trial global route of the top with
-  spares leaves 3,208 routing cells over capacity around the tile cluster,
-  against none in release 1.2, although the layout routes with no violation;
-  the top's own global route left 147 tracks of overflow against 22. The cause
-  is not yet found.
-- `zoom_top_a1:electrical` and `zoom_top_b1:electrical`: the patch's slew at
-  SS, worst 0.50 ns against 0.32 ns, after three attempts
-  (`runs/metal_eco.rst`). The fix is more spare AO22 beside the register
-  file, on a base whose port buffers the repair keeps.
+Open: nothing stands in `signoff/pending`.
 
 ### Limits of the evidence
 
@@ -196,9 +186,14 @@ Open, in `signoff/pending`:
 - The setup figures of single layouts scatter by about 20 ps when the scan
   order or the floorplan changes, so the trials in `runs/hold_repair.rst` mark
   trends in buffer counts and overflow more than in slack.
-- The cut points of the metal-only patch rest on random simulation; the
-  sign-off's equivalence check of A1 and B1 against the bypass netlist is the
-  proof. A spare flip-flop's clock comes from a leaf of its sibling register.
+- The cut points of the metal-only patch and the supports of its rectified
+  roots rest on random simulation (the support of read-data bit 1 on 16
+  vectors where the netlists differ); the sign-off's equivalence check of A1
+  and B1 against the bypass netlist is the proof. A spare flip-flop's clock
+  comes from a leaf of its sibling register.
+- The top's setup at sign-off fell from +48.9 to +9.3 ps in A0 when the spare
+  clusters moved out of the channel, through a different global placement;
+  it is met, with less margin for later changes.
 - `make -n` at the top level runs the partitions' stages for real, since the
   partitions' make is started without the flags of the top's.
 
