@@ -412,10 +412,10 @@ both  SPEF per corner                  ``LEVEL_slow.spef``, ``LEVEL_typical.spef
                                        ``LEVEL_fast.spef``                           by ``handoff-signoff``
 B0    ECO scripts                      ``flow/eco.tcl`` and the ECO steps of         ``make eco``                 signed off
                                        ``tools/layout_hooks.tcl``
-A1,   top, every view above            ``build/handoff/zoom_top_a1/`` and            ``make handoff-a1``,         see README
+A1,   top, every view above            ``build/handoff/zoom_top_a1/`` and            ``make handoff-a1``,         signed off
 B1                                     ``zoom_top_b1/``; the SDC joins               ``make handoff-b1``,
                                        ``constraints/zoom_top_bypass.sdc``           ``handoff-signoff-a1``, -b1
-A1,   metal-only ECO scripts           ``flow/eco_patch.py``, ``flow/eco_metal.tcl``,  ``make eco-metal``           see README
+A1,   metal-only ECO scripts           ``flow/eco_patch.py``, ``flow/eco_metal.tcl``,  ``make eco-metal``           signed off
 B1                                     ``flow/eco_chains.py``
 ====  ===============================  ============================================  ===========================  ===================
 

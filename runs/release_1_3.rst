@@ -1,16 +1,71 @@
 Release 1.3
 ===========
 
-Release 1.3 is commit a2ed33e. It was cloned into a clean folder, with
+Release 1.3 is commit 29c7968. It was cloned into a clean folder, with
 ``build/`` linked to an empty folder, and built and signed off there by one
 run of ``make signoff SIGNOFF_FLAGS=--release``, so that every level's run in
 it was a release run of the sign-off command, which takes the place of a
-separate ``signoff run --release`` on each configuration. The run builds every level of
-A0 from the RTL, the B0 timing ECO of every level, and the metal-only ECO of
-A1 and B1 at the top, with the own checks after each revision.
+separate ``signoff run --release`` on each configuration. The run builds every
+level of A0 from the RTL, the B0 timing ECO of every level, and the
+metal-only ECO of A1 and B1 at the top, with the own checks after each
+revision.
 
 Results
 -------
+
+==================  ============  ===========  ===========  ==========================
+Configuration       Verdict       Setup, SS    Hold, FF     Notes
+==================  ============  ===========  ===========  ==========================
+``lut_tile``        PASS          +24.7 ps     +8.1 ps      29 checks
+``classifier``      PASS          +25.1 ps     +10.8 ps     28 checks
+``zoom_top``        PASS          +9.3 ps      +13.7 ps     30 checks
+``lut_tile_b0``     PASS          +19.2 ps     +10.4 ps     0.527% added, 0.057% moved
+``classifier_b0``   PASS          +16.1 ps     +10.8 ps     0.248% added, 0.101% moved
+``zoom_top_b0``     PASS          +11.1 ps     +13.7 ps     0.113% added, 0.050% moved
+``zoom_top_a1``     PASS          +7.1 ps      +13.9 ps     31 checks, frozen on A0
+``zoom_top_b1``     PASS          +8.6 ps      +13.8 ps     31 checks, frozen on B0
+==================  ============  ===========  ===========  ==========================
+
+Every run was a release run and gave SIGNOFF PASS, with the ``record`` check
+passing against ``runs/signoff.csv``, and every figure equals that of the
+working build's recorded runs of commit 8730529. The DEFs of every level and
+revision are byte for byte those of the working build (``cmp``).
+
+Own checks, all passing: the tile and the classifier pass their three each
+in A0 and in B0 (scan shift, cell mix, utilization at 50.9% and 57.1% in
+A0), the top its ten in A0 and in B0 (``check-top-routes`` among them, with
+no routing cell over capacity), and five each in A1 and B1 (scan shift
+through the revision's own chain list, flat timing, views, hand-off LEF and
+corridor). Flat timing of the hierarchies in the functional mode gives setup
++9, +11, +7 and +9 ps and FF hold +8, +10, +8 and +10 ps in A0, B0, A1 and
+B1. ``check-eco-limits`` passes at every level: 0.529% of the tile's cells
+added, 0.249% of the classifier's and 0.113% of the top's.
+
+Lines of the run's log:
+
+::
+
+    SIGNOFF PASS lut_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS classifier: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS zoom_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    zoom_top: 10 own checks passed, 0 failed
+    SIGNOFF PASS lut_tile_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS classifier_b0: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS zoom_top_b0: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS zoom_top_b1: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS zoom_top_a1: 31 passed; not applicable: antenna, rebuilt, faults
+    zoom_top: 5 own checks passed, 0 failed
+    zoom_top: 5 own checks passed, 0 failed
+    sign-off: 0 failed among the levels of A0, B0, A1 and B1 and their own checks
+
+First release run, commit a2ed33e
+---------------------------------
+
+The first run of ``make signoff SIGNOFF_FLAGS=--release`` was made on commit
+a2ed33e. Its A0 and B0 passed at every level, but the top's
+``check-top-routes`` failed, and A1 and B1 failed on the slew of the patch.
+Both were mended before this release (``runs/spare_cells.rst``,
+``runs/metal_eco.rst``). What that run gave:
 
 ==================  ============  ===========  ===========  ==========================
 Configuration       Verdict       Setup, SS    Hold, FF     Notes

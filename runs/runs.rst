@@ -64,8 +64,8 @@ spare cells, B0                        zoom_top    sign-off PASS       +0.019   
 A1, first patch                        zoom_top    ECO route (flow)    -0.248    -0.717    -0.064      not run      0           3,434        381.5 x 294.3
 A1, two register-file clusters         zoom_top    sign-off, 1 check   +0.042    0         +0.018      not run      0           3,434        381.5 x 294.3
 A1, four register-file clusters        zoom_top    ECO route (flow)    +0.009    0         +0.017      not run      0           3,459        381.5 x 294.3
-release 1.3, clean checkout, A0        zoom_top    sign-off PASS       +0.049    0         +0.017      147          0           3,434        381.5 x 294.3
-release 1.3, clean checkout, B0        zoom_top    sign-off PASS       +0.019    0         +0.017      147          0           3,436        381.5 x 294.3
+release 1.3 first run, A0              zoom_top    sign-off PASS       +0.049    0         +0.017      147          0           3,434        381.5 x 294.3
+release 1.3 first run, B0              zoom_top    sign-off PASS       +0.019    0         +0.017      147          0           3,436        381.5 x 294.3
 A1, rectified read-back patch          zoom_top    sign-off, stopped   +0.042    0         +0.018      not run      0           3,434        381.5 x 294.3
 spares out of channels, A0             classifier  sign-off PASS       +0.025    0         +0.011      1            0           2,059        91.2 x 42.7
 spares out of channels, B0             classifier  sign-off PASS       +0.016    0         +0.011      1            0           2,063        91.2 x 42.7
@@ -74,6 +74,10 @@ spares out of channels, B0             zoom_top    sign-off PASS       +0.011   
 B1, taps on frame-start gates          zoom_top    ECO route (flow)    -0.005    not read  +0.016      not run      0           3,448        381.5 x 294.3
 A1, taps behind repeaters              zoom_top    sign-off PASS       +0.007    0         +0.014      not run      0           3,446        381.5 x 294.3
 B1, taps behind repeaters              zoom_top    sign-off PASS       +0.009    0         +0.014      not run      0           3,448        381.5 x 294.3
+release 1.3, clean checkout, A0        zoom_top    sign-off PASS       +0.009    0         +0.014      147          0           3,446        381.5 x 294.3
+release 1.3, clean checkout, B0        zoom_top    sign-off PASS       +0.011    0         +0.014      147          0           3,448        381.5 x 294.3
+release 1.3, clean checkout, A1        zoom_top    sign-off PASS       +0.007    0         +0.014      not run      0           3,446        381.5 x 294.3
+release 1.3, clean checkout, B1        zoom_top    sign-off PASS       +0.009    0         +0.014      not run      0           3,448        381.5 x 294.3
 =====================================  ==========  ==================  ========  ========  ==========  ===========  ==========  ===========  ==========
 
 The records:
@@ -118,7 +122,8 @@ The records:
 * ``spare_cells.rst``: spare cells in every level's base, A0 and B0 signed
   off on them, against release 1.2.
 * ``release_1_3.rst``: release 1.3, ``make signoff`` with the release bars on
-  a clean checkout, as far as it ran in its session.
+  a clean checkout, every configuration passing, and the first run that
+  failed on two items.
 * ``metal_eco.rst``: the metal-only ECO of the bypass function in A1 and B1,
   its patch, its three attempts at the slew limit, the smaller patch that met
   it, and the taps moved off a tight port path on B1.

@@ -29,7 +29,8 @@ of commit 8730529 (`runs/spare_cells.rst`, `runs/metal_eco.rst`), and
 `runs/signoff.csv` holds the command's own record of each level and
 revision. The own checks' figures come from the same build, and figures
 marked (1.2) from release 1.2 (`runs/release_1_2.rst`). The release run of
-release 1.3 repeats them from a clean checkout (Status).
+release 1.3, commit 29c7968, gave every figure again from a clean checkout
+(Status).
 
 | Target | Required | `lut_tile` | `classifier` | `zoom_top` | Measured by |
 |---|---|---|---|---|---|
@@ -47,7 +48,7 @@ release 1.3 repeats them from a clean checkout (Status).
 | A1 and B1, metal only | base layers, pins, outline kept | | | kept; 56 spare gates, 6 spare buffers, 6 spare flip-flops | A1 and B1 sign-off, `frozen`; `runs/metal_eco.rst` |
 | throughput | 1 pixel per cycle | | | 100% | testbench workload |
 | latency, window to averaging register | at most 28 cycles | | | 28 | `check-latency` |
-| utilization | tile 52%, classifier 58% | 50.9% | 57.0% | | the flow's final report; `check-utilization` (1.2: 50.4%, 56.6%) |
+| utilization | tile 52%, classifier 58% | 50.9% | 57.1% | | the flow's final report; `check-utilization` (1.2: 50.4%, 56.6%) |
 | outline aspect | 1.2 to 1.4 | | | 1.296 | `check-outline` |
 | channels between partitions | at most 12 um | | | 8.10 to 11.88 um | `check-outline` |
 | keep-out, 40 x 40 um | no cells, no M1 to M4 | | | clean | `check-outline`, `check-top-routes` |
@@ -59,10 +60,10 @@ release 1.3 repeats them from a clean checkout (Status).
 | DRC | no class beyond a stock block's | 0 judged | 0 judged | 0 judged | sign-off, `drc`, on the windows it samples |
 | coverage, lines and branches | at least 90% | 100%, 100% | 100%, 100% | 99.8%, 99.3% | sign-off, `coverage` |
 | mutants caught, all and control | at least 85% and 70% | 29 of 30, 17 of 20 | 29 of 30, 16 of 20 | 29 of 30, 20 of 20 | sign-off, `mutants`; survivors in `doc/test_plan.rst` |
-| flat timing, A0 and B0 | both modes, SS and FF | | | setup +27 ps and +15 ps, hold +8 ps and +9 ps (func); shift met (1.2) | `check-flat-timing` |
-| timing views against flat timing, A0 and B0 | at most 5 ps optimistic, 10 ps pessimistic in func | within | within | within | `check-views` |
-| hand-off LEF, A0 and B0 | keep-out free on M1 to M4, outline, pin sides, M9 supply pins | | | met | `check-lef` |
-| monitor corridor, A0 and B0 | 15 M7 tracks to the south edge and the via stacks reserved, nothing of the top in them | | | met | `check-corridor` |
+| flat timing, A0, B0, A1, B1 | both modes, SS and FF | | | func setup +9, +11, +7, +9 ps; FF hold +8, +10, +8, +10 ps; shift met | `check-flat-timing` |
+| timing views against flat timing, every revision | at most 5 ps optimistic, 10 ps pessimistic in func | within | within | within | `check-views` |
+| hand-off LEF, every revision | keep-out free on M1 to M4, outline, pin sides, M9 supply pins | | | met | `check-lef` |
+| monitor corridor, every revision | 15 M7 tracks to the south edge and the via stacks reserved, nothing of the top in them | | | met | `check-corridor` |
 
 The die of the top is 381.456 x 294.3 um (112,263 um2). The tile is
 109.296 x 100.44 um and the classifier 91.152 x 42.66 um. The design holds
@@ -75,14 +76,14 @@ buffers, against 6,913 now (`runs/hold_repair.rst`).
 ## Status
 
 Every level carries spare cells in its base layers, and on those layouts A0
-and B0 give SIGNOFF PASS at every level (`runs/spare_cells.rst`). Revisions A1 and B1 make the bypass function by a
+and B0 give SIGNOFF PASS at every level (`runs/spare_cells.rst`). The design
+is signed off in all four revisions. Revisions A1 and B1 make the bypass function by a
 metal-only ECO on the routed top of A0 and B0 (`make eco-metal`,
 `runs/metal_eco.rst`), and give SIGNOFF PASS with their base layers, pins and
 outline frozen and their netlists proved equal to the bypass function. All
 eight configurations are recorded in `runs/signoff.csv` from the working
-build of commit 8730529, and `signoff/pending` is empty. On that build
-`check-top-routes` passes on A0 and B0; every own check of every revision
-runs in the release run.
+build of commit 8730529, and `signoff/pending` is empty. Every own check
+passes on A0, B0, A1 and B1, on that build and in the release run.
 
 Two changes since the first release run of release 1.3 (commit a2ed33e)
 closed its open items. The ECO now writes a root as its base net combined
@@ -94,9 +95,11 @@ channel between two partitions moves to the channel's end, which took the
 register file's second cluster out of the channel between the south tiles
 and cleared `check-top-routes`.
 
-Release 1.3 is made by one `make signoff SIGNOFF_FLAGS=--release` on a clean
-checkout of the commit that carries these records (`runs/release_1_3.rst`,
-which also keeps the first release run, of commit a2ed33e). Release 1.2 (commit 60b9d25, `runs/release_1_2.rst`) is
+Release 1.3 is commit 29c7968: one `make signoff SIGNOFF_FLAGS=--release` on
+a clean checkout of it built all eight configurations, gave SIGNOFF PASS as
+release runs for every one with the working build's figures and layouts, and
+passed every own check (`runs/release_1_3.rst`, which also keeps the first
+release run, of commit a2ed33e). Release 1.2 (commit 60b9d25, `runs/release_1_2.rst`) is
 rebuilt from its commit as the earlier releases are: check out the commit
 into a clean folder, link `build/` to an empty folder, and run
 `make signoff`. Release 1.1 is commit f0d91e7 (`runs/release_1_1.rst`) and
@@ -127,8 +130,8 @@ Closed:
 - B0 at 1.125 GHz: one timing ECO on each routed A0 database (`make eco`,
   `flow/eco.tcl`), each level under its own configuration
   (`signoff/LEVEL_b0.toml`) with the locked limits, a `[frozen]` table and the
-  ECO limits as goals (`runs/b0_eco.rst`). At the top the ECO adds 0.118% of
-  the cells and moves none.
+  ECO limits as goals (`runs/b0_eco.rst`). At the top the ECO adds 0.113% of
+  the cells and moves 0.050%.
 - The metal-only ECO of A1 and B1 as a scripted stage (`make eco-metal`:
   `flow/eco_patch.py`, `flow/eco_metal.tcl`, `flow/eco_chains.py`): 56 spare
   gates, 6 spare buffers and 6 spare flip-flops, every new flip-flop in a
