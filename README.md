@@ -75,15 +75,16 @@ buffers, against 6,913 now (`runs/hold_repair.rst`).
 
 ## Status
 
-Every level carries spare cells in its base layers, and on those layouts A0
-and B0 give SIGNOFF PASS at every level (`runs/spare_cells.rst`). The design
-is signed off in all four revisions. Revisions A1 and B1 make the bypass function by a
-metal-only ECO on the routed top of A0 and B0 (`make eco-metal`,
-`runs/metal_eco.rst`), and give SIGNOFF PASS with their base layers, pins and
-outline frozen and their netlists proved equal to the bypass function. All
-eight configurations are recorded in `runs/signoff.csv` from the working
-build of commit 8730529, and `signoff/pending` is empty. Every own check
-passes on A0, B0, A1 and B1, on that build and in the release run.
+The design is signed off in all four revisions. Every level carries spare
+cells in its base layers, and on those layouts A0 and B0 give SIGNOFF PASS at
+every level (`runs/spare_cells.rst`). Revisions A1 and B1 make the bypass
+function by a metal-only ECO on the routed top of A0 and B0
+(`make eco-metal`, `runs/metal_eco.rst`), and give SIGNOFF PASS with their
+base layers, pins and outline frozen and their netlists proved equal to the
+bypass function. All eight configurations are recorded in `runs/signoff.csv`
+from the working build of commit 8730529, and `signoff/pending` is empty.
+Every own check passes on A0, B0, A1 and B1, on that build and in the release
+run.
 
 Two changes since the first release run of release 1.3 (commit a2ed33e)
 closed its open items. The ECO now writes a root as its base net combined
@@ -116,7 +117,7 @@ Closed:
 - The bypass function (CTRL.BYPASS, ID 0x5A4D0A01) in the RTL under the
   define `ZOOM_BYPASS`, given by `designs/zoom_top_bypass.json`; without it the
   base synthesizes to the same netlist as before. The design review of the
-  change is in `doc/design_review.rst` (T1 to T7).
+  change is in `doc/design_review.rst` (T1 to T8).
 - Spare cells in the base layers of every level (`flow/spares.tcl`,
   `runs/spare_cells.rst`): 208 in each tile, 192 in the classifier and 288 at
   the top, listed with their places in `doc/integration.rst`.
