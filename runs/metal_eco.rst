@@ -147,8 +147,10 @@ the function is decided on every simulation vector, with a search of up to
 16 random batches of 65,536 vectors for vectors where the root differs, and
 vectors near those. The form that maps onto the fewest spare gates is kept.
 Both read-data bits take four signals each, and the patch falls from 78 to 56
-spare gates, all of the read-back and write logic within the three clusters
-of the register file and the core link, and from 13 to 6 spare buffers. The
+spare gates and from 13 to 6 spare buffers. Of the read-back and write logic
+only one AND2 of read-data bit 0 stands outside the three clusters of the
+register file and the core link, in ``grid0`` 143 um away behind a spare
+BUFx4, since those clusters' six AND2 are taken. The
 flow then read no pin over its slew limit on A1 and B1, and the A1 sign-off
 on that layout passed ``electrical`` and equivalence with the bypass netlist.
 

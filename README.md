@@ -90,8 +90,8 @@ Two changes since the first release run of release 1.3 (commit a2ed33e)
 closed its open items. The ECO now writes a root as its base net combined
 with a small function of nets that the base already has, so the read-back
 logic of the new register bit takes four signals a bit instead of the read
-multiplexer's cone, and the patch fits beside the register file (56 spare
-gates and 6 buffers, against 78 and 13). And a spare cluster that falls in a
+multiplexer's cone, and all but one gate of it fits beside the register
+file (56 spare gates and 6 buffers, against 78 and 13). And a spare cluster that falls in a
 channel between two partitions moves to the channel's end, which took the
 register file's second cluster out of the channel between the south tiles
 and cleared `check-top-routes`.
