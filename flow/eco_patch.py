@@ -1844,19 +1844,21 @@ class Engine:
         memo[net] = node
         return node
 
-    def fan_in(self, net, depth, limit):
+    def fan_in(self, net, depth, limit, design=None):
+        """nets in the combinational fan-in of a net, of the new netlist unless another is given, with their depth"""
+        design = design or self.new
         found = {net: 0}
         queue = [net]
         for current in queue:
-            if len(found) >= limit or found[current] >= depth or self.new.source_of(current) is not None:
+            if len(found) >= limit or found[current] >= depth or design.source_of(current) is not None:
                 continue
-            driver = self.new.drivers.get(current)
+            driver = design.drivers.get(current)
             if not driver or driver[0] in ("port", "const"):
                 continue
             if driver[0] == "assign":
-                inputs = [self.new.netlist.assigns[driver[1]][1]]
+                inputs = [design.netlist.assigns[driver[1]][1]]
             else:
-                instance = self.new.instance(driver[0])
+                instance = design.instance(driver[0])
                 if instance.kind != "logic":
                     continue
                 inputs = [value for pin, value in instance.pins.items() if instance.pins_direction[pin] != "output" and value]
@@ -1964,29 +1966,6 @@ class Engine:
         if matches:
             self.step(f"{len(matches)} of {len(self.roots)} roots are their base net combined with one or two signals of the new netlist")
 
-    def base_fan_in(self, net, depth, limit):
-        """nets of the base in the combinational fan-in of a net, with their depth"""
-        found = {net: 0}
-        queue = [net]
-        for current in queue:
-            if len(found) >= limit or found[current] >= depth or self.base.source_of(current) is not None:
-                continue
-            driver = self.base.drivers.get(current)
-            if not driver or driver[0] in ("port", "const"):
-                continue
-            if driver[0] == "assign":
-                inputs = [self.base.netlist.assigns[driver[1]][1]]
-            else:
-                instance = self.base.instance(driver[0])
-                if instance.kind != "logic":
-                    continue
-                inputs = [value for pin, value in instance.pins.items() if instance.pins_direction[pin] != "output" and value]
-            for value in inputs:
-                if value not in found:
-                    found[value] = found[current] + 1
-                    queue.append(value)
-        return found
-
     def hunt(self, new_net, base_net, wanted):
         """vector sets on which a root's new and base nets differ often: random batches until some differ, then
         vectors near those"""
@@ -2050,7 +2029,7 @@ class Engine:
             base_value = joined([base_set[base_net] for _, base_set in sets])
             everything = (1 << (width * len(sets))) - 1
             candidates = {}
-            for net, depth in self.base_fan_in(base_net, options.support_depth, options.support_limit).items():
+            for net, depth in self.fan_in(base_net, options.support_depth, options.support_limit, self.base).items():
                 if net == base_net or net in self.excluded or net in self.base.clock_nets or net.startswith("1'b"):
                     continue
                 if any(net not in base_set for _, base_set in sets):
