@@ -53,7 +53,7 @@ release 1.3, commit 29c7968, gave every figure again from a clean checkout
 | channels between partitions | at most 12 um | | | 8.10 to 11.88 um | `check-outline` |
 | keep-out, 40 x 40 um | no cells, no M1 to M4 | | | clean | `check-outline`, `check-top-routes` |
 | pin sides | in west, out east, AHB and irq south | | | 0 off their edge | `check-outline` |
-| scan chains | at most 300 flops | 12 chains, longest 251 | 12 chains, longest 190 | 80 chains in all, longest 274 | `check-scan-shift` |
+| scan chains | at most 300 flops | 12 chains, longest 251 | 12 chains, longest 190 | 80 chains in all, longest 274 (A1 and B1: 276) | `check-scan-shift` |
 | SLVT share, A0 and B0 | at most 32% (A0 goal 15%) | 0%, 0% | 0%, 0% | 0%, 0% | `check-cell-mix` |
 | static IR drop, A0 and B0 | 3% per rail: 1% partition, 2% top | 0.52%, 0.54% | 0.21%, 0.22% | 1.49%, 1.53% | sign-off, `ir` |
 | routing layers | partitions M1 to M6, top M1 to M7, power M8 and M9 | met | met | met | sign-off, `routing` |
@@ -149,9 +149,11 @@ Closed:
   (`runs/hold_repair.rst`).
 - The timing views are timed on the sign-off's own extraction, one corner a
   session, and take each input of a gate alone, as the sign-off does
-  (`runs/timing_views.rst`, `runs/view_gate_inputs.rst`). Every port of every
-  view lies within 0.9 ps optimistic and 2.6 ps pessimistic of flat timing in
-  the functional mode.
+  (`runs/timing_views.rst`, `runs/view_gate_inputs.rst`). In release 1.2
+  every port of every view lay within 0.9 ps optimistic and 2.6 ps pessimistic
+  of flat timing in the functional mode; in release 1.3 `check-views` passes
+  at every revision within its tolerance of 5 ps optimistic and 10 ps
+  pessimistic.
 - The hand-off LEF of the top leaves the process-monitor keep-out free on M1
   to M4 and shows the exact shapes of M5 to M9. The top reserves 15 M7 tracks
   from the keep-out's centre line to the south edge, and the via stacks on M5
@@ -170,10 +172,11 @@ Open: nothing stands in `signoff/pending`.
 - The DRC deck runs on the windows that the command samples (36 of 121 at the
   tile, 36 of 50 in the classifier, 234 of 1,170 at the top), and markers of
   the rules that stock blocks also break are not judged.
-- The sign-off's RTL-to-netlist comparison rests 126 of the tile's 9,665
-  compare points and 625 of the classifier's 6,795 on 20,000 random cycles
-  (120 and 164 in release 1.1). The equivalence check in CI proves the placed
-  tile's netlist equal to the RTL, with scan held off.
+- The sign-off's RTL-to-netlist comparison proves the next states of 2,757
+  of the tile's 3,008 registers and 1,688 of the classifier's 2,312; the rest
+  rest on 64 random runs of 20,000 cycles with no difference (release 1.3).
+  The equivalence check in CI proves the placed tile's netlist equal to the
+  RTL, with scan held off.
 - The timing views are written in the functional mode, since the sign-off
   takes one view a corner for both modes. In shift they are up to 109 ps
   pessimistic at the tile's table-load inputs and still time functional ports
@@ -219,8 +222,8 @@ It installs the packages it needs, prints the versions of the design tools and
 runs `make ci`: the sign-off command's source, bench, coverage and mutant checks
 at every level and of the bypass function, the tile's flow through detailed placement with its
 equivalence proof, the early sign-off of every level, and the floorplan and
-scan check of the placed tile with its faulty inputs. It takes about six
-minutes.
+scan check of the placed tile with its faulty inputs. It took 12 minutes
+on a clean checkout of commit 5d93cd7.
 
 Other targets:
 
