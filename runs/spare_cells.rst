@@ -110,10 +110,11 @@ The first release run of release 1.3 (commit a2ed33e) failed one own check,
 ``check-top-routes``: its trial global route of the top, which sets every
 wire aside and routes the whole top again, left 3,208 routing cells over
 capacity around the tile cluster, 2,283 of them on M3 over the tiles, where
-release 1.2, rebuilt from its commit and checked the same way, left none. The
-cells over the tiles are the router's spill once it cannot meet the demand,
-so the table shows the result and not its source. The source was in the
-placement: the top's register file lies partly in the 11.9 um channel between
+release 1.2, rebuilt from its commit and checked the same way, left none.
+Cells over the tiles have almost no tracks, so an overflow there is read as
+the router's spill from a shortage nearby, not as its source. The nets with
+guides over the tiles were 801 short ones around the tiles' edges, none of
+them spare nets. The shortage was traced to the placement: the top's register file lies partly in the 11.9 um channel between
 the two south tiles (208 of its 283 cells at x = 120 to 140 um), and the
 second of its spare clusters, placed at the median of those cells, stood in
 that channel at (134.0, 45.7) um, with 16 cells and two tie nets on the
