@@ -112,9 +112,10 @@ wire aside and routes the whole top again, left 3,208 routing cells over
 capacity around the tile cluster, 2,283 of them on M3 over the tiles, where
 release 1.2, rebuilt from its commit and checked the same way, left none.
 Cells over the tiles have almost no tracks, so an overflow there is read as
-the router's spill from a shortage nearby, not as its source. The nets with
-guides over the tiles were 801, each over at most six routing cells there
-(the trial route's guides on M3, M5 and M6). The shortage was traced to the placement: the top's register file lies partly in the 11.9 um channel between
+the router's spill from a shortage nearby, not as its source: 801 nets had
+guides on M3, M5 or M6 over the tiles, at most six guide boxes each. The
+shortage was traced to the placement: the top's register file lies partly in
+the 11.9 um channel between
 the two south tiles (208 of its 283 cells at x = 120 to 140 um), and the
 second of its spare clusters, placed at the median of those cells, stood in
 that channel at (134.0, 45.7) um, with 16 cells and two tie nets on the
