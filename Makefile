@@ -128,6 +128,12 @@ FLOW_SETTINGS = LEVEL RESULTS THREADS SDC_FILE $(CONSTRAINT_SETTINGS) $(KIT_SETT
 export $(FLOW_SETTINGS)
 values = $(foreach setting,$(1),$($(setting)))
 
+# Another level's make gets this make's flags (dry run, keep going, silent) but none of its variables, since those
+# belong to this level. In a dry run the sign-off command is echoed, as make does with the recipes.
+make_flags = $(filter-out -% %=%,$(firstword $(MAKEFLAGS)))
+level_make = env -u MAKEFLAGS $(addprefix -u ,$(FLOW_SETTINGS)) $(MAKE) $(addprefix -,$(make_flags)) --no-print-directory BUILD=$(BUILD)
+dry_run = $(if $(findstring n,$(make_flags)),echo)
+
 # A stage reruns only when the content of its inputs or the value of its settings changed.
 define stamp
 @mkdir -p $(@D)
@@ -172,7 +178,7 @@ $(NETLIST): $(RESULTS)/synth.stamp
 .PHONY: partition-views
 partition-views:
 	@for partition in $(PARTITIONS); do \
-	  env -u MAKEFLAGS $(addprefix -u ,$(FLOW_SETTINGS)) $(MAKE) --no-print-directory BUILD=$(BUILD) LEVEL=$$partition abstract || exit 1; \
+	  $(level_make) LEVEL=$$partition abstract || exit 1; \
 	done
 
 $(RESULTS)/measure.stamp: $(NETLIST) $(if $(PARTITIONS),partition-views) FORCE
@@ -295,7 +301,7 @@ eco: $(ECO_RESULTS)/final.gds $(ECO_RESULTS)/final.png
 
 eco-partition-views:
 	@for partition in $(PARTITIONS); do \
-	  env -u MAKEFLAGS $(addprefix -u ,$(FLOW_SETTINGS)) $(MAKE) --no-print-directory BUILD=$(BUILD) LEVEL=$$partition eco-abstract || exit 1; \
+	  $(level_make) LEVEL=$$partition eco-abstract || exit 1; \
 	done
 
 $(ECO_RESULTS)/eco.stamp: $(RESULTS)/final.odb $(if $(PARTITIONS),eco-partition-views) FORCE
@@ -436,10 +442,9 @@ METAL_CHECKS_a1 = LAYOUT_NAME=final LAYOUT_NAME_zoom_top=a1/final SCAN_NETLIST_N
 METAL_CHECKS_b1 = LAYOUT_NAME=b0/final LAYOUT_NAME_zoom_top=b1/final SCAN_NETLIST_NAME=b1/final.v SCAN_CHAIN_NAME=b1/scan_chains.txt \
   PARTITION_NETLIST_NAME=b0/final.v PARTITION_CHAIN_NAME=scan_chains.txt FLAT_PARASITICS=$(BUILD)/levels LEVEL_SUFFIX=_b1 \
   PARTITION_SUFFIX=_b0 VIEW_FOLDER=b1/ PARTITION_VIEW_FOLDER=b0/ CORE_PERIOD=$(ECO_PERIOD)
-level_make = env -u MAKEFLAGS $(addprefix -u ,$(FLOW_SETTINGS)) $(MAKE) --no-print-directory BUILD=$(BUILD)
 signoff:
-	@failed=0; mkdir -p $(BUILD); rm -f $(BUILD)/signoff_failures; \
-	run_signoff() { $(SIGNOFF) run signoff/$$1.toml --out $(BUILD)/levels/$$1 $(SIGNOFF_FLAGS) || echo $$1 >> $(BUILD)/signoff_failures; }; \
+	@failed=0; $(dry_run) mkdir -p $(BUILD); $(dry_run) rm -f $(BUILD)/signoff_failures; \
+	run_signoff() { $(dry_run) $(SIGNOFF) run signoff/$$1.toml --out $(BUILD)/levels/$$1 $(SIGNOFF_FLAGS) || echo $$1 >> $(BUILD)/signoff_failures; }; \
 	for level in $(PARTITION_LEVELS); do $(level_make) LEVEL=$$level layout handoff || exit 1; done; \
 	for level in $(PARTITION_LEVELS); do run_signoff $$level & done; wait; \
 	for level in $(PARTITION_LEVELS); do $(level_make) LEVEL=$$level handoff-signoff || failed=$$((failed + 1)); done; \
@@ -486,7 +491,7 @@ ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "== make $$step"; \
-	  if env -u MAKEFLAGS $(addprefix -u ,$(FLOW_SETTINGS)) $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== failed: make $$step"; fi; \
+	  if $(level_make) $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== failed: make $$step"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
