@@ -417,9 +417,9 @@ EARLY_INPUT = $(or $(EARLY_INPUT_$(LEVEL)),$(NETLIST))
 SOURCE_CHECKS ?= lock,design,bench,coverage,mutants
 signoff-sources:
 	$(SIGNOFF) run signoff/$(LEVEL).toml --only $(SOURCE_CHECKS) --out $(BUILD)/sources/$(LEVEL)
-# the bypass function's sources, under the configuration of A1
+# the bypass function's sources, the patched copy, under the configuration of A1
 .PHONY: signoff-sources-bypass
-signoff-sources-bypass:
+signoff-sources-bypass: bypass-sources
 	$(SIGNOFF) run signoff/zoom_top_a1.toml --only $(SOURCE_CHECKS) --out $(BUILD)/sources/zoom_top_a1
 signoff-early: $(EARLY_INPUT)
 	$(SIGNOFF) run signoff/$(LEVEL).toml --early $(EARLY_INPUT)

@@ -1,33 +1,33 @@
 {
   "top": "zoom_top",
   "files": [
-    "rtl/zoom_pkg.sv",
-    "rtl/clock_gate.sv",
-    "rtl/sync_cell.sv",
-    "rtl/bank_sram.sv",
-    "rtl/lb_sram.sv",
-    "rtl/tile_delay.sv",
-    "rtl/tile_lerp.sv",
-    "rtl/tile_pair.sv",
-    "rtl/lut_tile.sv",
-    "rtl/class_window.sv",
-    "rtl/class_square.sv",
-    "rtl/class_tensor.sv",
-    "rtl/class_grade.sv",
-    "rtl/classifier.sv",
-    "rtl/ahb_regs.sv",
-    "rtl/core_link.sv",
-    "rtl/top_reset_sync.sv",
-    "rtl/top_gated_register.sv",
-    "rtl/top_input.sv",
-    "rtl/top_line_buffers.sv",
-    "rtl/top_class_port.sv",
-    "rtl/top_window.sv",
-    "rtl/top_table.sv",
-    "rtl/top_tile_port.sv",
-    "rtl/top_residual.sv",
-    "rtl/top_output.sv",
-    "rtl/zoom_top.sv"
+    "build/eco/bypass/rtl/zoom_pkg.sv",
+    "build/eco/bypass/rtl/clock_gate.sv",
+    "build/eco/bypass/rtl/sync_cell.sv",
+    "build/eco/bypass/rtl/bank_sram.sv",
+    "build/eco/bypass/rtl/lb_sram.sv",
+    "build/eco/bypass/rtl/tile_delay.sv",
+    "build/eco/bypass/rtl/tile_lerp.sv",
+    "build/eco/bypass/rtl/tile_pair.sv",
+    "build/eco/bypass/rtl/lut_tile.sv",
+    "build/eco/bypass/rtl/class_window.sv",
+    "build/eco/bypass/rtl/class_square.sv",
+    "build/eco/bypass/rtl/class_tensor.sv",
+    "build/eco/bypass/rtl/class_grade.sv",
+    "build/eco/bypass/rtl/classifier.sv",
+    "build/eco/bypass/rtl/ahb_regs.sv",
+    "build/eco/bypass/rtl/core_link.sv",
+    "build/eco/bypass/rtl/top_reset_sync.sv",
+    "build/eco/bypass/rtl/top_gated_register.sv",
+    "build/eco/bypass/rtl/top_input.sv",
+    "build/eco/bypass/rtl/top_line_buffers.sv",
+    "build/eco/bypass/rtl/top_class_port.sv",
+    "build/eco/bypass/rtl/top_window.sv",
+    "build/eco/bypass/rtl/top_table.sv",
+    "build/eco/bypass/rtl/top_tile_port.sv",
+    "build/eco/bypass/rtl/top_residual.sv",
+    "build/eco/bypass/rtl/top_output.sv",
+    "build/eco/bypass/rtl/zoom_top.sv"
   ],
   "inc": [],
   "clocks": [
@@ -57,34 +57,34 @@
   "bench": {
     "top": "tb_zoom",
     "files": [
-      "rtl/zoom_pkg.sv",
-      "rtl/clock_gate.sv",
-      "rtl/sync_cell.sv",
-      "rtl/bank_sram.sv",
-      "rtl/lb_sram.sv",
-      "rtl/tile_delay.sv",
-      "rtl/tile_lerp.sv",
-      "rtl/tile_pair.sv",
-      "rtl/lut_tile.sv",
-      "rtl/class_window.sv",
-      "rtl/class_square.sv",
-      "rtl/class_tensor.sv",
-      "rtl/class_grade.sv",
-      "rtl/classifier.sv",
-      "rtl/ahb_regs.sv",
-      "rtl/core_link.sv",
-      "rtl/top_reset_sync.sv",
-      "rtl/top_gated_register.sv",
-      "rtl/top_input.sv",
-      "rtl/top_line_buffers.sv",
-      "rtl/top_class_port.sv",
-      "rtl/top_window.sv",
-      "rtl/top_table.sv",
-      "rtl/top_tile_port.sv",
-      "rtl/top_residual.sv",
-      "rtl/top_output.sv",
-      "rtl/zoom_top.sv",
-      "tb/tb_zoom.sv"
+      "build/eco/bypass/rtl/zoom_pkg.sv",
+      "build/eco/bypass/rtl/clock_gate.sv",
+      "build/eco/bypass/rtl/sync_cell.sv",
+      "build/eco/bypass/rtl/bank_sram.sv",
+      "build/eco/bypass/rtl/lb_sram.sv",
+      "build/eco/bypass/rtl/tile_delay.sv",
+      "build/eco/bypass/rtl/tile_lerp.sv",
+      "build/eco/bypass/rtl/tile_pair.sv",
+      "build/eco/bypass/rtl/lut_tile.sv",
+      "build/eco/bypass/rtl/class_window.sv",
+      "build/eco/bypass/rtl/class_square.sv",
+      "build/eco/bypass/rtl/class_tensor.sv",
+      "build/eco/bypass/rtl/class_grade.sv",
+      "build/eco/bypass/rtl/classifier.sv",
+      "build/eco/bypass/rtl/ahb_regs.sv",
+      "build/eco/bypass/rtl/core_link.sv",
+      "build/eco/bypass/rtl/top_reset_sync.sv",
+      "build/eco/bypass/rtl/top_gated_register.sv",
+      "build/eco/bypass/rtl/top_input.sv",
+      "build/eco/bypass/rtl/top_line_buffers.sv",
+      "build/eco/bypass/rtl/top_class_port.sv",
+      "build/eco/bypass/rtl/top_window.sv",
+      "build/eco/bypass/rtl/top_table.sv",
+      "build/eco/bypass/rtl/top_tile_port.sv",
+      "build/eco/bypass/rtl/top_residual.sv",
+      "build/eco/bypass/rtl/top_output.sv",
+      "build/eco/bypass/rtl/zoom_top.sv",
+      "build/eco/bypass/tb/tb_zoom.sv"
     ],
     "inc": [],
     "data": [
@@ -103,9 +103,6 @@
       "+test=table_reset",
       "+test=bypass",
       "+test=bypass_reset"
-    ],
-    "defines": [
-      "ZOOM_BYPASS"
     ]
   },
   "spec": "doc/spec.rst",
@@ -130,8 +127,5 @@
   "lineage": {
     "kind": "own",
     "documents": []
-  },
-  "defines": [
-    "ZOOM_BYPASS"
-  ]
+  }
 }

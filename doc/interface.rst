@@ -229,10 +229,11 @@ Offset  Register             Access  Reset
      - 64
      - coherence threshold of the classifier, in units of 1/256
 
-The engine is built in two functions from one RTL. The base function is
-revisions A0 and B0. The bypass function (revisions A1 and B1) adds CTRL.BYPASS
-and reports 0x5A4D0A01 in ID, so that firmware can tell whether BYPASS exists.
-Every other register, port and timing is the same in both.
+The engine exists in two functions. The base function is the frozen RTL and
+makes revisions A0 and B0. The bypass function (revisions A1 and B1) is that RTL
+with the change in ``eco/bypass.patch``. It adds CTRL.BYPASS and reports
+0x5A4D0A01 in ID, so that firmware can tell whether BYPASS exists. Every other
+register, port and timing is the same in both.
 
 FRAME_SIZE reads back as written, so a value outside 8..4,096 is kept and only
 the frame uses the clamped value. STATUS follows the core through synchronizers,

@@ -62,11 +62,14 @@ kit's model ORs the new word into the old one.
 Functions and revisions
 -----------------------
 
-The RTL describes two functions. The base function is built without
-defines. The bypass function is built with the define ``ZOOM_BYPASS`` and
-adds the BYPASS control of the residual (see Registers and Ensemble average).
-Each function has its own design description, ``designs/zoom_top.json`` and
-``designs/zoom_top_bypass.json``. The partitions are the same in both.
+The design has two functions. The base function is the RTL in ``rtl/``, as
+frozen at commit 8346076. The bypass function adds the BYPASS control of the
+residual (see Registers and Ensemble average). It is the change
+``eco/bypass.patch``, whose request and reason are given in ``eco/bypass.rst``,
+applied by ``make bypass-sources`` to a copy of ``rtl/`` and ``tb/`` under
+``build/eco/bypass/``. Each function has its own design description,
+``designs/zoom_top.json`` and ``designs/zoom_top_bypass.json``, the second
+reading the patched copy. The partitions are the same in both.
 
 ==========  ========  ==========  ==========================================
 Revision    Function  Core clock  Made from
@@ -674,14 +677,14 @@ flavours are used, which leaves the SLVT share untouched.
 Logic clusters stand on a grid over the placement area wherever no macro,
 partition or blockage lies, and beside the units likeliest to change:
 
-=============  =================================================  ========  =======  ======  =====
-Level          Beside                                             Grid      Logic    Bus     Spare
-=============  =================================================  ========  =======  ======  =====
-``lut_tile``   difference input register, table word register     6 x 4     13       0       208
-``classifier`` grading stage (2), class output register (2)       4 x 2     12       0       192
-``zoom_top``   register file (2), core link, pixel input stage,   5 x 4     12       3       288
-               ensemble sum (2 bus), output stage (bus)
-=============  =================================================  ========  =======  ======  =====
+==============  =================================================  ========  =======  ======  =====
+Level           Beside                                             Grid      Logic    Bus     Spare
+==============  =================================================  ========  =======  ======  =====
+``lut_tile``    difference input register, table word register     6 x 4     13       0       208
+``classifier``  grading stage (2), class output register (2)       4 x 2     12       0       192
+``zoom_top``    register file (2), core link, pixel input stage,   5 x 4     12       3       288
+                ensemble sum (2 bus), output stage (bus)
+==============  =================================================  ========  =======  ======  =====
 
 That is 1.3% of the placed cells of the tile and of the top and 1.5% of the
 classifier's. Each cluster stands where the flow finds the unit's cells by

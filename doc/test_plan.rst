@@ -6,12 +6,13 @@ The zoom engine is verified at the top level by one self-checking testbench,
 by someone other than the RTL's author. It drives both pixel streams and the
 AHB-Lite port, compares every output quad and flag with the reference model,
 and checks the port and register rules of the interface document as it goes.
-The testbench has twelve runs, selected by ``+test=NAME``. The base function
-uses the first ten. The bypass function uses all twelve, and its design
-description builds the testbench with the define ``ZOOM_BYPASS`` as it builds
-the RTL. The define sets the expected ID (0x5A4D0A00 or 0x5A4D0A01) and the
-writable bits of CTRL, and selects the two bypass runs. A testbench built
-without it ends ``test=bypass`` and ``test=bypass_reset`` with ``BENCH FAIL``.
+The testbench has ten runs of the base function, selected by ``+test=NAME``.
+The bypass function's testbench is ``tb/`` with ``eco/bypass.patch`` applied,
+in the same patched copy under ``build/eco/bypass/`` as its RTL. The patch
+sets the expected ID to 0x5A4D0A01 and makes BYPASS a writable bit of CTRL,
+and adds the runs ``test=bypass`` and ``test=bypass_reset``, so the bypass
+function uses all twelve. The base testbench ends a run name that it does not
+know with ``BENCH FAIL``.
 The partitions have no bench of their own. Their sign-off checks use the ten
 base runs with the partition in place as ``u_tile0`` or ``u_classifier``, so a
 partition is seen only through the top-level ports.
@@ -212,10 +213,11 @@ lines and branches, and mutants, where the runs must catch 26 of 30 mutants
 drawn over all modules and 14 of 20 in control logic, at each level. The
 figures of the top come from ``signoff run signoff/zoom_top.toml`` (base) and
 ``signoff run signoff/zoom_top_a1.toml`` (bypass), each with ``--only
-design,bench,coverage,mutants``, on the RTL that adds the bypass function. The
-partitions' figures come from their sign-off runs before that change, which
-added only a package constant that no partition uses. They were not run
-again.
+design,bench,coverage,mutants``, on the RTL of release 1.3, which still held
+the bypass function under a define. The partitions' figures come from their
+sign-off runs before that change, which added only a package constant that no
+partition uses. They were not run again, and neither function has been
+measured again since the change moved to ``eco/bypass.patch``.
 
 =========  ==========================  ========  ===========================
 Measure    Level                       Function  Result

@@ -1,20 +1,35 @@
-# synthesis of the bypass function, with the top's settings and the defines of its design description
+# The bypass function is the frozen RTL and testbench with the change's patch, applied to a copy, so that rtl/ and
+# tb/ still build A0 and B0. Its design description lists the copy.
+BYPASS_PATCH = eco/bypass.patch
+BYPASS_SOURCES = $(BUILD)/eco/bypass
+.PHONY: bypass-sources
+bypass-sources: $(BYPASS_SOURCES)/sources.stamp
+
+$(BYPASS_SOURCES)/patch.stamp: FORCE
+	$(call stamp,$(sort $(wildcard rtl/*.sv tb/*.sv)) $(BYPASS_PATCH),)
+$(BYPASS_SOURCES)/sources.stamp: $(BYPASS_SOURCES)/patch.stamp
+	rm -rf $(BYPASS_SOURCES)/rtl $(BYPASS_SOURCES)/tb
+	cp -r rtl tb $(BYPASS_SOURCES)/
+	patch -s -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(BYPASS_SOURCES) < $(BYPASS_PATCH) || \
+	  { rm -rf $(BYPASS_SOURCES)/rtl $(BYPASS_SOURCES)/tb; echo "$(BYPASS_PATCH) does not apply to rtl/ and tb/"; exit 1; }
+	touch $@
+
+# synthesis of the bypass function, with the top's settings
 BYPASS_DESIGN = designs/zoom_top_bypass.json
 BYPASS_RESULTS = $(BUILD)/zoom_top_bypass
 BYPASS_NETLIST = $(BYPASS_RESULTS)/synth/zoom_top.v
 design_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' $(1) $(2))
 BYPASS_RTL_FILES = $(call design_list,$(BYPASS_DESIGN),files)
-BYPASS_DEFINES = $(call design_list,$(BYPASS_DESIGN),defines)
 
 .PHONY: synth-bypass
 ifeq ($(LEVEL),zoom_top)
 synth-bypass: $(BYPASS_NETLIST)
 
-$(BYPASS_RESULTS)/synth.stamp: FORCE
-	$(call stamp,$(BYPASS_RTL_FILES) $(SDC_FILE) tools/synth.tcl,$(DONT_USE) $(BLACKBOXES) $(KIT_MACRO_LIBS) $(BYPASS_DEFINES))
+$(BYPASS_RESULTS)/synth.stamp: $(BYPASS_SOURCES)/sources.stamp FORCE
+	$(call stamp,$(BYPASS_RTL_FILES) $(SDC_FILE) tools/synth.tcl,$(DONT_USE) $(BLACKBOXES) $(KIT_MACRO_LIBS))
 $(BYPASS_NETLIST): LOGS = $(BYPASS_RESULTS)/logs
 $(BYPASS_NETLIST): $(BYPASS_RESULTS)/synth.stamp
-	$(call run,env DESIGN=zoom_top RESULTS=$(BYPASS_RESULTS)/synth SYNTH_LIBS="$(SLOW_LIBS)" MACRO_LIBS="$(KIT_MACRO_LIBS)" DONT_USE="$(DONT_USE)" BLACKBOXES="$(BLACKBOXES)" RTL_FILES="$(BYPASS_RTL_FILES)" RTL_DEFINES="$(BYPASS_DEFINES)" $(SYNTHESIZE),synth_bypass)
+	$(call run,env DESIGN=zoom_top RESULTS=$(BYPASS_RESULTS)/synth SYNTH_LIBS="$(SLOW_LIBS)" MACRO_LIBS="$(KIT_MACRO_LIBS)" DONT_USE="$(DONT_USE)" BLACKBOXES="$(BLACKBOXES)" RTL_FILES="$(BYPASS_RTL_FILES)" $(SYNTHESIZE),synth_bypass)
 else
 # the top's settings come with its level
 synth-bypass:

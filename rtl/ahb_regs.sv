@@ -19,7 +19,7 @@ module ahb_regs (
   output logic        irq,
 
   output logic        cfg_req,
-  output logic [zoom_pkg::CONFIG_BITS-1:0] cfg_word,
+  output logic [50:0] cfg_word,
   output logic        tbl_req,
   output logic [63:0] tbl_word,
   output logic [10:0] tbl_addr,
@@ -34,11 +34,7 @@ module ahb_regs (
   input  logic        core_busy
 );
 
-`ifdef ZOOM_BYPASS
-  localparam logic [31:0] ID_VALUE = 32'h5A4D0A01;
-`else
   localparam logic [31:0] ID_VALUE = 32'h5A4D0A00;
-`endif
 
   localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
   localparam logic [1:0] HTRANS_SEQ = 2'b11;
@@ -254,21 +250,6 @@ module ahb_regs (
     end
   end
 
-`ifdef ZOOM_BYPASS
-  // bypass control
-  logic ctrl_bypass;
-  logic ctrl_bypass_next;
-
-  assign ctrl_bypass_next = write_ctrl ? ahb_hwdata[1] : ctrl_bypass;
-
-  always_ff @(posedge clk_fabric) begin
-    if (!rst_fabric_n)
-      ctrl_bypass <= 1'b0;
-    else
-      ctrl_bypass <= ctrl_bypass_next;
-  end
-`endif
-
   // read data
   // The read word is taken from the next values, so that a read directly
   // behind a write to the same register returns the written value.
@@ -278,11 +259,7 @@ module ahb_regs (
     read_value = '0;
     case (ahb_haddr[4:2])
       INDEX_ID: read_value = ID_VALUE;
-`ifdef ZOOM_BYPASS
-      INDEX_CTRL: read_value[1:0] = {ctrl_bypass_next, ctrl_enable_next};
-`else
       INDEX_CTRL: read_value[0] = ctrl_enable_next;
-`endif
       INDEX_STATUS: read_value[1:0] = {core_busy_sync, core_ready_sync};
       INDEX_IRQ_STATUS: read_value[1:0] = irq_status_next;
       INDEX_IRQ_ENABLE: read_value[1:0] = irq_enable_next;
@@ -338,11 +315,7 @@ module ahb_regs (
 
   always_ff @(posedge clk_fabric) begin
     if (cfg_launch) begin
-`ifdef ZOOM_BYPASS
-      cfg_word <= {ctrl_bypass, coherence_threshold, strength_threshold, frame_height, frame_width, ctrl_enable};
-`else
       cfg_word <= {coherence_threshold, strength_threshold, frame_height, frame_width, ctrl_enable};
-`endif
     end
   end
 

@@ -3,7 +3,7 @@ module core_link (
   input  logic        rst_n,
 
   input  logic        cfg_req,
-  input  logic [zoom_pkg::CONFIG_BITS-1:0] cfg_word,
+  input  logic [50:0] cfg_word,
   input  logic        tbl_req,
   input  logic [63:0] tbl_word,
   input  logic [10:0] tbl_addr,
@@ -23,9 +23,6 @@ module core_link (
   output logic [12:0] cfg_height,
   output logic [15:0] cfg_strength,
   output logic [7:0]  cfg_coherence,
-`ifdef ZOOM_BYPASS
-  output logic        cfg_bypass,
-`endif
   output logic        tbl_pending,
   output logic [63:0] tbl_data,
   output logic [10:0] tbl_bank_word,
@@ -93,21 +90,13 @@ module core_link (
         cfg_ack <= 1'b1;
         if (!cfg_stale) begin
           cfg_valid <= 1'b1;
-          {cfg_coherence, cfg_strength, cfg_height, cfg_width, cfg_enable} <= cfg_word[50:0];
+          {cfg_coherence, cfg_strength, cfg_height, cfg_width, cfg_enable} <= cfg_word;
         end
       end else if (!cfg_req_sync) begin
         cfg_ack <= 1'b0;
       end
     end
   end
-
-`ifdef ZOOM_BYPASS
-  // No frame starts before a word taken after the reset, so BYPASS needs no reset.
-  always_ff @(posedge clk_core) begin
-    if (cfg_take && !cfg_stale)
-      cfg_bypass <= cfg_word[zoom_pkg::CONFIG_BITS-1];
-  end
-`endif
 
   // table words
   // A request that falls while its word is pending was abandoned by the

@@ -17,10 +17,6 @@ module top_input (
   input  logic [7:0]  cfg_coherence,
   output logic [15:0] strength,
   output logic [7:0]  coherence,
-`ifdef ZOOM_BYPASS
-  input  logic        cfg_bypass,
-  output logic        bypass,
-`endif
 
   input  logic        credit_return,
   output logic        frame_error,
@@ -252,20 +248,6 @@ module top_input (
       coherence <= sampled_coherence;
     end
   end
-
-`ifdef ZOOM_BYPASS
-  // bypass, sampled and latched as the thresholds
-  logic sampled_bypass;
-
-  always_ff @(posedge clk) begin
-    sampled_bypass <= cfg_bypass;
-  end
-
-  always_ff @(posedge clk) begin
-    if (start)
-      bypass <= sampled_bypass;
-  end
-`endif
 
   // credits
   logic [CREDIT_BITS:0] credit_sum;

@@ -9,9 +9,6 @@ module top_output (
   input  logic        patch_eol,
   input  logic        patch_eof,
   input  logic [31:0] average,
-`ifdef ZOOM_BYPASS
-  output logic        average_sof,
-`endif
 
   output logic [39:0] out_data,
   output logic        out_valid,
@@ -56,11 +53,6 @@ module top_output (
     else
       stage_valid <= delay_valid[27:1];
   end
-
-`ifdef ZOOM_BYPASS
-  // sof of the item that the average register takes next
-  assign average_sof = delay_item[27][40];
-`endif
 
   for (genvar s = 2; s <= 28; s++) begin : g_delay
     top_gated_register #(

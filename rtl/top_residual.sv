@@ -5,10 +5,6 @@ module top_residual (
 
   input  logic [3:0]       resid_valid,
   input  logic [3:0][39:0] resid_data,
-`ifdef ZOOM_BYPASS
-  input  logic             bypass,
-  input  logic             average_sof,
-`endif
   output logic [31:0]      average
 );
 
@@ -102,24 +98,10 @@ module top_residual (
       rounded[q] = total[q] + 12'd8;
   end
 
-`ifdef ZOOM_BYPASS
-  // A frame's first item takes the BYPASS latched at its start, and the rest of the frame keeps it.
-  logic held_bypass;
-  logic item_bypass;
-
-  assign item_bypass = average_sof ? bypass : held_bypass;
-
-  always_ff @(posedge average_clk) begin
-    held_bypass <= item_bypass;
-    for (int q = 0; q < 4; q++)
-      average[8*q +: 8] <= item_bypass ? 8'd0 : rounded[q][11:4];
-  end
-`else
   always_ff @(posedge average_clk) begin
     for (int q = 0; q < 4; q++)
       average[8*q +: 8] <= rounded[q][11:4];
   end
-`endif
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

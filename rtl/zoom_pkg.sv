@@ -7,13 +7,6 @@ package zoom_pkg;
   localparam int DIFF_BITS = 11;
   localparam int RES_BITS = 10;
 
-  // configuration word, with BYPASS on top in the bypass function
-`ifdef ZOOM_BYPASS
-  localparam int CONFIG_BITS = 52;
-`else
-  localparam int CONFIG_BITS = 51;
-`endif
-
   // output FIFO entries and initial credits
   localparam int FIFO_DEPTH = 40;
 

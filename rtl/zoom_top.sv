@@ -53,7 +53,7 @@ module zoom_top (
 
   // fabric registers and crossings
   logic        cross_cfg_req;
-  logic [zoom_pkg::CONFIG_BITS-1:0] cross_cfg_word;
+  logic [50:0] cross_cfg_word;
   logic        cross_tbl_req;
   logic [63:0] cross_tbl_word;
   logic [10:0] cross_tbl_addr;
@@ -103,9 +103,6 @@ module zoom_top (
   logic [12:0] cfg_height;
   logic [15:0] cfg_strength;
   logic [7:0]  cfg_coherence;
-`ifdef ZOOM_BYPASS
-  logic        cfg_bypass;
-`endif
   logic        tbl_pending;
   logic [63:0] tbl_data;
   logic [10:0] tbl_bank_word;
@@ -136,9 +133,6 @@ module zoom_top (
     .cfg_height(cfg_height),
     .cfg_strength(cfg_strength),
     .cfg_coherence(cfg_coherence),
-`ifdef ZOOM_BYPASS
-    .cfg_bypass(cfg_bypass),
-`endif
     .tbl_pending(tbl_pending),
     .tbl_data(tbl_data),
     .tbl_bank_word(tbl_bank_word),
@@ -152,9 +146,6 @@ module zoom_top (
   logic        credit_return;
   logic [15:0] strength;
   logic [7:0]  coherence;
-`ifdef ZOOM_BYPASS
-  logic        bypass;
-`endif
   logic        step_valid;
   logic [9:0]  step_pixel;
   logic        step_shift;
@@ -189,10 +180,6 @@ module zoom_top (
     .cfg_coherence(cfg_coherence),
     .strength(strength),
     .coherence(coherence),
-`ifdef ZOOM_BYPASS
-    .cfg_bypass(cfg_bypass),
-    .bypass(bypass),
-`endif
     .credit_return(credit_return),
     .frame_error(frame_error),
     .busy(busy),
@@ -564,9 +551,6 @@ module zoom_top (
 
   // residual ensemble
   logic [31:0] average;
-`ifdef ZOOM_BYPASS
-  logic        average_sof;
-`endif
 
   top_residual u_residual (
     .clk(clk_core),
@@ -574,10 +558,6 @@ module zoom_top (
     .scan_en(scan_en),
     .resid_valid(resid_valid),
     .resid_data(resid_data),
-`ifdef ZOOM_BYPASS
-    .bypass(bypass),
-    .average_sof(average_sof),
-`endif
     .average(average)
   );
 
@@ -592,9 +572,6 @@ module zoom_top (
     .patch_eol(patch_eol),
     .patch_eof(patch_eof),
     .average(average),
-`ifdef ZOOM_BYPASS
-    .average_sof(average_sof),
-`endif
     .out_data(out_data),
     .out_valid(out_valid),
     .out_sof(out_sof),

@@ -26,7 +26,6 @@ module tb_zoom;
   localparam int F_ALTERNATE = 8;
   localparam int F_CHECK = 9;
   localparam int F_CHECK_ROWS = 10;
-  localparam int F_BYPASS = 11;
   localparam int CHECK_ROW_CRC = 1;
 
   // register map
@@ -39,13 +38,7 @@ module tb_zoom;
   localparam logic [15:0] REG_STRENGTH = 16'h0018;
   localparam logic [15:0] REG_COHERENCE = 16'h001C;
   localparam logic [15:0] TABLE_BASE = 16'h4000;
-`ifdef ZOOM_BYPASS
-  localparam logic [31:0] ID_VALUE = 32'h5A4D0A01;
-  localparam logic [31:0] CTRL_MASK = 32'h3;
-`else
   localparam logic [31:0] ID_VALUE = 32'h5A4D0A00;
-  localparam logic [31:0] CTRL_MASK = 32'h1;
-`endif
   localparam logic [31:0] FRAME_SIZE_RESET = 32'h04380780;
   localparam logic [31:0] STRENGTH_RESET = 32'h00000100;
   localparam logic [31:0] COHERENCE_RESET = 32'h00000040;
@@ -67,8 +60,6 @@ module tb_zoom;
   localparam real PROGRESS_LIMIT = 20000.0;
   localparam real RUN_LIMIT = 200000.0;
   localparam int ERROR_LIMIT = 60;
-  // pixel (2, 2) to quad (0, 0) with an empty FIFO
-  localparam int FIRST_QUAD_CYCLES = 37;
 
   // ports
   logic clk_core = 1'b0;
@@ -329,12 +320,6 @@ module tb_zoom;
   bit hold_pending = 1'b0;
   logic [41:0] hold_value;
 
-  // cycles from pixel (2, 2) to quad (0, 0) of each frame
-  localparam int LATENCY_FRAMES = 32;
-  int origin_frame = -1;
-  realtime origin_time = 0.0;
-  int first_latency [LATENCY_FRAMES];
-
   function automatic void expect_push(int frame, int mask);
     expect_frame.push_back(frame);
     expect_mask.push_back(mask);
@@ -389,8 +374,6 @@ module tb_zoom;
     end
     row = sink_count / sink_width;
     column = sink_count % sink_width;
-    if (sink_count == 0 && origin_frame == sink_frame && sink_frame < LATENCY_FRAMES)
-      first_latency[sink_frame] = int'(($realtime - origin_time) / core_period);
 
     if (frame_field(sink_frame, F_CHECK) == CHECK_ROW_CRC) begin
       if (got[40] !== (sink_count == 0) || got[41] !== (column == sink_width - 1))
@@ -623,10 +606,6 @@ module tb_zoom;
         end
         source_row = r;
         source_column = c;
-        if (r == 2 && c == 2) begin
-          origin_frame = frame;
-          origin_time = $realtime;
-        end
         if (c == width - 1) begin
           if (stall_input_eol > 0 && stall_left < stall_input_eol)
             stall_left = stall_input_eol;
@@ -655,7 +634,6 @@ module tb_zoom;
   bit bus_locked = 1'b0;
   bit bus_finished = 1'b0;
   bit fabric_release_pending = 1'b0;
-  bit core_release_pending = 1'b0;
   int other_wait_states = 2;
 
   task automatic bus_lock();
@@ -751,10 +729,6 @@ module tb_zoom;
     if (fabric_release_pending) begin
       rst_fabric_n = 1'b1;
       fabric_release_pending = 1'b0;
-    end
-    if (core_release_pending) begin
-      rst_core_n = 1'b1;
-      core_release_pending = 1'b0;
     end
     bus_address_phase(0);
     address = 0;
@@ -939,18 +913,10 @@ module tb_zoom;
     #(CONFIG_SETTLE);
   endtask
 
-  task automatic set_ctrl(logic [31:0] value);
-    reg_write(REG_CTRL, value);
-    shadow_ctrl = value & CTRL_MASK;
-  endtask
-
   task automatic set_enable(logic enable);
-    set_ctrl({shadow_ctrl[31:1], enable});
+    reg_write(REG_CTRL, {31'b0, enable});
+    shadow_ctrl = {31'b0, enable};
   endtask
-
-  function automatic logic [31:0] frame_ctrl(int frame, logic enable = 1'b1);
-    return {30'b0, frame_field(frame, F_BYPASS) != 0, enable} & CTRL_MASK;
-  endfunction
 
   task automatic set_irq_enable(logic [1:0] enables);
     reg_write(REG_IRQ_ENABLE, {30'b0, enables});
@@ -981,8 +947,8 @@ module tb_zoom;
       reg_write(REG_COHERENCE, shadow_coherence);
       changed = 1'b1;
     end
-    if (shadow_ctrl !== frame_ctrl(frame, enable)) begin
-      set_ctrl(frame_ctrl(frame, enable));
+    if (shadow_ctrl[0] !== enable) begin
+      set_enable(enable);
       changed = 1'b1;
     end
     if (changed && wait_settle)
@@ -1718,7 +1684,7 @@ module tb_zoom;
                  16'hFFFC};
     aliases = '{16'h0000, 16'h8000, 16'hC000};
     writable = '{REG_CTRL, REG_IRQ_ENABLE, REG_FRAME_SIZE, REG_STRENGTH, REG_COHERENCE};
-    masks = '{CTRL_MASK, 32'h3, FRAME_SIZE_MASK, 32'hFFFF, 32'hFF};
+    masks = '{32'h1, 32'h3, FRAME_SIZE_MASK, 32'hFFFF, 32'hFF};
 
     // reads of unmapped offsets and of the table window
     foreach (unmapped[n])
@@ -1857,12 +1823,6 @@ module tb_zoom;
     bus_expect(3, BUS_OKAY, 32'h3, 1'b1);
     bus_unlock();
 
-`ifndef ZOOM_BYPASS
-    // the base function has no BYPASS, so the frame below keeps its residual
-    set_ctrl(32'h3);
-    reg_check(REG_CTRL, 32'h1);
-`endif
-
     // the word is unchanged by the refused and unmapped writes
     configure(0);
     settle();
@@ -1932,227 +1892,6 @@ module tb_zoom;
     end_run(2'b01);
   endtask
 
-`ifdef ZOOM_BYPASS
-  // the next frame must start while quads of this one are still to come
-  task automatic check_overlap(int frame);
-    wait_pixel(frame + 1, 0, 0);
-    if (sink_frame != frame)
-      fail($sformatf("frame %0d started after the last quad of frame %0d", frame + 1, frame));
-  endtask
-
-  task automatic run_bypass();
-    int last_row;
-    int last_column;
-    int toggled;
-    bit taken;
-
-    ready_percent = 100;
-    reg_check(REG_ID, 32'h5A4D0A01);
-    last_row = frame_field(0, F_HEIGHT) - 1;
-    last_column = frame_field(0, F_WIDTH) - 1;
-    toggled = 6;
-
-    // BYPASS on and off over back-to-back frames at full rate, written just after the
-    // last pixel of a frame, just after the first (so that it reaches the core before
-    // the frame's first item reaches the average) and in mid-frame. Every frame must
-    // keep the BYPASS it started with.
-    configure(0);
-    measure = 1'b1;
-    fork
-      for (int f = 0; f < toggled; f++)
-        send_frame(f, 1);
-      for (int f = 0; f + 1 < toggled; f++) begin
-        if (f < 2)
-          wait_pixel(f, last_row, last_column);
-        else if (f < 4)
-          wait_pixel(f, 0, 1);
-        else
-          wait_pixel(f, 4, 0);
-        set_ctrl(frame_ctrl(f + 1));
-        reg_check(REG_CTRL, frame_ctrl(f + 1));
-        check_overlap(f);
-      end
-    join
-    measure = 1'b0;
-    if (accepted_pixels != valid_cycles)
-      fail($sformatf("%0d pixels in %0d cycles with in_valid high", accepted_pixels, valid_cycles));
-    wait_drained();
-
-    for (int f = 0; f < toggled; f++)
-      if (first_latency[f] != FIRST_QUAD_CYCLES)
-        fail($sformatf("frame %0d (BYPASS %0d): %0d cycles from pixel (2, 2) to its quad, expected %0d", f,
-                       frame_field(f, F_BYPASS), first_latency[f], FIRST_QUAD_CYCLES));
-    check_irq_status(2'b01);
-
-    // the same frames with the output stalled, so that the last items of each frame
-    // wait in the FIFO while the next frame starts
-    ready_percent = 60;
-    gap_percent = 10;
-    stall_output_eol_min = 20;
-    stall_output_eol_max = 120;
-    configure(0);
-    fork
-      for (int f = 0; f < toggled; f++)
-        send_frame(f, 1);
-      for (int f = 0; f + 1 < toggled; f++) begin
-        wait_pixel(f, last_row, last_column);
-        set_ctrl(frame_ctrl(f + 1));
-        check_overlap(f);
-      end
-    join
-    wait_drained();
-    ready_percent = 100;
-    gap_percent = 0;
-    stall_output_eol_max = 0;
-    check_irq_status(2'b01);
-
-    // a table word written in a bypassed frame, which that frame reads and must not
-    // show, and which the next frame must show
-    configure(6);
-    fork
-      send_frame(6, 1);
-      begin
-        wait_pixel(6, 5, 0);
-        reg_check(REG_STATUS, 32'h3);
-        table_write_checked(write_index(0), write_value(0));
-      end
-    join
-    configure(7);
-    send_frame(7, 1);
-    wait_drained();
-    check_irq_status(2'b01);
-
-    // BYPASS alone does not enable the engine
-    set_ctrl(32'h2);
-    reg_check(REG_CTRL, 32'h2);
-    settle();
-    offer(10'(case_data[frame_field(5, F_PIXELS)][9:0]), 1'b1, 1'b0, 300, taken);
-    if (taken)
-      fail("pixel taken with CTRL.BYPASS set and CTRL.ENABLE clear");
-    configure(5, 1'b0);
-    fork
-      send_frame(5, 1);
-      reg_check(REG_CTRL, 32'h3);
-    join
-    end_run(2'b01);
-  endtask
-
-  // the quads of a frame cut by a core reset show its BYPASS only when some came out
-  function automatic void check_quads_before_reset(int frame);
-    if (sink_frame != frame || sink_count < frame_field(frame, F_WIDTH))
-      fail($sformatf("frame %0d: fewer than a row of quads before the core reset", frame));
-  endfunction
-
-  task automatic reset_core_in_frame(int frame, int row);
-    wait_pixel(frame, row, 10);
-    core_reset_fall(0.5);
-    source_abort = 1'b1;
-    core_reset_rise(4, 0.5);
-    check_quads_before_reset(frame);
-    sink_abandon(frame);
-    wait (source_frame < 0);
-  endtask
-
-  task automatic run_bypass_reset();
-    ready_percent = 100;
-
-    // core reset in mid-traffic with BYPASS set. The registers keep it, so the frame
-    // offered through the reset is bypassed. The release comes with the address phase
-    // of a CTRL read.
-    configure(0);
-    fork
-      send_frame(0, 1);
-      begin
-        wait_pixel(0, 6, 10);
-        core_reset_fall(0.5);
-        source_abort = 1'b1;
-        core_cycles(4);
-        check_quads_before_reset(0);
-        sink_abandon(0);
-        wait (source_frame < 0);
-      end
-    join
-    fork
-      send_frame(1, 1);
-      begin
-        core_cycles(100);
-        core_release_pending = 1'b1;
-        reg_check(REG_CTRL, 32'h3);
-        if (core_release_pending)
-          fail("core reset not released");
-        reg_check(REG_STATUS, '0);
-      end
-    join
-    wait_drained();
-    check_irq_status(2'b01);
-
-    // minimum resets clear the frame bit, so the frames on either side of the second
-    // reset carry the same bit, and the later one must still take its own BYPASS.
-    // BYPASS is written before the reset, as firmware must.
-    for (int f = 2; f < 4; f++) begin
-      core_reset_fall(0.5);
-      core_reset_rise(4, 0.5);
-      wait_core_ready();
-      configure(f);
-      fork
-        send_frame(f, 1);
-        begin
-          wait_pixel(f, 3, 0);
-          set_ctrl(frame_ctrl(f + 1));
-          settle();
-          reset_core_in_frame(f, 11);
-        end
-      join
-      wait_core_ready();
-      send_frame(f + 1, 1);
-      wait_drained();
-    end
-    check_irq_status(2'b01);
-
-    // fabric reset just after the first pixel of a bypassed frame, so that CTRL at its
-    // reset value reaches the core before the frame's first item reaches the average.
-    // The frame runs on bypassed, and the first access after the release reads CTRL.
-    configure(5);
-    fork
-      send_frame(5, 1);
-      begin
-        wait_pixel(5, 0, 1);
-        fabric_reset_assert(5);
-        reg_check(REG_CTRL, '0);
-        if (fabric_release_pending)
-          fail("fabric reset not released");
-        reg_check(REG_ID, ID_VALUE);
-        reg_check(REG_FRAME_SIZE, FRAME_SIZE_RESET);
-        reg_check(REG_IRQ_STATUS, '0);
-        set_irq_enable(2'b11);
-      end
-    join
-    wait_drained();
-    check_irq_status(2'b01);
-
-    // the same in a frame without BYPASS, and a write of BYPASS in the first cycle after
-    // the release, which takes effect from the next frame
-    configure(6);
-    fork
-      send_frame(6, 1);
-      begin
-        wait_pixel(6, 0, 1);
-        fabric_reset_assert(5);
-        set_ctrl(frame_ctrl(7));
-        if (fabric_release_pending)
-          fail("fabric reset not released");
-        reg_check(REG_CTRL, 32'h3);
-        set_irq_enable(2'b11);
-      end
-    join
-    wait_drained();
-    check_irq_status(2'b01);
-    configure(7);
-    send_frame(7, 1);
-    end_run(2'b01);
-  endtask
-`endif
-
   initial begin
     logic [31:0] seed;
     void'($value$plusargs("test=%s", test_name));
@@ -2187,14 +1926,6 @@ module tb_zoom;
       "flags": run_flags();
       "registers": run_registers();
       "thresholds": run_thresholds();
-`ifdef ZOOM_BYPASS
-      "bypass": run_bypass();
-      "bypass_reset": run_bypass_reset();
-`else
-      "bypass", "bypass_reset":
-        fail($sformatf("test %s needs the bypass function, and the testbench was built without ZOOM_BYPASS",
-                       test_name));
-`endif
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     finish_run();
