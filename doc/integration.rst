@@ -415,8 +415,9 @@ B0    ECO scripts                      ``flow/eco.tcl`` and the ECO steps of    
 A1,   top, every view above            ``build/handoff/zoom_top_a1/`` and            ``make handoff-a1``,         signed off
 B1                                     ``zoom_top_b1/``; the SDC joins               ``make handoff-b1``,
                                        ``constraints/zoom_top_bypass.sdc``           ``handoff-signoff-a1``, -b1
-A1,   metal-only ECO scripts           ``flow/eco_patch.py``, ``flow/eco_metal.tcl``,  ``make eco-metal``           signed off
-B1                                     ``flow/eco_chains.py``
+A1,   metal-only ECO scripts           ``flow/eco_patch.py``,                        ``make eco-metal``           signed off
+B1                                     ``flow/eco_metal.tcl``,
+                                       ``flow/eco_chains.py``
 ====  ===============================  ============================================  ===========================  ===================
 
 Every level of A0 and B0 is signed off. The Liberty views pass the comparison
@@ -486,3 +487,140 @@ vertical blanking at a width of 1,920 last about 3.6 us, so a full load is done
 at start-up, and a few tens of words can be changed in each blanking interval.
 A write during a frame is also allowed. It lands between two items, and it can
 hold the bus for up to one input row while it waits for an empty slot.
+
+Make targets
+------------
+
+Each stage saves its database under ``build/LEVEL/`` and runs again only when
+the content of its inputs or settings changed. ``LEVEL`` is ``lut_tile``,
+``classifier`` or ``zoom_top``. The top's make passes its own flags (dry run,
+keep going and silent) to the make of each partition, so ``make -n`` at the
+top runs nothing in the partitions either, and ``make -n signoff`` only echoes
+the sign-off command.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - Command
+     - Does
+   * - ``make layout LEVEL=lut_tile``
+     - one level to GDS
+   * - ``make abstract LEVEL=lut_tile``
+     - the level's LEF and a Liberty view per corner, each corner timed on its
+       own, on the parasitics of a parasitics-only run of the sign-off
+       command (``eco-abstract`` for B0)
+   * - ``make eco LEVEL=lut_tile``
+     - the B0 timing ECO of a level on its routed A0 database, partitions first
+   * - ``make handoff LEVEL=zoom_top``
+     - the flow's hand-off views in ``build/handoff/LEVEL/``: GDS, LEF,
+       Liberty per corner, netlist with its scan chains
+   * - ``make handoff-b0 LEVEL=zoom_top``
+     - the same views of B0 in ``build/handoff/LEVEL_b0/``, whose SDC takes the
+       B0 period from ``CORE_PERIOD=888.9``
+   * - ``make handoff-signoff LEVEL=zoom_top``
+     - after the level's sign-off run, the SDC of each mode and corner as the
+       sign-off applied it and the SPEF of each corner, into the same folder
+       (``handoff-signoff-b0``, ``-a1`` and ``-b1`` for the other revisions)
+   * - ``make bypass-sources``
+     - the bypass function's sources: ``eco/bypass.patch`` applied to a copy of
+       ``rtl/`` and ``tb/`` under ``build/eco/bypass/``. A patch that no
+       longer applies stops make with an error.
+   * - ``make synth-bypass LEVEL=zoom_top``
+     - the bypass function's netlist, from that copy through
+       ``designs/zoom_top_bypass.json``
+   * - ``make eco-metal LEVEL=zoom_top``
+     - A1 and B1, the metal-only ECO of the bypass function on the routed A0
+       and B0 top
+   * - ``make handoff-a1 LEVEL=zoom_top``
+     - the hand-off views of A1 in ``build/handoff/zoom_top_a1/``
+       (``handoff-b1`` for B1)
+   * - ``make signoff``
+     - every level of A0 and then of B0 from a clean checkout to GDS, then A1
+       and B1, the sign-off command on each, then the own checks
+   * - ``make ci``
+     - the steps that CI runs after ``.ci/run`` has installed its packages:
+       ``signoff-sources`` of every level, ``signoff-sources-bypass``, the
+       tile's ``place`` and ``equiv``, ``signoff-early`` of every level, and
+       the tile's ``check`` and ``check-faults``
+   * - ``make own-checks``
+     - the own checks on the routed layouts of A0 and B0
+   * - ``make -f tests/checks.mk own-checks-faults-all``
+     - each own check against its faulty inputs
+   * - ``make hold-table LEVEL=zoom_top``
+     - the routed level's hold buffers by the pins they serve, with each end's
+       hold before repair and the flow's hold against the last sign-off's
+   * - ``make -f tests/checks.mk monitor-tracks LAYOUT_NAME=final``
+     - the free routing tracks over the process-monitor keep-out and to the
+       die edges, a measurement (``LAYOUT_NAME=b0/final`` for B0)
+   * - ``make picture LEVEL=zoom_top``
+     - the layout picture
+   * - ``make versions``
+     - the design tools' versions
+
+What the sign-off evidence does not cover
+-----------------------------------------
+
+The sign-off runs and the own checks leave the following uncovered, or covered
+only in part. Each item names the run or release that its figures come from.
+
+SRAM models. The SRAMs have one typical timing view, derated by 10% each way
+(see Hand-off). The setup and hold slack of every path that touches an SRAM
+is therefore an estimate, as are the power and IR-drop figures, which count
+each SRAM at its Liberty power plus 1.5 mW.
+
+Layout against schematic. The kit has no LVS deck. The sign-off traces the
+metal and vias of the GDS to the pins of the cells and extracts no device. The
+SRAMs are black boxes in the GDS and are taken as their LEF pins.
+
+Design rules. The DRC deck runs only on the windows that the sign-off command
+samples: 36 of 121 at the tile, 36 of 50 in the classifier and 234 of 1,170 at
+the top (``runs/lut_tile_routed.rst`` and ``runs/zoom_top_routed.rst`` give the
+tile's and the top's). Markers of the rules that stock blocks also break are
+not judged, so the DRC figure of every level counts judged markers only.
+
+RTL against netlist. In release 1.3 the sign-off's comparison proves the next
+states of 2,757 of the tile's 3,008 registers and 1,688 of the classifier's
+2,312. The remaining registers rest on 64 random runs of 20,000 cycles, which
+found no difference. The equivalence check in CI (``make equiv``) proves only
+the placed tile's netlist equal to the RTL, with scan held off.
+
+Timing views in shift. The views are written in the functional mode, because
+the sign-off takes one view a corner for both modes (see Timing views). In
+shift they are up to 109 ps pessimistic at the tile's table-load inputs
+(release 1.2, ``runs/release_1_2.rst``), and they still time functional ports
+that flat timing leaves untimed there.
+
+Hold margin of the tile. The tile's FF hold slack is +8.1 ps at sign-off on the
+layout with spare cells (release 1.3). Its repair margin of 8 ps rests on the
+differences between the flow's hold and the sign-off's measured on three
+layouts, at most 5.2 and 6.5 ps on two layouts of release 1.2 and 7.2 ps on the
+layout with spare cells (``runs/hold_repair.rst``, ``runs/spare_cells.rst``).
+
+Utilization of the tile. The tile's utilization is 50.9% (release 1.3), within
+the band of 2 points around its 52% target that ``check-utilization`` allows.
+Its scan chains stay cut by place. Cut by clock branch they would take out 400
+more hold buffers but leave the tile at 49.8%, under the band
+(``runs/hold_repair.rst``).
+
+Hold margin of the top. The top keeps a repair margin of 15 ps. With both
+corners timed together the flow counts the port budgets from another register
+than the sign-off does at FF, and in release 1.1 it read the top's port paths
+up to 12.8 ps better than the sign-off (``runs/hold_repair.rst``).
+
+Scatter of setup. The setup figures of single layouts scatter by about 20 ps
+when the scan order or the floorplan changes. The trials in
+``runs/hold_repair.rst`` therefore mark trends in buffer counts and overflow
+more than in slack.
+
+Metal-only patch. The cut points of the A1 and B1 patch and the supports of its
+rectified roots rest on random simulation. The support of read-data bit 1
+rests on 16 vectors where the netlists differ. The sign-off's equivalence check
+of A1 and B1 against the bypass netlist is the proof (``runs/metal_eco.rst``).
+A spare flip-flop taken into use takes its clock from the leaf of its nearest
+sibling register on the same clock.
+
+Setup of the top. The top's A0 setup at sign-off fell from +48.9 to +9.3 ps
+when the spare clusters moved out of the channels between partitions, through a
+different global placement (``runs/spare_cells.rst``). It is met, with less
+margin for later changes.

@@ -141,3 +141,69 @@ are the routed levels as ``make picture`` draws them from the final DEF.
 ``zoom_top_a1_routed.png`` is the top of A1 after the metal-only ECO, drawn
 the same way; its cells are those of A0, in the same places. The pictures are
 those of release 1.3.
+
+Closed work
+-----------
+
+Each item names the record that holds its runs.
+
+* The specification, interface, design review (T1 to T8 on the bypass
+  function and spare cells), test plan and integration notes in ``doc/``.
+* The RTL of every level, frozen at commit 8346076, with the reference model
+  and its cases, and the testbench: ten runs of the base function passing on
+  the RTL and on the synthesized and routed netlists, and twelve of the bypass
+  function (``doc/test_plan.rst``, and the sign-off records below).
+* The tile's interpolation weight of 6 bits, the widest allowed, at 15,482
+  placed cells (``weight_bits.rst``, ``hold_repair.rst``).
+* The flow to GDS at every level, with timing views, hand-off views and the
+  own checks of scan shift, four-state reset, latency, cell mix, utilization,
+  outline and keep-out, top routes, flat timing, the views against flat
+  timing, the hand-off LEF and the monitor's corridor
+  (``lut_tile_routed.rst``, ``classifier_routed.rst``, ``zoom_top_routed.rst``).
+* A0 at 1.08 GHz, SIGNOFF PASS at every level (``lut_tile_routed.rst``,
+  ``classifier_routed.rst``, ``timing_views.rst``).
+* B0 at 1.125 GHz by one timing ECO on each routed A0 database (``make eco``),
+  each level under its own configuration with a ``[frozen]`` table and the ECO
+  limits as goals. At the top the ECO adds 0.113% of the cells and moves
+  0.050% (``b0_eco.rst``, ``spare_cells.rst``).
+* Timing views timed on the sign-off's own extraction, one corner at a time,
+  with each input of a gate taken alone. In release 1.2 every port lay within
+  0.9 ps optimistic and 2.6 ps pessimistic of flat timing in the functional
+  mode, and in release 1.3 ``check-views`` passes at every revision within its
+  tolerance (``timing_views.rst``, ``view_gate_inputs.rst``,
+  ``release_1_2.rst``, ``release_1_3.rst``).
+* The pixel input stage beside its west pins (``input_stage.rst``).
+* Hold repair: chains walk each clock branch before they cross to the next,
+  the top's chains take gated branches whole, and the repair margins come from
+  the measured difference between the flow's hold and the sign-off's (8 ps in
+  the tile, 6 ps in the classifier, 15 ps at the top). The ensemble sum stands
+  against the tiles' east face and the channel between the west and east tiles
+  is 11.9 um wide. Release 1.1 held about 103,000 cells, 16,715 of them hold
+  buffers, against 6,913 hold buffers after the change (``hold_repair.rst``).
+* The process-monitor corridor (15 M7 tracks from the keep-out's centre line
+  to the south edge, and the via stacks on M5 and M6) and the hand-off LEF that
+  leaves the keep-out free on M1 to M4 (``release_1_2.rst``, and
+  ``doc/integration.rst``).
+* Spare cells in the base layers of every level: 208 in each tile, 192 in the
+  classifier and 288 at the top (``spare_cells.rst``).
+* A1 and B1 by the metal-only ECO (``make eco-metal``): 56 spare gates, 6 spare
+  buffers and 6 spare flip-flops, every new flip-flop in a chain of its domain,
+  SIGNOFF PASS of A1 at 1.08 GHz and B1 at 1.125 GHz (``metal_eco.rst``).
+* The two items that the first release run of release 1.3 (commit a2ed33e)
+  left open. The patch now writes each rectified root as its base net combined
+  with a small function of nets that the base already has, which took it from
+  78 to 56 spare gates and from 13 to 6 spare buffers, all but one gate beside
+  the register file (``metal_eco.rst``). A spare cluster that falls in a
+  channel between two partitions now moves to the channel's end, which
+  cleared ``check-top-routes`` (``spare_cells.rst``). Release 1.3 then passed
+  from a clean checkout of commit 29c7968 (``release_1_3.rst``).
+* The bypass function moved out of ``rtl/`` and ``tb/``, where a define
+  selected it, into the change ``eco/bypass.patch`` with its request in
+  ``eco/bypass.rst`` (release 1.3.1). ``make bypass-sources`` applies it to a
+  copy under ``build/eco/bypass/``, which ``designs/zoom_top_bypass.json``
+  points at, and stops with an error when it no longer applies. ``rtl/`` is
+  again the RTL of the freeze. No run record yet.
+* ``make -n`` at the top stays a dry run, since the top passes its flags (dry
+  run, keep going and silent) to the make of each partition and a dry
+  ``make signoff`` only echoes the sign-off command (release 1.3.1). No run
+  record.
