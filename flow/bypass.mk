@@ -60,7 +60,7 @@ eco-metal: $(foreach revision,$(METAL_REVISIONS),$(RESULTS)/$(revision)/final.gd
 
 define metal_rules
 $(RESULTS)/$(1)/patch.stamp: $(METAL_BASE_$(1))/final.odb $(BYPASS_NETLIST) FORCE
-	$$(call stamp,$(METAL_BASE_$(1))/final.v $(METAL_BASE_$(1))/final.def $(BYPASS_NETLIST) $(RESULTS)/scan_chains.txt flow/eco_patch.py,$(METAL_LIBS_$(1)) $(ECO_PATCH_OPTIONS))
+	$$(call stamp,$(METAL_BASE_$(1))/final.v $(METAL_BASE_$(1))/final.def $(BYPASS_NETLIST) $(RESULTS)/scan_chains.txt flow/eco_patch.py $(sort $(wildcard flow/metal_eco/*.py)),$(METAL_LIBS_$(1)) $(ECO_PATCH_OPTIONS))
 $(RESULTS)/$(1)/patch/eco_edits.tcl: $(RESULTS)/$(1)/patch.stamp
 	$$(call run,python3 flow/eco_patch.py --base $(METAL_BASE_$(1))/final.v --def $(METAL_BASE_$(1))/final.def --new $(BYPASS_NETLIST) \
 	  --chains $(RESULTS)/scan_chains.txt $(ECO_PATCH_OPTIONS) --liberty $(METAL_LIBS_$(1)) --macro-liberty $(MACRO_LIBS) --out $(RESULTS)/$(1)/patch,eco_patch_$(1))
