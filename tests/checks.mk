@@ -358,6 +358,11 @@ own-checks-faults:
 own-checks-all:
 	@failed=0; for level in $(LEVELS); do $(MAKE) --no-print-directory -f tests/checks.mk own-checks LEVEL=$$level || failed=1; done; test $$failed -eq 0
 
+# the metal-only ECO's self-check against faulty edit files of the A1 patch, each of which it must fail
+.PHONY: check-eco-patch-faults
+check-eco-patch-faults:
+	python3 tests/cases/eco_patch_faults.py --out $(CHECK_DIR)/eco_patch_faults
+
 .PHONY: own-checks-metal
 own-checks-metal:
 	$(call run_checks,$(METAL_CHECKS))

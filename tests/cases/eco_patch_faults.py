@@ -41,13 +41,30 @@ if not connects:
 faults = {}
 faults["dropped_connect"] = [line for index, line in enumerate(lines) if index != connects[-1]]
 with open(os.path.join(good, "eco_patch.json")) as handle:
-    kinds = {gate["spare"]: gate["type"] for gate in json.load(handle)["patch_after_mapping"]}
+    patch_record = json.load(handle)
+gates = patch_record["patch_after_mapping"]
+kinds = {gate["spare"]: gate["type"] for gate in gates}
+
+# The roots that each gate feeds. Two inputs of one root's logic can be swapped without changing its function
+# (two inputs of one AND tree), so the swap takes inputs of gates that feed different roots.
+feeds = {gate["output"]: set() for gate in gates}
+root_nets = {root["net"]: root["point"] for root in patch_record["roots"]}
+for net, point in root_nets.items():
+    pending = [net]
+    while pending:
+        current = pending.pop()
+        if current in feeds and point not in feeds[current]:
+            feeds[current].add(point)
+            pending += [name for gate in gates if gate["output"] == current for name in gate["inputs"]]
+roots_of = {gate["spare"]: feeds[gate["output"]] for gate in gates}
+
 # inputs of mapped gates only, since a spare buffer passes its input unchanged
 gate_inputs = [index for index in connects if re.match(r"eco_connect \S+ (A|B|A1|A2|B1|B2) ", lines[index])
                and not lines[index].split()[-1].startswith("eco_") and lines[index].split()[1] in kinds]
 for first in gate_inputs:
     second = next((other for other in gate_inputs if lines[other].split()[-1] != lines[first].split()[-1]
-                   and kinds.get(lines[other].split()[1]) != kinds.get(lines[first].split()[1])), None)
+                   and roots_of[lines[first].split()[1]] and roots_of[lines[other].split()[1]]
+                   and not roots_of[lines[first].split()[1]] & roots_of[lines[other].split()[1]]), None)
     if second is not None:
         swapped = list(lines)
         swapped[first] = " ".join(lines[first].split()[:-1] + [lines[second].split()[-1]])
