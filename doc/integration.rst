@@ -379,6 +379,41 @@ needs a clock from a leaf of the right tree, its scan enable from the level's
 Revisions A1 and B1 use spares of the top only. The partitions are those of
 A0 and B0.
 
+A later change in metal goes the way of the bypass function. Its RTL and
+testbench edits are a patch in ``eco/`` that make applies to a copy, a design
+description lists the copy, and ``flow/eco_patch.py`` derives the wiring edits
+from the routed base netlist and the change's synthesized netlist. The tool
+takes the steps below in order, each in a module of ``flow/metal_eco/``, and
+writes ``eco_edits.tcl`` (the edits that ``flow/eco_metal.tcl`` applies to the
+routed database), ``eco_patch.json`` (the record of every step) and
+``patched.v``. It stops with ``FAIL`` when its self-check does.
+
+=========================================  ==========================================
+Step                                       Modules
+=========================================  ==========================================
+read Liberty, netlists and DEF places      ``liberty``, ``netlist``, ``design``,
+                                           ``inputs``
+compare both netlists by random            ``simulation``, ``compare``
+simulation with the test inputs held
+cut each differing point to base nets,     ``signatures``, ``rectify``, ``network``,
+or write it as its base net with a small   ``patch``
+function of base nets
+cover the patch with the spare types       ``cover``
+place it on free spares, link new          ``locations``, ``placement``, ``scan``,
+flip-flops to clock and chain, buffer      ``buffering``
+long nets
+write the edits and the patched netlist    ``edits``, ``writers``
+self-check the patched netlist against     ``check``
+the change's netlist
+=========================================  ==========================================
+
+The self-check compares the patched netlist with the change's netlist over
+eight clock cycles of random vectors and on vectors near the points where the
+base and the change differ, and checks open inputs, clocks and scan chains.
+``make -f tests/checks.mk check-eco-patch-faults`` runs it on five faulty edit
+files of the A1 patch, each of which it must fail. The proof of a revision is
+the sign-off's equivalence check against the change's netlist.
+
 Hand-off
 --------
 
@@ -415,9 +450,10 @@ B0    ECO scripts                      ``flow/eco.tcl`` and the ECO steps of    
 A1,   top, every view above            ``build/handoff/zoom_top_a1/`` and            ``make handoff-a1``,         signed off
 B1                                     ``zoom_top_b1/``; the SDC joins               ``make handoff-b1``,
                                        ``constraints/zoom_top_bypass.sdc``           ``handoff-signoff-a1``, -b1
-A1,   metal-only ECO scripts           ``flow/eco_patch.py``,                        ``make eco-metal``           signed off
-B1                                     ``flow/eco_metal.tcl``,
-                                       ``flow/eco_chains.py``
+A1,   metal-only ECO scripts           ``flow/eco_patch.py`` over                    ``make eco-metal``           signed off
+B1                                     ``flow/metal_eco/``, ``flow/eco_metal.tcl``,
+                                       ``flow/eco_chains.py``, the change
+                                       ``eco/bypass.patch``
 ====  ===============================  ============================================  ===========================  ===================
 
 Every level of A0 and B0 is signed off. The Liberty views pass the comparison
