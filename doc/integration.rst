@@ -342,7 +342,8 @@ Spare cells
 Every level carries spare cells in its base layers for changes in metal alone.
 The mix of a cluster, the counts and the reasons for them are given in the
 specification (spare cells). The clusters stand at the centres below, in um
-from the level's own origin, as the layouts of release 1.3 place them.
+from the level's own origin, as the layouts of releases 1.3 and 1.3.1 place
+them.
 ``make layout`` writes the same list to ``build/LEVEL/spares.txt``.
 
 ================  ======  ==========================================================
@@ -599,6 +600,8 @@ What the sign-off evidence does not cover
 
 The sign-off runs and the own checks leave the following uncovered, or covered
 only in part. Each item names the run or release that its figures come from.
+Releases 1.3 (commit 29c7968) and 1.3.1 (commit d3e1e3d) have byte-identical
+layouts, so a layout figure of one holds for the other.
 
 SRAM models. The SRAMs have one typical timing view, derated by 10% each way
 (see Hand-off). The setup and hold slack of every path that touches an SRAM
@@ -611,14 +614,15 @@ SRAMs are black boxes in the GDS and are taken as their LEF pins.
 
 Design rules. The DRC deck runs only on the windows that the sign-off command
 samples: 36 of 121 at the tile, 36 of 50 in the classifier and 234 of 1,170 at
-the top (``runs/lut_tile_routed.rst`` and ``runs/zoom_top_routed.rst`` give the
-tile's and the top's). Markers of the rules that stock blocks also break are
+the top (release 1.3.1). Markers of the rules that stock blocks also break are
 not judged, so the DRC figure of every level counts judged markers only.
 
-RTL against netlist. In release 1.3 the sign-off's comparison proves the next
-states of 2,757 of the tile's 3,008 registers and 1,688 of the classifier's
-2,312. The remaining registers rest on 64 random runs of 20,000 cycles, which
-found no difference. The equivalence check in CI (``make equiv``) proves only
+RTL against netlist. In release 1.3.1 the sign-off's comparison proves the
+next states of 2,874 of the tile's 3,008 registers (2,757 in release 1.3, on
+the same netlist) and
+1,688 of the classifier's 2,312. The remaining registers rest on 64 random runs
+of 20,000 cycles, which found no difference. At the top every register is
+proved. The equivalence check in CI (``make equiv``) proves only
 the placed tile's netlist equal to the RTL, with scan held off.
 
 Timing views in shift. The views are written in the functional mode, because

@@ -211,13 +211,11 @@ synthesized and the final netlists from random and all-ones starting states.
 It also measures coverage, where all runs together must reach 90% of the RTL's
 lines and branches, and mutants, where the runs must catch 26 of 30 mutants
 drawn over all modules and 14 of 20 in control logic, at each level. The
-figures of the top come from ``signoff run signoff/zoom_top.toml`` (base) and
-``signoff run signoff/zoom_top_a1.toml`` (bypass), each with ``--only
-design,bench,coverage,mutants``, on the RTL of release 1.3, which still held
-the bypass function under a define. The partitions' figures come from their
-sign-off runs before that change, which added only a package constant that no
-partition uses. They were not run again, and neither function has been
-measured again since the change moved to ``eco/bypass.patch``.
+figures come from the full sign-off runs of release 1.3.1
+(``runs/release_1_3_1.rst``): the base function of the top from
+``zoom_top``, the bypass function from ``zoom_top_a1`` on the patched copy
+under ``build/eco/bypass/``, and the partitions from their own runs. The B0
+and B1 runs give the same figures.
 
 =========  ==========================  ========  ===========================
 Measure    Level                       Function  Result

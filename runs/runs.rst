@@ -78,6 +78,10 @@ release 1.3, clean checkout, A0        zoom_top    sign-off PASS       +0.009   
 release 1.3, clean checkout, B0        zoom_top    sign-off PASS       +0.011    0         +0.014      147          0           3,448        381.5 x 294.3
 release 1.3, clean checkout, A1        zoom_top    sign-off PASS       +0.007    0         +0.014      not run      0           3,446        381.5 x 294.3
 release 1.3, clean checkout, B1        zoom_top    sign-off PASS       +0.009    0         +0.014      not run      0           3,448        381.5 x 294.3
+release 1.3.1, clean checkout, A0      zoom_top    sign-off PASS       +0.009    0         +0.014      147          0           3,446        381.5 x 294.3
+release 1.3.1, clean checkout, B0      zoom_top    sign-off PASS       +0.011    0         +0.014      147          0           3,448        381.5 x 294.3
+release 1.3.1, clean checkout, A1      zoom_top    sign-off PASS       +0.007    0         +0.014      not run      0           3,446        381.5 x 294.3
+release 1.3.1, clean checkout, B1      zoom_top    sign-off PASS       +0.009    0         +0.014      not run      0           3,448        381.5 x 294.3
 =====================================  ==========  ==================  ========  ========  ==========  ===========  ==========  ===========  ==========
 
 The records:
@@ -127,6 +131,10 @@ The records:
 * ``metal_eco.rst``: the metal-only ECO of the bypass function in A1 and B1,
   its patch, its three attempts at the slew limit, the smaller patch that met
   it, and the taps moved off a tight port path on B1.
+* ``release_1_3_1.rst``: release 1.3.1, the bypass function as a patch in
+  ``eco/`` and the ECO tool in modules, ``make signoff`` with the release bars
+  on a clean checkout, every configuration passing with the layouts of
+  release 1.3.
 
 ``lut_tile_placed.png`` is the placed tile as ``make picture`` draws it
 (``flow/picture.tcl``): the eight banks in facing pairs, the port logic in the
@@ -202,8 +210,11 @@ Each item names the record that holds its runs.
   ``eco/bypass.rst`` (release 1.3.1). ``make bypass-sources`` applies it to a
   copy under ``build/eco/bypass/``, which ``designs/zoom_top_bypass.json``
   points at, and stops with an error when it no longer applies. ``rtl/`` is
-  again the RTL of the freeze. No run record yet.
+  again the RTL of the freeze (``release_1_3_1.rst``).
 * ``make -n`` at the top stays a dry run, since the top passes its flags (dry
   run, keep going and silent) to the make of each partition and a dry
-  ``make signoff`` only echoes the sign-off command (release 1.3.1). No run
-  record.
+  ``make signoff`` only echoes the sign-off command (``release_1_3_1.rst``).
+* The metal-only ECO tool split by step into ``flow/metal_eco/`` under
+  ``flow/eco_patch.py``, with the same edits, records and patched netlists, and
+  its fault script mended so that all five faults reach the self-check
+  (``release_1_3_1.rst``).

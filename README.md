@@ -55,11 +55,12 @@ base layers, pins and outline and netlists proved equal to the bypass function,
 and every own check passes. Open: nothing stands in `signoff/pending`, but the
 weaknesses below remain.
 
-The figures come from the working build of commit 8730529, given again by the
-release run of release 1.3 (`runs/release_1_3.rst`), those marked (1.2) from
-release 1.2.
+The figures come from the release run of release 1.3.1, commit d3e1e3d
+(`runs/release_1_3_1.rst`), whose layouts and figures are those of release 1.3
+and of the working build of commit 8730529 recorded in `runs/signoff.csv`.
+Figures marked (1.2) come from release 1.2.
 
-Releases: 1.3 is commit 29c7968, 1.2 is 60b9d25, 1.1 is f0d91e7 and 1.0 is
+Releases: 1.3.1 is commit d3e1e3d, 1.3 is 29c7968, 1.2 is 60b9d25, 1.1 is f0d91e7 and 1.0 is
 e55fc25, each with its record in `runs/`, rebuilt by `make signoff` on a clean
 checkout with `build/` linked to an empty folder. The RTL is frozen at commit
 8346076, with the outline (the die above) fixed from the measured areas. A later
@@ -71,7 +72,7 @@ as a patch in `eco/`. `runs/runs.rst` lists the closed work.
 - SRAM timing, power and drop are estimates from typical views (`doc/integration.rst`).
 - No LVS deck: no device is extracted, and the SRAMs are black boxes (`doc/integration.rst`).
 - DRC runs on sampled windows, and stock-block rule classes are not judged (`doc/integration.rst`).
-- Sign-off proves 2,757 of 3,008 tile and 1,688 of 2,312 classifier registers, the rest by random runs (`doc/integration.rst`).
+- Sign-off proves 2,874 of 3,008 tile and 1,688 of 2,312 classifier registers, the rest by random runs (`doc/integration.rst`).
 - Timing views are written in func, up to 109 ps pessimistic in shift (`doc/integration.rst`).
 - The tile's FF hold of +8.1 ps rests on a margin measured on three layouts (`doc/integration.rst`).
 - The tile's 50.9% utilization is near its band's lower edge (`doc/integration.rst`).
