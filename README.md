@@ -89,7 +89,7 @@ CI runs `.ci/run` on a clean checkout. It installs the apt packages it lacks
 `make ci`: the sign-off command's source checks of every level and of the
 bypass function (`signoff-sources-bypass`), the placed tile with its
 equivalence proof and own checks, and the early sign-off of every level. It
-took 12 minutes at commit 5d93cd7.
+took 9 minutes at commit e931452.
 
 `make signoff` builds A0, B0, A1 and B1 to GDS and runs the sign-off and own
 checks on each. The bypass function is `eco/bypass.patch` applied to a copy of
