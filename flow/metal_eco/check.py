@@ -2,7 +2,7 @@ from .common import EcoError, step
 from .design import Design
 from .netlist import bind_pins, read_netlist
 from .scan import scan_chains
-from .simulation import LocalSources, Sources, compile_design, gate_enables, point_values, simulate
+from .simulation import LocalSources, Sources, compile_design, gate_enables, point_values, set_bits, simulate
 
 
 def open_inputs(design):
@@ -104,13 +104,7 @@ def near_mismatches(options, base, new, patched, mismatches):
     new_points = point_values(new, simulate(new, around), around.mask)
     indices = []
     for key, value in new_points.items():
-        difference = value ^ base_points.get(key, value)
-        found = 0
-        while difference and found < 32:
-            lowest = difference & -difference
-            indices.append(lowest.bit_length() - 1)
-            difference ^= lowest
-            found += 1
+        indices += set_bits(value ^ base_points.get(key, value), 32)
     if not indices:
         return 0
     sources = LocalSources(f"{options.seed}/check/local", width, around, indices[:1024], held)

@@ -1,7 +1,7 @@
 import itertools
 
 from .common import step
-from .simulation import LocalSources, Sources, net_values, simulate
+from .simulation import LocalSources, Sources, net_values, set_bits, simulate
 
 COMBINE = {"and": lambda base, value: base & value, "or": lambda base, value: base | value, "xor": lambda base, value: base ^ value}
 
@@ -133,11 +133,7 @@ def hunt(inputs, new_net, base_net, wanted, held, options):
         new_values = simulate(new, sources)
         base_values = simulate(base, sources)
         difference = new_values[new.net_ids[new_net]] ^ base_values[base.net_ids[base_net]]
-        indices = []
-        while difference and len(indices) < wanted:
-            lowest = difference & -difference
-            indices.append(lowest.bit_length() - 1)
-            difference ^= lowest
+        indices = set_bits(difference, wanted)
         if indices:
             found.append((sources, indices))
         if sum(len(indices) for _, indices in found) >= wanted:

@@ -1,18 +1,12 @@
 from .network import variable_masks
-from .simulation import LocalSources, Sources, net_values, simulate
+from .simulation import LocalSources, Sources, net_values, set_bits, simulate
 
 
 def local_signatures(inputs, comparison, options):
     """signatures on vectors near those where the netlists differ"""
     indices = []
     for item in comparison.differing:
-        difference = comparison.differences.get(item["point"], 0)
-        found = 0
-        while difference and found < 64:
-            lowest = difference & -difference
-            indices.append(lowest.bit_length() - 1)
-            difference ^= lowest
-            found += 1
+        indices += set_bits(comparison.differences.get(item["point"], 0), 64)
     if not indices:
         return None
     sources = LocalSources(f"{options.seed}/local", options.vectors, comparison.sources, indices[:512], dict(options.hold))

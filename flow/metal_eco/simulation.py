@@ -11,6 +11,16 @@ CONSTANT_ONE = "1'b1"
 
 # random sources
 
+def set_bits(value, limit):
+    """indices of the lowest set bits of a vector word, at most limit of them"""
+    indices = []
+    while value and len(indices) < limit:
+        lowest = value & -value
+        indices.append(lowest.bit_length() - 1)
+        value ^= lowest
+    return indices
+
+
 def bus_of(key):
     match = re.match(r"(.*)\[(\d+)\]$", key)
     if match:
