@@ -36,7 +36,9 @@ read_rtl {*}$rtl_options {*}$::env(RTL_FILES)
 # the clock gates of the wrapper stay, also where their enable is constant
 set_dont_touch [get_cells -hierarchical *.u_icg]
 
-read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
+foreach sdc $::env(SDC_FILE) {
+  read_sdc -read_dir /opt/signoff $sdc
+}
 
 synthesize -stages $results/stages
 report_results
