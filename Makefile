@@ -7,6 +7,42 @@ THREADS = 6
 
 include tools/tools.mk
 include flow/$(LEVEL).mk
+
+# Revision C0 is a full-layer layout at 1.2 GHz on the outlines, pins and grid of A0: the partitions from the frozen
+# RTL, the top from the bypass function. Synthesis maps to the thresholds of A0, and the layout's repair may also
+# take SLVT cells where a path needs them. Its stages keep their own folder under the level's.
+REVISION ?=
+SPARE_INPUT = scan_stitch
+PLACE_INPUT = spares
+CLOCK_INPUT = placed
+DESIGN_FILE = designs/$(LEVEL).json
+SYNTH_SOURCES =
+SDC_EXTRA =
+LAYOUT_THRESHOLDS = $(THRESHOLDS)
+CONFIG = $(LEVEL)
+REVISION_FOLDER =
+ifeq ($(REVISION),c0)
+CORE_PERIOD = 833.3
+export CORE_PERIOD
+REVISION_FOLDER = /c0
+RESULTS = $(BUILD)/$(LEVEL)/c0
+CONFIG = $(LEVEL)_c0
+LAYOUT_THRESHOLDS = $(THRESHOLDS) SL
+DIE_SIZE = $(A0_OUTLINE)
+# The spares go in after the timing-driven placement and its repair, into free sites with every other cell held,
+# so that they cannot move what timing placed.
+SPARE_INPUT = placed
+PLACE_INPUT = scan_stitch
+CLOCK_INPUT = spares
+CONSTRAINT_SETTINGS_C0 = CORE_PERIOD
+ifeq ($(LEVEL),zoom_top)
+DESIGN_FILE = designs/zoom_top_bypass.json
+SYNTH_SOURCES = bypass-sources
+SDC_EXTRA = constraints/zoom_top_c0.sdc
+endif
+else ifneq ($(REVISION),)
+$(error REVISION is c0 or empty, not $(REVISION))
+endif
 SCAN_FIRST_CHAIN ?= 0
 # A stitch to another clock branch counts as 8 um longer, since there it took 11 to 24 ps of skew that CRPR does
 # not give back into its shift-mode hold, which a few um of wire do not make up. Strips are cut by place, or with
@@ -38,8 +74,8 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 SITE = asap7sc7p5t
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-CELL_LEFS = $(foreach vt,$(THRESHOLDS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-corner_libs = $(foreach vt,$(or $(2),$(THRESHOLDS)),$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
+CELL_LEFS = $(foreach vt,$(LAYOUT_THRESHOLDS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+corner_libs = $(foreach vt,$(or $(2),$(LAYOUT_THRESHOLDS)),$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
@@ -52,17 +88,18 @@ MACROS = $(MACROS_$(LEVEL))
 MACROS_lut_tile = fakeram_256x64
 MACROS_zoom_top = fakeram7_2048x39
 KIT_MACRO_LIBS = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
-PARTITION_LEFS = $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/$(partition).lef)
-PARTITION_VIEWS = $(PARTITION_LEFS) $(foreach partition,$(PARTITIONS),$(foreach corner,slow fast typical,$(BUILD)/$(partition)/$(partition)_$(corner).lib))
+partition_results = $(BUILD)/$(1)$(REVISION_FOLDER)
+PARTITION_LEFS = $(foreach partition,$(PARTITIONS),$(call partition_results,$(partition))/$(partition).lef)
+PARTITION_VIEWS = $(PARTITION_LEFS) $(foreach partition,$(PARTITIONS),$(foreach corner,slow fast typical,$(call partition_results,$(partition))/$(partition)_$(corner).lib))
 MACRO_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(PARTITION_LEFS)
-MACRO_LIBS = $(KIT_MACRO_LIBS) $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/$(partition)_slow.lib)
-FAST_MACRO_LIBS = $(KIT_MACRO_LIBS) $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/$(partition)_fast.lib)
-TYPICAL_MACRO_LIBS = $(KIT_MACRO_LIBS) $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/$(partition)_typical.lib)
+MACRO_LIBS = $(KIT_MACRO_LIBS) $(foreach partition,$(PARTITIONS),$(call partition_results,$(partition))/$(partition)_slow.lib)
+FAST_MACRO_LIBS = $(KIT_MACRO_LIBS) $(foreach partition,$(PARTITIONS),$(call partition_results,$(partition))/$(partition)_fast.lib)
+TYPICAL_MACRO_LIBS = $(KIT_MACRO_LIBS) $(foreach partition,$(PARTITIONS),$(call partition_results,$(partition))/$(partition)_typical.lib)
 RC_SETTINGS = $(PLATFORM_DIR)/setRC.tcl
 RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
-CELL_GDS = $(foreach vt,$(THRESHOLDS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-PARTITION_GDS = $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/final.gds)
+CELL_GDS = $(foreach vt,$(LAYOUT_THRESHOLDS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PARTITION_GDS = $(foreach partition,$(PARTITIONS),$(call partition_results,$(partition))/final.gds)
 TRACKS = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 TAP_CELL = TAPCELL_ASAP7_75t_R
 
@@ -70,7 +107,7 @@ TAP_CELL = TAPCELL_ASAP7_75t_R
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 
 # fill of every flavour, decap first
-FILL_CELLS = $(foreach vt,$(THRESHOLDS),$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
+FILL_CELLS = $(foreach vt,$(LAYOUT_THRESHOLDS),$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
 
 # cells barred in layout
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
@@ -101,16 +138,16 @@ SPARE_TIE_LOADS = 8
 # the widest gap between two partitions that counts as a channel, in um
 SPARE_CHANNEL = 12
 
-SDC_FILE = constraints/$(LEVEL).sdc
-RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(LEVEL).json)
+SDC_FILE = constraints/$(LEVEL).sdc $(SDC_EXTRA)
+RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_FILE))
 
 # settings that the stages read from the environment, by stage
-CONSTRAINT_SETTINGS = SLEW_LIMIT TEST_CONTROLS
+CONSTRAINT_SETTINGS = SLEW_LIMIT TEST_CONTROLS $(CONSTRAINT_SETTINGS_C0)
 KIT_SETTINGS = SITE TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS TIMING_LIBS MACRO_LIBS FAST_MACRO_LIBS RC_SETTINGS TRACKS \
   TAP_CELL LAYOUT_DONT_USE
 TOP_PLAN = TILE_MASTER CLASSIFIER_MASTER LINE_BUFFER_MASTER TILE_ORIENTS TILE_CHANNEL TILE_COLUMN_CHANNEL SOUTH_STRIP CLASS_CHANNEL NORTH_MARGIN \
   WEST_MARGIN EAST_LOGIC BUFFER_CHANNEL KEEPOUT_AT KEEPOUT INPUT_STAGE INPUT_STAGE_WIDTH SUM_STAGE SUM_STAGE_SIZE
-FLOORPLAN_SETTINGS = UTILIZATION AREA_GROWTH ASPECT CORE_MARGIN DIE_GRID MACRO_PLAN BANK_PATTERN BANK_CHANNEL MACRO_BACK_GAP MACRO_HALO \
+FLOORPLAN_SETTINGS = DIE_SIZE UTILIZATION AREA_GROWTH ASPECT CORE_MARGIN DIE_GRID MACRO_PLAN BANK_PATTERN BANK_CHANNEL MACRO_BACK_GAP MACRO_HALO \
   SOUTH_BAND KEEPOUT_CORNER KEEPOUT_SIZE KEEPOUT_ROW_GAP PIN_EDGE PIN_SIDES PIN_LAYERS PIN_TRACKS PIN_SPAN PIN_SPREAD PIN_ORDER $(TOP_PLAN)
 GRID_SETTINGS = TAP_DISTANCE GRID STRAP_PITCH UPPER_STRAP_PITCH PARTITIONS $(CORRIDOR_SETTINGS)
 SWAP_SETTINGS = SCAN_TWIN FLOP_CELLS SCAN_ENABLE SCAN_ENABLE_PIN
@@ -123,7 +160,8 @@ FINISH_SETTINGS = FILL_CELLS RCX_RULES
 CLOCK_SETTINGS = CLOCK_LAYER CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_MAX_SKEW CLOCK_MAX_SLEW SRAM_CELLS SRAM_CLOCK_PIN \
   SETUP_MARGIN HOLD_MARGIN
 CHECK_SETTINGS = REPEATER_CELLS PHYSICAL_CELLS CLOCK_PORTS EQUIV_HOLD EQUIV_SECONDS BLACKBOXES RTL_FILES
-FLOW_SETTINGS = LEVEL RESULTS THREADS SDC_FILE $(CONSTRAINT_SETTINGS) $(KIT_SETTINGS) $(FLOORPLAN_SETTINGS) $(GRID_SETTINGS) $(SWAP_SETTINGS) \
+STAGE_ORDER = SPARE_INPUT PLACE_INPUT CLOCK_INPUT
+FLOW_SETTINGS = LEVEL RESULTS THREADS SDC_FILE $(STAGE_ORDER) $(CONSTRAINT_SETTINGS) $(KIT_SETTINGS) $(FLOORPLAN_SETTINGS) $(GRID_SETTINGS) $(SWAP_SETTINGS) \
   $(PLACE_SETTINGS) $(STITCH_SETTINGS) $(SPARE_SETTINGS) $(CLOCK_SETTINGS) $(ROUTE_SETTINGS) $(FINISH_SETTINGS) $(CHECK_SETTINGS)
 export $(FLOW_SETTINGS)
 values = $(foreach setting,$(1),$($(setting)))
@@ -161,7 +199,7 @@ floorplan: $(RESULTS)/floorplan.odb
 grid: $(RESULTS)/grid.odb
 scan: $(RESULTS)/scan.odb
 global_place: $(RESULTS)/global_place.odb
-place: $(RESULTS)/placed.odb
+place: $(RESULTS)/$(CLOCK_INPUT).odb
 cts: $(RESULTS)/cts.odb
 global_route: $(RESULTS)/global_route.odb
 route: $(RESULTS)/route.odb
@@ -169,16 +207,16 @@ final: $(RESULTS)/final.odb
 gds: $(RESULTS)/final.gds
 layout: $(RESULTS)/final.gds $(RESULTS)/final.png
 
-$(RESULTS)/synth.stamp: FORCE
+$(RESULTS)/synth.stamp: $(SYNTH_SOURCES) FORCE
 	$(call stamp,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl,$(DONT_USE) $(BLACKBOXES) $(KIT_MACRO_LIBS))
 $(NETLIST): $(RESULTS)/synth.stamp
-	$(call run,env DESIGN=$(LEVEL) RESULTS=$(RESULTS)/synth SYNTH_LIBS="$(SLOW_LIBS)" MACRO_LIBS="$(KIT_MACRO_LIBS)" DONT_USE="$(DONT_USE)" BLACKBOXES="$(BLACKBOXES)" RTL_FILES="$(RTL_FILES)" $(SYNTHESIZE),synth)
+	$(call run,env DESIGN=$(LEVEL) RESULTS=$(RESULTS)/synth SYNTH_LIBS="$(call corner_libs,SS,$(THRESHOLDS))" MACRO_LIBS="$(KIT_MACRO_LIBS)" DONT_USE="$(DONT_USE)" BLACKBOXES="$(BLACKBOXES)" RTL_FILES="$(RTL_FILES)" $(SYNTHESIZE),synth)
 
 # the top's layout starts from the views of its placed partitions
 .PHONY: partition-views
 partition-views:
 	@for partition in $(PARTITIONS); do \
-	  $(level_make) LEVEL=$$partition abstract || exit 1; \
+	  $(level_make) LEVEL=$$partition $(if $(REVISION),REVISION=$(REVISION)) abstract || exit 1; \
 	done
 
 $(RESULTS)/measure.stamp: $(NETLIST) $(if $(PARTITIONS),partition-views) FORCE
@@ -216,18 +254,18 @@ $(RESULTS)/scan_stitch.stamp: $(RESULTS)/global_place.odb FORCE
 $(RESULTS)/scan_stitch.odb: $(RESULTS)/scan_stitch.stamp
 	$(call run,$(PLACE_ROUTE) flow/scan_stitch.tcl,scan_stitch)
 
-$(RESULTS)/spares.stamp: $(RESULTS)/scan_stitch.odb FORCE
-	$(call stamp,$(RESULTS)/scan_stitch.odb $(STAGE_SCRIPTS) flow/spares.tcl,$(call values,$(SPARE_SETTINGS)))
+$(RESULTS)/spares.stamp: $(RESULTS)/$(SPARE_INPUT).odb FORCE
+	$(call stamp,$(RESULTS)/$(SPARE_INPUT).odb $(STAGE_SCRIPTS) flow/spares.tcl,$(call values,$(SPARE_SETTINGS)))
 $(RESULTS)/spares.odb: $(RESULTS)/spares.stamp
 	$(call run,$(PLACE_ROUTE) flow/spares.tcl,spares)
 
-$(RESULTS)/placed.stamp: $(RESULTS)/spares.odb FORCE
-	$(call stamp,$(RESULTS)/spares.odb $(STAGE_SCRIPTS) flow/detail_place.tcl,$(call values,$(PLACE_SETTINGS)))
+$(RESULTS)/placed.stamp: $(RESULTS)/$(PLACE_INPUT).odb FORCE
+	$(call stamp,$(RESULTS)/$(PLACE_INPUT).odb $(STAGE_SCRIPTS) flow/detail_place.tcl,$(call values,$(PLACE_SETTINGS)))
 $(RESULTS)/placed.odb: $(RESULTS)/placed.stamp
 	$(call run,$(PLACE_ROUTE) flow/detail_place.tcl,detail_place)
 
-$(RESULTS)/cts.stamp: $(RESULTS)/placed.odb FORCE
-	$(call stamp,$(RESULTS)/placed.odb $(FAST_MACRO_LIBS) $(STAGE_SCRIPTS) flow/clock_tree.tcl,$(call values,$(CLOCK_SETTINGS)))
+$(RESULTS)/cts.stamp: $(RESULTS)/$(CLOCK_INPUT).odb FORCE
+	$(call stamp,$(RESULTS)/$(CLOCK_INPUT).odb $(FAST_MACRO_LIBS) $(STAGE_SCRIPTS) flow/clock_tree.tcl,$(call values,$(CLOCK_SETTINGS)))
 $(RESULTS)/cts.odb: $(RESULTS)/cts.stamp
 	$(call run,$(PLACE_ROUTE) flow/clock_tree.tcl,clock_tree)
 
@@ -260,20 +298,20 @@ bumps: $(RESULTS)/final.odb flow/bumps.py
 # abstract and timing views of a level, from its routed database and the sign-off's extraction of it, which a
 # parasitics run of the sign-off command writes into a folder of its own
 VIEW_PARASITICS = $(BUILD)/parasitics
-$(VIEW_PARASITICS)/$(LEVEL)/parasitics/SS.spef: $(RESULTS)/final.gds
-	$(call run,$(SIGNOFF) run signoff/$(LEVEL).toml --only parasitics --out $(VIEW_PARASITICS)/$(LEVEL),view_parasitics)
-VIEW_SPEFS = $(foreach corner,SS FF TT,$(VIEW_PARASITICS)/$(LEVEL)/parasitics/$(corner).spef)
-$(VIEW_PARASITICS)/$(LEVEL)/parasitics/FF.spef $(VIEW_PARASITICS)/$(LEVEL)/parasitics/TT.spef: $(VIEW_PARASITICS)/$(LEVEL)/parasitics/SS.spef
+$(VIEW_PARASITICS)/$(CONFIG)/parasitics/SS.spef: $(RESULTS)/final.gds
+	$(call run,$(SIGNOFF) run signoff/$(CONFIG).toml --only parasitics --out $(VIEW_PARASITICS)/$(CONFIG),view_parasitics)
+VIEW_SPEFS = $(foreach corner,SS FF TT,$(VIEW_PARASITICS)/$(CONFIG)/parasitics/$(corner).spef)
+$(VIEW_PARASITICS)/$(CONFIG)/parasitics/FF.spef $(VIEW_PARASITICS)/$(CONFIG)/parasitics/TT.spef: $(VIEW_PARASITICS)/$(CONFIG)/parasitics/SS.spef
 
 abstract: $(RESULTS)/$(LEVEL)_slow.lib $(RESULTS)/$(LEVEL)_fast.lib $(RESULTS)/$(LEVEL)_typical.lib
 $(RESULTS)/abstract.stamp: $(RESULTS)/final.odb $(VIEW_SPEFS) FORCE
 	$(call stamp,$(RESULTS)/final.odb $(VIEW_SPEFS) $(STAGE_SCRIPTS) $(VIEW_HOOKS) flow/abstract.tcl,$(FAST_LIBS) $(TYPICAL_LIBS) $(FAST_MACRO_LIBS) $(TYPICAL_MACRO_LIBS))
 $(RESULTS)/$(LEVEL)_slow.lib: $(RESULTS)/abstract.stamp
-	$(call run,env VIEW_CORNER=slow VIEW_SPEF=$(VIEW_PARASITICS)/$(LEVEL)/parasitics/SS.spef TIMING_VIEW=1 $(PLACE_ROUTE) flow/abstract.tcl,abstract_slow)
+	$(call run,env VIEW_CORNER=slow VIEW_SPEF=$(VIEW_PARASITICS)/$(CONFIG)/parasitics/SS.spef TIMING_VIEW=1 $(PLACE_ROUTE) flow/abstract.tcl,abstract_slow)
 $(RESULTS)/$(LEVEL)_fast.lib: $(RESULTS)/abstract.stamp
-	$(call run,env VIEW_CORNER=fast VIEW_SPEF=$(VIEW_PARASITICS)/$(LEVEL)/parasitics/FF.spef TIMING_LIBS="$(FAST_LIBS)" MACRO_LIBS="$(FAST_MACRO_LIBS)" TIMING_VIEW=1 $(PLACE_ROUTE) flow/abstract.tcl,abstract_fast)
+	$(call run,env VIEW_CORNER=fast VIEW_SPEF=$(VIEW_PARASITICS)/$(CONFIG)/parasitics/FF.spef TIMING_LIBS="$(FAST_LIBS)" MACRO_LIBS="$(FAST_MACRO_LIBS)" TIMING_VIEW=1 $(PLACE_ROUTE) flow/abstract.tcl,abstract_fast)
 $(RESULTS)/$(LEVEL)_typical.lib: $(RESULTS)/abstract.stamp
-	$(call run,env VIEW_CORNER=typical VIEW_SPEF=$(VIEW_PARASITICS)/$(LEVEL)/parasitics/TT.spef TIMING_LIBS="$(TYPICAL_LIBS)" MACRO_LIBS="$(TYPICAL_MACRO_LIBS)" TIMING_VIEW=1 $(PLACE_ROUTE) flow/abstract.tcl,abstract_typical)
+	$(call run,env VIEW_CORNER=typical VIEW_SPEF=$(VIEW_PARASITICS)/$(CONFIG)/parasitics/TT.spef TIMING_LIBS="$(TYPICAL_LIBS)" MACRO_LIBS="$(TYPICAL_MACRO_LIBS)" TIMING_VIEW=1 $(PLACE_ROUTE) flow/abstract.tcl,abstract_typical)
 
 # timing ECO of revision B0 on the routed A0 database, at the B0 core period and with SLVT cells free; the top
 # takes the B0 views of its partitions
@@ -351,7 +389,7 @@ cp $(1)/final.gds $(2)/$(LEVEL).gds
 cp $(1)/$(LEVEL).lef $(foreach corner,slow typical fast,$(1)/$(LEVEL)_$(corner).lib) $(2)/
 cp $(1)/final.v $(2)/$(LEVEL).v
 cp $(RESULTS)/scan_chains.txt $(2)/$(LEVEL)_scan_chains.txt
-cp $(SDC_FILE) $(2)/$(LEVEL).sdc
+cat $(SDC_FILE) > $(2)/$(LEVEL).sdc
 endef
 
 # views that only a level's sign-off run writes, from its folder under $(BUILD)/levels: the constraints of each
@@ -368,11 +406,11 @@ endef
 
 .PHONY: handoff handoff-b0 handoff-signoff handoff-signoff-b0
 handoff: $(RESULTS)/final.gds abstract
-	$(call handoff_views,$(RESULTS),$(BUILD)/handoff/$(LEVEL))
+	$(call handoff_views,$(RESULTS),$(BUILD)/handoff/$(CONFIG))
 handoff-b0: $(ECO_RESULTS)/final.gds eco-abstract
 	$(call handoff_views,$(ECO_RESULTS),$(BUILD)/handoff/$(LEVEL)_b0)
 handoff-signoff:
-	$(call signoff_views,$(BUILD)/levels/$(LEVEL),$(BUILD)/handoff/$(LEVEL))
+	$(call signoff_views,$(BUILD)/levels/$(CONFIG),$(BUILD)/handoff/$(CONFIG))
 handoff-signoff-b0:
 	$(call signoff_views,$(BUILD)/levels/$(LEVEL)_b0,$(BUILD)/handoff/$(LEVEL)_b0)
 
@@ -425,16 +463,21 @@ signoff-early: $(EARLY_INPUT)
 	$(SIGNOFF) run signoff/$(LEVEL).toml --early $(EARLY_INPUT)
 
 # every level to GDS and through sign-off, partitions first, then their views, then the top, then the own checks
-# on the routed layouts; then the same for the B0 ECO, and last the top's metal-only revisions A1 and B1. Each level's run keeps its own folder, which the top's
-# configuration names, because a partition's run empties the default folders of the other partitions. The hand-off
-# views that a run writes are collected right after it, whatever its verdict. A failed level does not stop the others.
-# The two partitions' runs, and those of A1 and B1, go side by side, since none needs the other's report.
+# on the routed layouts, for A0 and the full-layer revision C0 side by side; then the same for the B0 ECO, and last
+# the top's metal-only revisions A1 and B1. Each level's run keeps its own folder, which the top's configuration
+# names, because a partition's run empties the default folders of the other partitions. The hand-off views that a
+# run writes are collected right after it, whatever its verdict. A failed level does not stop the others. Runs that
+# need no other's report go side by side, at most two of the top at once.
 SIGNOFF_LEVELS = lut_tile classifier zoom_top
 PARTITION_LEVELS = lut_tile classifier
 SIGNOFF_FLAGS ?=
 ROUTED_CHECKS = LAYOUT_NAME=final SCAN_NETLIST_NAME=final.v FLAT_PARASITICS=$(BUILD)/levels
 ECO_CHECKS = LAYOUT_NAME=b0/final SCAN_NETLIST_NAME=b0/final.v FLAT_PARASITICS=$(BUILD)/levels LEVEL_SUFFIX=_b0 \
   CORE_PERIOD=$(ECO_PERIOD)
+# the full-layer revision C0, whose hand-off LEFs are compared with those of A0
+C0_CHECKS = LAYOUT_NAME=c0/final SCAN_NETLIST_NAME=c0/final.v SCAN_CHAIN_NAME=c0/scan_chains.txt FLAT_PARASITICS=$(BUILD)/levels \
+  LEVEL_SUFFIX=_c0 VIEW_FOLDER=c0/ CORE_PERIOD=833.3 REVISION_CHECKS=check-lef-same \
+  PARTITION_LEFS="$(BUILD)/lut_tile/c0/lut_tile.lef $(BUILD)/classifier/c0/classifier.lef"
 # the metal-only revisions of the top, on the partitions of A0 and of B0
 METAL_CHECKS_a1 = LAYOUT_NAME=final LAYOUT_NAME_zoom_top=a1/final SCAN_NETLIST_NAME=a1/final.v SCAN_CHAIN_NAME=a1/scan_chains.txt \
   PARTITION_NETLIST_NAME=final.v PARTITION_CHAIN_NAME=scan_chains.txt FLAT_PARASITICS=$(BUILD)/levels LEVEL_SUFFIX=_a1 \
@@ -446,12 +489,19 @@ signoff:
 	@failed=0; $(dry_run) mkdir -p $(BUILD); $(dry_run) rm -f $(BUILD)/signoff_failures; \
 	run_signoff() { $(dry_run) $(SIGNOFF) run signoff/$$1.toml --out $(BUILD)/levels/$$1 $(SIGNOFF_FLAGS) || echo $$1 >> $(BUILD)/signoff_failures; }; \
 	for level in $(PARTITION_LEVELS); do $(level_make) LEVEL=$$level layout handoff || exit 1; done; \
-	for level in $(PARTITION_LEVELS); do run_signoff $$level & done; wait; \
-	for level in $(PARTITION_LEVELS); do $(level_make) LEVEL=$$level handoff-signoff || failed=$$((failed + 1)); done; \
+	for level in $(PARTITION_LEVELS); do $(level_make) LEVEL=$$level REVISION=c0 layout handoff || exit 1; done; \
+	for level in $(PARTITION_LEVELS); do run_signoff $$level & run_signoff $${level}_c0 & done; wait; \
+	for level in $(PARTITION_LEVELS); do \
+	  $(level_make) LEVEL=$$level handoff-signoff || failed=$$((failed + 1)); \
+	  $(level_make) LEVEL=$$level REVISION=c0 handoff-signoff || failed=$$((failed + 1)); \
+	done; \
 	$(level_make) LEVEL=zoom_top layout bumps handoff || exit 1; \
-	run_signoff zoom_top; \
+	$(level_make) LEVEL=zoom_top REVISION=c0 layout handoff || exit 1; \
+	run_signoff zoom_top & run_signoff zoom_top_c0 & wait; \
 	$(level_make) LEVEL=zoom_top handoff-signoff || failed=$$((failed + 1)); \
+	$(level_make) LEVEL=zoom_top REVISION=c0 handoff-signoff || failed=$$((failed + 1)); \
 	$(level_make) -f tests/checks.mk own-checks-all $(ROUTED_CHECKS) || failed=$$((failed + 1)); \
+	$(level_make) -f tests/checks.mk own-checks-all $(C0_CHECKS) || failed=$$((failed + 1)); \
 	for level in $(PARTITION_LEVELS); do $(level_make) LEVEL=$$level eco handoff-b0 || exit 1; done; \
 	for level in $(PARTITION_LEVELS); do run_signoff $${level}_b0 & done; wait; \
 	for level in $(PARTITION_LEVELS); do $(level_make) LEVEL=$$level handoff-signoff-b0 || failed=$$((failed + 1)); done; \
@@ -468,13 +518,14 @@ signoff:
 	$(level_make) -f tests/checks.mk own-checks-metal LEVEL=zoom_top $(METAL_CHECKS_a1) || failed=$$((failed + 1)); \
 	$(level_make) -f tests/checks.mk own-checks-metal LEVEL=zoom_top $(METAL_CHECKS_b1) || failed=$$((failed + 1)); \
 	failed=$$((failed + $$(cat $(BUILD)/signoff_failures 2>/dev/null | wc -l))); \
-	echo "sign-off: $$failed failed among the levels of A0, B0, A1 and B1 and their own checks"; test $$failed -eq 0
+	echo "sign-off: $$failed failed among the levels of A0, C0, B0, A1 and B1 and their own checks"; test $$failed -eq 0
 
-# the own checks alone, on the routed layouts and the parasitics of the last sign-off, A0 and then B0
+# the own checks alone, on the routed layouts and the parasitics of the last sign-off, A0, C0 and then B0
 .PHONY: own-checks
 own-checks:
 	@failed=0; \
 	$(level_make) -f tests/checks.mk own-checks-all $(ROUTED_CHECKS) || failed=1; \
+	$(level_make) -f tests/checks.mk own-checks-all $(C0_CHECKS) || failed=1; \
 	$(level_make) -f tests/checks.mk own-checks-all $(ECO_CHECKS) || failed=1; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  $(level_make) -f tests/checks.mk check-eco-limits LEVEL=$$level || failed=1; \

@@ -41,3 +41,6 @@ SETUP_MARGIN = 0
 HOLD_MARGIN = 6
 MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M6
+
+# outline of A0, which the later full-layer revisions keep
+A0_OUTLINE = 91.152 42.66

@@ -1,6 +1,6 @@
 source flow/common.tcl
 load_corners
-read_db $results/placed.odb
+read_db $results/$::env(CLOCK_INPUT).odb
 read_constraints
 
 set block [ord::get_db_block]

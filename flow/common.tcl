@@ -32,7 +32,11 @@ proc read_constraints {} {
       return $found
     }]
   }
-  set failed [catch {read_sdc $::env(SDC_FILE)} message]
+  set failed [catch {
+    foreach sdc $::env(SDC_FILE) {
+      read_sdc $sdc
+    }
+  } message]
   foreach query $queries {
     rename ::$query {}
     rename ::strict::$query ::$query

@@ -1,5 +1,5 @@
 source flow/common.tcl
-load_stage spares
+load_stage $::env(PLACE_INPUT)
 check_constraints
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

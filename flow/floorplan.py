@@ -36,6 +36,10 @@ def core_of(die):
 
 
 def partition_die(measure, macro_area, least_width, least_height):
+    # a later full-layer revision keeps the outline of the first
+    fixed = os.environ.get("DIE_SIZE", "").split()
+    if fixed:
+        return snap_die(*(float(word) for word in fixed))
     utilization = number("UTILIZATION") / 100
     growth = number("AREA_GROWTH") / 100
     aspect = number("ASPECT")

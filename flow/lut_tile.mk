@@ -45,3 +45,6 @@ SETUP_MARGIN = 0
 HOLD_MARGIN = 8
 MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M6
+
+# outline of A0, which the later full-layer revisions keep
+A0_OUTLINE = 109.296 100.44

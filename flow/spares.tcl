@@ -1,5 +1,5 @@
 source flow/common.tcl
-load_stage scan_stitch
+load_stage $::env(SPARE_INPUT)
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -225,6 +225,31 @@ for {set row 0} {$row < $rows} {incr row} {
 
 # supplies joined now, and checked once the detailed placement has legalized the rows
 global_connect
+
+# On a placement that is already legal the spares alone are legalized. Every other cell is held where it stands,
+# and the stage stops if one of them moved.
+if {$::env(SPARE_INPUT) eq "placed"} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[string match ${prefix}* [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+    lappend held [list $inst [$inst getLocation] [$inst getOrient]]
+    $inst setPlacementStatus FIRM
+  }
+  detailed_placement
+  set moved 0
+  foreach item $held {
+    lassign $item inst location orient
+    $inst setPlacementStatus PLACED
+    if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+      incr moved
+    }
+  }
+  if {$moved} {
+    error "spares: legalizing the spares moved $moved other cells"
+  }
+  check_placement -verbose
+  puts "spares: legalized with [llength $held] other cells held, none moved"
+}
 
 set spares 0
 set ties 0

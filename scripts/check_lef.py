@@ -325,11 +325,12 @@ def main():
     report.finish()
 
 
-try:
-    main()
-except CantRun as error:
-    print(f"FAIL  can't run: {error}")
-    sys.exit(2)
-except Exception as error:
-    print(f"FAIL  can't run: {type(error).__name__}: {error}")
-    sys.exit(2)
+if __name__ == "__main__":
+    try:
+        main()
+    except CantRun as error:
+        print(f"FAIL  can't run: {error}")
+        sys.exit(2)
+    except Exception as error:
+        print(f"FAIL  can't run: {type(error).__name__}: {error}")
+        sys.exit(2)

@@ -327,11 +327,32 @@ check-lef-faults:
 	$(call expect_failure,$(LEF_CHECK) --lef $(LEF_FAULTS)/absent.lef,$(LEF_FAULTS)/absent.log,FAIL  can't run: $(LEF_FAULTS)/absent.lef is missing)
 	@echo "the LEF check failed on every faulty input"
 
-# the own checks that apply to a level, all run, failures counted
-OWN_CHECKS_lut_tile = check-cell-mix check-utilization check-scan-shift
-OWN_CHECKS_classifier = check-cell-mix check-utilization check-scan-shift
+# A full-layer revision's hand-off LEF against that of A0: outline and pins at every level, and the top's
+# obstructions, which the SoC routes against.
+LEF_REFERENCE = build/handoff/$(LEVEL)/$(LEVEL).lef
+LEF_SAME_ITEMS_zoom_top = size,pins,obstructions
+LEF_SAME = python3 scripts/compare_lef.py --reference $(LEF_REFERENCE) --macro $(LEVEL) --items $(or $(LEF_SAME_ITEMS_$(LEVEL)),size,pins)
+.PHONY: check-lef-same check-lef-same-faults
+check-lef-same:
+	$(LEF_SAME) --lef build/handoff/$(LEVEL)$(LEVEL_SUFFIX)/$(LEVEL).lef
+
+LEF_SAME_FAULTS = $(CHECK_DIR)/lef_same_faults
+check-lef-same-faults:
+	@mkdir -p $(LEF_SAME_FAULTS)
+	python3 tests/cases/lef_faults.py --lef $(LEF_REFERENCE) --def build/$(LEVEL)/final.def --out $(LEF_SAME_FAULTS)
+	$(call expect_failure,$(LEF_SAME) --lef $(LEF_SAME_FAULTS)/size.lef,$(LEF_SAME_FAULTS)/size.log,FAIL  size)
+	$(call expect_failure,$(LEF_SAME) --lef $(LEF_SAME_FAULTS)/pin_east.lef,$(LEF_SAME_FAULTS)/pin_east.log,FAIL  pins)
+	$(call expect_failure,$(LEF_SAME) --lef $(LEF_SAME_FAULTS)/keepout.lef,$(LEF_SAME_FAULTS)/keepout.log,FAIL  obstruction M2)
+	$(call expect_failure,$(LEF_SAME) --lef $(LEF_SAME_FAULTS)/unread.lef,$(LEF_SAME_FAULTS)/unread.log,FAIL  can't run)
+	$(call expect_failure,$(LEF_SAME) --lef $(LEF_SAME_FAULTS)/absent.lef,$(LEF_SAME_FAULTS)/absent.log,FAIL  can't run)
+	@echo "the LEF comparison failed on every faulty input"
+
+# the own checks that apply to a level, all run, failures counted; a full-layer revision adds its own
+REVISION_CHECKS ?=
+OWN_CHECKS_lut_tile = check-cell-mix check-utilization check-scan-shift $(REVISION_CHECKS)
+OWN_CHECKS_classifier = check-cell-mix check-utilization check-scan-shift $(REVISION_CHECKS)
 OWN_CHECKS_zoom_top = check-latency check-reset-x check-cell-mix check-scan-shift check-outline check-top-routes check-flat-timing check-lef \
-  check-corridor check-views
+  check-corridor check-views $(REVISION_CHECKS)
 LEVELS = lut_tile classifier zoom_top
 # the top's checks of a metal-only revision, whose partitions are those of its base
 METAL_CHECKS = check-scan-shift check-flat-timing check-views check-lef check-corridor
