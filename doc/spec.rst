@@ -78,10 +78,15 @@ A0          base      1.08 GHz    the layout flow, with spare cells
 B0          base      1.125 GHz   timing ECO on the routed A0
 A1          bypass    1.08 GHz    metal-only ECO on the routed A0
 B1          bypass    1.125 GHz   the same metal-only ECO on the routed B0
+C0          bypass    1.2 GHz     the layout flow at every level, on the
+                                  outlines, pins and grid of A0
 ==========  ========  ==========  ==========================================
 
 A1 and B1 keep every cell of their base revision in its place and change
-wiring only, using the spare cells described under Spare cells.
+wiring only, using the spare cells described under Spare cells. C0 is a
+full-layer revision. Its partitions are laid out afresh from the frozen RTL,
+and its top from the bypass function, so its register map is that of A1 and
+B1.
 
 Image geometry and windows
 --------------------------
@@ -457,12 +462,20 @@ Clocks and resets
 ===============  ====================================================  ==============
 Clock            Functional                                            Scan shift
 ===============  ====================================================  ==============
-``clk_core``     1.08 GHz in A0 (0.9259 ns), 1.125 GHz in B0 (0.8889)  100 MHz
+``clk_core``     1.08 GHz in A0 (0.9259 ns), 1.125 GHz in B0 (0.8889),  100 MHz
+                 1.2 GHz in C0 (0.8333)
 ``clk_fabric``   400 MHz (2.5 ns), asynchronous to ``clk_core``        100 MHz
 ===============  ====================================================  ==============
 
 The modes are ``func`` (``scan_en`` and ``test_mode`` 0) and ``shift``
-(both 1). The RTL is pipelined for the B0 period.
+(both 1). The RTL is pipelined for the B0 period. C0 reaches 1.2 GHz with the
+same 28 stages, by placement, sizing and SLVT cells alone.
+
+In ``func`` every scan flip-flop takes its D input, so the scan inputs reach no
+register. C0's top constrains setup from the scan inputs as false in
+``func`` (``constraints/zoom_top_c0.sdc``), and keeps their hold check. The
+sign-off's equivalence check, with ``scan_en`` at 0, finds the routed netlist
+equal to the RTL, which has no scan ports.
 
 ``rst_core_n`` is active low. Both its assertion and its release pass through
 a ``sync_cell`` followed by one more flip-flop on ``clk_core``, so the core enters and
@@ -688,7 +701,12 @@ Level           Beside                                             Grid      Log
 
 That is 1.3% of the placed cells of the tile and of the top and 1.5% of the
 classifier's. Each cluster stands where the flow finds the unit's cells by
-name after global placement, and is legalized with the rest. A cluster whose
+name after global placement, and is legalized with the rest. In C0 the
+clusters go in after detailed placement and its timing repair instead, and
+are legalized with every other cell held in place, so that they cannot move
+the placement that timing chose. A grid cluster then stands at the least
+crowded point of its grid cell, by the cell area within 10 um, rather than at
+the cell's centre. A cluster whose
 centre falls in a channel between two partitions (at most 12 um wide) is moved
 to the nearer free end of that channel, because the channels carry the
 partitions' buses, and no cluster overlaps one placed before it. The top's
@@ -715,5 +733,7 @@ counts 1.5 mW at full rate.
 Cell mix
 --------
 
-SLVT cells are at most 32% of the cells at every level in both revisions.
-A0 is closed with at most 15% SLVT, to leave room for the B0 timing ECO.
+SLVT cells are at most 32% of the cells at every level in every revision.
+A0 is closed with at most 15% SLVT, to leave room for the B0 timing ECO. C0
+synthesizes to R and L cells alone, and its layout repairs may swap in SLVT
+cells on the paths that miss.

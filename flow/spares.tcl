@@ -210,6 +210,43 @@ foreach word $::env(SPARE_UNITS) {
   }
 }
 
+# On a legal placement each grid cluster stands at the least crowded point of its cell, so that it takes no sites
+# beside the logic that the repairs after the clock tree grow. Crowding is the cell area within two bins of a point.
+set bin [expr {5 * $micron}]
+set crowding [dict create]
+if {$::env(SPARE_INPUT) eq "placed"} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [string match ${prefix}* [$inst getName]]} continue
+    set box [$inst getBBox]
+    dict incr crowding "[expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]" [expr {[$box getDX] * [$box getDY] / 1000}]
+  }
+}
+proc least_crowded {left bottom right top} {
+  set centre_x [expr {($left + $right) / 2}]
+  set centre_y [expr {($bottom + $top) / 2}]
+  set best {}
+  for {set x [expr {$left + $::bin / 2}]} {$x < $right} {incr x $::bin} {
+    for {set y [expr {$bottom + $::bin / 2}]} {$y < $top} {incr y $::bin} {
+      if {[covered $x $y]} continue
+      set area 0
+      for {set dx -2} {$dx <= 2} {incr dx} {
+        for {set dy -2} {$dy <= 2} {incr dy} {
+          set key "[expr {$x / $::bin + $dx}] [expr {$y / $::bin + $dy}]"
+          if {[dict exists $::crowding $key]} {
+            incr area [dict get $::crowding $key]
+          }
+        }
+      }
+      set score [list $area [expr {abs($x - $centre_x) + abs($y - $centre_y)}]]
+      if {$best eq "" || [lindex $score 0] < [lindex $best 0] ||
+          ([lindex $score 0] == [lindex $best 0] && [lindex $score 1] < [lindex $best 1])} {
+        set best [list {*}$score $x $y]
+      }
+    }
+  }
+  return [lrange $best 2 3]
+}
+
 # logic clusters on a grid over the placement area, where no macro, partition or blockage stands
 lassign $::env(SPARE_GRID) columns rows
 set index 0
@@ -218,6 +255,14 @@ for {set row 0} {$row < $rows} {incr row} {
     set x [expr {[$core xMin] + ($column + 0.5) * [$core dx] / $columns}]
     set y [expr {[$core yMin] + ($row + 0.5) * [$core dy] / $rows}]
     if {[covered $x $y]} continue
+    if {[dict size $crowding]} {
+      set point [least_crowded [expr {int([$core xMin] + $column * [$core dx] / $columns)}] \
+        [expr {int([$core yMin] + $row * [$core dy] / $rows)}] [expr {int([$core xMin] + ($column + 1) * [$core dx] / $columns)}] \
+        [expr {int([$core yMin] + ($row + 1) * [$core dy] / $rows)}]]
+      if {[llength $point]} {
+        lassign $point x y
+      }
+    }
     place_cluster grid$index logic [expr {int($x)}] [expr {int($y)}] NULL
     incr index
   }

@@ -33,6 +33,22 @@ classifier_b0,setup_slack_ns,0.016091
 classifier_b0,synth_cells,11918
 classifier_b0,timed_endpoints,9052
 classifier_b0,wire_length_um,48750.3
+classifier_c0,bench_cycles,3601
+classifier_c0,bench_frames_end_ns,14720.2
+classifier_c0,bench_frames_start_ns,11330.4
+classifier_c0,bench_throughput_pct,100
+classifier_c0,cell_area_um2,2089.98
+classifier_c0,core_area_um2,3604.18
+classifier_c0,die_area_um2,3888.54
+classifier_c0,excepted_endpoints,0
+classifier_c0,exceptions,1
+classifier_c0,hold_slack_ns,0.010865
+classifier_c0,period_ns,0.8333
+classifier_c0,power_mw,2.22383
+classifier_c0,setup_slack_ns,0.023412
+classifier_c0,synth_cells,12256
+classifier_c0,timed_endpoints,9052
+classifier_c0,wire_length_um,50055.2
 lut_tile,bench_cycles,3601
 lut_tile,bench_frames_end_ns,14720.2
 lut_tile,bench_frames_start_ns,11330.4
@@ -67,6 +83,22 @@ lut_tile_b0,setup_slack_ns,0.019202
 lut_tile_b0,synth_cells,13388
 lut_tile_b0,timed_endpoints,13338
 lut_tile_b0,wire_length_um,101559
+lut_tile_c0,bench_cycles,3601
+lut_tile_c0,bench_frames_end_ns,14720.2
+lut_tile_c0,bench_frames_start_ns,11330.4
+lut_tile_c0,bench_throughput_pct,100
+lut_tile_c0,cell_area_um2,2557.71
+lut_tile_c0,core_area_um2,10529.3
+lut_tile_c0,die_area_um2,10977.7
+lut_tile_c0,excepted_endpoints,0
+lut_tile_c0,exceptions,1
+lut_tile_c0,hold_slack_ns,0.00822
+lut_tile_c0,period_ns,0.8333
+lut_tile_c0,power_mw,42.156
+lut_tile_c0,setup_slack_ns,0.036038
+lut_tile_c0,synth_cells,14448
+lut_tile_c0,timed_endpoints,13338
+lut_tile_c0,wire_length_um,100163
 zoom_top,bench_cycles,3601
 zoom_top,bench_frames_end_ns,14720.2
 zoom_top,bench_frames_start_ns,11330.4
@@ -84,6 +116,23 @@ zoom_top,setup_slack_ns,0.009313
 zoom_top,synth_cells,11729
 zoom_top,timed_endpoints,22446
 zoom_top,wire_length_um,271822
+zoom_top_a1,bench_cycles,3601
+zoom_top_a1,bench_frames_end_ns,14720.2
+zoom_top_a1,bench_frames_start_ns,11330.4
+zoom_top_a1,bench_throughput_pct,100
+zoom_top_a1,cell_area_um2,3446.25
+zoom_top_a1,core_area_um2,110808
+zoom_top_a1,die_area_um2,112263
+zoom_top_a1,excepted_endpoints,554
+zoom_top_a1,exceptions,13
+zoom_top_a1,hold_slack_ns,0.013923
+zoom_top_a1,max_delays_ns,0.9259
+zoom_top_a1,period_ns,0.9259
+zoom_top_a1,power_mw,182.626
+zoom_top_a1,setup_slack_ns,0.007095
+zoom_top_a1,synth_cells,11741
+zoom_top_a1,timed_endpoints,22470
+zoom_top_a1,wire_length_um,274998
 zoom_top_b0,bench_cycles,3601
 zoom_top_b0,bench_frames_end_ns,14720.2
 zoom_top_b0,bench_frames_start_ns,11330.4
@@ -103,23 +152,6 @@ zoom_top_b0,setup_slack_ns,0.011121
 zoom_top_b0,synth_cells,11729
 zoom_top_b0,timed_endpoints,22446
 zoom_top_b0,wire_length_um,271847
-zoom_top_a1,bench_cycles,3601
-zoom_top_a1,bench_frames_end_ns,14720.2
-zoom_top_a1,bench_frames_start_ns,11330.4
-zoom_top_a1,bench_throughput_pct,100
-zoom_top_a1,cell_area_um2,3446.25
-zoom_top_a1,core_area_um2,110808
-zoom_top_a1,die_area_um2,112263
-zoom_top_a1,excepted_endpoints,554
-zoom_top_a1,exceptions,13
-zoom_top_a1,hold_slack_ns,0.013923
-zoom_top_a1,max_delays_ns,0.9259
-zoom_top_a1,period_ns,0.9259
-zoom_top_a1,power_mw,182.626
-zoom_top_a1,setup_slack_ns,0.007095
-zoom_top_a1,synth_cells,11741
-zoom_top_a1,timed_endpoints,22470
-zoom_top_a1,wire_length_um,274998
 zoom_top_b1,bench_cycles,3601
 zoom_top_b1,bench_frames_end_ns,14720.2
 zoom_top_b1,bench_frames_start_ns,11330.4
