@@ -6,6 +6,17 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 
 # a buffer on every port that switches, so that the block drives and loads its neighbours as its views say
 buffer_ports -inputs -outputs
+
+# Where set, the port nets are held, so that no later repair hangs logic on a port net by rebuffering. A0 keeps
+# the layout it was signed off with, which does not hold them.
+if {$::env(KEEP_PORT_BUFFERS) ne ""} {
+  foreach term [[ord::get_db_block] getBTerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [lsearch -exact $::env(CLOCK_PORTS) [$term getName]] >= 0} continue
+    $net setDoNotTouch 1
+  }
+}
+
 estimate_parasitics -placement
 repair_limits
 detailed_placement

@@ -36,6 +36,9 @@ INPUT_STAGE_WIDTH = 40
 # clock gates' long branches and the hold buffers crowded each other.
 SUM_STAGE = u_residual
 SUM_STAGE_SIZE = 12 64
+# In C0 the repair after the clock tree rebuffered in_valid and out_ready until logic hung on the port nets, which
+# the sign-off fails, so C0 holds the port nets of the top.
+C0_KEEP_PORT_BUFFERS = 1
 # the scan ports of the south tiles (bits 0 to 23) lie on the south edge under them
 PIN_SIDES = in_*:west out_*:east ahb_*:south irq:south scan_*[[][0-9][]]:south-west scan_*[[]1[0-9][]]:south-west \
   scan_*[[]2[0-3][]]:south-west *:north
@@ -88,6 +91,9 @@ SPARE_UNITS = u_ahb_regs.*:logic:2 u_core_link.*:logic:1 u_input.*:logic:1 u_res
 PLACE_DENSITY = 0.60
 CELL_PAD = 0
 SETUP_MARGIN = 0
+# C0's repair aims 20 ps over the period. On the first C0 top the sign-off read the path from u_fan0 into tile0
+# 17.2 ps slower than the flow did, over 437 ps of wire and buffers.
+C0_SETUP_MARGIN = 20
 # Hold repair keeps 15 ps in hand. On the routed top of release 1.1 the flow read FF hold up to 6.9 ps better than
 # the sign-off on paths from registers, but up to 12.8 ps better on paths from input ports, whose budgets the flow
 # counts from the register nearest the mean arrival of both corners at once. 2 ps more covers the scatter between

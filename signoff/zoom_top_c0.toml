@@ -75,6 +75,14 @@ scheme = "synchroniser"
 from = ["u_core_link.cfg_ack", "u_core_link.tbl_ack", "u_core_link.done_req", "u_core_link.error_req", "u_core_link.core_ready", "u_core_link.core_busy"]
 reason = "core acknowledges, event requests and the ready and busy levels"
 
+# In func the scan inputs reach only the scan inputs of flip-flops that take D, and their setup is false there
+# (constraints/zoom_top_c0.sdc), so the sign-off takes them as asynchronous.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan_en is held at 0 in func, so no register takes a scan input; the equivalence check with scan_en at 0 finds the netlist equal to the RTL, which has no scan ports"
+
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_regs.cfg_word", "u_ahb_regs.tbl_word", "u_ahb_regs.tbl_addr"]
