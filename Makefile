@@ -454,7 +454,7 @@ check-faults: $(RESULTS)/placed.odb
 
 # sign-off of sources, bench and constraints
 SIGNOFF ?= signoff
-EARLY_INPUT_lut_tile = $(BUILD)/lut_tile/placed.def
+EARLY_INPUT_lut_tile = $(RESULTS)/placed.def
 EARLY_INPUT = $(or $(EARLY_INPUT_$(LEVEL)),$(NETLIST))
 .PHONY: signoff-sources signoff-early signoff ci
 SOURCE_CHECKS ?= lock,design,bench,coverage,mutants
@@ -465,7 +465,7 @@ signoff-sources:
 signoff-sources-bypass: bypass-sources
 	$(SIGNOFF) run signoff/zoom_top_a1.toml --only $(SOURCE_CHECKS) --out $(BUILD)/sources/zoom_top_a1
 signoff-early: $(EARLY_INPUT)
-	$(SIGNOFF) run signoff/$(LEVEL).toml --early $(EARLY_INPUT)
+	$(SIGNOFF) run signoff/$(CONFIG).toml --early $(EARLY_INPUT)
 
 # every level to GDS and through sign-off, partitions first, then their views, then the top, then the own checks
 # on the routed layouts, for A0 and the full-layer revision C0 side by side; then the same for the B0 ECO, and last
@@ -542,6 +542,8 @@ CI_STEPS = \
   "signoff-sources-bypass LEVEL=zoom_top" \
   "place LEVEL=lut_tile" "equiv LEVEL=lut_tile" \
   "signoff-early LEVEL=lut_tile" "signoff-early LEVEL=classifier" "signoff-early LEVEL=zoom_top" \
+  "place LEVEL=lut_tile REVISION=c0" "signoff-early LEVEL=lut_tile REVISION=c0" \
+  "signoff-early LEVEL=classifier REVISION=c0" "signoff-early LEVEL=zoom_top REVISION=c0" \
   "check LEVEL=lut_tile" "check-faults LEVEL=lut_tile"
 ci:
 	@passed=0; failed=0; \

@@ -1,12 +1,13 @@
 Integration notes
 =================
 
-``zoom_top`` is a hard block for the ISP of the SoC, delivered in two
-revisions. A0 runs its core clock at 1.08 GHz and B0 at 1.125 GHz. B0 is a
-timing ECO of the routed A0 database, so both have the same outline, pins,
-macros, power grid and clock root, and one set of integration rules serves
-both. What is seen at the ports and registers is given in the interface
-document.
+``zoom_top`` is a hard block for the ISP of the SoC. A0 runs its core clock
+at 1.08 GHz and B0 at 1.125 GHz. B0 is a timing ECO of the routed A0
+database, so both have the same outline, pins, macros, power grid and clock
+root, and one set of integration rules serves both. A1 and B1 add the bypass
+function to them in metal alone. C0 is a speed grade at 1.2 GHz, laid out
+afresh as a drop-in for A0 (Revision C0, below). What is seen at the ports and
+registers is given in the interface document.
 
 Clocks
 ------

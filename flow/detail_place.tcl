@@ -7,12 +7,15 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 # a buffer on every port that switches, so that the block drives and loads its neighbours as its views say
 buffer_ports -inputs -outputs
 
-# Where set, the port nets are held, so that no later repair hangs logic on a port net by rebuffering. A0 keeps
-# the layout it was signed off with, which does not hold them.
+# Where set, each port net that now joins its port to one buffer alone is held, so that no later repair hangs
+# logic on it by rebuffering. Ports left unbuffered, the constant test controls among them, stay free for repair.
+# A0 keeps the layout it was signed off with, which does not hold them.
 if {$::env(KEEP_PORT_BUFFERS) ne ""} {
   foreach term [[ord::get_db_block] getBTerms] {
     set net [$term getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [lsearch -exact $::env(CLOCK_PORTS) [$term getName]] >= 0} continue
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} continue
+    set load [[lindex [$net getITerms] 0] getInst]
+    if {![string match BUF* [[$load getMaster] getName]]} continue
     $net setDoNotTouch 1
   }
 }

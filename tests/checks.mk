@@ -330,8 +330,9 @@ check-lef-faults:
 # A full-layer revision's hand-off LEF against that of A0: outline and pins at every level, and the top's
 # obstructions, which the SoC routes against.
 LEF_REFERENCE = build/handoff/$(LEVEL)/$(LEVEL).lef
+LEF_SAME_ITEMS = size,pins
 LEF_SAME_ITEMS_zoom_top = size,pins,obstructions
-LEF_SAME = python3 scripts/compare_lef.py --reference $(LEF_REFERENCE) --macro $(LEVEL) --items $(or $(LEF_SAME_ITEMS_$(LEVEL)),size,pins)
+LEF_SAME = python3 scripts/compare_lef.py --reference $(LEF_REFERENCE) --macro $(LEVEL) --items $(or $(LEF_SAME_ITEMS_$(LEVEL)),$(LEF_SAME_ITEMS))
 .PHONY: check-lef-same check-lef-same-faults
 check-lef-same:
 	$(LEF_SAME) --lef build/handoff/$(LEVEL)$(LEVEL_SUFFIX)/$(LEVEL).lef
