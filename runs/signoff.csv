@@ -169,3 +169,20 @@ zoom_top_b1,setup_slack_ns,0.00856
 zoom_top_b1,synth_cells,11741
 zoom_top_b1,timed_endpoints,22470
 zoom_top_b1,wire_length_um,275017
+zoom_top_c0,bench_cycles,3601
+zoom_top_c0,bench_frames_end_ns,14720.2
+zoom_top_c0,bench_frames_start_ns,11330.4
+zoom_top_c0,bench_throughput_pct,100
+zoom_top_c0,cell_area_um2,3493.35
+zoom_top_c0,core_area_um2,110808
+zoom_top_c0,die_area_um2,112263
+zoom_top_c0,excepted_endpoints,632
+zoom_top_c0,exceptions,12
+zoom_top_c0,hold_slack_ns,0.016737
+zoom_top_c0,max_delays_ns,0.8333
+zoom_top_c0,period_ns,0.8333
+zoom_top_c0,power_mw,196.419
+zoom_top_c0,setup_slack_ns,0.030379
+zoom_top_c0,synth_cells,11803
+zoom_top_c0,timed_endpoints,22389
+zoom_top_c0,wire_length_um,280633
