@@ -416,6 +416,51 @@ base and the change differ, and checks open inputs, clocks and scan chains.
 files of the A1 patch, each of which it must fail. The proof of a revision is
 the sign-off's equivalence check against the change's netlist.
 
+Revision C0
+-----------
+
+C0 runs the core clock at 1.2 GHz (0.8333 ns) for sensor modes above B0's.
+Every level is laid out afresh by the layout flow on the outlines, pins,
+keep-out, monitor corridor and power grid of A0, so that the SoC takes C0 in
+A0's place and changes only its timing models. The partitions are built from
+the frozen RTL and the top from the bypass function, so the register map is
+that of A1 and B1. The figures below come from the C0 sign-off runs recorded
+in ``runs/signoff.csv`` (``runs/c0.rst``).
+
+================================  ============================================================
+Item                              C0 against A0
+================================  ============================================================
+``clk_core``                      1.2 GHz (0.8333 ns); ``clk_fabric`` and shift unchanged
+pixel input and output budgets    0.333 ns and 0.417 ns (40% and 50% of the period)
+AHB and ``irq`` budgets           1.1 ns, unchanged
+register map                      that of A1 and B1, with CTRL.BYPASS
+timing models                     new Liberty views of the top at the C0 period, each corner
+outline and pins                  equal at every level (``check-lef-same``)
+hand-off LEF obstructions         equal on M1 to M4, M8 and M9; the top's own shapes on M5 to
+                                  M7 follow its new routing (``signoff/pending``)
+keep-out and monitor corridor     equal; ``check-lef`` and ``check-corridor`` pass on C0
+power grid and supply pins        equal; same feed points (``signoff/zoom_top_bumps.toml``)
+scan chains                       same ports, counts and bit ranges; new chain contents
+SLVT share                        tile 7.3%, classifier 5.1%, top 10.6% of cells (A0: none)
+================================  ============================================================
+
+Port budgets count from the mean clock arrival at the port registers, as in
+A0. At C0 those arrivals are:
+
+============================  ==============  ========  ========  ========
+Interface                     Clock           SS        TT        FF
+============================  ==============  ========  ========  ========
+pixel input and output        ``clk_core``    0.467 ns  0.355 ns  0.291 ns
+AHB and ``irq``               ``clk_fabric``  0.261 ns  0.201 ns  0.167 ns
+============================  ==============  ========  ========  ========
+
+In the functional mode C0 constrains no setup from the scan inputs, because
+with ``scan_en`` at 0 no register takes them (``constraints/zoom_top_c0.sdc``).
+The SoC's own timing of C0 should do the same, and time the scan inputs in
+shift alone. Their hold check stays in both modes. C0 draws 196.4 mW on the
+workload at 0.8333 ns against 182.6 mW for A0 at 0.9259 ns, with a static
+drop of 1.59% at the top.
+
 Hand-off
 --------
 
