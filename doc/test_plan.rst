@@ -215,7 +215,8 @@ figures come from the full sign-off runs of release 1.3.1
 (``runs/release_1_3_1.rst``): the base function of the top from
 ``zoom_top``, the bypass function from ``zoom_top_a1`` on the patched copy
 under ``build/eco/bypass/``, and the partitions from their own runs. The B0
-and B1 runs give the same figures.
+and B1 runs give the same figures, and so do the C0 runs of the working build
+of commit d6619fa (``runs/c0.rst``), whose top has the bypass function.
 
 =========  ==========================  ========  ===========================
 Measure    Level                       Function  Result

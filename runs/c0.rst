@@ -120,11 +120,105 @@ Level and spares                       Placed    Clock tree  Global route  Route
 ``classifier``, no spares              +35.18    +18.49      +14.50        +21.34
 ``classifier``, least crowded (C0)     +35.18    +17.98      +16.83        +19.40
 ``classifier``, before placement       +32.03    +16.30      +14.22        +17.38
-``zoom_top``, no spares                +36.72    +25.70      -8.61         +7.93
-``zoom_top``, least crowded            +36.72    +34.40      +14.38        +15.68
+``zoom_top``, no spares                +59.60    +7.57       +29.60        +29.98
+``zoom_top``, least crowded (C0)       +59.60    +22.00      +23.34        +32.37
 =====================================  ========  ==========  ============  =======
 
-Figures in ps. The tile still loses about 19 ps after routing to its
-spares, since they take sites that the repairs of the routed tile would use,
-and the top scatters by about 20 ps either way, as single layouts do. The
-placement that timing chose is no longer moved.
+Figures in ps; the top's rows are those of its final settings (below). The
+tile still loses about 19 ps after routing to its spares, since they take
+sites that the repairs of the routed tile would use. The classifier's and the
+top's figures differ with and without spares by less than the 20 ps that
+single layouts scatter by, and not always the same way. The placement that
+timing chose is no longer moved by the spares.
+
+The top after the sign-off
+--------------------------
+
+The first sign-off of the C0 top, on the layout that the flow read at
++3.9 ps, failed three checks besides its record.
+
+* ``slack``: setup missed by 1.3 ps from ``u_fan0.tile_diff_data[29]`` into
+  ``u_tile0``, 437 ps of wire and nine buffers from a fan-out register that
+  the placer had put at (161, 116) um, in the channel between ``u_tile1`` and
+  ``u_tile3``. The flow read the same path at +15.7 ps. 77 of ``u_fan0``'s
+  109 registers stood outside the strip under its tile. A region for each
+  tile's fan-out stage beside its pin edge placed the top at +44.2 ps, but
+  its global route left 995 routing cells of overflow in the channel between
+  ``u_tile1`` and ``u_tile3`` and stopped, so it was taken back. The C0 top's
+  repairs aim 20 ps over the period instead (``C0_SETUP_MARGIN``), which
+  covers the 17.2 ps that the sign-off read over the flow on that path.
+* ``electrical``: the repairs after the clock tree had rebuffered
+  ``in_valid`` and ``out_ready`` until logic hung on the port nets. C0 holds
+  each port net that joins its port to one buffer from detailed placement on
+  (``C0_KEEP_PORT_BUFFERS``). A first version held every port net, and left
+  ``test_mode``, which no port buffer takes, at 0.36 ns of slew against
+  0.32 ns. In the tile the same hold made one repair resize 3,070 cells and
+  raised its SLVT share from 4.1% to 12.1%, so only the top takes it.
+* ``crossings``: with setup false from the scan inputs in ``func``, the
+  sign-off takes them as asynchronous there, and the configuration lists them
+  as a static crossing with the constraint's reason.
+
+Sign-off
+--------
+
+Each C0 configuration gives SIGNOFF PASS at 0.8333 ns on the layouts of the
+working build of commit d6619fa, recorded in ``runs/signoff.csv``. A0 and B0
+are those of release 1.3.1.
+
+======================  ========  ========  ========  ==========  ==========  ==========  ==========  ==========
+Level                   Setup A0  Setup B0  Setup C0  Hold A0     Hold B0     Hold C0     Period at   SLVT C0
+                                                      (FF)        (FF)        (FF)        zero slack
+======================  ========  ========  ========  ==========  ==========  ==========  ==========  ==========
+``lut_tile``            +24.7     +19.2     +36.0     +8.1        +10.4       +8.2        0.797 ns    7.3%
+``classifier``          +25.1     +16.1     +23.4     +10.8       +10.8       +10.9       0.810 ns    5.1%
+``zoom_top``            +9.3      +11.1     +30.4     +13.7       +13.7       +16.7       0.803 ns    10.6%
+======================  ========  ========  ========  ==========  ==========  ==========  ==========  ==========
+
+Slack in ps at SS for setup and FF for hold. The period at zero slack is the
+C0 period less the worst setup slack, which holds for paths between
+registers; a port path would reach zero a little later, since its budget
+shrinks with the period. By that estimate the tile would run at 1.25 GHz,
+the classifier at 1.23 GHz and the top at 1.24 GHz. The SLVT shares are those
+of ``check-cell-mix``; A0 has none.
+
+The flow's slow setup by stage, in ps, with the sign-off last:
+
+==============  ========  ==========  ============  =======  =========
+Level           Placed    Clock tree  Global route  Routed   Sign-off
+==============  ========  ==========  ============  =======  =========
+``lut_tile``    +25.95    +16.99      +17.43        +28.18   +36.0
+``classifier``  +35.18    +17.98      +16.83        +19.40   +23.4
+``zoom_top``    +59.60    +22.00      +23.34        +32.37   +30.4
+==============  ========  ==========  ============  =======  =========
+
+A0 read +29.8, +19.6, +12.6, +15.7 and +24.7 ps for the tile, +60.4, +16.4,
++18.6, +18.9 and +25.1 ps for the classifier and +49.4, -1.8, +28.5, +9.4 and
++9.3 ps for the top. The top's placed figure of C0 is with ideal clocks and
+the 20 ps margin's repair.
+
+Power on the workload at each revision's period, with each SRAM at 1.5 mW,
+and leakage:
+
+==============  =========  =========  =========  ===========  ===========
+Level           Power A0   Power B0   Power C0   Leakage A0   Leakage C0
+==============  =========  =========  =========  ===========  ===========
+``lut_tile``    39.31 mW   40.44 mW   42.16 mW   1.037 mW     1.055 mW
+``classifier``  2.003 mW   2.087 mW   2.224 mW   0.0066 mW    0.0147 mW
+``zoom_top``    182.6 mW   187.9 mW   196.4 mW   0.527 mW     0.570 mW
+==============  =========  =========  =========  ===========  ===========
+
+The top's figure includes its partitions. Power rises by 7.6% from A0 at a
+clock 11% faster, since the SRAMs are counted at a fixed 1.5 mW. The SLVT
+cells double the classifier's leakage, which stays under 1% of its power. The
+static drop is 0.75% in the tile, 0.15% in the classifier and 1.59% at the
+top, within 1% and 2%. Utilization is 52.1% in the tile and 58.0% in the
+classifier, the targets, as the fixed outlines now hold C0's larger
+netlists.
+
+What was not checked
+--------------------
+
+The C0 partitions' scan inputs keep their functional setup check inside the
+partition, where it passes, and their timing views still carry it, so the
+views are pessimistic at the top in ``func`` for those pins alone, which C0's
+top no longer times for setup. The SRAM views are typical only, as in A0.

@@ -82,6 +82,17 @@ release 1.3.1, clean checkout, A0      zoom_top    sign-off PASS       +0.009   
 release 1.3.1, clean checkout, B0      zoom_top    sign-off PASS       +0.011    0         +0.014      147          0           3,448        381.5 x 294.3
 release 1.3.1, clean checkout, A1      zoom_top    sign-off PASS       +0.007    0         +0.014      not run      0           3,446        381.5 x 294.3
 release 1.3.1, clean checkout, B1      zoom_top    sign-off PASS       +0.009    0         +0.014      not run      0           3,448        381.5 x 294.3
+C0, spares before placement            lut_tile    detailed route      +0.006    0         +0.009      not kept     0           2,551        109.3 x 100.4
+C0, spares after placement             lut_tile    sign-off PASS       +0.020    0         +0.009      not kept     0           2,557        109.3 x 100.4
+C0, spares least crowded               lut_tile    sign-off PASS       +0.036    0         +0.008      0            0           2,558        109.3 x 100.4
+C0, spares before placement            classifier  detailed route      +0.017    0         +0.008      not kept     0           2,089        91.2 x 42.7
+C0, spares after placement             classifier  sign-off PASS       +0.024    0         +0.011      not kept     0           2,090        91.2 x 42.7
+C0, spares least crowded               classifier  sign-off PASS       +0.023    0         +0.011      0            0           2,090        91.2 x 42.7
+C0, first placement                    zoom_top    global route        -0.071    not kept  +0.015      329          not routed  not kept     381.5 x 294.3
+C0, scan inputs false in func          zoom_top    sign-off FAIL       -0.001    -0.001    +0.012      not kept     0           3,478        381.5 x 294.3
+C0, fan-out regions                    zoom_top    global route        +0.037    0         +0.015      995          not routed  not kept     381.5 x 294.3
+C0, margin, every port net held        zoom_top    sign-off, stopped   +0.021    0         +0.017      424          0           not kept     381.5 x 294.3
+C0, buffered port nets held            zoom_top    sign-off PASS       +0.030    0         +0.017      438          0           3,493        381.5 x 294.3
 =====================================  ==========  ==================  ========  ========  ==========  ===========  ==========  ===========  ==========
 
 The records:
@@ -135,6 +146,10 @@ The records:
   ``eco/`` and the ECO tool in modules, ``make signoff`` with the release bars
   on a clean checkout, every configuration passing with the layouts of
   release 1.3.
+* ``c0.rst``: revision C0 at 1.2 GHz at every level, its worst paths at
+  placement and their causes, the scan inputs and the spares, the fixes after
+  the first sign-off of the top, and the sign-off, power and margin of each
+  level against A0 and B0.
 
 ``lut_tile_placed.png`` is the placed tile as ``make picture`` draws it
 (``flow/picture.tcl``): the eight banks in facing pairs, the port logic in the
@@ -148,7 +163,7 @@ to show at this size.
 are the routed levels as ``make picture`` draws them from the final DEF.
 ``zoom_top_a1_routed.png`` is the top of A1 after the metal-only ECO, drawn
 the same way; its cells are those of A0, in the same places. The pictures are
-those of release 1.3.
+those of release 1.3. ``zoom_top_c0_routed.png`` is the routed top of C0.
 
 Closed work
 -----------

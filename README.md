@@ -7,7 +7,8 @@ residual from a 3-D table of one of four texture classes. The top `zoom_top`
 holds four line-buffer SRAMs, a `classifier` and four `lut_tile` partitions.
 Revision A0 runs at 1.08 GHz, and B0 at 1.125 GHz by a timing ECO on the routed
 A0. A1 and B1 add the bypass function (CTRL.BYPASS, ID 0x5A4D0A01) to the top of
-A0 and B0 by a metal-only ECO on spare cells.
+A0 and B0 by a metal-only ECO on spare cells. C0 is a speed grade at 1.2 GHz
+with the bypass function, laid out afresh on A0's outlines, pins and grid.
 
 ![Routed top level](runs/zoom_top_routed.png)
 
@@ -23,37 +24,44 @@ are sign-off checks (record `runs/signoff.csv`), `check-*` the own checks.
 |---|---|---|---|---|---|
 | die | sized from measured areas | 109.296 x 100.44 um | 91.152 x 42.66 um | 381.456 x 294.3 um (112,263 um2) | floorplan |
 | cells after routing, no taps, fill, decap | estimate 120,000 | 15,482 (6-bit weights) | | about 95,000 in all, 36 SRAMs | flow reports |
-| sign-off verdict | SIGNOFF PASS | A0, B0 PASS | A0, B0 PASS | A0, B0, A1, B1 PASS | `signoff` |
+| sign-off verdict | SIGNOFF PASS | A0, B0, C0 PASS | A0, B0, C0 PASS | A0, B0, A1, B1, C0 PASS | `signoff` |
 | setup, A0 at 1.08 GHz, B0 at 1.125 GHz | slack >= 0 | +24.7, +19.2 ps | +25.1, +16.1 ps | +9.3, +11.1 ps | `slack` |
 | hold, SS and FF (FF shown), A0, B0 | slack >= 0 | +8.1, +10.4 ps | +10.8, +10.8 ps | +13.7, +13.7 ps | `slack` |
 | setup and hold, A1 and B1 | as A0 and B0 | | | A1 +7.1, +13.9 ps; B1 +8.6, +13.8 ps | `slack` |
+| setup and hold (FF), C0 at 1.2 GHz | slack >= 0 | +36.0, +8.2 ps | +23.4, +10.9 ps | +30.4, +16.7 ps | `slack` |
 | fabric clock 400 MHz, shift 100 MHz, both modes | met | shift met | shift met | both met | `slack` |
 | B0 ECO size | at most 3% added, 5% moved | 0.527%, 0.057% | 0.248%, 0.101% | 0.113%, 0.050% | `frozen`, `goals` |
 | spare cells | about 1% to 2% of cells, R and L only | 208 (1.33%) | 192 (1.49%) | 288 (1.30%) | `build/LEVEL/spares.txt` |
 | A1 and B1, metal only | base layers, pins, outline kept | | | kept; 56 spare gates, 6 buffers, 6 flip-flops | `frozen` |
 | throughput | 1 pixel per cycle | | | 100% | testbench |
 | latency, window to averaging register | at most 28 cycles | | | 28 | `check-latency` |
-| utilization | tile 52%, classifier 58% | 50.9% (1.2: 50.4%) | 57.1% (1.2: 56.6%) | | `check-utilization` |
+| utilization, A0 and C0 | tile 52%, classifier 58% | 50.9%, 52.1% | 57.1%, 58.0% | | `check-utilization` |
 | outline aspect, channels | 1.2 to 1.4, at most 12 um | | | 1.296, 8.10 to 11.88 um | `check-outline` |
 | keep-out, 40 x 40 um | no cells, no M1 to M4 | | | clean | `check-outline`, `check-top-routes` |
 | pin sides | in west, out east, AHB and irq south | | | 0 off their edge | `check-outline` |
 | scan chains | at most 300 flops | 12, longest 251 | 12, longest 190 | 80 in all, longest 274 (A1, B1: 276) | `check-scan-shift` |
-| SLVT share, A0 and B0 | at most 32% (A0 goal 15%) | 0%, 0% | 0%, 0% | 0%, 0% | `check-cell-mix` |
-| static IR drop, A0 and B0 | 3% a rail: 1% partition, 2% top | 0.52%, 0.54% | 0.21%, 0.22% | 1.49%, 1.53% | `ir` |
+| SLVT share, A0, B0 and C0 | at most 32% (A0 goal 15%) | 0%, 0%, 7.3% | 0%, 0%, 5.1% | 0%, 0%, 10.6% | `check-cell-mix` |
+| static IR drop, A0, B0 and C0 | 3% a rail: 1% partition, 2% top | 0.52%, 0.54%, 0.75% | 0.21%, 0.22%, 0.15% | 1.49%, 1.53%, 1.59% | `ir` |
 | routing layers | partitions M1 to M6, top M1 to M7, power M8 and M9 | met | met | met | `routing` |
 | DRC | no class beyond a stock block's | 0 judged | 0 judged | 0 judged | `drc`, sampled windows |
 | coverage, lines and branches | at least 90% | 100%, 100% | 100%, 100% | 99.8%, 99.3% | `coverage` |
 | mutants caught, all and control | at least 85% and 70% | 29 of 30, 17 of 20 | 29 of 30, 16 of 20 | 29 of 30, 20 of 20 | `mutants` |
 | flat timing, A0, B0, A1, B1 | both modes, SS and FF | | | setup +9, +11, +7, +9 ps; FF hold +8, +10, +8, +10 ps; shift met | `check-flat-timing` |
 | views against flat timing, every revision | at most 5 ps optimistic, 10 ps pessimistic (func) | within | within | within | `check-views` |
+| C0 hand-off LEF against A0's | outline, pins and obstructions equal | equal | equal | outline, pins, M1 to M4, M8, M9 equal; M5 to M7 differ (pending) | `check-lef-same` |
 | hand-off LEF, monitor corridor, every revision | keep-out free on M1 to M4, outline, pin sides, M9 supply pins; 15 M7 tracks south and via stacks reserved, free of the top | | | met | `check-lef`, `check-corridor` |
 
 ## Status
 
 Closed: A0 and B0 pass sign-off at every level, A1 and B1 at the top with frozen
 base layers, pins and outline and netlists proved equal to the bypass function,
-and every own check passes. Open: nothing stands in `signoff/pending`, but the
-weaknesses below remain.
+and C0 at every level at 1.2 GHz on A0's outlines and pins (`runs/c0.rst`).
+Every own check passes but one. Open: `check-lef-same` in `signoff/pending`,
+since the C0 top's hand-off LEF gives its own routed shapes on M5 to M7, which
+differ from A0's, and the weaknesses below.
+
+The C0 figures come from the sign-off runs of the working build of commit
+d6619fa, recorded in `runs/signoff.csv`.
 
 The figures come from the release run of release 1.3.1, commit d3e1e3d
 (`runs/release_1_3_1.rst`), whose layouts and figures are those of release 1.3
@@ -79,7 +87,9 @@ as a patch in `eco/`. `runs/runs.rst` lists the closed work.
 - The top keeps 15 ps of hold margin for port paths the flow reads better (`doc/integration.rst`).
 - Setup of single layouts scatters by about 20 ps (`doc/integration.rst`).
 - The metal patch's cut points come from random simulation, proved only at sign-off (`doc/integration.rst`).
-- The top's A0 setup fell from +48.9 to +9.3 ps as the spares moved (`doc/integration.rst`).
+- The top's A0 setup fell from +48.9 to +9.3 ps as the spares moved; C0 places them after timing repair (`runs/c0.rst`).
+- C0's tile still routes about 19 ps worse in the flow with its spares than without (`runs/c0.rst`).
+- C0's top needed 20 ps of repair margin for a 17 ps gap between the flow's extraction and the sign-off's (`runs/c0.rst`).
 - Two lines and two branches of the top are not reached, and mutants survive (`doc/test_plan.rst`).
 
 ## Test
@@ -89,10 +99,11 @@ CI runs `.ci/run` on a clean checkout. It installs the apt packages it lacks
 `make ci`: the sign-off command's source checks of every level and of the
 bypass function (`signoff-sources-bypass`), the placed tile with its
 equivalence proof and own checks, and the early sign-off of every level. It
-took 9 minutes at commit e931452.
+took 14 minutes on a clean clone of commit d6619fa.
 
-`make signoff` builds A0, B0, A1 and B1 to GDS and runs the sign-off and own
-checks on each. The bypass function is `eco/bypass.patch` applied to a copy of
+`make signoff` builds A0, C0, B0, A1 and B1 to GDS and runs the sign-off and own
+checks on each. CI also places the C0 tile and runs the early sign-off of every
+C0 level. The bypass function is `eco/bypass.patch` applied to a copy of
 `rtl/` and `tb/` in `build/eco/bypass/` by `make bypass-sources`. Its synthesis,
 bench runs, coverage, mutants and A1 and B1 read that copy through
 `designs/zoom_top_bypass.json`. A patch that no longer applies stops make.
@@ -100,6 +111,7 @@ bench runs, coverage, mutants and A1 and B1 read that copy through
 | Command | Does |
 |---|---|
 | `make layout LEVEL=lut_tile` | one level to GDS |
+| `make layout LEVEL=lut_tile REVISION=c0` | the same level of C0, in `build/lut_tile/c0/` |
 | `make eco LEVEL=lut_tile` | B0 timing ECO |
 | `make eco-metal LEVEL=zoom_top` | A1 and B1 by metal-only ECO |
 | `make handoff LEVEL=zoom_top` | hand-off views (also `-b0`, `-a1`, `-b1`) |
