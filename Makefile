@@ -472,7 +472,8 @@ signoff-early: $(EARLY_INPUT)
 # the top's metal-only revisions A1 and B1. Each level's run keeps its own folder, which the top's configuration
 # names, because a partition's run empties the default folders of the other partitions. The hand-off views that a
 # run writes are collected right after it, whatever its verdict. A failed level does not stop the others. Runs that
-# need no other's report go side by side, at most two of the top at once.
+# need no other's report go side by side, at most two of the top at once. The own checks of C0, whose trial global
+# route of the top takes about an hour, run beside the B0 ECO and its sign-off.
 SIGNOFF_LEVELS = lut_tile classifier zoom_top
 PARTITION_LEVELS = lut_tile classifier
 SIGNOFF_FLAGS ?=
@@ -481,7 +482,7 @@ ECO_CHECKS = LAYOUT_NAME=b0/final SCAN_NETLIST_NAME=b0/final.v FLAT_PARASITICS=$
   CORE_PERIOD=$(ECO_PERIOD)
 # the full-layer revision C0, whose hand-off LEFs are compared with those of A0
 C0_CHECKS = LAYOUT_NAME=c0/final SCAN_NETLIST_NAME=c0/final.v SCAN_CHAIN_NAME=c0/scan_chains.txt FLAT_PARASITICS=$(BUILD)/levels \
-  LEVEL_SUFFIX=_c0 VIEW_FOLDER=c0/ CORE_PERIOD=833.3 REVISION_CHECKS=check-lef-same \
+  LEVEL_SUFFIX=_c0 VIEW_FOLDER=c0/ CORE_PERIOD=833.3 REVISION_CHECKS=check-lef-same CHECK_DIR=$(BUILD)/checks_c0 \
   PARTITION_LEFS="$(BUILD)/lut_tile/c0/lut_tile.lef $(BUILD)/classifier/c0/classifier.lef"
 # the metal-only revisions of the top, on the partitions of A0 and of B0
 METAL_CHECKS_a1 = LAYOUT_NAME=final LAYOUT_NAME_zoom_top=a1/final SCAN_NETLIST_NAME=a1/final.v SCAN_CHAIN_NAME=a1/scan_chains.txt \
@@ -506,9 +507,9 @@ signoff:
 	$(level_make) LEVEL=zoom_top handoff-signoff || failed=$$((failed + 1)); \
 	$(level_make) LEVEL=zoom_top REVISION=c0 handoff-signoff || failed=$$((failed + 1)); \
 	$(level_make) -f tests/checks.mk own-checks-all $(ROUTED_CHECKS) || failed=$$((failed + 1)); \
-	$(level_make) -f tests/checks.mk own-checks-all $(C0_CHECKS) || failed=$$((failed + 1)); \
+	{ $(level_make) -f tests/checks.mk own-checks-all $(C0_CHECKS) > $(BUILD)/c0_checks.log 2>&1; } & c0_checks=$$!; \
 	for level in $(PARTITION_LEVELS); do $(level_make) LEVEL=$$level eco handoff-b0 || exit 1; done; \
-	for level in $(PARTITION_LEVELS); do run_signoff $${level}_b0 & done; wait; \
+	runs=; for level in $(PARTITION_LEVELS); do run_signoff $${level}_b0 & runs="$$runs $$!"; done; wait $$runs; \
 	for level in $(PARTITION_LEVELS); do $(level_make) LEVEL=$$level handoff-signoff-b0 || failed=$$((failed + 1)); done; \
 	$(level_make) LEVEL=zoom_top eco handoff-b0 || exit 1; \
 	run_signoff zoom_top_b0; \
@@ -518,10 +519,11 @@ signoff:
 	  $(level_make) -f tests/checks.mk check-eco-limits LEVEL=$$level || failed=$$((failed + 1)); \
 	done; \
 	for revision in $(METAL_REVISIONS); do $(level_make) LEVEL=zoom_top handoff-$$revision || exit 1; done; \
-	for revision in $(METAL_REVISIONS); do run_signoff zoom_top_$$revision & done; wait; \
+	runs=; for revision in $(METAL_REVISIONS); do run_signoff zoom_top_$$revision & runs="$$runs $$!"; done; wait $$runs; \
 	for revision in $(METAL_REVISIONS); do $(level_make) LEVEL=zoom_top handoff-signoff-$$revision || failed=$$((failed + 1)); done; \
 	$(level_make) -f tests/checks.mk own-checks-metal LEVEL=zoom_top $(METAL_CHECKS_a1) || failed=$$((failed + 1)); \
 	$(level_make) -f tests/checks.mk own-checks-metal LEVEL=zoom_top $(METAL_CHECKS_b1) || failed=$$((failed + 1)); \
+	wait $$c0_checks || failed=$$((failed + 1)); cat $(BUILD)/c0_checks.log; \
 	failed=$$((failed + $$(cat $(BUILD)/signoff_failures 2>/dev/null | wc -l))); \
 	echo "sign-off: $$failed failed among the levels of A0, C0, B0, A1 and B1 and their own checks"; test $$failed -eq 0
 
