@@ -457,7 +457,9 @@ AHB and ``irq``               ``clk_fabric``  0.261 ns  0.201 ns  0.167 ns
 In the functional mode C0 constrains no setup from the scan inputs, because
 with ``scan_en`` at 0 no register takes them (``constraints/zoom_top_c0.sdc``).
 The SoC's own timing of C0 should do the same, and time the scan inputs in
-shift alone. Their hold check stays in both modes. C0 draws 196.4 mW on the
+shift alone. Their hold check stays in both modes. The top's Liberty views keep
+the scan inputs' setup arcs, since one view serves both modes, so in ``func``
+they are pessimistic there. C0 draws 196.4 mW on the
 workload at 0.8333 ns against 182.6 mW for A0 at 0.9259 ns, with a static
 drop of 1.59% at the top.
 

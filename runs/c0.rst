@@ -215,10 +215,56 @@ top, within 1% and 2%. Utilization is 52.1% in the tile and 58.0% in the
 classifier, the targets, as the fixed outlines now hold C0's larger
 netlists.
 
+Own checks
+----------
+
+The own checks of A0 ran on C0 (``make own-checks`` with the C0 settings of
+``C0_CHECKS``) on the working build of commit 98fa981. Every check of both
+partitions passes: SLVT share, utilization, scan shift through all 12 chains,
+and outline and pins against A0. At the top, latency, reset, cell mix, scan
+shift through all 80 chains, outline, hand-off LEF and corridor pass, and so
+does flat timing of the whole hierarchy:
+
+=============  ==========  ==========
+Mode, corner   Setup       Hold
+=============  ==========  ==========
+func, SS       +24 ps      +24 ps
+func, FF       +184 ps     +8 ps
+shift, SS      +571 ps     +41 ps
+shift, FF      +703 ps     +14 ps
+=============  ==========  ==========
+
+Three failed at first.
+
+* ``check-views``. The top's view is written in ``func``, where C0's
+  constraint made setup from the scan inputs false, so in ``shift`` flat timing
+  held twelve scan-input setup checks that the view did not (``scan_in[49]``,
+  flat +10.17 ns). The constraint now stands aside while a view is written
+  (``TIMING_VIEW``), so the views keep that setup, which ``shift`` needs, and
+  are pessimistic in ``func``, where the sign-off does not time it. On the
+  working build of commit 540de76, whose C0 layout is that of the sign-off
+  run, ``check-views`` then passes in both modes at both corners, with no
+  check timed by flat timing alone.
+* ``check-top-routes``. The trial global route, which sets every wire aside
+  and routes the whole top again, leaves 2 routing cells over capacity on M2
+  in the tile channels after its 50 rounds, where A0 leaves none, and takes
+  60 minutes against one. The layout's own route has no violation and the
+  keep-out is clean. It is listed in ``signoff/pending`` and not yet taken
+  apart; the C0 top's own global route left 438 tracks of overflow against
+  A0's 147, which detailed routing resolved.
+* ``check-lef-same``. The top's hand-off LEF equals A0's in outline, all 324
+  pins and the obstructions of M1 to M4, M8, M9 and the R and L implants.
+  On M5 to M7 the LEF gives the top's own routed shapes, so that the SoC sees
+  the free tracks to its monitor, and C0 is routed afresh: 12,306, 5,450 and
+  1,601 of its shapes there are not in A0's. Its SLVT implants are new. An
+  abstract whose obstructions did not follow the routing would be equal
+  across layouts, but would change A0's released LEF. Listed in
+  ``signoff/pending``. The corridor and the keep-out, which the SoC routes
+  to, are free in both (``check-corridor``, ``check-lef``).
+
 What was not checked
 --------------------
 
 The C0 partitions' scan inputs keep their functional setup check inside the
-partition, where it passes, and their timing views still carry it, so the
-views are pessimistic at the top in ``func`` for those pins alone, which C0's
-top no longer times for setup. The SRAM views are typical only, as in A0.
+partition, where it passes, and their timing views carry it. The SRAM views
+are typical only, as in A0.

@@ -46,7 +46,7 @@ are sign-off checks (record `runs/signoff.csv`), `check-*` the own checks.
 | DRC | no class beyond a stock block's | 0 judged | 0 judged | 0 judged | `drc`, sampled windows |
 | coverage, lines and branches | at least 90% | 100%, 100% | 100%, 100% | 99.8%, 99.3% | `coverage` |
 | mutants caught, all and control | at least 85% and 70% | 29 of 30, 17 of 20 | 29 of 30, 16 of 20 | 29 of 30, 20 of 20 | `mutants` |
-| flat timing, A0, B0, A1, B1 | both modes, SS and FF | | | setup +9, +11, +7, +9 ps; FF hold +8, +10, +8, +10 ps; shift met | `check-flat-timing` |
+| flat timing, A0, B0, A1, B1, C0 | both modes, SS and FF | | | setup +9, +11, +7, +9, +24 ps; FF hold +8, +10, +8, +10, +8 ps; shift met | `check-flat-timing` |
 | views against flat timing, every revision | at most 5 ps optimistic, 10 ps pessimistic (func) | within | within | within | `check-views` |
 | C0 hand-off LEF against A0's | outline, pins and obstructions equal | equal | equal | outline, pins, M1 to M4, M8, M9 equal; M5 to M7 differ (pending) | `check-lef-same` |
 | hand-off LEF, monitor corridor, every revision | keep-out free on M1 to M4, outline, pin sides, M9 supply pins; 15 M7 tracks south and via stacks reserved, free of the top | | | met | `check-lef`, `check-corridor` |
@@ -56,9 +56,11 @@ are sign-off checks (record `runs/signoff.csv`), `check-*` the own checks.
 Closed: A0 and B0 pass sign-off at every level, A1 and B1 at the top with frozen
 base layers, pins and outline and netlists proved equal to the bypass function,
 and C0 at every level at 1.2 GHz on A0's outlines and pins (`runs/c0.rst`).
-Every own check passes but one. Open: `check-lef-same` in `signoff/pending`,
-since the C0 top's hand-off LEF gives its own routed shapes on M5 to M7, which
-differ from A0's, and the weaknesses below.
+Every own check passes but two on C0's top. Open, in `signoff/pending`:
+`check-lef-same`, since the C0 top's hand-off LEF gives its own routed shapes on
+M5 to M7, which differ from A0's, and `check-top-routes`, whose trial global
+route of the C0 top leaves 2 routing cells over capacity; and the weaknesses
+below.
 
 The C0 figures come from the sign-off runs of the working build of commit
 d6619fa, recorded in `runs/signoff.csv`.
