@@ -499,6 +499,9 @@ B0    ECO scripts                      ``flow/eco.tcl`` and the ECO steps of    
 A1,   top, every view above            ``build/handoff/zoom_top_a1/`` and            ``make handoff-a1``,         signed off
 B1                                     ``zoom_top_b1/``; the SDC joins               ``make handoff-b1``,
                                        ``constraints/zoom_top_bypass.sdc``           ``handoff-signoff-a1``, -b1
+C0    every level, every view above    ``build/handoff/LEVEL_c0/``, from             ``make handoff``,            signed off
+                                       ``build/LEVEL/c0/``; the top's SDC joins      ``handoff-signoff``, each
+                                       ``constraints/zoom_top_c0.sdc``               with ``REVISION=c0``
 A1,   metal-only ECO scripts           ``flow/eco_patch.py`` over                    ``make eco-metal``           signed off
 B1                                     ``flow/metal_eco/``, ``flow/eco_metal.tcl``,
                                        ``flow/eco_chains.py``, the change

@@ -462,8 +462,8 @@ Clocks and resets
 ===============  ====================================================  ==============
 Clock            Functional                                            Scan shift
 ===============  ====================================================  ==============
-``clk_core``     1.08 GHz in A0 (0.9259 ns), 1.125 GHz in B0 (0.8889),  100 MHz
-                 1.2 GHz in C0 (0.8333)
+``clk_core``     1.08 GHz in A0 (0.9259 ns), 1.125 GHz in B0 (0.8889)   100 MHz
+                 and 1.2 GHz in C0 (0.8333)
 ``clk_fabric``   400 MHz (2.5 ns), asynchronous to ``clk_core``        100 MHz
 ===============  ====================================================  ==============
 
