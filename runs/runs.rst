@@ -93,6 +93,7 @@ C0, scan inputs false in func          zoom_top    sign-off FAIL       -0.001   
 C0, fan-out regions                    zoom_top    global route        +0.037    0         +0.015      995          not routed  not kept     381.5 x 294.3
 C0, margin, every port net held        zoom_top    sign-off, stopped   +0.021    0         +0.017      424          0           not kept     381.5 x 294.3
 C0, buffered port nets held            zoom_top    sign-off PASS       +0.030    0         +0.017      438          0           3,493        381.5 x 294.3
+release 1.4, clean checkout, C0        zoom_top    sign-off PASS       +0.030    0         +0.017      438          0           3,493        381.5 x 294.3
 =====================================  ==========  ==================  ========  ========  ==========  ===========  ==========  ===========  ==========
 
 The records:
@@ -150,6 +151,9 @@ The records:
   placement and their causes, the scan inputs and the spares, the fixes after
   the first sign-off of the top, and the sign-off, power and margin of each
   level against A0 and B0.
+* ``release_1_4.rst``: release 1.4, all eleven configurations signed off by
+  one ``make signoff`` with the release bars on a clean checkout, with A0, B0,
+  A1 and B1 unchanged.
 
 ``lut_tile_placed.png`` is the placed tile as ``make picture`` draws it
 (``flow/picture.tcl``): the eight banks in facing pairs, the port logic in the

@@ -62,15 +62,14 @@ M5 to M7, which differ from A0's, and `check-top-routes`, whose trial global
 route of the C0 top leaves 2 routing cells over capacity; and the weaknesses
 below.
 
-The C0 figures come from the sign-off runs of the working build of commit
-d6619fa, recorded in `runs/signoff.csv`.
-
-The figures come from the release run of release 1.3.1, commit d3e1e3d
-(`runs/release_1_3_1.rst`), whose layouts and figures are those of release 1.3
-and of the working build of commit 8730529 recorded in `runs/signoff.csv`.
+The figures come from the release run of release 1.4, commit 540de76
+(`runs/release_1_4.rst`), in which all eleven configurations gave SIGNOFF PASS.
+Its A0, B0, A1 and B1 layouts and figures are those of release 1.3.1, and its
+C0 figures those recorded in `runs/signoff.csv` from the working build of
+commit d6619fa.
 Figures marked (1.2) come from release 1.2.
 
-Releases: 1.3.1 is commit d3e1e3d, 1.3 is 29c7968, 1.2 is 60b9d25, 1.1 is f0d91e7 and 1.0 is
+Releases: 1.4 is commit 540de76, 1.3.1 is commit d3e1e3d, 1.3 is 29c7968, 1.2 is 60b9d25, 1.1 is f0d91e7 and 1.0 is
 e55fc25, each with its record in `runs/`, rebuilt by `make signoff` on a clean
 checkout with `build/` linked to an empty folder. The RTL is frozen at commit
 8346076, with the outline (the die above) fixed from the measured areas. A later
