@@ -58,3 +58,34 @@ corners and ``check-views``. The two that fail stand in ``signoff/pending``:
 capacity on M2 in the tile channels, and ``check-lef-same``, on the top's
 obstructions of M5 to M7 and the SLVT implants. The run's last line therefore
 reads ``sign-off: 1 failed``, which is the own checks of C0.
+
+Excerpts
+--------
+
+The verdict lines of the release run::
+
+    SIGNOFF PASS lut_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS classifier_c0: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS lut_tile_c0: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS classifier: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS zoom_top_c0: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS zoom_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS lut_tile_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS classifier_b0: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS zoom_top_b0: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS zoom_top_a1: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS zoom_top_b1: 31 passed; not applicable: antenna, rebuilt, faults
+
+The first sign-off of the C0 top (``runs/c0.rst``, the top after the
+sign-off), before the port nets were held and the 20 ps margin set::
+
+    fail setup/func/SS: -0.001327 ns (at least 0), u_fan0.tile_diff_data[29]$_DFF_P_/QN to u_tile0/diff_data[29]; 1 of 10999 endpoints miss, by 0.001327 ns in all
+    fail port_buffers: 2 ports meet logic with no buffer or pad between: in_valid, out_ready
+    fail unlisted/func: 60 crossings with no [[crossing]] entry: scan_in[47] (asynchronous) to u_tile3.scan_in[11] (clk_core)
+
+The C0 top's own checks that stay open::
+
+    FAIL  cluster congestion: 2 routing cells over capacity in the south strip, the tile channels, the keep-out, over the tiles and in the north channel
+    FAIL  obstruction M5: 12902 shapes, reference 12476, 11880 missing, 12306 extra
+    FAIL  obstruction M6: 5753 shapes, reference 5454, 5151 missing, 5450 extra
+    FAIL  obstruction M7: 1742 shapes, reference 1642, 1501 missing, 1601 extra
