@@ -219,7 +219,7 @@ Own checks
 ----------
 
 The own checks of A0 ran on C0 (``make own-checks`` with the C0 settings of
-``C0_CHECKS``) on the working build of commit 98fa981. Every check of both
+``C0_CHECKS``) on the working build of commit d6335ba. Every check of both
 partitions passes: SLVT share, utilization, scan shift through all 12 chains,
 and outline and pins against A0. At the top, latency, reset, cell mix, scan
 shift through all 80 chains, outline, hand-off LEF and corridor pass, and so

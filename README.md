@@ -48,7 +48,7 @@ are sign-off checks (record `runs/signoff.csv`), `check-*` the own checks.
 | mutants caught, all and control | at least 85% and 70% | 29 of 30, 17 of 20 | 29 of 30, 16 of 20 | 29 of 30, 20 of 20 | `mutants` |
 | flat timing, A0, B0, A1, B1, C0 | both modes, SS and FF | | | setup +9, +11, +7, +9, +24 ps; FF hold +8, +10, +8, +10, +8 ps; shift met | `check-flat-timing` |
 | views against flat timing, every revision | at most 5 ps optimistic, 10 ps pessimistic (func) | within | within | within | `check-views` |
-| C0 hand-off LEF against A0's | outline, pins and obstructions equal | equal | equal | outline, pins, M1 to M4, M8, M9 equal; M5 to M7 differ (pending) | `check-lef-same` |
+| C0 hand-off LEF against A0's | outline, pins and (top) obstructions equal | outline, pins equal | outline, pins equal | outline, pins, M1 to M4, M8, M9 equal; M5 to M7 and SLVT implants differ (pending) | `check-lef-same` |
 | hand-off LEF, monitor corridor, every revision | keep-out free on M1 to M4, outline, pin sides, M9 supply pins; 15 M7 tracks south and via stacks reserved, free of the top | | | met | `check-lef`, `check-corridor` |
 
 ## Status
