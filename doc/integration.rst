@@ -52,7 +52,9 @@ start-up is:
 Before a core reset alone, the pixel source and sink should be stopped or reset
 with it, because the frame in progress is abandoned. The next frame must begin
 with ``in_sof``. After a fabric reset alone, firmware programs the registers
-again, since CTRL.ENABLE returns to 0 and no new frame starts until it is set.
+again. The core keeps its configuration until the reset values reach it, within
+the crossing time after the release, and from then on no new frame starts until
+CTRL.ENABLE is set again.
 
 Port budgets
 ------------
@@ -300,6 +302,7 @@ shift     1             1               100 MHz on both
 
 In shift mode every clock gate is held open by ``scan_en``, and the core reset
 follows ``rst_core_n`` directly because ``test_mode`` bypasses its synchronizer.
+``rst_core_n`` must stay high while shifting.
 
 Timing views
 ------------
@@ -570,9 +573,10 @@ procedure is:
 
 A full table is 2,000 words. With the engine idle, the wait bound of the
 interface document gives at most about 90 ns per word, so a full load takes at
-most about 0.18 ms. This is an upper bound, not a measurement. Two lines of
-vertical blanking at a width of 1,920 last about 3.6 us, so a full load is done
-at start-up, and a few tens of words can be changed in each blanking interval.
+most about 0.18 ms. This is an upper bound, not a measurement. The first two
+lines of vertical blanking are the engine's flush rows, in which one word
+completes per line. After them the engine is idle and takes a word in at most
+about 90 ns. A full load is therefore done at start-up.
 A write during a frame is also allowed. It lands between two items, and it can
 hold the bus for up to one input row while it waits for an empty slot.
 

@@ -106,15 +106,18 @@ credit. ``in_ready`` is low in these cases:
 * while the core is in reset, and until it holds its configuration,
 * while the engine is idle and disabled.
 
+A credit freed by a transfer at one ``clk_core`` edge can be used by a flush
+step at the next edge and by a pixel at the edge after that.
+
 Pixel output
 ------------
 
 A quad is transferred at a rising ``clk_core`` edge at which ``out_valid`` and
-``out_ready`` are both high. ``out_valid`` comes from a register. While
-``out_valid`` is high and ``out_ready`` low, ``out_data``, ``out_sof`` and
-``out_eol`` hold. ``out_ready`` drives only registers and may stay low for any
-time. The engine then stops taking pixels once its credits are used, and no
-quad is lost.
+``out_ready`` are both high. ``out_valid`` comes from a register. Once
+``out_valid`` is high, it stays high, and ``out_data``, ``out_sof`` and
+``out_eol`` hold, until the transfer or until the core enters reset.
+``out_ready`` drives only registers and may stay low for any time. The engine
+then stops taking pixels once its credits are used, and no quad is lost.
 
 Quad ``(r, c)`` covers output pixels ``(2r + sy, 2c + sx)``. Quads leave in
 raster order, ``H`` quad rows of ``W`` quads. ``out_sof`` marks quad ``(0, 0)``
@@ -132,7 +135,8 @@ Bits    Output pixel
 
 The nominal latency from a pixel transfer to the first offer of the quad it
 creates is 37 ``clk_core`` cycles with an empty FIFO (6 to the window register,
-30 to the FIFO write and 1 in the FIFO output register). Sinks must not depend
+30 to the FIFO write and 1 in the FIFO output register), so the quad can first
+be transferred at the 37th rising edge after the pixel's. Sinks must not depend
 on it.
 
 Registers
@@ -192,7 +196,8 @@ Offset  Register             Access  Reset
      - 1
      - BUSY
      - 0
-     - a frame is in progress, from its first pixel to the end of its last flush step
+     - a frame is in progress, from its first pixel until its last quad has been
+       transferred
    * - IRQ_STATUS
      - 0
      - FRAME_DONE
@@ -269,8 +274,9 @@ in the same way whatever BYPASS holds.
 The crossing time is at most 16 ``clk_fabric`` cycles plus 16 ``clk_core``
 cycles, about 55 ns at 400 MHz and 1.08 GHz. It bounds the time from the end of
 a register write to the core holding the value, from a core event to its
-IRQ_STATUS bit (or from the end of the previous crossing of that kind), and from
-a change in the core to STATUS.
+IRQ_STATUS bit (two crossing times for an event that arrives while the previous
+one of its kind is crossing), from a change in the core to STATUS, and from the
+release of a fabric reset to the core holding the reset values.
 
 Table window
 ------------
@@ -294,10 +300,11 @@ are never read by a lookup.
 
 The high-half transfer completes with OKAY only when the word is in its bank in
 all four tiles. Until then ``ahb_hreadyout`` is low, so the bus is held. The
-wait lasts at most 16 ``clk_fabric`` plus 48 ``clk_core`` cycles, plus, while a
-frame is in progress, the wait for an empty pipeline slot of at most ``W + 2``
-``clk_core`` cycles. A write that follows an ERROR can take up to twice as long,
-because the core may still be completing the abandoned word.
+wait lasts at most 16 ``clk_fabric`` plus 48 ``clk_core`` cycles, plus at most
+``W + 2`` ``clk_core`` cycles for an empty pipeline slot, where ``W`` is that of
+the widest frame in progress during the wait. A write that follows an ERROR
+can take up to twice as long, because the core may still be completing the
+abandoned word.
 
 The high-half transfer gets ERROR without wait states when CORE_READY is low at
 its data phase, and ERROR after its wait states when CORE_READY falls during
@@ -366,15 +373,19 @@ at its reset value.
    * - next frame
      - Once the core holds its configuration, the next frame must begin with
        ``in_sof``. Pixels of the abandoned frame are dropped with FRAME_ERROR.
-     - It is set up from the reset values, so with ENABLE at 0 no new frame
-       starts until firmware sets it again.
+     - The core keeps its configuration until the reset values reach it,
+       within the crossing time after the release. A frame that starts before
+       then uses the old configuration. After that, with ENABLE at 0, no new
+       frame starts until firmware sets it again.
    * - registers
      - Unchanged. CORE_READY and BUSY read low.
      - Reset values, except the stored table low half.
    * - IRQ_STATUS
      - No FRAME_DONE for the abandoned frame. An event that was crossing may
        or may not arrive.
-     - Cleared. An event that was crossing may set its bit after the reset.
+     - Cleared. An event that was crossing may set its bit after the reset. An
+       event that occurs while the reset is held sets its bit after the
+       release.
    * - waiting high-half write
      - ERROR. The word may or may not be written.
      - Abandoned with the bus. The word may or may not be written.

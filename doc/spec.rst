@@ -34,7 +34,7 @@ serves rotation ``k``. The classifier is ``u_classifier``. The package
 =====================  =======  ==================================================
 Constant               Value    Meaning
 =====================  =======  ==================================================
-``WEIGHT_BITS``        5        interpolation weight width, 4 to 6
+``WEIGHT_BITS``        6        interpolation weight width, 4 to 6
 ``FIFO_DEPTH``         40       output FIFO entries, and the initial credit count
 ``TILE_SCAN_CHAINS``   12       scan chains of one tile
 ``CLASS_SCAN_CHAINS``  12       scan chains of the classifier
@@ -219,10 +219,12 @@ With the strength threshold ``TS`` (16 bits) and the coherence threshold
     coherent = D > m^2
     class = {strong, coherent}
 
-``strong`` is true when the larger eigenvalue ``(s + sqrt(D)) / 2`` exceeds
-``TS``, and ``coherent`` when ``sqrt(D) / s`` exceeds ``TC / 256``, both
-evaluated without division or square root. The class is the same for all four
-rotations, so one classifier serves all tiles.
+The formulas define the class, and the ratios describe it approximately.
+``strong`` means that the larger eigenvalue ``(s + sqrt(D)) / 2`` exceeds
+``TS``, and ``coherent`` that ``sqrt(D) / s`` exceeds ``TC / 256``. Because
+``m`` is rounded down, ``coherent`` also holds where
+``floor(TC s / 256) < sqrt(D) <= TC s / 256``. The class is the same for all
+four rotations, so one classifier serves all tiles.
 
 The classifier keeps its own copy of the window. The top sends it each new
 column (``col_data``, five pixels with the window's top row in bits 9:0) with
@@ -416,8 +418,9 @@ Port                Dir  Width  Clock        Meaning
 ==================  ===  =====  ===========  ==========================================
 
 A transfer on the pixel ports takes place at a rising ``clk_core`` edge when
-valid and ready are both high. ``out_data`` and the output flags hold while
-``out_valid`` is high and ``out_ready`` low.
+valid and ready are both high. Once ``out_valid`` is high, it stays high, and
+``out_data``, ``out_sof`` and ``out_eol`` hold, until the transfer or until the
+core enters reset.
 
 Registers
 ---------
@@ -495,8 +498,9 @@ next one.
 to ``clk_fabric`` by the system, and is used without a synchronizer. It
 returns the registers to their reset values and drops any open request. The
 registers that hold a word under an open handshake have no reset. A fabric
-reset does not disturb a frame in progress; the new configuration takes effect
-at the next frame start.
+reset does not disturb a frame in progress. The core keeps its configuration
+until the reset values reach it, within the crossing time after the release,
+and a frame that starts before then uses the old configuration.
 
 Clock-domain crossings
 ----------------------
