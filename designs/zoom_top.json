@@ -100,7 +100,8 @@
       "+test=thresholds",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=table_reset"
+      "+test=table_reset",
+      "+test=table_low_reset"
     ]
   },
   "spec": "doc/spec.rst",

@@ -101,6 +101,7 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=table_reset",
+      "+test=table_low_reset",
       "+test=bypass",
       "+test=bypass_reset"
     ]

@@ -497,10 +497,12 @@ next one.
 ``rst_fabric_n`` is the AHB-Lite reset, asserted and released synchronously
 to ``clk_fabric`` by the system, and is used without a synchronizer. It
 returns the registers to their reset values and drops any open request. The
-registers that hold a word under an open handshake have no reset. A fabric
-reset does not disturb a frame in progress. The core keeps its configuration
-until the reset values reach it, within the crossing time after the release,
-and a frame that starts before then uses the old configuration.
+registers that hold a word under an open handshake, and the stored table low
+half with its address, have no reset, and none of them loads while the reset
+is low. A fabric reset does not disturb a frame in progress. The core keeps
+its configuration until the reset values reach it, within the crossing time
+after the release, and a frame that starts before then uses the old
+configuration.
 
 Clock-domain crossings
 ----------------------

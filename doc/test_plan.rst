@@ -6,16 +6,17 @@ The zoom engine is verified at the top level by one self-checking testbench,
 by someone other than the RTL's author. It drives both pixel streams and the
 AHB-Lite port, compares every output quad and flag with the reference model,
 and checks the port and register rules of the interface document as it goes.
-The testbench has ten runs of the base function, selected by ``+test=NAME``.
+The testbench has eleven runs of the base function, selected by ``+test=NAME``.
 The bypass function's testbench is ``tb/`` with ``eco/bypass.patch`` applied,
 in the same patched copy under ``build/eco/bypass/`` as its RTL. The patch
 sets the expected ID to 0x5A4D0A01 and makes BYPASS a writable bit of CTRL,
 and adds the runs ``test=bypass`` and ``test=bypass_reset``, so the bypass
-function uses all twelve. The base testbench ends a run name that it does not
+function uses all thirteen. The base testbench ends a run name that it does not
 know with ``BENCH FAIL``.
 The partitions have no bench of their own. Their sign-off checks use the ten
-base runs with the partition in place as ``u_tile0`` or ``u_classifier``, so a
-partition is seen only through the top-level ports.
+base runs other than ``test=table_low_reset``, with the partition in place as
+``u_tile0`` or ``u_classifier``, so a partition is seen only through the
+top-level ports.
 
 Reference model and cases
 -------------------------
@@ -35,7 +36,7 @@ result, to find items on which such an error is seen.
 ``model/make_cases.py`` generates the cases in ``tests/cases/``. Each case holds
 a configuration, a table image, input frames and the expected quads, or a
 checksum per row for the widest frames. Word 11 of a frame record holds the
-frame's BYPASS, which is zero in the cases of the ten base runs. The generated
+frame's BYPASS, which is zero in the cases of the base runs. The generated
 files are committed with the generator. Between them the cases reach:
 
 * every cell index on each axis, odd and even, with weights 0 and ``S - 1``,
@@ -134,6 +135,16 @@ Runs
        give both outcomes. OKAY means the word is in all four tiles, and after
        ERROR or an abandoned write every tile holds the same word.
      - R5, R9, S2
+   * - ``test=table_low_reset``
+     - A fabric reset falls in the data phase of a low-half table write whose
+       address phase was taken, while the master, reset with it, drives another
+       value. ``ahb_hreadyout`` stays high and ``ahb_hresp`` and ``irq`` low.
+       The high half of bank 0, word 124, written in the first cycle after the
+       release, must complete with OKAY and carry the low half written before
+       the reset, which a flat frame shows. Six rounds hold the reset for 2, 3
+       and 4 cycles, and the generator asserts that each frame tells that low
+       half from the cut write's value, the bus value and the word before.
+     - R5, R8
    * - ``test=bypass``
      - Bypass function only. ID reads 0x5A4D0A01. Six 64 x 16 frames back to
        back at full rate, BYPASS off and on in turn. CTRL is written and read
@@ -178,9 +189,9 @@ Every run ends with ``BENCH PASS`` only when all its checks held, and a
 watchdog ends a run that stops making progress. The runs are kept short
 because sign-off repeats them on netlists and for every mutant. In the bench
 check of ``signoff run signoff/zoom_top.toml --only design,bench`` the ten runs
-of the base function simulate 234 us in 5.5 s, and in that of
-``signoff/zoom_top_a1.toml`` the twelve runs of the bypass function simulate
-295 us in 8.1 s.
+of the base function other than ``test=table_low_reset`` simulate 234 us in
+5.5 s, and in that of ``signoff/zoom_top_a1.toml`` the twelve runs of the bypass
+function other than it simulate 295 us in 8.1 s.
 
 Reset and table cases
 ---------------------

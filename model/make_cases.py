@@ -474,6 +474,38 @@ def strength_edge(step, below):
     return frame, a
 
 
+TABLE_LOW_ROUNDS = 6
+FLAT_LEVEL = 512
+
+
+def table_low_rounds(case, table, probe_index, generator):
+    """Four writes a round: low half A to any word, low half B to the probe word, whose
+    data phase a fabric reset cuts while the bus carries N, then the probe word's high
+    half H, which must go out with A. A flat frame a round reads the probe word's low
+    half alone, and A must change its quads against N, B and the word before."""
+    bank, word = divmod(probe_index, zm.WORDS)
+    flat = [[FLAT_LEVEL] * 8 for _ in range(8)]
+
+    def shown(value):
+        return zm.zoom_frame(flat, with_word(table, bank, word, value), DEFAULT_STRENGTH, DEFAULT_COHERENCE)
+
+    writes = []
+    before = table.banks[bank][word]
+    for _ in range(TABLE_LOW_ROUNDS):
+        index = generator.randrange(zm.BANKS * zm.WORDS)
+        high = generator.getrandbits(32) << 32
+        while True:
+            low, cut, bus = (generator.getrandbits(32) for _ in range(3))
+            quads = shown(high | low)
+            if all(shown(other) != quads for other in (high | cut, high | bus, before)):
+                break
+        frame_table = with_word(table, bank, word, high | low)
+        case.add(Frame(flat, table=frame_table))
+        writes += [(index, low), (probe_index, cut), (probe_index, bus), (probe_index, high | low)]
+        before = high | low
+    return writes
+
+
 def build_cases(table, generator):
     cases = []
     probe_bank, probe_word = 0, zm.node_address(4, 4, 4, 0)[1]
@@ -658,6 +690,12 @@ def build_cases(table, generator):
     for n, bypass in enumerate([True, True, False, True, False, True, False, True]):
         case.add(Frame(scene(16, 40, 91 + n, 4 * n), strength=180, coherence=150, bypass=bypass))
     check_bypass_frames(case, table)
+    cases.append(case)
+
+    # stored low half through a fabric reset that cuts the data phase of a low-half write
+    case = Case("table_low_reset")
+    case.writes = table_low_rounds(case, table, probe_index, random.Random(SEED + 3))
+    case.extra_words.add((probe_bank, probe_word))
     cases.append(case)
 
     border = sum(left_border_check(frame, frame.table or table) for case in cases for frame in case.frames

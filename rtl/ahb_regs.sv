@@ -324,11 +324,13 @@ module ahb_regs (
   logic [10:0] table_address;
   logic tbl_launch;
 
+  // These hold through a fabric reset, but must not load while it is low,
+  // when the bus still carries the data phase that the reset cut off.
   always_ff @(posedge clk_fabric) begin
-    if (write_table_low) begin
+    if (rst_fabric_n && write_table_low) begin
       table_low <= ahb_hwdata;
     end
-    if (accept && table_high) begin
+    if (rst_fabric_n && accept && table_high) begin
       table_address <= ahb_haddr[13:3];
     end
   end

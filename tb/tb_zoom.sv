@@ -707,6 +707,10 @@ module tb_zoom;
     end
   end
 
+  // transfer whose data phase a fabric reset cuts, with the master reset as well
+  int cut_transfer = -1;
+  logic [31:0] cut_wdata;
+
   task automatic bus_engine();
     int issued;
     int address;
@@ -800,6 +804,11 @@ module tb_zoom;
           completed++;
           data = -1;
         end
+      end
+      if (ready && data >= 0 && data == cut_transfer) begin
+        rst_fabric_n = 1'b0;
+        ahb_hwdata = cut_wdata;
+        bus_idle_phase();
       end
       if (other_active) begin
         other_ready = other_left == 0;
@@ -1573,6 +1582,66 @@ module tb_zoom;
     end_run(2'b01);
   endtask
 
+  // a fabric reset that cuts the data phase of a low-half write, so that the bus then
+  // carries another value, and the next high half must still go out with the low half before
+  task automatic run_table_low_reset();
+    int entry;
+    int cycles;
+    logic [63:0] word;
+    real limit;
+
+    ready_percent = 100;
+    for (int round = 0; round < header(H_FRAMES); round++) begin
+      entry = 4 * round;
+      word = write_value(entry + 3);
+      cycles = 2 + round % 3;
+
+      // low half A, then low half B cut after its address phase
+      bus_lock();
+      bus_clear();
+      bus_add(table_address(write_index(entry), 1'b0), 1'b1, write_value(entry)[31:0]);
+      bus_add(table_address(write_index(entry + 1), 1'b0), 1'b1, write_value(entry + 1)[31:0]);
+      cut_transfer = 1;
+      cut_wdata = write_value(entry + 2)[31:0];
+      bus_run();
+      cut_transfer = -1;
+      bus_expect(0, BUS_OKAY);
+      bus_expect(1, BUS_ABORTED);
+      if (rst_fabric_n !== 1'b0)
+        fail("fabric reset not low at the end of the cut data phase");
+
+      repeat (cycles - 1) begin
+        @(negedge clk_fabric);
+        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || irq !== 1'b0)
+          fail($sformatf("in a fabric reset hreadyout is %b, hresp %b and irq %b", ahb_hreadyout, ahb_hresp,
+                         irq));
+        @(posedge clk_fabric);
+      end
+
+      // high half H in the first cycle after the release
+      shadow_reset();
+      fabric_release_pending = 1'b1;
+      bus_clear();
+      bus_add(table_address(write_index(entry + 3), 1'b1), 1'b1, word[63:32]);
+      limit = table_wait_limit();
+      bus_run();
+      bus_expect(0, BUS_OKAY);
+      check_table_wait(0, limit);
+      bus_unlock();
+      note($sformatf("fabric reset of %0d cycles in a low-half data phase, then table word %016h", cycles, word));
+
+      fabric_reset_recover();
+      set_irq_enable(2'b11);
+      configure(round);
+      send_frame(round, 1);
+      if (round + 1 < header(H_FRAMES)) begin
+        wait_drained();
+        check_irq_status(2'b01);
+      end
+    end
+    end_run(2'b01);
+  endtask
+
   task automatic run_flags();
     bit taken;
     logic [31:0] value;
@@ -1923,6 +1992,7 @@ module tb_zoom;
       "core_reset": run_core_reset();
       "fabric_reset": run_fabric_reset();
       "table_reset": run_table_reset();
+      "table_low_reset": run_table_low_reset();
       "flags": run_flags();
       "registers": run_registers();
       "thresholds": run_thresholds();
