@@ -480,17 +480,18 @@ SIGNOFF_FLAGS ?=
 ROUTED_CHECKS = LAYOUT_NAME=final SCAN_NETLIST_NAME=final.v FLAT_PARASITICS=$(BUILD)/levels
 ECO_CHECKS = LAYOUT_NAME=b0/final SCAN_NETLIST_NAME=b0/final.v FLAT_PARASITICS=$(BUILD)/levels LEVEL_SUFFIX=_b0 \
   CORE_PERIOD=$(ECO_PERIOD)
-# the full-layer revision C0, whose hand-off LEFs are compared with those of A0
+# the full-layer revision C0, whose hand-off LEFs are compared with those of A0 and whose top is simulated from the
+# bypass function
 C0_CHECKS = LAYOUT_NAME=c0/final SCAN_NETLIST_NAME=c0/final.v SCAN_CHAIN_NAME=c0/scan_chains.txt FLAT_PARASITICS=$(BUILD)/levels \
   LEVEL_SUFFIX=_c0 VIEW_FOLDER=c0/ CORE_PERIOD=833.3 REVISION_CHECKS=check-lef-same CHECK_DIR=$(BUILD)/checks_c0 \
-  PARTITION_LEFS="$(BUILD)/lut_tile/c0/lut_tile.lef $(BUILD)/classifier/c0/classifier.lef"
-# the metal-only revisions of the top, on the partitions of A0 and of B0
+  PARTITION_LEFS="$(BUILD)/lut_tile/c0/lut_tile.lef $(BUILD)/classifier/c0/classifier.lef" RTL_FUNCTION=bypass
+# the metal-only revisions of the top, on the partitions of A0 and of B0, both simulated from the bypass function
 METAL_CHECKS_a1 = LAYOUT_NAME=final LAYOUT_NAME_zoom_top=a1/final SCAN_NETLIST_NAME=a1/final.v SCAN_CHAIN_NAME=a1/scan_chains.txt \
   PARTITION_NETLIST_NAME=final.v PARTITION_CHAIN_NAME=scan_chains.txt FLAT_PARASITICS=$(BUILD)/levels LEVEL_SUFFIX=_a1 \
-  PARTITION_SUFFIX= VIEW_FOLDER=a1/ PARTITION_VIEW_FOLDER=
+  PARTITION_SUFFIX= VIEW_FOLDER=a1/ PARTITION_VIEW_FOLDER= RTL_FUNCTION=bypass
 METAL_CHECKS_b1 = LAYOUT_NAME=b0/final LAYOUT_NAME_zoom_top=b1/final SCAN_NETLIST_NAME=b1/final.v SCAN_CHAIN_NAME=b1/scan_chains.txt \
   PARTITION_NETLIST_NAME=b0/final.v PARTITION_CHAIN_NAME=scan_chains.txt FLAT_PARASITICS=$(BUILD)/levels LEVEL_SUFFIX=_b1 \
-  PARTITION_SUFFIX=_b0 VIEW_FOLDER=b1/ PARTITION_VIEW_FOLDER=b0/ CORE_PERIOD=$(ECO_PERIOD)
+  PARTITION_SUFFIX=_b0 VIEW_FOLDER=b1/ PARTITION_VIEW_FOLDER=b0/ CORE_PERIOD=$(ECO_PERIOD) RTL_FUNCTION=bypass
 signoff:
 	@failed=0; $(dry_run) mkdir -p $(BUILD); $(dry_run) rm -f $(BUILD)/signoff_failures; \
 	run_signoff() { $(dry_run) $(SIGNOFF) run signoff/$$1.toml --out $(BUILD)/levels/$$1 $(SIGNOFF_FLAGS) || echo $$1 >> $(BUILD)/signoff_failures; }; \

@@ -315,12 +315,26 @@ in ``tests/cases/``, and must see every one fail:
      - Checks
    * - latency
      - The number of stages from the window register to the averaging
-       register is exactly 28.
+       register is exactly 28. It runs on the RTL of the function that each
+       revision is built from: ``rtl/`` for A0 and B0, and for A1, B1 and the
+       C0 top a copy with ``eco/bypass.patch`` applied (``RTL_FUNCTION=bypass``).
    * - four-state reset
      - All flip-flops and memories start unknown, both clocks run and both
        resets are applied as the integration notes give them. After the
        reset, the control outputs must be known and stay known while the
-       engine is idle.
+       engine is idle and through a first 8 x 8 frame, for which only the
+       frame size and CTRL are written. The ID must read 0x5A4D0A00, or
+       0x5A4D0A01 in the bypass function. It runs on the same RTL as the
+       latency check.
+   * - four-state reset, bypass function
+     - The frame runs with BYPASS set, and ``out_data`` must be known at
+       every quad. BYPASS zeroes the residual, which the unloaded tables
+       leave unknown. The quads are known only if the four bypass registers
+       without reset are: ``u_core_link.cfg_bypass`` and
+       ``u_input.sampled_bypass`` before the frame starts, ``u_input.bypass``
+       from its start and ``u_residual.held_bypass`` from its first item on.
+       They reach no control output. Two fault patches of the bypass function
+       each leave one of them unknown.
    * - scan shift
      - On the netlist after scan insertion, in shift mode at 100 MHz, a known
        pattern is shifted through every chain of each level from ``scan_in``

@@ -221,9 +221,9 @@ Own checks
 The own checks of A0 ran on C0 (``make own-checks`` with the C0 settings of
 ``C0_CHECKS``) on the working build of commit d6335ba. Every check of both
 partitions passes: SLVT share, utilization, scan shift through all 12 chains,
-and outline and pins against A0. At the top, latency, reset, cell mix, scan
-shift through all 80 chains, outline, hand-off LEF and corridor pass, and so
-does flat timing of the whole hierarchy:
+and outline and pins against A0. At the top, cell mix, scan shift through all
+80 chains, outline, hand-off LEF and corridor pass, and so does flat timing of
+the whole hierarchy:
 
 =============  ==========  ==========
 Mode, corner   Setup       Hold
@@ -262,9 +262,58 @@ Three failed at first.
   ``signoff/pending``. The corridor and the keep-out, which the SoC routes
   to, are free in both (``check-corridor``, ``check-lef``).
 
+In the run of commit d6335ba, ``check-latency`` and ``check-reset-x`` passed
+on ``rtl/``, the base function: at that commit ``tests/checks.mk`` gave both
+``rtl/``, and ``C0_CHECKS`` did not change it. The C0 top is synthesized from
+the bypass function, as are A1 and B1, whose own checks had neither
+simulation. Both simulations now read the function named by ``RTL_FUNCTION``.
+``C0_CHECKS`` and the settings of A1 and B1 name ``bypass``, a copy of
+``rtl/`` and ``tb/`` with ``eco/bypass.patch`` applied as
+``make bypass-sources`` applies it. That copy was found identical to the one
+``make bypass-sources`` made from the same files. A0 and B0 keep ``rtl/``.
+
+The reset check was idle after the reset, and the four registers that the
+patch adds without reset (``u_core_link.cfg_bypass``,
+``u_input.sampled_bypass``, ``u_input.bypass`` and ``u_residual.held_bypass``)
+reach no control output, only the residual and through it ``out_data``. It now
+runs a first 8 x 8 frame after the reset as well. In the bypass function that
+frame has BYPASS set, and its quads must be known. BYPASS zeroes the residual,
+which the unloaded tables leave unknown, so the quads are known only where
+those four registers are. In a trial with CTRL written as 0x1, so BYPASS
+clear, all 64 quads were unknown. Two new fault patches leave a bypass
+register unknown, and the check fails on both:
+
+.. code-block:: text
+
+   reset-x: FAIL out_data is unknown from clk_core cycle 388 after reset release (400.032 ns), in 64 sampled cycles
+
+The simulations ran alone, outside ``make signoff`` and without the layout
+checks, on the RTL of commit 844c753, and again with the fix to
+``rtl/ahb_regs.sv`` that holds the table's low half in a fabric reset, which
+was not committed then. Both gave the same lines:
+
+=========================  ===================================  ===================================
+Check                      Base function (A0, B0)               Bypass function (A1, B1, C0 top)
+=========================  ===================================  ===================================
+``check-latency``          28 cycles                            28 cycles
+``check-reset-x``          pass, ID 0x5A4D0A00, 64 quads        pass, ID 0x5A4D0A01, 64 known quads
+``check-latency-faults``   1 of 1 patches fails (29 cycles)     1 of 1 patches fails (29 cycles)
+``check-reset-x-faults``   2 of 2 patches fail                  4 of 4 patches fail
+=========================  ===================================  ===================================
+
+Each latency run took about 20 s with two build jobs, almost all of it the
+build, and each reset run about a second. A1 and B1 run the same two
+simulations, since they share the bypass function.
+
 What was not checked
 --------------------
 
 The C0 partitions' scan inputs keep their functional setup check inside the
 partition, where it passes, and their timing views carry it. The SRAM views
 are typical only, as in A0.
+
+The two RTL simulations on the bypass function have not yet run inside
+``make signoff``. They read the RTL, not the C0 top's netlist. The reset
+check sees the bypass registers only in a frame with BYPASS set, after both
+resets from power-up. A core reset within a frame is left to the testbench's
+``bypass_reset`` run.

@@ -15,8 +15,32 @@ CLOCK_GATE_MODEL = $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 # the RTL, or a patched copy of it in a scratch folder: $(call check_rtl,FOLDER)
 check_rtl = $(patsubst rtl/%,$(1)/%,$(CHECK_RTL))
 
+# The simulations read the RTL of one function: base (rtl/, A0 and B0) or bypass (A1, B1 and the C0 top). The
+# bypass function gets a copy of its own here, patched as flow/bypass.mk does, because the copy that synthesis reads
+# is made anew whenever a make of another revision, with other settings, reaches it.
+RTL_FUNCTION ?= base
+ifeq ($(filter base bypass,$(RTL_FUNCTION)),)
+$(error RTL_FUNCTION is base or bypass, not $(RTL_FUNCTION))
+endif
+BYPASS_PATCH = eco/bypass.patch
+BYPASS_COPY = $(CHECK_DIR)/bypass_function
+FUNCTION_RTL_base = rtl
+FUNCTION_RTL_bypass = $(BYPASS_COPY)/rtl
+FUNCTION_RTL = $(FUNCTION_RTL_$(RTL_FUNCTION))
+FUNCTION_SUFFIX = $(if $(filter bypass,$(RTL_FUNCTION)),_bypass)
+FUNCTION_DEFINES = $(if $(filter bypass,$(RTL_FUNCTION)),+define+BYPASS_FUNCTION)
+
+.PHONY: function-rtl
+function-rtl:
+ifeq ($(RTL_FUNCTION),bypass)
+	rm -rf $(BYPASS_COPY) && mkdir -p $(BYPASS_COPY) && cp -r rtl tb $(BYPASS_COPY)/
+	patch -s -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(BYPASS_COPY) < $(BYPASS_PATCH) || \
+	  { echo "$(BYPASS_PATCH) does not apply to rtl/ and tb/"; exit 1; }
+endif
+	@echo "RTL of the $(RTL_FUNCTION) function: $(FUNCTION_RTL)"
+
 define patched_copy
-rm -rf $(1) && mkdir -p $(1) && cp -r rtl $(1)/
+rm -rf $(1) && mkdir -p $(1) && cp -r $(FUNCTION_RTL) $(1)/rtl
 patch -s -p1 -d $(1) < tests/cases/$(2)
 endef
 
@@ -32,23 +56,27 @@ mkdir -p $(2)
 $(VERILATOR) $(LATENCY_OPTIONS) --Mdir $(2)/obj --top-module latency_tb $(call check_rtl,$(1)) $(SRAM_MODELS) $(CLOCK_GATE_MODEL) tests/latency/latency_tb.sv > $(2)/build.log 2>&1 || { tail -20 $(2)/build.log; exit 1; }
 endef
 
-check-latency:
-	$(call latency_run,rtl,$(CHECK_DIR)/latency)
-	$(CHECK_DIR)/latency/obj/Vlatency_tb +verilator+rand+reset+2 +verilator+seed+1 > $(CHECK_DIR)/latency/run.log 2>&1 || { cat $(CHECK_DIR)/latency/run.log; exit 1; }
-	@grep "^FIGURE\|^latency: PASS" $(CHECK_DIR)/latency/run.log
+LATENCY_DIR = $(CHECK_DIR)/latency$(FUNCTION_SUFFIX)
+check-latency: function-rtl
+	$(call latency_run,$(FUNCTION_RTL),$(LATENCY_DIR))
+	$(LATENCY_DIR)/obj/Vlatency_tb +verilator+rand+reset+2 +verilator+seed+1 > $(LATENCY_DIR)/run.log 2>&1 || { cat $(LATENCY_DIR)/run.log; exit 1; }
+	@grep "^FIGURE\|^latency: PASS" $(LATENCY_DIR)/run.log
 
 # every patch adds stages and must be caught with its own figure
-check-latency-faults:
-	@while read -r patch figure; do \
-	  folder=$(CHECK_DIR)/$${patch%.patch}; \
-	  echo "latency with $$patch"; \
-	  $(MAKE) --no-print-directory -f tests/checks.mk latency-fault FAULT_DIR=$$folder FAULT_PATCH=$$patch || exit 1; \
+check-latency-faults: function-rtl
+	@faults=0; \
+	while read -r patch figure; do \
+	  folder=$(CHECK_DIR)/$${patch%.patch}$(FUNCTION_SUFFIX); \
+	  echo "latency of the $(RTL_FUNCTION) function with $$patch"; \
+	  $(MAKE) --no-print-directory -f tests/checks.mk latency-fault FAULT_DIR=$$folder FAULT_PATCH=$$patch RTL_FUNCTION=$(RTL_FUNCTION) || exit 1; \
 	  if $$folder/obj/Vlatency_tb +verilator+rand+reset+2 +verilator+seed+1 > $$folder/run.log 2>&1; then \
 	    echo "the latency check passed $$patch"; exit 1; fi; \
 	  grep -q "^FIGURE latency_cycles $$figure$$" $$folder/run.log || { cat $$folder/run.log; echo "the latency check missed $$patch"; exit 1; }; \
 	  grep "latency: FAIL" $$folder/run.log; \
-	done < tests/cases/latency_faults.txt
-	@echo "the latency check failed on every patch"
+	  faults=$$((faults + 1)); \
+	done < tests/cases/latency_faults.txt; \
+	test $$faults -gt 0 || { echo "no latency fault listed"; exit 1; }; \
+	echo "the latency check of the $(RTL_FUNCTION) function failed on all $$faults patches"
 
 .PHONY: latency-fault
 latency-fault:
@@ -58,25 +86,33 @@ latency-fault:
 # four-state reset of the whole design in the simulator
 define reset_x_run
 mkdir -p $(2)
-printf '%s\n' $(call check_rtl,$(1)) $(SRAM_MODELS) $(CLOCK_GATE_MODEL) tests/reset_x/reset_x_tb.sv > $(2)/files.f
+printf '%s\n' $(FUNCTION_DEFINES) $(call check_rtl,$(1)) $(SRAM_MODELS) $(CLOCK_GATE_MODEL) tests/reset_x/reset_x_tb.sv > $(2)/files.f
 endef
 
-check-reset-x:
-	$(call reset_x_run,rtl,$(CHECK_DIR)/reset_x)
-	$(call four_state_run,$(CHECK_DIR)/reset_x/files.f,reset_x_tb) > $(CHECK_DIR)/reset_x/run.log 2>&1 || { grep "reset-x\|rror" $(CHECK_DIR)/reset_x/run.log; exit 1; }
-	@grep "^reset-x: PASS" $(CHECK_DIR)/reset_x/run.log
+RESET_X_DIR = $(CHECK_DIR)/reset_x$(FUNCTION_SUFFIX)
+check-reset-x: function-rtl
+	$(call reset_x_run,$(FUNCTION_RTL),$(RESET_X_DIR))
+	$(call four_state_run,$(RESET_X_DIR)/files.f,reset_x_tb) > $(RESET_X_DIR)/run.log 2>&1 || { grep "reset-x\|rror" $(RESET_X_DIR)/run.log; exit 1; }
+	@grep "^reset-x: PASS" $(RESET_X_DIR)/run.log
 
-# each patch removes a reset, and the check must name the output it leaves unknown
-check-reset-x-faults:
-	@while read -r patch output; do \
-	  folder=$(CHECK_DIR)/$${patch%.patch}; \
-	  echo "reset with $$patch"; \
-	  $(MAKE) --no-print-directory -f tests/checks.mk reset-x-fault FAULT_DIR=$$folder FAULT_PATCH=$$patch || exit 1; \
-	  if $(call four_state_run,$$folder/files.f,reset_x_tb) > $$folder/run.log 2>&1; then \
-	    echo "the reset check passed $$patch"; exit 1; fi; \
-	  grep "reset-x: FAIL $$output is unknown" $$folder/run.log || { cat $$folder/run.log; echo "the reset check missed $$patch"; exit 1; }; \
-	done < tests/cases/reset_x_faults.txt
-	@echo "the reset check failed on every patch"
+# each patch removes a reset or the load that stands for one, and the check must name the output it leaves unknown
+RESET_X_FAULTS = tests/cases/reset_x_faults.txt $(if $(filter bypass,$(RTL_FUNCTION)),tests/cases/reset_x_bypass_faults.txt)
+check-reset-x-faults: function-rtl
+	@faults=0; \
+	for list in $(RESET_X_FAULTS); do \
+	  test -f $$list || { echo "$$list is missing"; exit 1; }; \
+	  while read -r patch output; do \
+	    folder=$(CHECK_DIR)/$${patch%.patch}$(FUNCTION_SUFFIX); \
+	    echo "reset of the $(RTL_FUNCTION) function with $$patch"; \
+	    $(MAKE) --no-print-directory -f tests/checks.mk reset-x-fault FAULT_DIR=$$folder FAULT_PATCH=$$patch RTL_FUNCTION=$(RTL_FUNCTION) || exit 1; \
+	    if $(call four_state_run,$$folder/files.f,reset_x_tb) > $$folder/run.log 2>&1; then \
+	      echo "the reset check passed $$patch"; exit 1; fi; \
+	    grep "reset-x: FAIL $$output is unknown" $$folder/run.log || { cat $$folder/run.log; echo "the reset check missed $$patch"; exit 1; }; \
+	    faults=$$((faults + 1)); \
+	  done < $$list; \
+	done; \
+	test $$faults -gt 0 || { echo "no reset fault listed"; exit 1; }; \
+	echo "the reset check of the $(RTL_FUNCTION) function failed on all $$faults patches"
 
 .PHONY: reset-x-fault
 reset-x-fault:
@@ -356,7 +392,7 @@ OWN_CHECKS_zoom_top = check-latency check-reset-x check-cell-mix check-scan-shif
   check-corridor check-views $(REVISION_CHECKS)
 LEVELS = lut_tile classifier zoom_top
 # the top's checks of a metal-only revision, whose partitions are those of its base
-METAL_CHECKS = check-scan-shift check-flat-timing check-views check-lef check-corridor
+METAL_CHECKS = check-latency check-reset-x check-scan-shift check-flat-timing check-views check-lef check-corridor
 
 define run_checks
 @passed=0; failed=0; \

@@ -3,11 +3,20 @@
 module reset_x_tb;
 
   localparam int SCAN_CHAINS = zoom_pkg::SCAN_CHAINS;
+`ifdef BYPASS_FUNCTION
+  localparam logic [31:0] ID_VALUE = 32'h5A4D0A01;
+  localparam logic [31:0] CTRL_VALUE = 32'h3;
+`else
   localparam logic [31:0] ID_VALUE = 32'h5A4D0A00;
+  localparam logic [31:0] CTRL_VALUE = 32'h1;
+`endif
   localparam int FABRIC_RESET_CYCLES = 8;
   localparam int CORE_RESET_CYCLES = 24;
   localparam int IDLE_CYCLES = 300;
   localparam int TAIL_CYCLES = 100;
+  localparam int WIDTH = 8;
+  localparam int HEIGHT = 8;
+  localparam int FRAME_LIMIT = 1000;
 
   logic clk_core = 1'b0;
   logic clk_fabric = 1'b0;
@@ -93,7 +102,7 @@ module reset_x_tb;
   int unknown_cycles [string];
   string first_seen [string];
 
-  function automatic void watch(input string name, input logic value, input string clock, input int cycle);
+  function automatic void watch(input string name, input logic [39:0] value, input string clock, input int cycle);
     if (!$isunknown(value))
       return;
     if (!unknown_cycles.exists(name)) begin
@@ -113,6 +122,12 @@ module reset_x_tb;
       watch("out_eol", out_eol, "clk_core", core_cycle);
       for (int chain = 0; chain < SCAN_CHAINS; chain++)
         watch($sformatf("scan_out[%0d]", chain), scan_out[chain], "clk_core", core_cycle);
+`ifdef BYPASS_FUNCTION
+      // BYPASS zeroes the residual, which the unloaded tables leave unknown, so a quad is
+      // known only if the bypass registers without reset are
+      if (out_valid === 1'b1)
+        watch("out_data", out_data, "clk_core", core_cycle);
+`endif
     end
   end
 
@@ -142,7 +157,49 @@ module reset_x_tb;
     data = ahb_hrdata;
   endtask
 
+  task automatic write_register(input logic [15:0] address, input logic [31:0] data);
+    @(posedge clk_fabric);
+    ahb_hsel <= 1'b1;
+    ahb_haddr <= address;
+    ahb_htrans <= 2'b10;
+    ahb_hwrite <= 1'b1;
+    ahb_hsize <= 3'b010;
+    @(posedge clk_fabric);
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= 2'b00;
+    ahb_hwrite <= 1'b0;
+    ahb_hwdata <= data;
+    do
+      @(posedge clk_fabric);
+    while (ahb_hreadyout !== 1'b1);
+  endtask
+
+  // raster pixels of one frame
+  task automatic send_frame();
+    for (int row = 0; row < HEIGHT; row++) begin
+      for (int column = 0; column < WIDTH; column++) begin
+        in_valid <= 1'b1;
+        in_data <= 10'(64 + 8 * row + column);
+        in_sof <= row == 0 && column == 0;
+        in_eol <= column == WIDTH - 1;
+        do
+          @(posedge clk_core);
+        while (in_ready !== 1'b1);
+      end
+    end
+    in_valid <= 1'b0;
+    in_sof <= 1'b0;
+    in_eol <= 1'b0;
+  endtask
+
+  int quads = 0;
+
+  always @(posedge clk_core)
+    if (out_valid === 1'b1 && out_ready === 1'b1)
+      quads++;
+
   logic [31:0] id_read;
+  int wait_cycles;
 
   initial begin
     // the registers must start unknown, or the run proves nothing
@@ -170,6 +227,25 @@ module reset_x_tb;
       $display("reset-x: FAIL ID read 0x%08h, expected 0x%08h", id_read, ID_VALUE);
       failures++;
     end
+
+    // the first frame after the reset, with the least setup
+    write_register(16'h0014, {3'b000, 13'(HEIGHT), 3'b000, 13'(WIDTH)});
+    write_register(16'h0004, CTRL_VALUE);
+    wait_cycles = 0;
+    while (in_ready !== 1'b1 && wait_cycles < FRAME_LIMIT) begin
+      @(posedge clk_core);
+      wait_cycles++;
+    end
+    if (in_ready === 1'b1)
+      send_frame();
+    while (quads < WIDTH * HEIGHT && wait_cycles < FRAME_LIMIT) begin
+      @(posedge clk_core);
+      wait_cycles++;
+    end
+    if (quads != WIDTH * HEIGHT) begin
+      $display("reset-x: FAIL %0d quads of the %0d x %0d frame came out", quads, WIDTH, HEIGHT);
+      failures++;
+    end
     repeat (TAIL_CYCLES)
       @(posedge clk_core);
 
@@ -179,12 +255,12 @@ module reset_x_tb;
     end
     if (failures != 0)
       $fatal(1, "reset-x: FAIL %0d faults", failures);
-    $display("reset-x: PASS, control outputs known for %0d core and %0d fabric cycles after reset, ID read 0x%08h", core_cycle, fabric_cycle, id_read);
+    $display("reset-x: PASS, control outputs known for %0d core and %0d fabric cycles after reset, %0d quads out, ID read 0x%08h", core_cycle, fabric_cycle, quads, id_read);
     $finish;
   end
 
   initial begin
-    #2000;
+    #4000;
     $fatal(1, "reset-x: FAIL time-out");
   end
 
