@@ -100,8 +100,7 @@
       "+test=thresholds",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=table_reset",
-      "+test=table_low_reset",
+      "+test=table_reset +then=table_low_reset",
       "+test=bypass",
       "+test=bypass_reset"
     ]

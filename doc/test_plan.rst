@@ -6,13 +6,21 @@ The zoom engine is verified at the top level by one self-checking testbench,
 by someone other than the RTL's author. It drives both pixel streams and the
 AHB-Lite port, compares every output quad and flag with the reference model,
 and checks the port and register rules of the interface document as it goes.
-The testbench has eleven runs of the base function, selected by ``+test=NAME``.
+The testbench has eleven tests of the base function, selected by
+``+test=NAME``, and ``designs/zoom_top.json`` runs each of them alone.
+``+then=NAME`` adds a second test to the run, which starts after the first
+has ended. It reads its own case file, asserts both resets and loads its table
+as the start of a run does. The run ends with ``BENCH PASS`` only when both
+tests pass, and ``BENCH FAIL`` names the test that the errors came from.
 The bypass function's testbench is ``tb/`` with ``eco/bypass.patch`` applied,
 in the same patched copy under ``build/eco/bypass/`` as its RTL. The patch
 sets the expected ID to 0x5A4D0A01 and makes BYPASS a writable bit of CTRL,
-and adds the runs ``test=bypass`` and ``test=bypass_reset``, so the bypass
-function uses all thirteen. The base testbench ends a run name that it does not
-know with ``BENCH FAIL``.
+and adds the tests ``test=bypass`` and ``test=bypass_reset``, so the bypass
+function has thirteen tests. Sign-off allows a bench at most twelve runs, so
+``designs/zoom_top_bypass.json`` runs ``test=table_low_reset`` after
+``test=table_reset`` in one run (``+test=table_reset +then=table_low_reset``)
+and has twelve runs. The testbench ends a run with ``BENCH FAIL`` when
+``+test`` or ``+then`` names a test that it does not know.
 The partitions have no bench of their own. Their sign-off checks use the ten
 base runs other than ``test=table_low_reset``, with the partition in place as
 ``u_tile0`` or ``u_classifier``, so a partition is seen only through the
@@ -143,7 +151,8 @@ Runs
        release, must complete with OKAY and carry the low half written before
        the reset, which a flat frame shows. Six rounds hold the reset for 2, 3
        and 4 cycles, and the generator asserts that each frame tells that low
-       half from the cut write's value, the bus value and the word before.
+       half from the cut write's value, the bus value and the word before. In
+       the bypass function it runs after ``test=table_reset``, in the same run.
      - R5, R8
    * - ``test=bypass``
      - Bypass function only. ID reads 0x5A4D0A01. Six 64 x 16 frames back to
@@ -190,8 +199,8 @@ watchdog ends a run that stops making progress. The runs are kept short
 because sign-off repeats them on netlists and for every mutant. In the bench
 check of ``signoff run signoff/zoom_top.toml --only design,bench`` the ten runs
 of the base function other than ``test=table_low_reset`` simulate 234 us in
-5.5 s, and in that of ``signoff/zoom_top_a1.toml`` the twelve runs of the bypass
-function other than it simulate 295 us in 8.1 s.
+5.5 s, and in that of ``signoff/zoom_top_a1.toml`` the runs of the bypass
+function without it simulate 295 us in 8.1 s.
 
 Reset and table cases
 ---------------------

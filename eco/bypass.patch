@@ -286,7 +286,7 @@
  
    // ports
    logic clk_core = 1'b0;
-@@ -320,6 +324,12 @@
+@@ -335,6 +339,12 @@
    bit hold_pending = 1'b0;
    logic [41:0] hold_value;
  
@@ -299,7 +299,7 @@
    function automatic void expect_push(int frame, int mask);
      expect_frame.push_back(frame);
      expect_mask.push_back(mask);
-@@ -374,6 +384,8 @@
+@@ -389,6 +399,8 @@
      end
      row = sink_count / sink_width;
      column = sink_count % sink_width;
@@ -308,7 +308,7 @@
  
      if (frame_field(sink_frame, F_CHECK) == CHECK_ROW_CRC) begin
        if (got[40] !== (sink_count == 0) || got[41] !== (column == sink_width - 1))
-@@ -606,6 +618,10 @@
+@@ -621,6 +633,10 @@
          end
          source_row = r;
          source_column = c;
@@ -319,7 +319,7 @@
          if (c == width - 1) begin
            if (stall_input_eol > 0 && stall_left < stall_input_eol)
              stall_left = stall_input_eol;
-@@ -634,6 +650,7 @@
+@@ -649,6 +665,7 @@
    bit bus_locked = 1'b0;
    bit bus_finished = 1'b0;
    bit fabric_release_pending = 1'b0;
@@ -327,7 +327,7 @@
    int other_wait_states = 2;
  
    task automatic bus_lock();
-@@ -730,6 +747,10 @@
+@@ -749,6 +766,10 @@
        rst_fabric_n = 1'b1;
        fabric_release_pending = 1'b0;
      end
@@ -338,7 +338,7 @@
      bus_address_phase(0);
      address = 0;
      issued = 1;
-@@ -913,11 +934,19 @@
+@@ -937,11 +958,19 @@
      #(CONFIG_SETTLE);
    endtask
  
@@ -360,7 +360,7 @@
    task automatic set_irq_enable(logic [1:0] enables);
      reg_write(REG_IRQ_ENABLE, {30'b0, enables});
      shadow_irq_enable = {30'b0, enables};
-@@ -947,8 +976,8 @@
+@@ -971,8 +1000,8 @@
        reg_write(REG_COHERENCE, shadow_coherence);
        changed = 1'b1;
      end
@@ -371,7 +371,7 @@
        changed = 1'b1;
      end
      if (changed && wait_settle)
-@@ -1684,7 +1713,7 @@
+@@ -1843,7 +1872,7 @@
                   16'hFFFC};
      aliases = '{16'h0000, 16'h8000, 16'hC000};
      writable = '{REG_CTRL, REG_IRQ_ENABLE, REG_FRAME_SIZE, REG_STRENGTH, REG_COHERENCE};
@@ -380,7 +380,7 @@
  
      // reads of unmapped offsets and of the table window
      foreach (unmapped[n])
-@@ -1823,6 +1852,7 @@
+@@ -1982,6 +2011,7 @@
      bus_expect(3, BUS_OKAY, 32'h3, 1'b1);
      bus_unlock();
  
@@ -388,7 +388,7 @@
      // the word is unchanged by the refused and unmapped writes
      configure(0);
      settle();
-@@ -1892,6 +1922,225 @@
+@@ -2051,6 +2081,225 @@
      end_run(2'b01);
    endtask
  
@@ -611,15 +611,15 @@
 +    end_run(2'b01);
 +  endtask
 +
-   initial begin
+   task automatic run_test(string name);
      logic [31:0] seed;
-     void'($value$plusargs("test=%s", test_name));
-@@ -1926,6 +2175,8 @@
+     seed = 32'h9E37_79B9;
+@@ -2085,6 +2334,8 @@
        "flags": run_flags();
        "registers": run_registers();
        "thresholds": run_thresholds();
 +      "bypass": run_bypass();
 +      "bypass_reset": run_bypass_reset();
-       default: fail($sformatf("unknown test '%s'", test_name));
+       default: fail($sformatf("unknown test '%s'", name));
      endcase
-     finish_run();
+   endtask

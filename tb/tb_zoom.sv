@@ -157,6 +157,8 @@ module tb_zoom;
   logic [63:0] case_data [0:CASE_WORDS-1];
   logic [63:0] table_data [0:TABLE_WORDS-1];
   string test_name = "";
+  string then_name = "";
+  bit chained = 1'b0;
 
   function automatic int header(int field);
     return int'(case_data[field]);
@@ -177,13 +179,26 @@ module tb_zoom;
 
   // reporting
   int errors = 0;
+  int first_errors = -1;
   realtime last_progress = 0.0;
+  realtime test_start = 0.0;
+
+  // tests of a chained run that the errors came from
+  function automatic string error_origin();
+    if (!chained)
+      return "";
+    if (first_errors < 0 || errors == first_errors)
+      return $sformatf(" in %s", test_name);
+    if (first_errors == 0)
+      return $sformatf(" in %s", then_name);
+    return $sformatf(": %0d in %s, %0d in %s", first_errors, test_name, errors - first_errors, then_name);
+  endfunction
 
   function automatic void fail(string message);
     errors++;
     $display("[%0.3f ns] ERROR %s", $realtime, message);
     if (errors >= ERROR_LIMIT) begin
-      $display("BENCH FAIL (stopped after %0d errors)", errors);
+      $display("BENCH FAIL (stopped after %0d errors%s)", errors, error_origin());
       $finish;
     end
   endfunction
@@ -196,7 +211,7 @@ module tb_zoom;
     if (errors == 0)
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL (%0d errors)", errors);
+      $display("BENCH FAIL (%0d errors%s)", errors, error_origin());
     $finish;
   endtask
 
@@ -207,7 +222,7 @@ module tb_zoom;
         fail($sformatf("watchdog: no pixel, quad or bus transfer for %0.0f ns", $realtime - last_progress));
         finish_run();
       end
-      if ($realtime > RUN_LIMIT) begin
+      if ($realtime - test_start > RUN_LIMIT) begin
         fail("watchdog: run time limit reached");
         finish_run();
       end
@@ -1173,6 +1188,81 @@ module tb_zoom;
                    quads_total, pixels_accepted));
   endtask
 
+  // both resets asserted and the bench as at time zero, for the second test of a run.
+  // State added to the bench must be cleared here as well.
+  task automatic restart_run();
+    @(negedge clk_fabric);
+    monitor_on = 1'b0;
+    rst_core_n = 1'b0;
+    rst_fabric_n = 1'b0;
+    test_start = $realtime;
+    last_progress = $realtime;
+
+    // ports
+    in_data = '0;
+    in_valid = 1'b0;
+    in_sof = 1'b0;
+    in_eol = 1'b0;
+    ahb_hsel = 1'b0;
+    ahb_haddr = '0;
+    ahb_htrans = IDLE;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = WORD;
+    ahb_hburst = '0;
+    ahb_hprot = 4'b0011;
+    ahb_hwdata = '0;
+    other_active = 1'b0;
+    other_ready = 1'b1;
+
+    // sink and scoreboard
+    expect_frame.delete();
+    expect_mask.delete();
+    frames_pending = 0;
+    sink_frame = -1;
+    frames_checked = 0;
+    frames_abandoned = 0;
+    last_variant = 0;
+    quads_total = 0;
+    last_quad_time = 0.0;
+    ready_percent = 100;
+    stall_left = 0;
+    stall_output_eol_min = 0;
+    stall_output_eol_max = 0;
+    stall_frame_end = 0;
+    stall_input_eol = 0;
+    hold_pending = 1'b0;
+
+    // source
+    gap_percent = 0;
+    horizontal_blank = 2;
+    vertical_lines = 2;
+    source_abort = 1'b0;
+    measure = 1'b0;
+    valid_cycles = 0;
+    accepted_pixels = 0;
+    source_frame = -1;
+    source_row = 0;
+    source_column = 0;
+    pixels_accepted = 0;
+    first_pixel_time = 0.0;
+    fault_sof_at = -1;
+    fault_eol_missing_row = -1;
+    fault_eol_extra_at = -1;
+
+    // bus and configuration
+    bus_phase = -1;
+    bus_phase_waits = 0;
+    fabric_release_pending = 1'b0;
+    other_wait_states = 2;
+    cut_transfer = -1;
+    table_abandoned = 1'b0;
+    table_high_waits = 0;
+    shadow_reset();
+
+    foreach (case_data[n])
+      case_data[n] = 'x;
+  endtask
+
   // runs
 
   task automatic run_workload();
@@ -1961,30 +2051,29 @@ module tb_zoom;
     end_run(2'b01);
   endtask
 
-  initial begin
+  task automatic run_test(string name);
     logic [31:0] seed;
-    void'($value$plusargs("test=%s", test_name));
     seed = 32'h9E37_79B9;
     void'($value$plusargs("seed=%d", seed));
-    for (int n = 0; n < test_name.len(); n++)
-      seed = xorshift(seed ^ 32'(test_name[n]));
+    for (int n = 0; n < name.len(); n++)
+      seed = xorshift(seed ^ 32'(name[n]));
     random_state = seed == 0 ? 32'h1 : seed;
 
-    $readmemh({"tests/cases/", test_name, ".hex"}, case_data);
+    $readmemh({"tests/cases/", name, ".hex"}, case_data);
     $readmemh("tests/cases/table.hex", table_data);
     if (header(H_WEIGHT_BITS) != WEIGHT_BITS || header(H_FRAMES) < 1) begin
-      fail($sformatf("tests/cases/%s.hex missing or made for another WEIGHT_BITS", test_name));
+      fail($sformatf("tests/cases/%s.hex missing or made for another WEIGHT_BITS", name));
       finish_run();
     end
-    note($sformatf("test %s, clk_core period %0.4f ns", test_name, core_period));
+    note($sformatf("test %s, clk_core period %0.4f ns", name, core_period));
 
     start_run();
-    if (test_name != "fabric_reset") begin
+    if (name != "fabric_reset") begin
       load_table(0, header(H_LOAD_COUNT));
       note($sformatf("table loaded, high halves held up to %0d wait states", table_high_waits));
     end
 
-    case (test_name)
+    case (name)
       "workload": run_workload();
       "backpressure": run_backpressure();
       "sizes": run_sizes();
@@ -1996,8 +2085,20 @@ module tb_zoom;
       "flags": run_flags();
       "registers": run_registers();
       "thresholds": run_thresholds();
-      default: fail($sformatf("unknown test '%s'", test_name));
+      default: fail($sformatf("unknown test '%s'", name));
     endcase
+  endtask
+
+  // +then names a second test, run after the first from its own case file and reset
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    chained = $value$plusargs("then=%s", then_name);
+    run_test(test_name);
+    if (chained) begin
+      first_errors = errors;
+      restart_run();
+      run_test(then_name);
+    end
     finish_run();
   end
 
