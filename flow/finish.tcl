@@ -1,3 +1,3 @@
 source flow/common.tcl
-load_built_stage route
+load_built_stage $::env(FINISH_INPUT)
 finish_layout

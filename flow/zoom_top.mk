@@ -79,6 +79,16 @@ SCAN_MAX_FLOPS = 300
 # top's chains take the branches whole.
 SCAN_STRIPS = branches
 
+# tree buffers resized on the routed top (flow/clock_eco.tcl), each INSTANCE:CELL, for this layout only
+# In A0 the leaf of the out_ready port register, which stands between the output stage and the credit counter of
+# the input stage, reached it 48.5 ps after the mean of the core clock's port registers at SS, over the bound of
+# 46.3 ps. A BUFx16f brings it 6.9 ps earlier.
+CLOCK_RESIZES = clkbuf_leaf_69_clk_core:BUFx16f_ASAP7_75t_L
+# In C0 the net from the root buffer of the window's near clock gate is routed round the congested channel
+# crossing, 403 um for a 185 um span, and its far buffer saw a slew of 325 ps at SS against a limit of 320 ps. The
+# strongest SLVT buffer drives it at 317 ps.
+C0_CLOCK_RESIZES = clkbuf_0__05556_:BUFx24_ASAP7_75t_SL
+
 # checks
 CLOCK_PORTS = clk_core clk_fabric
 EQUIV_HOLD = scan_en:0 test_mode:0
