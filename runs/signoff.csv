@@ -103,86 +103,86 @@ zoom_top,bench_cycles,3601
 zoom_top,bench_frames_end_ns,14720.2
 zoom_top,bench_frames_start_ns,11330.4
 zoom_top,bench_throughput_pct,100
-zoom_top,cell_area_um2,3446.25
+zoom_top,cell_area_um2,3503.84
 zoom_top,core_area_um2,110808
 zoom_top,die_area_um2,112263
-zoom_top,excepted_endpoints,550
+zoom_top,excepted_endpoints,548
 zoom_top,exceptions,11
-zoom_top,hold_slack_ns,0.013704
+zoom_top,hold_slack_ns,0.017695
 zoom_top,max_delays_ns,0.9259
 zoom_top,period_ns,0.9259
-zoom_top,power_mw,182.613
-zoom_top,setup_slack_ns,0.009313
-zoom_top,synth_cells,11729
-zoom_top,timed_endpoints,22446
-zoom_top,wire_length_um,271822
+zoom_top,power_mw,182.587
+zoom_top,setup_slack_ns,0.047725
+zoom_top,synth_cells,11717
+zoom_top,timed_endpoints,22445
+zoom_top,wire_length_um,280982
 zoom_top_a1,bench_cycles,3601
 zoom_top_a1,bench_frames_end_ns,14720.2
 zoom_top_a1,bench_frames_start_ns,11330.4
 zoom_top_a1,bench_throughput_pct,100
-zoom_top_a1,cell_area_um2,3446.25
+zoom_top_a1,cell_area_um2,3503.84
 zoom_top_a1,core_area_um2,110808
 zoom_top_a1,die_area_um2,112263
-zoom_top_a1,excepted_endpoints,554
+zoom_top_a1,excepted_endpoints,552
 zoom_top_a1,exceptions,13
-zoom_top_a1,hold_slack_ns,0.013923
+zoom_top_a1,hold_slack_ns,0.017695
 zoom_top_a1,max_delays_ns,0.9259
 zoom_top_a1,period_ns,0.9259
-zoom_top_a1,power_mw,182.626
-zoom_top_a1,setup_slack_ns,0.007095
-zoom_top_a1,synth_cells,11741
-zoom_top_a1,timed_endpoints,22470
-zoom_top_a1,wire_length_um,274998
+zoom_top_a1,power_mw,182.6
+zoom_top_a1,setup_slack_ns,0.041669
+zoom_top_a1,synth_cells,11739
+zoom_top_a1,timed_endpoints,22469
+zoom_top_a1,wire_length_um,283521
 zoom_top_b0,bench_cycles,3601
 zoom_top_b0,bench_frames_end_ns,14720.2
 zoom_top_b0,bench_frames_start_ns,11330.4
 zoom_top_b0,bench_throughput_pct,100
-zoom_top_b0,cell_area_um2,3448.34
+zoom_top_b0,cell_area_um2,3503.84
 zoom_top_b0,core_area_um2,110808
 zoom_top_b0,die_area_um2,112263
 zoom_top_b0,eco_added_pct,0.112668
 zoom_top_b0,eco_moved_pct,0.0495741
-zoom_top_b0,excepted_endpoints,550
+zoom_top_b0,excepted_endpoints,548
 zoom_top_b0,exceptions,11
-zoom_top_b0,hold_slack_ns,0.013704
+zoom_top_b0,hold_slack_ns,0.017695
 zoom_top_b0,max_delays_ns,0.8889
 zoom_top_b0,period_ns,0.8889
-zoom_top_b0,power_mw,187.887
-zoom_top_b0,setup_slack_ns,0.011121
-zoom_top_b0,synth_cells,11729
-zoom_top_b0,timed_endpoints,22446
-zoom_top_b0,wire_length_um,271847
+zoom_top_b0,power_mw,187.857
+zoom_top_b0,setup_slack_ns,0.023573
+zoom_top_b0,synth_cells,11717
+zoom_top_b0,timed_endpoints,22445
+zoom_top_b0,wire_length_um,280982
 zoom_top_b1,bench_cycles,3601
 zoom_top_b1,bench_frames_end_ns,14720.2
 zoom_top_b1,bench_frames_start_ns,11330.4
 zoom_top_b1,bench_throughput_pct,100
-zoom_top_b1,cell_area_um2,3448.34
+zoom_top_b1,cell_area_um2,3503.84
 zoom_top_b1,core_area_um2,110808
 zoom_top_b1,die_area_um2,112263
-zoom_top_b1,excepted_endpoints,554
+zoom_top_b1,excepted_endpoints,552
 zoom_top_b1,exceptions,13
-zoom_top_b1,hold_slack_ns,0.013831
+zoom_top_b1,hold_slack_ns,0.017695
 zoom_top_b1,max_delays_ns,0.8889
 zoom_top_b1,period_ns,0.8889
-zoom_top_b1,power_mw,187.9
-zoom_top_b1,setup_slack_ns,0.00856
-zoom_top_b1,synth_cells,11741
-zoom_top_b1,timed_endpoints,22470
-zoom_top_b1,wire_length_um,275017
+zoom_top_b1,power_mw,187.871
+zoom_top_b1,setup_slack_ns,0.019421
+zoom_top_b1,synth_cells,11739
+zoom_top_b1,timed_endpoints,22469
+zoom_top_b1,wire_length_um,283520
 zoom_top_c0,bench_cycles,3601
 zoom_top_c0,bench_frames_end_ns,14720.2
 zoom_top_c0,bench_frames_start_ns,11330.4
 zoom_top_c0,bench_throughput_pct,100
-zoom_top_c0,cell_area_um2,3493.35
+zoom_top_c0,cell_area_um2,3427.74
 zoom_top_c0,core_area_um2,110808
 zoom_top_c0,die_area_um2,112263
-zoom_top_c0,excepted_endpoints,632
+zoom_top_c0,excepted_endpoints,634
 zoom_top_c0,exceptions,12
-zoom_top_c0,hold_slack_ns,0.016737
+zoom_top_c0,hold_slack_ns,0.016794
 zoom_top_c0,max_delays_ns,0.8333
 zoom_top_c0,period_ns,0.8333
-zoom_top_c0,power_mw,196.419
-zoom_top_c0,setup_slack_ns,0.030379
-zoom_top_c0,synth_cells,11803
-zoom_top_c0,timed_endpoints,22389
-zoom_top_c0,wire_length_um,280633
+zoom_top_c0,power_mw,195.854
+zoom_top_c0,setup_slack_ns,0.021142
+zoom_top_c0,synth_cells,11661
+zoom_top_c0,timed_endpoints,22390
+zoom_top_c0,wire_length_um,280179
