@@ -76,8 +76,8 @@ reason = "core acknowledges, event requests and the ready and busy levels"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb_regs.cfg_word", "u_ahb_regs.tbl_word", "u_ahb_regs.tbl_addr", "spare_u_core_link_0_0"]
-reason = "configuration and table words held stable under their request, loaded by the core on the synchronized request; the metal-only ECO puts the held BYPASS bit of the configuration word on the spare flip-flop spare_u_core_link_0_0"
+from = ["u_ahb_regs.cfg_word", "u_ahb_regs.tbl_word", "u_ahb_regs.tbl_addr", "spare_u_ahb_regs_0_0"]
+reason = "configuration and table words held stable under their request, loaded by the core on the synchronized request; the metal-only ECO puts the held BYPASS bit of the configuration word on the spare flip-flop spare_u_ahb_regs_0_0"
 
 # the workload at the B0 period, which gives the power and the drop
 [power]
