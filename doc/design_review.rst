@@ -121,7 +121,9 @@ exist yet.
        arrival at the port registers. The port registers of each interface
        share one clock branch within 30 ps of their mean, and the integration
        notes give their insertion delay.
-     - clock-tree stage (not built yet)
+     - sign-off ``clocks``, port skew at most 5% of the period: 42.1 ps at SS
+       in A0 of release 1.5, over the 30 ps planned here, at the register of
+       ``out_ready``
    * - S1
      - A core reset dropped ``in_ready`` and ``out_valid`` asynchronously, in
        the middle of a cycle, while the neighbours kept running. The upstream

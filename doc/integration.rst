@@ -73,19 +73,21 @@ other          ``rst_fabric_n``, scan and test ports  50% of their clock
 =============  =====================================  ======================  ========  ========
 
 Port budgets count from the mean clock arrival at the port registers of each
-interface, not from the clock pin. The port registers of one interface share a
-clock branch and lie within 30 ps of their mean, so the SoC clocks its own
-registers at each interface to arrive at that mean. The insertion delays below
-are the mean clock arrival at the port registers of each clock, from the A0
-sign-off run of the routed top (``runs/release_1_2.rst``), and no port
-register lies more than 17 ps from its clock's mean. The B0 run gives the
-same figures to the picosecond.
+interface, not from the clock pin, so the SoC clocks its own registers at each
+interface to arrive at that mean. The insertion delays below are the mean
+clock arrival at the port registers of each clock, from the A0 sign-off run of
+release 1.5 (``runs/release_1_5.rst``). B0 has the same layout at the top and
+the same figures. The sign-off allows a port register 5% of the period from its
+clock's mean. The farthest is ``u_output.credit_return``, the register of
+``out_ready``, at 42.1 ps after the mean at SS, since it stands between the
+output stage and the credit counter of the input stage, on a tree buffer
+resized for it (``CLOCK_RESIZES``).
 
 ============================  ==============  ========  ========  ========
 Interface                     Clock           SS        TT        FF
 ============================  ==============  ========  ========  ========
-pixel input and output        ``clk_core``    0.518 ns  0.393 ns  0.322 ns
-AHB and ``irq``               ``clk_fabric``  0.207 ns  0.163 ns  0.138 ns
+pixel input and output        ``clk_core``    0.464 ns  0.350 ns  0.284 ns
+AHB and ``irq``               ``clk_fabric``  0.285 ns  0.220 ns  0.182 ns
 ============================  ==============  ========  ========  ========
 
 Outline and pins
@@ -427,8 +429,8 @@ Every level is laid out afresh by the layout flow on the outlines, pins,
 keep-out, monitor corridor and power grid of A0, so that the SoC takes C0 in
 A0's place and changes only its timing models. The partitions are built from
 the frozen RTL and the top from the bypass function, so the register map is
-that of A1 and B1. The figures below come from the C0 sign-off runs recorded
-in ``runs/signoff.csv`` (``runs/c0.rst``).
+that of A1 and B1. The figures below come from the C0 runs of release 1.5
+(``runs/release_1_5.rst``).
 
 ================================  ============================================================
 Item                              C0 against A0
@@ -444,7 +446,7 @@ hand-off LEF obstructions         equal on M1 to M4, M8 and M9; the top's own sh
 keep-out and monitor corridor     equal; ``check-lef`` and ``check-corridor`` pass on C0
 power grid and supply pins        equal; same feed points (``signoff/zoom_top_bumps.toml``)
 scan chains                       same ports, counts and bit ranges; new chain contents
-SLVT share                        tile 7.3%, classifier 5.1%, top 10.6% of cells (A0: none)
+SLVT share                        tile 7.3%, classifier 5.1%, top 8.5% of cells (A0: none)
 ================================  ============================================================
 
 Port budgets count from the mean clock arrival at the port registers, as in
@@ -453,8 +455,8 @@ A0. At C0 those arrivals are:
 ============================  ==============  ========  ========  ========
 Interface                     Clock           SS        TT        FF
 ============================  ==============  ========  ========  ========
-pixel input and output        ``clk_core``    0.467 ns  0.355 ns  0.291 ns
-AHB and ``irq``               ``clk_fabric``  0.261 ns  0.201 ns  0.167 ns
+pixel input and output        ``clk_core``    0.442 ns  0.334 ns  0.273 ns
+AHB and ``irq``               ``clk_fabric``  0.281 ns  0.214 ns  0.175 ns
 ============================  ==============  ========  ========  ========
 
 In the functional mode C0 constrains no setup from the scan inputs, because
@@ -462,7 +464,7 @@ with ``scan_en`` at 0 no register takes them (``constraints/zoom_top_c0.sdc``).
 The SoC's own timing of C0 should do the same, and time the scan inputs in
 shift alone. Their hold check stays in both modes. The top's Liberty views keep
 the scan inputs' setup arcs, since one view serves both modes, so in ``func``
-they are pessimistic there. C0 draws 196.4 mW on the
+they are pessimistic there. C0 draws 195.9 mW on the
 workload at 0.8333 ns against 182.6 mW for A0 at 0.9259 ns, with a static
 drop of 1.59% at the top.
 
@@ -715,7 +717,17 @@ of A1 and B1 against the bypass netlist is the proof (``runs/metal_eco.rst``).
 A spare flip-flop taken into use takes its clock from the leaf of its nearest
 sibling register on the same clock.
 
-Setup of the top. The top's A0 setup at sign-off fell from +48.9 to +9.3 ps
-when the spare clusters moved out of the channels between partitions, through a
-different global placement (``runs/spare_cells.rst``). It is met, with less
-margin for later changes.
+Clock ECO of the top. The tops of release 1.5 each carry one tree buffer
+resized on the routed database (``flow/clock_eco.tcl``), a leaf of the core
+clock in A0 and the root buffer of a gated branch in C0, which the first
+sign-off of each layout asked for (``runs/release_1_5.rst``). The list names
+instances of one layout, and the stage stops on a name that no longer is a
+tree buffer, so every new layout of the top needs its own list. In A0 the
+register of ``out_ready`` stays the farthest port register from its clock's
+mean, 42.1 ps at SS against a limit of 46.3 ps.
+
+Spare flip-flops in the crossing list. The configurations of A1 and B1 name
+the spare flip-flop that holds the BYPASS bit of the configuration word
+(``spare_u_ahb_regs_0_0``) as a source of the qualified crossing. The
+metal-only ECO picks the spare anew on each base layout, so the name follows
+the base.

@@ -197,10 +197,10 @@ two row starts, about 1,900 ns against a bound of 1,034 ns.
 Every run ends with ``BENCH PASS`` only when all its checks held, and a
 watchdog ends a run that stops making progress. The runs are kept short
 because sign-off repeats them on netlists and for every mutant. In the bench
-check of ``signoff run signoff/zoom_top.toml --only design,bench`` the ten runs
-of the base function other than ``test=table_low_reset`` simulate 234 us in
-5.5 s, and in that of ``signoff/zoom_top_a1.toml`` the runs of the bypass
-function without it simulate 295 us in 8.1 s.
+check of the A0 sign-off run of release 1.5 the eleven runs of the base
+function take 7.3 s, and in that of C0 the twelve runs of the bypass function
+11.0 s. Run one after another in Verilator outside the sign-off, they simulate
+238 us and 299 us.
 
 Reset and table cases
 ---------------------
@@ -231,12 +231,11 @@ synthesized and the final netlists from random and all-ones starting states.
 It also measures coverage, where all runs together must reach 90% of the RTL's
 lines and branches, and mutants, where the runs must catch 26 of 30 mutants
 drawn over all modules and 14 of 20 in control logic, at each level. The
-figures come from the full sign-off runs of release 1.3.1
-(``runs/release_1_3_1.rst``): the base function of the top from
-``zoom_top``, the bypass function from ``zoom_top_a1`` on the patched copy
-under ``build/eco/bypass/``, and the partitions from their own runs. The B0
-and B1 runs give the same figures, and so do the C0 runs of the working build
-of commit d6619fa (``runs/c0.rst``), whose top has the bypass function.
+figures come from the full sign-off runs of release 1.5
+(``runs/release_1_5.rst``): the base function of the top from ``zoom_top``,
+the bypass function from ``zoom_top_c0`` on the patched copy under
+``build/eco/bypass/``, and the partitions from their own runs. The runs of
+B0, A1 and B1 on the working build give the same figures.
 
 =========  ==========================  ========  ===========================
 Measure    Level                       Function  Result

@@ -312,8 +312,10 @@ The C0 partitions' scan inputs keep their functional setup check inside the
 partition, where it passes, and their timing views carry it. The SRAM views
 are typical only, as in A0.
 
-The two RTL simulations on the bypass function have not yet run inside
-``make signoff``. They read the RTL, not the C0 top's netlist. The reset
+In release 1.5 both simulations ran on the bypass function in the C0 own
+checks on the release build (``C0_CHECKS``, started beside the release run),
+and in the own checks of A1 and B1 on the working build: latency 28 cycles and
+reset-x passing, with ID 0x5A4D0A01 (``runs/release_1_5.rst``). They read the RTL, not the C0 top's netlist. The reset
 check sees the bypass registers only in a frame with BYPASS set, after both
 resets from power-up. A core reset within a frame is left to the testbench's
 ``bypass_reset`` run.

@@ -94,6 +94,14 @@ C0, fan-out regions                    zoom_top    global route        +0.037   
 C0, margin, every port net held        zoom_top    sign-off, stopped   +0.021    0         +0.017      424          0           not kept     381.5 x 294.3
 C0, buffered port nets held            zoom_top    sign-off PASS       +0.030    0         +0.017      438          0           3,493        381.5 x 294.3
 release 1.4, clean checkout, C0        zoom_top    sign-off PASS       +0.030    0         +0.017      438          0           3,493        381.5 x 294.3
+table low half held, A0 first          zoom_top    sign-off FAIL       +0.045    0         +0.018      486          0           3,504        381.5 x 294.3
+table low half held, C0 first          zoom_top    sign-off FAIL       +0.020    0         +0.015      358          0           3,421        381.5 x 294.3
+clock ECO, A0, release 1.5             zoom_top    sign-off PASS       +0.048    0         +0.018      486          0           3,504        381.5 x 294.3
+clock ECO, C0, release 1.5             zoom_top    sign-off PASS       +0.021    0         +0.017      358          0           3,428        381.5 x 294.3
+B0 ECO, no change, working build       zoom_top    sign-off OPEN       +0.024    0         +0.018      486          0           3,504        381.5 x 294.3
+A1 on the new A0, old crossing list    zoom_top    sign-off FAIL       +0.042    0         +0.018      not run      0           3,504        381.5 x 294.3
+A1, crossing list of the new base      zoom_top    sign-off PASS       +0.042    0         +0.018      not run      0           3,504        381.5 x 294.3
+B1, crossing list of the new base      zoom_top    sign-off PASS       +0.019    0         +0.018      not run      0           3,504        381.5 x 294.3
 =====================================  ==========  ==================  ========  ========  ==========  ===========  ==========  ===========  ==========
 
 The records:
@@ -154,6 +162,9 @@ The records:
 * ``release_1_4.rst``: release 1.4, all eleven configurations signed off by
   one ``make signoff`` with the release bars on a clean checkout, with A0, B0,
   A1 and B1 unchanged.
+* ``release_1_5.rst``: release 1.5, the stored table low half held through a
+  fabric reset, every top laid out again, the clock ECO of the A0 and C0 tops,
+  the B0 top left as A0's, and the A1 and B1 crossing lists.
 
 ``lut_tile_placed.png`` is the placed tile as ``make picture`` draws it
 (``flow/picture.tcl``): the eight banks in facing pairs, the port logic in the
@@ -166,8 +177,9 @@ to show at this size.
 ``lut_tile_routed.png``, ``classifier_routed.png`` and ``zoom_top_routed.png``
 are the routed levels as ``make picture`` draws them from the final DEF.
 ``zoom_top_a1_routed.png`` is the top of A1 after the metal-only ECO, drawn
-the same way; its cells are those of A0, in the same places. The pictures are
-those of release 1.3. ``zoom_top_c0_routed.png`` is the routed top of C0.
+the same way; its cells are those of A0, in the same places. The partitions'
+pictures are those of release 1.3, and the pictures of the tops those of
+release 1.5. ``zoom_top_c0_routed.png`` is the routed top of C0.
 
 Closed work
 -----------
@@ -176,10 +188,12 @@ Each item names the record that holds its runs.
 
 * The specification, interface, design review (T1 to T8 on the bypass
   function and spare cells), test plan and integration notes in ``doc/``.
-* The RTL of every level, frozen at commit 8346076, with the reference model
-  and its cases, and the testbench: ten runs of the base function passing on
-  the RTL and on the synthesized and routed netlists, and twelve of the bypass
-  function (``doc/test_plan.rst``, and the sign-off records below).
+* The RTL of every level, frozen at commit 8346076 and mended in place at the
+  top for the table low half in a fabric reset (commit c64b869), with the
+  reference model and its cases, and the testbench: eleven runs of the base
+  function passing on the RTL and on the synthesized and routed netlists, and
+  twelve of the bypass function (``doc/test_plan.rst``, and the sign-off
+  records below).
 * The tile's interpolation weight of 6 bits, the widest allowed, at 15,482
   placed cells (``weight_bits.rst``, ``hold_repair.rst``).
 * The flow to GDS at every level, with timing views, hand-off views and the

@@ -140,8 +140,6 @@ zoom_top_b0,bench_throughput_pct,100
 zoom_top_b0,cell_area_um2,3503.84
 zoom_top_b0,core_area_um2,110808
 zoom_top_b0,die_area_um2,112263
-zoom_top_b0,eco_added_pct,0.112668
-zoom_top_b0,eco_moved_pct,0.0495741
 zoom_top_b0,excepted_endpoints,548
 zoom_top_b0,exceptions,11
 zoom_top_b0,hold_slack_ns,0.017695
