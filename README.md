@@ -31,7 +31,7 @@ are sign-off checks (record `runs/signoff.csv`), `check-*` the own checks.
 | setup and hold (FF), C0 at 1.2 GHz | slack >= 0 | +36.0, +8.2 ps | +23.4, +10.9 ps | +21.1, +16.8 ps | `slack` |
 | fabric clock 400 MHz, shift 100 MHz, both modes | met | shift met | shift met | both met | `slack` |
 | B0 ECO size | at most 3% added, 5% moved | 0.527%, 0.057% | 0.248%, 0.101% | 0%, 0% (layout of A0) | `frozen`, `goals`; top `check-eco-limits` |
-| spare cells | about 1% to 2% of cells, R and L only | 208 (1.33%) | 192 (1.49%) | 288 (1.30%) | `build/LEVEL/spares.txt` |
+| spare cells | about 1% to 2% of cells, R and L only | 208 (1.33%) | 192 (1.49%) | 288 (1.26%) | `build/LEVEL/spares.txt` |
 | A1 and B1, metal only | base layers, pins, outline kept | | | kept; 54 spare gates, 4 buffers, 6 flip-flops | `frozen` |
 | throughput | 1 pixel per cycle | | | 100% | testbench |
 | latency, window to averaging register | at most 28 cycles | | | 28, base and bypass function | `check-latency` |
