@@ -112,7 +112,7 @@ CI runs `.ci/run` on a clean checkout. It installs the apt packages it lacks
 `make ci`: the sign-off command's source checks of every level and of the
 bypass function (`signoff-sources-bypass`), the placed tile with its
 equivalence proof and own checks, and the early sign-off of every level. It
-took 21 minutes on a clean clone of commit 0b70628, beside a release run.
+took 9 minutes on a clean clone of commit c42a2d3.
 
 `make signoff` builds A0, C0, B0, A1 and B1 to GDS and runs the sign-off and own
 checks on each. `check-latency` and `check-reset-x` read the RTL that each
