@@ -43,7 +43,9 @@ Layouts
 The fix changes the top's netlist only, so the A0 top, and from it B0, A1 and
 B1, and the C0 top are laid out again by the same flow. Both tops met timing
 in the flow, and their first sign-off runs failed on one clock check each,
-which the earlier layouts had met:
+which the earlier layouts had met. C0's run also failed its design check on
+the bypass bench's thirteen runs (``bench/runs: 13 runs (at most 12)``), which
+``+then`` brought back to twelve:
 
 .. code-block:: text
 
