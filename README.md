@@ -38,7 +38,7 @@ are sign-off checks (record `runs/signoff.csv`), `check-*` the own checks.
 | control outputs after reset, four-state | none unknown | | | none, base and bypass function; quads of a BYPASS frame known | `check-reset-x` |
 | utilization, A0 and C0 | tile 52%, classifier 58% | 50.9%, 52.1% | 57.1%, 58.0% | | `check-utilization` |
 | outline aspect, channels | 1.2 to 1.4, at most 12 um | | | 1.296, 8.10 to 11.88 um | `check-outline` |
-| keep-out, 40 x 40 um | no cells, no M1 to M4 | | | clean | `check-outline`, `check-top-routes` |
+| keep-out, 40 x 40 um | no cells, no M1 to M4 | | | clean | `check-outline` |
 | pin sides | in west, out east, AHB and irq south | | | 0 off their edge | `check-outline` |
 | scan chains | at most 300 flops | 12, longest 251 | 12, longest 190 | 80 in all, longest 274 (A1, B1: 276) | `check-scan-shift` |
 | SLVT share, A0, B0 and C0 | at most 32% (A0 goal 15%) | 0%, 0%, 7.3% | 0%, 0%, 5.1% | 0%, 0%, 8.5% | `check-cell-mix` |
